@@ -214,7 +214,8 @@ address    name            acc  reset         content
 The counters of LINK_LOSS and LOST_HITS saturate at 0xffff. Both fields of RATE
 wrap, and they are counted only while the regional clock runs. A read of RATE
 returns both fields from the same cycle. There are MASK_ENTRIES mask entries
-(i = 0 to MASK_ENTRIES - 1). Any other address reads as zero, ignores writes
+(i = 0 to MASK_ENTRIES - 1), and MASK_ENTRIES is 32 in this build. Any
+other address reads as zero, ignores writes
 and answers with status 3.
 
 A hit is dropped without any flag or count when its column or row lies outside
@@ -271,7 +272,10 @@ address    name            acc  reset         content
 
 A write of 0 to CLOSE_LATENCY is stored as 1. The bunch counter advances by
 one every 28 cclk cycles, and close_tag is the bunch counter less
-CLOSE_LATENCY, modulo 256.
+CLOSE_LATENCY, modulo 256. A write of BUNCH or CLOSE_LATENCY moves close_tag
+at once, and may move it back. Done tags never move back, so they wait until
+close_tag passes them again. Both registers are meant to be written while no
+link carries traffic.
 
 9 Link input, FIFO and losses
 =============================
@@ -322,8 +326,10 @@ bits      event                  reply
 An event's payload is its records, each with its tag byte replaced by the
 number of the lane that sent it. A reply's payload is one word holding the
 register's value in [31:0], the value read or, for a write, the value now in
-the register. Reply status is 0 for success, 1 for an unknown opcode, 2 for
-an unknown unit and 3 for an unknown address.
+the register (a write to a read-only register changes nothing and succeeds).
+Reply status is 0 for success, 1 for an unknown opcode, 2 for an unknown unit
+and 3 for an unknown address, checked in that order. The payload of a reply
+with status 1, 2 or 3 is zero.
 
 The trailer is laid out below.
 

@@ -1,0 +1,832 @@
+#!/usr/bin/env python3
+# ==========================================================================
+# gen_cases.py  testbench cases from the reference model
+# ==========================================================================
+
+import argparse
+import math
+import os
+import random
+import shutil
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from hca_model import (CCLK_NS, BUNCH_CYCLES, Ambiguous, Model, Stimulus, hit_word,  # noqa: E402
+                       trailer_word)
+
+GENERATOR = 'model/gen_cases.py'
+BUNCH_NS = BUNCH_CYCLES * CCLK_NS
+PHASE_FRACTIONS = [0.000, 0.127, 0.259, 0.400, 0.507, 0.643, 0.789, 0.929]
+CORE_RELEASE_NS = 20
+LINK_RELEASE_NS = 40
+PRIMER_NS = 125.0
+TRAFFIC_NS = 150.0
+TOP = 8
+
+
+# --------------------------------------------------------------------------
+# Case builder
+# --------------------------------------------------------------------------
+
+class Case:
+    def __init__(self, name, seed, check='exact', figure='none', lclk_ps=3125):
+        self.name = name
+        self.random = random.Random(seed)
+        self.check = check
+        self.figure = figure
+        if isinstance(lclk_ps, int):
+            lclk_ps = [lclk_ps] * 8
+        self.lclk_ps = list(lclk_ps)
+        self.phase_ps = [int(round(f * p)) for f, p in zip(PHASE_FRACTIONS, self.lclk_ps)]
+        self.txclk_ps = 1562.5
+        self.links = [dict() for _ in range(8)]
+        self.commands = []
+        self.resets = []
+        self.ready = []
+        self.ident = 0
+        self.anchors = [(CORE_RELEASE_NS + 4 * CCLK_NS, 0)]
+        self.latency = 8
+        self.model = None
+        self.min_end_ns = 0
+
+    # clocks
+
+    def period(self, lane):
+        return self.lclk_ps[lane] / 1000.0
+
+    def phase(self, lane):
+        return self.phase_ps[lane] / 1000.0
+
+    def cycle_at(self, lane, time):
+        return max(0, math.ceil((time - self.phase(lane)) / self.period(lane)) - 1)
+
+    def sample_time(self, lane, cycle):
+        return self.phase(lane) + (cycle + 1) * self.period(lane)
+
+    # link words
+
+    def put(self, lane, cycle, word):
+        if cycle in self.links[lane]:
+            raise ValueError('%s: lane %d cycle %d used twice' % (self.name, lane, cycle))
+        self.links[lane][cycle] = word
+
+    def send(self, lane, time, words, spacing=1):
+        """Offer words from time on, one every spacing lclk cycles, and return the next free time."""
+        cycle = self.cycle_at(lane, time)
+        for word in words:
+            while cycle in self.links[lane]:
+                cycle += 1
+            self.put(lane, cycle, word)
+            cycle += spacing
+        return self.sample_time(lane, cycle - spacing) + self.period(lane)
+
+    # commands
+
+    def command(self, time, words):
+        cycle = math.ceil(time / CCLK_NS)
+        for word in words:
+            self.commands.append((cycle, word))
+
+    def header(self, opcode, unit, address):
+        ident = self.ident
+        self.ident = (self.ident + 1) & 0xff
+        return (opcode << 28) | (unit << 24) | (ident << 16) | (address & 0xff)
+
+    def write(self, time, unit, address, value):
+        self.command(time, [self.header(1, unit, address), value & 0xffffffff])
+
+    def read(self, time, unit, address):
+        self.command(time, [self.header(2, unit, address)])
+
+    # bunch plan
+
+    def bunch_at(self, time):
+        start, value = [a for a in self.anchors if a[0] <= time][-1]
+        return value + int((time - start) // BUNCH_NS)
+
+    def bunch_time(self, bunch):
+        start, value = [a for a in self.anchors if a[1] <= bunch][-1]
+        return start + (bunch - value) * BUNCH_NS
+
+    def close_time(self, tag):
+        return self.bunch_time(tag + self.latency)
+
+    def set_bunch(self, time, value):
+        """Plan a BUNCH write and return the new absolute bunch number."""
+        now = self.bunch_at(time)
+        target = now + ((value - now) % 256)
+        self.write(time, TOP, 0x02, value & 0xff)
+        self.anchors.append((time + 10 * CCLK_NS, target))
+        return target
+
+    def set_latency(self, time, value):
+        self.write(time, TOP, 0x01, value)
+        self.latency = value
+
+    # resets and start-up
+
+    def startup(self, lanes=range(8)):
+        self.resets.append((CORE_RELEASE_NS, 'cclk_rst_n', 1))
+        for lane in range(8):
+            self.resets.append((LINK_RELEASE_NS, 'lclk%d_rst_n' % lane, 1))
+        self.resets.append((LINK_RELEASE_NS, 'txclk_rst_n', 1))
+
+        # A word dropped while the link reset is held makes the loss mark of
+        # the first word certain, and a trailer of no tag in progress takes it.
+        for lane in lanes:
+            self.put(lane, self.cycle_at(lane, 30.0 - self.period(lane) / 2), trailer_word(0xff))
+            self.put(lane, self.cycle_at(lane, PRIMER_NS), trailer_word(0xff))
+
+    def pulse(self, signal, start, end):
+        self.resets.append((start, signal, 0))
+        self.resets.append((end, signal, 1))
+
+    # output
+
+    def write_files(self, folder):
+        if os.path.exists(folder):
+            shutil.rmtree(folder)
+        os.makedirs(folder)
+        banner = '# generated by %s, run %s\n' % (GENERATOR, self.name)
+
+        def emit(name, lines):
+            with open(os.path.join(folder, name), 'w') as handle:
+                handle.write(banner)
+                for line in lines:
+                    handle.write(line + '\n')
+
+        for lane in range(8):
+            emit('link%d.txt' % lane, ['%d %08x' % (cycle, word)
+                                      for cycle, word in sorted(self.links[lane].items())])
+        emit('cmd.txt', ['%d %08x' % entry for entry in self.commands])
+        emit('resets.txt', ['%s %s %d' % (number(time), signal, level)
+                            for time, signal, level in sorted(self.resets)])
+        emit('ready.txt', ['%s %d' % (number(time), level) for time, level in sorted(self.ready)])
+
+        def emit_run(end_ns, check):
+            emit('run.txt', [
+                'cclk_ps %d' % round(CCLK_NS * 1000),
+                'lclk_ps %s' % ' '.join(number(p) for p in self.lclk_ps),
+                'lclk_phase_ps %s' % ' '.join('%d' % p for p in self.phase_ps),
+                'txclk_ps %s' % number(self.txclk_ps),
+                'end_ns %d' % end_ns,
+                'check %s' % check,
+                'figure %s' % self.figure,
+            ])
+
+        emit_run(0, self.check)
+        stimulus = Stimulus.load(folder)
+        try:
+            self.model = Model(stimulus).run()
+        except Ambiguous as problem:
+            raise SystemExit('%s: %s' % (self.name, problem))
+        last = max([stimulus.word_time(lane, cycle) for lane in range(8)
+                    for cycle, _ in stimulus.links[lane]]
+                   + [cycle * CCLK_NS for cycle, _ in stimulus.commands]
+                   + [time for time, _, _ in stimulus.resets]
+                   + [time for time, _ in stimulus.ready] + [0.0])
+        self.end_ns = int(math.ceil(max(self.model.end_ns, last) / 100.0) * 100 + 200)
+        self.end_ns = max(self.end_ns, self.min_end_ns)
+        check = self.check
+        if check == 'reset' and not any(event.optional for event in self.model.events):
+            check = 'exact'
+        self.check = check
+        emit_run(self.end_ns, check)
+        emit('expect.txt', self.model.expect_lines())
+
+
+def number(value):
+    if float(value).is_integer():
+        return '%d' % value
+    return ('%.3f' % value).rstrip('0').rstrip('.')
+
+
+# --------------------------------------------------------------------------
+# Hit patterns
+# --------------------------------------------------------------------------
+
+def blob(rng, col, row, size, rows=3, width=8):
+    pixels = {(col, row)}
+    steps = [(1, 0), (-1, 0), (0, 1), (1, 1), (-1, 1), (0, -1), (1, -1), (-1, -1)]
+    while len(pixels) < size:
+        c, r = rng.choice(sorted(pixels))
+        dc, dr = rng.choice(steps)
+        c, r = c + dc, r + dr
+        if 0 <= c <= 511 and row <= r < row + rows and r <= 511 and abs(c - col) < width:
+            pixels.add((c, r))
+    return pixels
+
+
+def tag_hits(rng, pixels, tot=None):
+    return [(c, r, rng.randrange(1, 32) if tot is None else tot)
+            for r, c in sorted((r, c) for c, r in pixels)]
+
+
+def words_of(hits, tag, trailer=True):
+    words = [hit_word(c, r, t, tag) for c, r, t in hits]
+    if trailer:
+        words.append(trailer_word(tag))
+    return words
+
+
+def random_tag_pixels(rng, clusters, sizes, rows=3):
+    pixels = set()
+    for _ in range(clusters):
+        size = rng.choice(sizes)
+        col = rng.randrange(8, 504)
+        row = rng.randrange(0, 509)
+        pixels |= blob(rng, col, row, size, rows=rows)
+    return pixels
+
+
+def steady_traffic(case, lanes, start, stop, clusters, sizes, spacing=1, lead=1):
+    """Per-lane tags of random clusters, each sent after its bunch and well before its close."""
+    rng = case.random
+    cursor = {lane: start for lane in lanes}
+    first = case.bunch_at(start) + 1
+    last = case.bunch_at(stop)
+    for tag in range(first, last):
+        for lane in lanes:
+            count = rng.choice(clusters)
+            if not count:
+                continue
+            hits = tag_hits(rng, random_tag_pixels(rng, count, sizes))
+            earliest = max(cursor[lane], case.bunch_time(tag + lead))
+            need = (len(hits) + 1) * spacing * case.period(lane)
+            deadline = case.close_time(tag) - 2.5 * BUNCH_NS
+            while earliest + need > deadline and len(hits) > 1:
+                hits = hits[:len(hits) // 2]
+                need = (len(hits) + 1) * spacing * case.period(lane)
+            if earliest + need > deadline or earliest + need > stop:
+                continue
+            cursor[lane] = case.send(lane, earliest, words_of(hits, tag & 0xff), spacing)
+    return max(cursor.values())
+
+
+# --------------------------------------------------------------------------
+# Runs
+# --------------------------------------------------------------------------
+
+def run_workload():
+    case = Case('workload', seed=101)
+    case.startup()
+    end = steady_traffic(case, range(8), TRAFFIC_NS, TRAFFIC_NS + 80 * BUNCH_NS,
+                         clusters=[0, 1, 1, 1, 2, 2], sizes=[3, 4, 5, 6, 6, 7, 8, 9, 10])
+    case.write(600.0, TOP, 0x04, 0x5a5a0001)
+    case.read(1200.0, TOP, 0x04)
+    case.read(end + 50.0, 0, 0x05)
+    return case
+
+
+def run_backlog():
+    case = Case('backlog', seed=202, figure='hits_per_cycle', lclk_ps=800)
+    case.startup()
+    for lane in range(8):
+        case.read(180.0 + 45 * lane, lane, 0x05)
+
+    start = 700.0
+    words_per_lane = 2400
+    rng = case.random
+    stop_times = []
+    for lane in range(8):
+        # one word in every cclk period on average, from a faster lclk
+        period = case.period(lane)
+        first = case.cycle_at(lane, start)
+        offsets = []
+        cycle = first
+        while len(offsets) < words_per_lane:
+            time_now = case.sample_time(lane, cycle) - case.sample_time(lane, first)
+            time_next = time_now + period
+            if math.floor(time_next / CCLK_NS) > math.floor(time_now / CCLK_NS):
+                offsets.append(cycle)
+            cycle += 1
+
+        stream = []
+        index = 0
+        r3_done = False
+        while index < words_per_lane:
+            time = case.sample_time(lane, offsets[index])
+            tag = case.bunch_at(time)
+            budget = min(words_per_lane - index, 28)
+            if not r3_done and time > start + 600.0:
+                hits = [(c, 7, 1 + (c % 31)) for c in range(0, 128, 2)]
+                hits += [(c, 8, 1 + (c % 29)) for c in range(1, 128, 4)]
+                r3_done = True
+            else:
+                hits = []
+                pixels = set()
+                while len(pixels) < budget - 1:
+                    size = rng.randrange(12, 28)
+                    pixels |= blob(rng, rng.randrange(20, 490), rng.randrange(0, 500), size,
+                                   rows=4, width=6)
+                hits = tag_hits(rng, pixels)[:budget - 1]
+            if index + len(hits) + 1 > words_per_lane:
+                hits = hits[:words_per_lane - index - 1]
+            words = words_of(hits, tag & 0xff)
+            for word in words:
+                case.put(lane, offsets[index], word)
+                index += 1
+            stream.append(tag)
+        stop_times.append(case.sample_time(lane, offsets[-1]))
+    after = max(stop_times) + 150.0
+    for lane in range(8):
+        case.read(after + 45 * lane, lane, 0x05)
+    return case
+
+
+def run_idle():
+    case = Case('idle', seed=303)
+    case.resets.append((CORE_RELEASE_NS, 'cclk_rst_n', 1))
+    for lane in range(8):
+        case.resets.append((LINK_RELEASE_NS, 'lclk%d_rst_n' % lane, 1))
+    case.resets.append((LINK_RELEASE_NS, 'txclk_rst_n', 1))
+    case.min_end_ns = 2000
+    return case
+
+
+def run_reset_cclk():
+    case = Case('reset_cclk', seed=404, check='reset')
+    case.startup()
+    case.set_latency(60.0, 12)
+    case.write(100.0, TOP, 0x04, 0x0badcafe)
+    case.write(160.0, 1, 0x01, 0x01000020)
+
+    # traffic, and one large event on the output when the reset comes
+    big = case.bunch_at(700.0) + 1
+    for lane in range(4):
+        hits = [(c, 40 + 3 * lane, 5) for c in range(0, 200, 2)][:60 - 8 * lane]
+        case.send(lane, case.bunch_time(big) + 5.0, words_of(hits, big & 0xff))
+    commit = case.close_time(big)
+    assert_ns = int(commit + 120)
+    steady_traffic(case, [4, 5, 6, 7], TRAFFIC_NS, assert_ns - 100.0,
+                   clusters=[1, 1, 2], sizes=[3, 4, 5, 6])
+    for time in range(int(commit) - 60, assert_ns + 400, 23):
+        case.ready.append((time, 1 if (time // 23) % 3 == 0 else 0))
+    case.ready.append((assert_ns + 400, 1))
+    release_ns = assert_ns + 60
+    case.pulse('cclk_rst_n', assert_ns, release_ns)
+
+    # words offered across the reset are trailers of no tag in progress
+    for lane in range(8):
+        time = assert_ns + 10.0
+        while time < release_ns + 24 * case.period(lane) + 40.0:
+            case.send(lane, time, [trailer_word(0xee)])
+            time += 4 * case.period(lane)
+
+    # the bunch counter restarts from zero at the release
+    case.anchors.append((release_ns + 4 * CCLK_NS, 1024))
+    case.latency = 8
+    after = release_ns + CCLK_NS
+    case.read(after, TOP, 0x04)
+    case.read(after + 40.0, TOP, 0x01)
+    case.read(after + 80.0, 1, 0x01)
+    case.read(after + 300.0, 2, 0x03)
+    restart = release_ns + 24 * 3.125 + 80.0
+    end = steady_traffic(case, range(8), restart, restart + 24 * BUNCH_NS,
+                         clusters=[0, 1, 1, 2], sizes=[2, 3, 4, 6, 8])
+    case.read(end + 300.0, 2, 0x03)
+    return case
+
+
+def run_reset_lclk():
+    case = Case('reset_lclk', seed=505)
+    case.startup()
+    case.set_latency(60.0, 20)
+    rng = case.random
+    steady_traffic(case, [0, 1, 2, 4, 6, 7], TRAFFIC_NS, TRAFFIC_NS + 40 * BUNCH_NS,
+                   clusters=[0, 1, 1, 2], sizes=[2, 3, 4, 5, 6])
+
+    # lane 3: a tag in progress across its link reset, after 12 words so
+    # that the FIFO pointers stand at 13 with the primer
+    tag = case.bunch_at(300.0)
+    first = [(10 + 4 * i, 20, 3 + i) for i in range(12)]
+    time = case.send(3, case.bunch_time(tag) + 3.0, words_of(first, tag & 0xff, trailer=False))
+    assert_ns = int(time + 30.0)
+    release_ns = assert_ns + 40
+    case.pulse('lclk3_rst_n', assert_ns, release_ns)
+    case.send(3, assert_ns + 10.0, [hit_word(90, 20, 4, tag)])
+    edge = case.cycle_at(3, release_ns)
+    case.put(3, edge - 1, hit_word(91, 20, 4, tag))
+    case.put(3, edge, hit_word(92, 20, 4, tag))
+    later = [(10 + 4 * i, 21, 7) for i in range(6)] + [(200, 30, 9), (201, 31, 9)]
+    case.send(3, release_ns + 26 * case.period(3) + 5.0, words_of(later, tag & 0xff))
+
+    # lane 5: traffic, idle, then a link reset of the idle lane
+    first_tag = case.bunch_at(200.0)
+    end = case.send(5, case.bunch_time(first_tag) + 2.0,
+                    words_of(tag_hits(rng, blob(rng, 300, 100, 6)), first_tag & 0xff))
+    for extra in range(1, 4):
+        end = case.send(5, max(end, case.bunch_time(first_tag + extra) + 2.0),
+                        words_of(tag_hits(rng, blob(rng, 100 + 40 * extra, 200, 5)),
+                                 (first_tag + extra) & 0xff))
+    idle_assert = int(end + 200.0)
+    idle_release = idle_assert + 30
+    case.pulse('lclk5_rst_n', idle_assert, idle_release)
+    resume = idle_release + 300.0
+    tag5 = case.bunch_at(resume) - 1
+    case.send(5, resume, words_of(tag_hits(rng, blob(rng, 250, 300, 7)), tag5 & 0xff))
+    tag5b = tag5 + 3
+    case.send(5, case.bunch_time(tag5b) + 3.0,
+              words_of(tag_hits(rng, blob(rng, 50, 60, 4)), tag5b & 0xff))
+
+    # link reset of lane 0 with the whole block idle
+    stop = case.close_time(tag5b) + 400.0
+    case.pulse('lclk0_rst_n', int(stop), int(stop) + 30)
+    quiet_tag = case.bunch_at(stop + 300.0)
+    case.send(0, stop + 300.0, words_of([(400, 400, 12)], quiet_tag & 0xff))
+    stop = case.close_time(quiet_tag) + 300.0
+    for lane in (0, 3, 5):
+        case.read(stop + 50.0 * lane, lane, 0x03)
+    return case
+
+
+def run_reset_txclk():
+    case = Case('reset_txclk', seed=606, check='reset')
+    case.startup()
+    case.set_latency(60.0, 16)
+    steady_traffic(case, [4, 5, 6, 7], TRAFFIC_NS, TRAFFIC_NS + 36 * BUNCH_NS,
+                   clusters=[0, 1, 1, 2], sizes=[2, 3, 4, 5, 6])
+
+    # a large event is on the output when the reset comes
+    big = case.bunch_at(300.0)
+    for lane in range(4):
+        hits = [(c, 100 + 3 * lane, 7) for c in range(0, 160, 2)]
+        case.send(lane, case.bunch_time(big) + 2.0, words_of(hits, big & 0xff))
+    assert_ns = int(case.close_time(big) + 150)
+    release_ns = assert_ns + 80
+    case.pulse('txclk_rst_n', assert_ns, release_ns)
+    case.ready.append((assert_ns, 0))
+    case.ready.append((release_ns, 1))
+    case.read(assert_ns + 20.0, TOP, 0x00)
+
+    # idle output reset once everything has left
+    quiet = case.close_time(case.bunch_at(TRAFFIC_NS + 36 * BUNCH_NS)) + 900.0
+    case.pulse('txclk_rst_n', int(quiet), int(quiet) + 40)
+    tag = case.bunch_at(quiet + 200.0)
+    case.send(2, quiet + 200.0, words_of([(5, 5, 5), (6, 6, 6)], tag & 0xff))
+    case.read(quiet + 250.0, TOP, 0x04)
+    return case
+
+
+def run_trunc_table():
+    case = Case('trunc_table', seed=707)
+    case.startup()
+    case.set_latency(60.0, 60)
+    rng = case.random
+    t0 = 200.0
+
+    # lane 0: 200 isolated hits of one tag in one row
+    tag_a = case.bunch_at(t0)
+    hits = [(c, 100, 1 + (c % 31)) for c in range(0, 400, 2)]
+    case.send(0, t0, words_of(hits, tag_a & 0xff))
+
+    # lane 1: a full table, then a tag whose only hit is dropped
+    tag_b = case.bunch_at(t0) - 6
+    hits = [(c, 50, 3) for c in range(0, 256, 2)]
+    end = case.send(1, t0, words_of(hits, tag_b & 0xff, trailer=False))
+    tag_u = tag_b + 1
+    case.send(1, end + 5.0, [hit_word(400, 300, 9, tag_u)])
+
+    # lane 2: a large tag while the other lanes run at moderate load
+    tag_c = case.bunch_at(t0) - 2
+    pixels = set()
+    for index in range(64):
+        pixels |= {(8 * (index % 32) + 2, 10 + 4 * (index // 32)),
+                   (8 * (index % 32) + 3, 11 + 4 * (index // 32))}
+    case.send(2, t0, words_of(tag_hits(rng, pixels), tag_c & 0xff))
+    for lane in (3, 7):
+        time = t0
+        for tag in range(tag_c + 1, tag_c + 28):
+            time = max(time, case.bunch_time(tag) + 1.0)
+            time = case.send(lane, time, words_of(tag_hits(rng, blob(rng, 60 + 10 * (tag % 30),
+                                                                     20, 3)), tag & 0xff))
+
+    # lane 4: a trailer closing 100 clusters, then 16 short tags
+    tag_d = case.bunch_at(t0) - 36
+    hits = [(c, 200 + 2 * (c // 200), 4) for c in range(0, 400, 4)][:100]
+    hits = sorted(hits, key=lambda h: (h[1], h[0]))
+    end = case.send(4, t0, words_of(hits, tag_d & 0xff))
+    for tag in range(tag_d + 1, tag_d + 17):
+        end = case.send(4, end, words_of([(tag % 500, 5, 2)], tag & 0xff))
+
+    # lane 5: a 300-hit cluster with saturating charge and count
+    tag_e = case.bunch_at(t0) - 10
+    hits = [(c, r, 31) for r in range(200, 220) for c in range(300, 315)]
+    case.send(5, t0, words_of(hits, tag_e & 0xff))
+
+    # lane 6: a late hit while the lane still sends its tag
+    tag_f = case.bunch_at(t0) - 40
+    hits = [(c, 70, 6) for c in range(0, 240, 2)]
+    case.send(6, t0, words_of(hits, tag_f & 0xff, trailer=False))
+    close_f = case.close_time(tag_f)
+    case.send(6, close_f + 35 * CCLK_NS, [hit_word(500, 500, 1, tag_f)])
+
+    # counters, then the same tag number 256 bunches after the dropped hit
+    settle = case.close_time(tag_a) + 3000.0
+    for lane, address in ((0, 0x04), (1, 0x04), (6, 0x04), (0, 0x03), (2, 0x04)):
+        case.read(settle, lane, address)
+        settle += 60.0
+    case.set_latency(settle, 8)
+    settle += 60.0
+    now = case.bunch_at(settle)
+    target = tag_u + 256 - 6 + case.latency
+    while target - now > 0:
+        step = min(60, target - now)
+        now = case.set_bunch(settle, (now + step) & 0xff)
+        settle += 60.0
+    again = tag_u + 256
+    case.send(1, settle + 60.0, words_of([(400, 300, 9), (401, 300, 8)], again & 0xff))
+    case.send(0, settle + 60.0, words_of([(10, 10, 1)], again & 0xff))
+    case.read(case.close_time(again) + 400.0, 1, 0x04)
+    return case
+
+
+def run_trunc_buffer():
+    case = Case('trunc_buffer', seed=808, check='buffer')
+    case.startup()
+    case.set_latency(60.0, 127)
+    t0 = 200.0
+
+    # one tag larger than the packet buffer, built while the tree drains it
+    tag = case.bunch_at(t0) - 4
+    for lane in range(8):
+        hits = []
+        for row in range(0, 28, 2):
+            hits += [(c, row + 100 * (lane % 2), 1 + lane) for c in range(lane % 2, 40, 2)]
+        words = words_of(hits[:280], tag & 0xff, trailer=False)
+        if lane == 7:
+            words.append(hit_word(500, 0, 3, tag))
+        words.append(trailer_word(tag))
+        end = case.send(lane, t0, words, spacing=2)
+    close = end + 200.0
+    case.set_latency(close, 8)
+
+    # buffer filled with out_ready held low behind it
+    case.ready.append((int(close + 300.0), 0))
+    fill = close + 1150.0
+    for bunch in range(case.bunch_at(fill) + 1, case.bunch_at(fill) + 9):
+        for lane in range(8):
+            hits = [(60 * k + 3 * lane, 2 * k + (bunch % 5), 5) for k in range(7)]
+            case.send(lane, case.bunch_time(bunch) + 1.0, words_of(hits, bunch & 0xff))
+    release = close + 1700.0
+    case.ready.append((int(release), 1))
+    case.read(release + 300.0, TOP, 0x03)
+    return case
+
+
+def run_config():
+    case = Case('config', seed=909)
+    lanes = [0, 1, 2, 4, 6, 7]
+    case.write(CORE_RELEASE_NS + 10.0, 3, 0x00, 0)
+    case.startup(lanes)
+
+    # lane 3 disabled and offered traffic, lane 5 silent
+    steady_traffic(case, [3, 6, 7], TRAFFIC_NS, TRAFFIC_NS + 80 * BUNCH_NS,
+                   clusters=[0, 1, 1, 2], sizes=[2, 3, 4, 5])
+
+    # lane 2: column and row limits
+    case.write(200.0, 2, 0x01, 0xff000010)
+    case.write(260.0, 2, 0x02, 0x00c80020)
+    tag2 = case.bunch_at(500.0)
+    hits = [(15, 31, 1), (16, 32, 2), (17, 33, 3), (255, 200, 4), (256, 200, 5), (257, 200, 6),
+            (100, 201, 7), (50, 100, 8), (51, 101, 9)]
+    hits = sorted(hits, key=lambda h: (h[1], h[0]))
+    case.send(2, case.bunch_time(tag2) + 1.0, words_of(hits, tag2 & 0xff))
+
+    # lane 1: a mask entry written between two tags
+    tag1 = case.bunch_at(350.0)
+    pattern = [(39, 49, 2), (40, 50, 3), (41, 51, 4)]
+    case.send(1, case.bunch_time(tag1) + 2.0, words_of(pattern, tag1 & 0xff))
+    write_time = case.bunch_time(tag1) + 150.0
+    case.write(write_time, 1, 0x40, 0x80000000 | (50 << 16) | 40)
+    tag1b = case.bunch_at(write_time + 250.0)
+    case.send(1, write_time + 250.0, words_of(pattern, tag1b & 0xff))
+
+    # lane 4: disabled in traffic, words dropped, enabled again
+    tag4 = case.bunch_at(600.0)
+    case.send(4, case.bunch_time(tag4) + 1.0,
+              words_of([(300, 300, 4), (301, 301, 5)], tag4 & 0xff, trailer=False))
+    off = case.bunch_time(tag4) + 60.0
+    case.write(off, 4, 0x00, 0)
+    case.send(4, off + 150.0, words_of([(302, 302, 6), (100, 400, 6)], tag4 & 0xff))
+    on = off + 250.0
+    case.write(on, 4, 0x00, 0xffffffff)
+    tag4b = case.bunch_at(on + 150.0)
+    case.send(4, on + 150.0, words_of([(7, 8, 9), (8, 8, 9)], tag4b & 0xff))
+
+    # back-to-back mask writes and their readback
+    t = 1300.0
+    values = [0x80000000 | (r << 16) | c for r, c in
+              ((30, 20), (31, 22), (511, 511), (0, 0), (100, 200), (7, 7), (8, 9), (300, 1))]
+    for index, value in enumerate(values):
+        case.write(t, 0, 0x40 + index, value)
+    for index in range(len(values)):
+        case.read(t, 0, 0x40 + index)
+    case.write(t, 0, 0x48, 0x7fffffff)
+    case.read(t, 0, 0x48)
+    case.read(t, 1, 0x40)
+    case.read(t, 2, 0x01)
+    case.read(t, 2, 0x02)
+
+    # lane 0: hits on masked pixels
+    tag = case.bunch_at(2400.0)
+    hits = [(19, 30, 3), (20, 30, 4), (21, 30, 5), (22, 31, 6), (0, 0, 8), (1, 1, 9),
+            (511, 511, 7)]
+    hits = sorted(hits, key=lambda h: (h[1], h[0]))
+    case.send(0, case.bunch_time(tag) + 2.0, words_of(hits, tag & 0xff))
+
+    # every register, and unknown opcode, unit and address
+    t = 2600.0
+    for address in (0x00, 0x01, 0x02, 0x03, 0x04, 0x05, 0x06, 0x3f, 0x70, 0xff):
+        case.read(t, 6, address)
+    case.write(t, 6, 0x3f, 0x12345678)
+    for address in (0x00, 0x01, 0x02, 0x03, 0x04, 0x05, 0xff):
+        case.read(t, TOP, address)
+    case.write(t, TOP, 0x04, 0xcafef00d)
+    case.read(t, TOP, 0x04)
+    case.command(t, [case.header(0x3, 2, 0x00)])
+    case.command(t, [case.header(0xf, TOP, 0x01)])
+    case.command(t, [case.header(0x1, 9, 0x00), 0xffffffff])
+    case.command(t, [case.header(0x2, 15, 0x04)])
+    case.read(t, 2, 0x00)
+    case.write(t, 7, 0x00, 0xfffffffe)
+    case.write(t, 7, 0x00, 0x00000001)
+
+    done = case.close_time(case.bunch_at(TRAFFIC_NS + 80 * BUNCH_NS)) + 500.0
+    for lane in range(8):
+        case.read(done, lane, 0x03)
+        case.read(done, lane, 0x04)
+    case.write(done, TOP, 0x01, 0xffffff88)
+    case.write(done, TOP, 0x01, 0)
+    return case
+
+
+def run_tags():
+    case = Case('tags', seed=1010)
+    case.startup()
+    rng = case.random
+    case.set_latency(60.0, 16)
+    case.set_bunch(100.0, 236)
+    t0 = 250.0
+    now = case.bunch_at(t0)
+
+    # lanes starting at different tags, across the wrap
+    for lane in (3, 4, 5, 7):
+        time = case.bunch_time(now + 2 * lane - 4)
+        for tag in range(now + 2 * lane - 4, now + 2 * lane + 20, 2):
+            time = max(time, case.bunch_time(tag) + 1.0)
+            time = case.send(lane, time, words_of(tag_hits(rng, blob(rng, 30 * lane, 5 * lane, 4)),
+                                                  tag & 0xff))
+
+    # lane 0: row order broken, then a column repeated
+    tag = now + 1
+    hits = [(10, 10, 1), (12, 10, 2), (11, 10, 3), (10, 11, 4), (40, 9, 5), (41, 9, 6)]
+    case.send(0, case.bunch_time(tag) + 1.0, words_of(hits, tag & 0xff))
+
+    # lane 1: tag jump without a trailer, trailer of a tag not in progress
+    tag = now + 2
+    case.send(1, case.bunch_time(tag) + 1.0,
+              words_of([(100, 100, 1), (101, 101, 2)], tag & 0xff, trailer=False)
+              + [hit_word(50, 50, 3, tag + 5), trailer_word(tag + 9), hit_word(51, 51, 4, tag + 5),
+                 trailer_word(tag + 5)])
+
+    # lane 2: trailer lost to a link reset, the next tag marked
+    tag = now + 3
+    end = case.send(2, case.bunch_time(tag) + 1.0,
+                    words_of([(200, 200, 8), (201, 200, 8), (300, 301, 8)], tag & 0xff, trailer=False))
+    assert_ns = int(end + 40.0)
+    case.pulse('lclk2_rst_n', assert_ns, assert_ns + 30)
+    case.send(2, assert_ns + 10.0, [trailer_word(tag)])
+    case.send(2, assert_ns + 30 + 30 * 3.125,
+              words_of([(5, 400, 3), (6, 400, 3)], (tag + 3) & 0xff))
+
+    # all eight lanes in one tag at the same pixels
+    common = now + 12
+    for lane in range(8):
+        case.send(lane, case.bunch_time(common) + 10.0, words_of([(10, 20, 5), (11, 20, 6)], common & 0xff))
+
+    # lane 0 holds open clusters of T while lane 1 offers T+1
+    tag = now + 20
+    hits = [(c, 60, 2) for c in range(0, 120, 2)]
+    case.send(0, case.bunch_time(tag) + 1.0, words_of(hits, tag & 0xff, trailer=False))
+    case.send(1, case.bunch_time(tag + 1) + 1.0, words_of([(77, 77, 7)], (tag + 1) & 0xff))
+
+    # lane 6: a late hit long after its tag closed
+    late = now + 4
+    case.send(6, case.bunch_time(late) + 1.0, words_of([(9, 9, 9)], late & 0xff))
+    case.send(6, case.close_time(late) + 14 * BUNCH_NS, [hit_word(9, 10, 9, late & 0xff)])
+
+    # same tag again after an implied end
+    tag = now + 26
+    hits = [(300, 300, 1), (301, 301, 1), (299, 300, 2), (300, 301, 3)]
+    case.send(6, case.bunch_time(tag) + 1.0, words_of(hits, tag & 0xff))
+
+    stop = case.close_time(now + 30) + 300.0
+    for lane in (0, 1, 2, 6):
+        case.read(stop + 60.0 * lane, lane, 0x04)
+    case.read(stop + 500.0, 2, 0x03)
+    return case
+
+
+def run_patterns():
+    case = Case('patterns', seed=1111, lclk_ps=850)
+    case.startup()
+    patterns = []
+
+    # every field at its maximum
+    patterns.append([(511, 511, 31)])
+    patterns.append([(0, 0, 0), (511, 0, 31), (0, 511, 31), (511, 511, 31)])
+
+    # row end of the label words
+    patterns.append([(10, 5, 1), (12, 5, 2), (11, 6, 3)])
+    for left in (62, 126, 254, 508):
+        patterns.append([(left, 5, 1), (left + 2, 5, 2), (left + 1, 6, 3)])
+    patterns.append([(1, 5, 1), (3, 5, 2), (2, 6, 3), (0, 7, 4), (4, 7, 5)])
+
+    # merged label reused
+    patterns.append([(8, 1, 1), (9, 1, 2), (40, 1, 3), (7, 2, 4)])
+    patterns.append([(8, 0, 1), (10, 0, 1), (9, 1, 2), (40, 1, 3), (7, 2, 4), (41, 2, 5)])
+    patterns.append([(8, 0, 1), (10, 0, 1), (9, 1, 2), (30, 1, 3), (7, 2, 4), (31, 3, 5),
+                     (9, 3, 6)])
+
+    # four hits each touching a cluster above, then one below
+    patterns.append([(0, 9, 1), (2, 9, 1), (4, 9, 1), (6, 9, 1),
+                     (0, 10, 2), (2, 10, 2), (4, 10, 2), (6, 10, 2), (2, 11, 3)])
+    patterns.append([(1, 9, 1), (3, 9, 1), (5, 9, 1), (7, 9, 1),
+                     (0, 10, 2), (2, 10, 2), (4, 10, 2), (6, 10, 2), (2, 11, 3)])
+    patterns.append([(101, 9, 1), (105, 9, 1), (109, 9, 1), (113, 9, 1),
+                     (100, 10, 2), (104, 10, 2), (108, 10, 2), (112, 10, 2), (104, 11, 3)])
+
+    # V, U, diagonal and staircase merges
+    patterns.append([(10, 20, 1), (20, 20, 1), (11, 21, 1), (19, 21, 1), (12, 22, 1), (18, 22, 1),
+                     (13, 23, 1), (17, 23, 1), (14, 24, 1), (16, 24, 1), (15, 25, 1)])
+    patterns.append([(30, 20, 2), (36, 20, 2), (30, 21, 2), (36, 21, 2), (30, 22, 2),
+                     (36, 22, 2)] + [(c, 23, 2) for c in range(30, 37)])
+    patterns.append([(50 + k, 30 + k, 3) for k in range(16)])
+    patterns.append([(90 - k, 30 + k, 3) for k in range(16)])
+    patterns.append([(200 + 2 * k, 40, 1) for k in range(8)] + [(201 + 2 * k, 41, 2)
+                                                                for k in range(7)])
+    patterns.append([(300, 50, 1), (310, 50, 1), (320, 50, 1), (301, 51, 1), (311, 51, 1),
+                     (321, 51, 1)])
+
+    # two separate clusters in alternating columns of one row pair
+    patterns.append([(c, 60, 4) for c in range(0, 24, 3)] + [(c, 61, 4) for c in range(2, 24, 3)])
+    patterns.append([(c, 62, 4) for c in range(0, 30)])
+    patterns.append([(c, 63, 4) for c in range(0, 30, 2)] + [(c, 65, 4) for c in range(1, 30, 2)])
+
+    time = 200.0
+    lane = 0
+    for pattern in patterns:
+        tag = case.bunch_at(time)
+        words = words_of(sorted(pattern, key=lambda h: (h[1], h[0])), tag & 0xff)
+        case.send(lane, time + 1.0, words)
+        lane = (lane + 1) % 8
+        if lane == 0:
+            time += BUNCH_NS * 1.5
+    return case
+
+
+def run_backpressure():
+    case = Case('backpressure', seed=1212)
+    case.startup()
+    end = steady_traffic(case, range(8), TRAFFIC_NS, TRAFFIC_NS + 50 * BUNCH_NS,
+                         clusters=[0, 1, 1, 1], sizes=[2, 3, 4, 5])
+    rng = case.random
+    time = 300.0
+    level = 1
+    while time < end + 1500.0:
+        level ^= 1
+        case.ready.append((int(time), level))
+        time += rng.choice([3, 5, 8, 13, 20, 40, 70]) * (1.0 if level else 0.8)
+    case.ready.append((int(time), 1))
+    case.read(700.0, TOP, 0x00)
+    case.read(1400.0, 4, 0x00)
+    return case
+
+
+RUNS = [run_workload, run_backlog, run_idle, run_reset_cclk, run_reset_lclk, run_reset_txclk,
+        run_trunc_table, run_trunc_buffer, run_config, run_tags, run_patterns, run_backpressure]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('--out', default='tests/cases')
+    parser.add_argument('--only', nargs='*')
+    options = parser.parse_args()
+    print('%-14s %7s %7s %8s %8s %9s  %s' % ('run', 'words', 'events', 'records', 'replies',
+                                             'end_ns', 'check'))
+    for build in RUNS:
+        case = build()
+        if options.only and case.name not in options.only:
+            continue
+        case.write_files(os.path.join(options.out, case.name))
+        summary = case.model.summary()
+        print('%-14s %7d %7d %8d %8d %9d  %s' % (case.name, summary['words'], summary['events'],
+                                                 summary['records'], summary['replies'],
+                                                 case.end_ns, case.check))
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
