@@ -16,6 +16,10 @@ high. A bunch tag is 8 bits wide and wraps. Tag A is *at or before* tag B when
 from it. Every live tag in the block lies within 128 of the bunch counter,
 because CLOSE_LATENCY is below 128.
 
+Tags are compared by their offset from close_tag, taken in the range -128
+to 127, so that the comparison stays right across the wrap of the 8-bit tag.
+Every tag that a lane holds or sends lies within that range.
+
 Bit fields are written ``[msb:lsb]``. Reserved fields are written as zero and
 read as zero.
 
@@ -90,7 +94,8 @@ scan_out[3:0]            out  sclk        scan chain outputs
 
 done_tag, region_req and trunc_valid are valid in every cycle after reset,
 also while the regional clock is stopped. While the lane holds no work,
-done_tag equals close_tag.
+done_tag equals close_tag. cfg_rdata carries the register's value with
+cfg_done for a write as well as for a read, after the write.
 
 The top raises its access request for a lane at least two cclk cycles before
 it pulses cfg_valid and holds it until cfg_done, so the regional clock runs
@@ -131,17 +136,18 @@ word taken from the link FIFO is handled by the steps below, in this order.
    same row at a column not greater than the last hit's. The hit then becomes
    the first of a new tag in progress, with a new window, even when its tag
    is the same.
-4. A word with a loss mark (section 9) flags the tag that was in progress
-   before the word, and a marked hit also flags its own tag.
+4. A word with a loss mark (section 9) flags the tag in progress as left
+   by step 1, before the word, and a marked hit also flags its own tag.
 5. A hit outside the COLS or ROWS limits, or on a valid mask entry, is
-   dropped here without a flag or a count.
+   dropped here. The drop itself adds no flag and no count.
 6. A hit whose tag is at or before close_tag is *late*. It is dropped and
-   counted in LOST_HITS, and its tag is flagged only while done_tag is still
-   before it, because a complete event cannot be flagged any more.
-7. A hit that needs a new cluster while the cluster table is full is dropped,
    counted in LOST_HITS, and its tag is flagged.
+7. A hit that needs a new table entry while all 128 entries are in use is
+   dropped, counted in LOST_HITS, and its tag is flagged.
 
-Every flag is reported on trunc_tag (section 6). Steps 1 to 5 depend only on
+Every flag is reported on trunc_tag (section 6), but only while the lane's
+done_tag is still before the flagged tag, because a complete event cannot be
+flagged any more. Steps 1 to 5 depend only on
 the word stream, the configuration and close_tag, so they are the same for
 every timing of the link.
 
@@ -167,19 +173,24 @@ bits      field        content
 
 A cluster closes when a hit of its tag arrives two or more rows beyond its
 row_max, when its tag ends (trailer or implied end), or when close_tag
-reaches its tag. A closed cluster's record is sent once. A lane sends its
-records in tag order, and the order of records within one tag is free.
+reaches its tag. A closed cluster's record is sent once, and not before
+close_tag has reached its tag. A lane sends its records in tag order, and the
+order of records within one tag is free. Holding records until their tag is
+closed costs no latency, because no merge node can pass a record further
+before then, and it keeps a lane's output in order even when a link sends its
+tags out of order.
 
-A lane's cluster table holds 128 clusters, open or closed and not yet sent.
-A hit that would start a cluster while all 128 entries are in use is dropped,
-counted in LOST_HITS, and its tag is reported on trunc_tag. A hit that joins
-an existing cluster is never dropped for lack of space.
+A lane's cluster table has 128 entries. An entry is in use while it holds an
+open cluster, a closed cluster not yet sent, or a cluster absorbed by a merge
+and not yet folded. A hit that joins an existing cluster is never dropped for
+lack of space.
 
 6 Tag completion
 ================
 
 done_tag is the lane's promise that it will send no record with a tag at or
-before done_tag. It never moves backwards and never passes close_tag. Each
+before done_tag. It never passes close_tag and moves back only when close_tag
+does. Each
 merge node passes on the older of its two inputs' done tags, held back further
 while the node itself holds a record, so the root's done tag makes the same
 promise for the whole block. A merge node forwards a record of tag T from one
@@ -189,8 +200,14 @@ a free order.
 
 trunc_tag names every tag that lost work in the lane: hits dropped for a full
 table or as late, or link words dropped while the tag was in progress
-(section 9). Each tag is reported at most once per lane while it is live, and
-always before that lane's done_tag reaches it.
+(section 9). A tag is live in a lane from its first word until the lane's
+done_tag reaches it. Each tag is reported at most once per lane while it is
+live, and always before that lane's done_tag reaches it. The top takes every
+lane's report in the cycle after it is made, so a report always reaches the
+packet builder before the root's done tag reaches its tag.
+
+A tag whose every word was lost to a link loss is not flagged, because the
+lane cannot tell it from a tag without hits. LINK_LOSS counts the loss.
 
 7 Lane registers
 ================
@@ -211,7 +228,8 @@ address    name            acc  reset         content
 0x40+i     MASK\ *i*       rw   0             [31] valid, [24:16] row, [8:0] column
 =========  ==============  ===  ============  ==========================================
 
-The counters of LINK_LOSS and LOST_HITS saturate at 0xffff. Both fields of RATE
+The counters of LINK_LOSS and LOST_HITS saturate at 0xffff and are cleared
+only by the cclk reset. Both fields of RATE
 wrap, and they are counted only while the regional clock runs. A read of RATE
 returns both fields from the same cycle. There are MASK_ENTRIES mask entries
 (i = 0 to MASK_ENTRIES - 1), and MASK_ENTRIES is 32 in this build. Any
@@ -222,14 +240,16 @@ A hit is dropped without any flag or count when its column or row lies outside
 the COLS or ROWS limits, or when it matches a valid mask entry in both column
 and row. Dropped hits do not count as lost.
 
-A write to CTRL, COLS, ROWS or a mask entry applies to every word taken from
-the link FIFO after the access's cfg_done. A word taken earlier uses the old
-value. A command that follows the write's reply therefore sees the new value
-for every word that the link delivers after that reply.
+A write to COLS, ROWS or a mask entry applies to every word taken from the
+link FIFO in the cycles after the access's cfg_done cycle. A word taken
+earlier uses the old value.
 
-While the lane is disabled, its link words are dropped at the FIFO's write
-side, and the drop marks the next word accepted after the lane is enabled
-again. Clusters already open close as usual.
+The lane enable of CTRL acts at the FIFO's write side, within 4 lclk cycles
+after cfg_done. While the lane is disabled its link words are dropped there,
+and the drop marks the next word taken after the lane is enabled again. Words
+already in the FIFO, and clusters already open, are handled as usual. A
+command that follows the write's reply therefore sees the new configuration
+for every word that the link delivers after that reply.
 
 8 Command stream
 ================
@@ -251,8 +271,10 @@ A write carries one more word, the data. A read carries none. A header with
 any other opcode, or a unit above 8, is answered with status 1 or 2, and
 nothing is written. The data word of a write to an unknown unit is consumed.
 
-cmd_ready is low during cclk reset, from the last word of a command until its
-reply is queued, and while the reply queue is full. The reply queue holds 4
+cmd_ready is low during cclk reset, from the cycle after the last word of a
+command is transferred until its reply is queued, and while the reply queue
+is full. A reply waits for room in the packet buffer and is never dropped, so
+a full buffer holds back the command stream. The reply queue holds 4
 replies. Commands are executed in arrival order, one at a time, and every
 command gets exactly one reply.
 
@@ -273,9 +295,10 @@ address    name            acc  reset         content
 A write of 0 to CLOSE_LATENCY is stored as 1. The bunch counter advances by
 one every 28 cclk cycles, and close_tag is the bunch counter less
 CLOSE_LATENCY, modulo 256. A write of BUNCH or CLOSE_LATENCY moves close_tag
-at once, and may move it back. Done tags never move back, so they wait until
-close_tag passes them again. Both registers are meant to be written while no
-link carries traffic.
+at once, and may move it back. A done tag never passes close_tag, so it moves
+back with it, and a record of a tag that the packet builder has already
+finished is then dropped and counted (section 10). Both registers are meant
+to be written while no link carries traffic.
 
 9 Link input, FIFO and losses
 =============================
@@ -283,21 +306,24 @@ link carries traffic.
 The link FIFO holds 16 words. A word is taken into it at an lclk edge when
 link_valid is high, the FIFO is not full, both of its sides are out of reset
 and the lane is enabled. Otherwise the word is dropped. The first word taken
-after one or more drops carries a loss mark. When the lane takes a marked word
-from the FIFO, it counts it in LINK_LOSS and reports as truncated the tag in
-progress and, for a hit of another tag, the marked word's own tag.
+after one or more drops, or after an lclk reset, carries a loss mark. When
+the lane takes a marked word from the FIFO, it counts it in LINK_LOSS and
+flags tags as step 4 of section 4 says.
 
 The FIFO is reset as a unit. A reset of either side, lclk_rst_n or
-cclk_rst_n, empties the FIFO. The read side shows it empty and the write side
-drops words until both sides are out of reset and each has seen the other
-side's pointers cleared. A reset of lclk alone raises region_req, so the
-read side clears its pointers on a running regional clock even in an idle
-lane.
+cclk_rst_n, starts a handshake. The other side stops, the read side shows the
+FIFO empty and the write side drops words, and both pointers and their
+synchronized copies are cleared before either side resumes. Each side
+resumes only after it has seen the other side's acknowledgement on a running
+clock. A reset of lclk alone raises region_req, so the read side clears its
+pointers on a running regional clock even in an idle lane. Every reset must
+be held for at least 4 cycles of its own clock.
 
 A word offered while lclk_rst_n is low, or in the first two lclk cycles after
 it rises, is always dropped. A word offered 24 or more lclk cycles after
 lclk_rst_n rises, with cclk running and out of reset, is taken if the FIFO
-has room. A region that was stopped opens within five cclk cycles after its
+has room. After a cclk reset alone the same holds from 24 lclk cycles plus
+40 cclk cycles after cclk_rst_n rises. A region that was stopped opens within five cclk cycles after its
 FIFO goes non-empty.
 
 10 Output stream
@@ -352,9 +378,13 @@ An event is made for each tag that has one or more records, or that a lane
 reported as truncated. A tag with neither makes no event. lane_trunc is set
 when any lane reported the tag on trunc_tag. buffer_trunc is set when records
 were stopped because the packet buffer was full. An event that cannot reserve
-its first and last buffer words when it starts is lost, and the count of lost
-events since the previous event header stands in the next event's header and
-in LOST_EVENTS. A lost zero-record event counts too.
+its first and last buffer words when it starts is lost, and stays lost until
+the root's done tag reaches its tag, so its later records are dropped. The
+count of lost events since the previous event header stands in the next
+event header written and in LOST_EVENTS. It saturates at 0xffff, and reply
+headers leave it alone. A lost zero-record event counts too. A record whose
+tag the builder has already finished (which only a write that moves close_tag
+back can cause) is dropped and counted as a lost event.
 
 Events leave in tag order. A reply leaves between two packets, after its
 command has executed. The order of a reply against the events around it is
@@ -370,7 +400,8 @@ or its truncation flag reaches the builder. Records are admitted while the
 buffer keeps room for the event's remaining words, and the rest are dropped
 with buffer_trunc set. An event becomes readable only when its header is
 written, after the root's done tag has reached its tag. Packets are read in
-the order they were written.
+the order they were written. A packet's buffer words are freed only when the
+txclk side has sent its last word.
 
 The output FIFO carries 128-bit buffer words to the txclk side, which sends
 the low half first.
@@ -389,15 +420,16 @@ reset           effect
 cclk_rst_n      Every cclk register, the lanes' included, returns to its reset value, and
                 every regional clock gate is held open. Open clusters, events and replies
                 are lost. Every link FIFO and the output FIFO are emptied. cmd_ready is
-                low. If a packet is partly sent on out_*, the txclk side completes it to
-                its stated length with zero payload words and an abort trailer.
+                low. If a packet is partly sent on out_*, or its header is offered, the
+                txclk side completes it to its stated length with zero payload words,
+                an abort trailer and, for an odd length, the pad word. A word offered
+                on out_* is never withdrawn.
 lclk\ *N*\ _rst_n  Link FIFO *N* is emptied and drops words until both sides are released
                 (section 9). Words already taken are processed as usual. The next word
                 taken carries a loss mark. Other lanes are not affected.
-txclk_rst_n     out_valid is low. The output FIFO is emptied, the packet that was being
-                read out of the packet buffer is discarded, and reading resumes at the
-                next packet. A discarded event counts as lost. The first word sent after
-                the reset is a header.
+txclk_rst_n     out_valid is low. The output FIFO is emptied, and reading of the packet
+                buffer rewinds to the first packet that was not completely sent, so no
+                packet is lost and the first word sent after the reset is a header.
 ==============  ==========================================================================
 
 13 Throughput

@@ -1,0 +1,136 @@
+.. ==========================================================================
+.. design_review.rst  review findings, fixes and covering tests
+.. ==========================================================================
+
+=====================
+Design review record
+=====================
+
+1 Review of the plan
+====================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. Each finding below is a
+failing case worked through the plan, with its severity, the fix taken into
+the specification and the bench run or flow run that covers it. Bench runs
+are named by their +test plusarg (see the verification document).
+
+=====  ==========================================  ========  ==========================================  ==============================
+id     failing case                                severity  fix                                         covered by
+=====  ==========================================  ========  ==========================================  ==============================
+R1     Column 9 + row 9 + ToT 6 + tag 8 bits and   serious   ToT is 5 bits (12:8)                        patterns
+       the hit bit make 33 bits
+R2     A silent or disabled lane holds the merge   serious   tags close by time (close_tag) and by the   config, tags, idle
+       tree for good, so events never commit                 lanes' done tags
+R3     A row of hits that each join two clusters   serious   merge by reference, alias table, fold in a  backlog (hits_per_cycle)
+       needs two table reads a hit                           free read cycle
+R4     A 16-entry record queue overflows under     serious   closed clusters wait in the table, drops    trunc_table
+       ordinary lane skew                                    only when it is full, trunc_tag reports
+R5     A trailer's close burst passes the next     serious   closes leave in tag order                   trunc_table
+       tag's closes
+R6     Row-end label words are read stale          serious   last words of a row held and forwarded      patterns
+R7     A one-sided FIFO reset replays stale words  serious   FIFOs reset as a unit                       reset_lclk, reset_txclk,
+                                                                                                         reset_cclk
+R8     A lost trailer leaves clusters open and     serious   tag change or row order break ends the tag  tags, reset_lclk
+       out of order                                          and flags it
+R9     A full packet buffer loses the CRC or a     serious   first and last words reserved at the        trunc_buffer
+       whole event without a flag                            start, records stop before the trailer
+R10    The trunk cannot meet 230 ps on RVT         serious   LVT clock cells, ICGx4, double-width        flow run (not run yet)
+                                                             trunks, budget 110 + 210 + 220 ps
+R11    Skew leaves nothing for OCV, and registers  serious   skew budget 30 + 15 + 45 ps, every cclk     flow run (not run yet)
+       beside the root are 300 ps early                      flop balanced to one insertion
+R12    One feed point a bump gives 2.7% drop at    serious   bumps feed the M9 straps under their pads   signoff ir (not run yet)
+       the top against its 2% share
+R13    The lane outline was sized from the scan    serious   outline sized from the routed estimate      placement runs in runs/
+       netlist
+R14    Records carry no lane number                serious   lane bit added per merge level, lane        tags
+                                                             number replaces the tag byte
+R15    Wake latency has no margin with two         minor     region_req leaves the lane unregistered     RTL assertions in every run
+       registers
+R16    The window update has no margin after an    minor     label read registered                       lane placement run
+       unregistered SRAM read
+R17    Charge sum and hit count overflow           minor     both saturate                               trunc_table
+R18    Idle power counted the lclk input register  minor     only the data register and FIFO storage     idle power ratio (not run yet)
+       as gated                                              are written on a valid word
+R19    Back-to-back mask writes outrun the lane    minor     cmd_ready low while a command executes      config
+       access
+R20    A merged label reused at once joins the     minor     an absorbed label is freed after two row    patterns
+       wrong cluster                                         changes
+R21    Trunks matched with delay cells spread at   minor     trunks matched with wire                    flat timing at FF (not run yet)
+       FF
+R22    The output design point was unstated        minor     stated as about 1.5 records per lane per    workload
+                                                             bunch crossing
+=====  ==========================================  ========  ==========================================  ==============================
+
+2 Second review of the plan
+===========================
+
+A second reading of the plan and the requirements found the cases below. Each
+was checked against the specification before the RTL was written.
+
+=====  ==========================================  ========  ==========================================  ==============================
+id     failing case                                severity  fix or reason                               covered by
+=====  ==========================================  ========  ==========================================  ==============================
+S1     A node forwards a record of T+1 while a     serious   lane pin done_tag; a lone record leaves a   tags, merge tree unit test
+       lane still has to close records of T                  node only when the other side's done tag
+                                                             is at or after its tag
+S2     A link or output reset cannot clear FIFO    serious   the synchronized reset raises the region    reset_lclk, reset_txclk,
+       pointers on a stopped regional clock                  request until the read side (or write       link FIFO unit test
+                                                             side) acknowledges its pointers clear
+S3     A core reset during a packet leaves the     serious   the txclk side completes a cut packet with  reset_cclk, event path
+       receiver out of frame                                 zero words and an abort trailer             unit test
+S4     A tag whose only hit is lost makes no       serious   a zero-record event with lane_trunc; flags  trunc_table
+       event, so the loss is never flagged                   cleared when their tag is finished
+S5     cmd_ready must be at the port 466 ps after  none      the case is wrong for this block: port      sign-off timing (sdc, slack)
+       the port edge, before a flop clocked at               budgets are referenced to the mean clock
+       540 ps can launch it                                  arrival at the port registers, and the
+                                                             chip clocks its neighbours with the same
+                                                             insertion delay
+S6     Two held label words are too few for the    serious   the number of held words is derived from   patterns, clusterer unit test
+       clusterer's pipeline                                  the clusterer's pipeline
+=====  ==========================================  ========  ==========================================  ==============================
+
+3 Review of the changed plan
+============================
+
+The specification that followed the two reviews (the done tag, zero-record
+events, the ordered decoder steps, the FIFO reset handshakes, the abort
+trailer, the packet format and the RATE register) was reviewed again by a
+reviewer given only the requirements and the specification.
+
+=====  ==========================================  ========  ==========================================  ==============================
+id     failing case                                severity  fix or reason                               covered by
+=====  ==========================================  ========  ==========================================  ==============================
+T1     A lane sends tag 57, then takes hits of     serious   records leave a lane only once close_tag    tags
+       56, so a node passes 57 first; a stray tag            has reached their tag; every tag compare
+       129 apart compares as older                           is by offset from close_tag
+T2     CLOSE_LATENCY raised from 8 to 20 moves     serious   done tags follow close_tag back; the        config (written before
+       close_tag back below the done tags                    builder drops and counts records of tags    traffic only)
+                                                             it has finished
+T3     A loss mark flags a tag whose event is      serious   every flag is limited by the lane's done    reset_lclk
+       already complete                                      tag; step 4 uses the tag left by step 1
+T4     A txclk reset with several packets in the   serious   buffer words freed only after the packet    reset_txclk
+       output FIFO loses replies unflagged                   is sent; reading rewinds to the first
+                                                             packet not completely sent
+T5     A one-sided FIFO reset clears a Gray        serious   two-way handshake for either side's reset,  reset_lclk, reset_cclk,
+       pointer mid-transfer; a short cclk reset              pointers cleared only after both sides      link FIFO unit test
+       is missed by the lclk side                            stopped; minimum reset width
+T6     An event lost at its flag is started again  serious   a lost event stays lost until the root's    trunc_buffer
+       by its later records                                  done tag reaches its tag
+T7     Queued truncation reports reach the         serious   every lane's report is taken in the cycle   trunc_table
+       builder after the event commits                       after it is made
+T8     A tag whose words were all lost to a link   serious   none: the lane cannot tell such a tag from  listed as a known limitation
+       loss is never flagged                                 one without hits; LINK_LOSS counts the
+                                                             loss
+T9     The lane enable acts at the lclk write      minor     the enable is specified at the write side,  config
+       side, not after cfg_done                              within 4 lclk cycles
+T10    Loss mark after an lclk reset with nothing  minor     the mark follows every lclk reset, stated   reset_lclk
+       dropped is stated two ways                            once
+T11    "128 clusters" against entries held by      minor     capacity is counted in entries              trunc_table
+       absorbed clusters
+T12    The always-on and regional branches of a    minor     that pair budgeted at 20 + 10 + 43 = 73 ps  flow run (not run yet)
+       lane skew by 88 ps in context
+T13    Abort completion leaves the pad word and    minor     the pad is sent, and an offered word is     reset_cclk
+       an offered header open                                never withdrawn
+T14    RATE counts words taken, not hits kept      minor     the backlog run also reads LOST_HITS        backlog
+=====  ==========================================  ========  ==========================================  ==============================
