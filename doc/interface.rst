@@ -232,7 +232,7 @@ The counters of LINK_LOSS and LOST_HITS saturate at 0xffff and are cleared
 only by the cclk reset. Both fields of RATE
 wrap, and they are counted only while the regional clock runs. A read of RATE
 returns both fields from the same cycle. There are MASK_ENTRIES mask entries
-(i = 0 to MASK_ENTRIES - 1), and MASK_ENTRIES is 32 in this build. Any
+(i = 0 to MASK_ENTRIES - 1), and MASK_ENTRIES is 16 in this build. Any
 other address reads as zero, ignores writes
 and answers with status 3.
 
@@ -244,12 +244,14 @@ A write to COLS, ROWS or a mask entry applies to every word taken from the
 link FIFO in the cycles after the access's cfg_done cycle. A word taken
 earlier uses the old value.
 
-The lane enable of CTRL acts at the FIFO's write side, within 4 lclk cycles
-after cfg_done. While the lane is disabled its link words are dropped there,
-and the drop marks the next word taken after the lane is enabled again. Words
-already in the FIFO, and clusters already open, are handled as usual. A
-command that follows the write's reply therefore sees the new configuration
-for every word that the link delivers after that reply.
+The lane enable of CTRL applies in the same way. While the lane is disabled,
+every word taken from the FIFO after the cfg_done cycle is discarded, and
+from 4 lclk cycles after cfg_done the link words are dropped at the FIFO's
+write side. After the lane is enabled, the write side takes words again
+within 4 lclk cycles. The first word taken after any drop or discard carries
+a loss mark. Clusters already open close as usual. A command that follows the
+write's reply therefore sees the new configuration for every word that the
+link delivers after that reply.
 
 8 Command stream
 ================
@@ -306,7 +308,8 @@ to be written while no link carries traffic.
 The link FIFO holds 16 words. A word is taken into it at an lclk edge when
 link_valid is high, the FIFO is not full, both of its sides are out of reset
 and the lane is enabled. Otherwise the word is dropped. The first word taken
-after one or more drops, or after an lclk reset, carries a loss mark. When
+after one or more drops, or after an lclk reset, carries a loss mark. A cclk
+reset clears a pending mark of an lclk reset that overlaps it. When
 the lane takes a marked word from the FIFO, it counts it in LINK_LOSS and
 flags tags as step 4 of section 4 says.
 

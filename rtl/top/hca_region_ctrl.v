@@ -1,0 +1,123 @@
+// ==========================================================================
+// hca_region_ctrl.v  regional clock enables and gates
+// ==========================================================================
+
+module hca_region_ctrl (
+    input  wire       clk,
+    input  wire       rst_n,
+    input  wire       scan_en,
+    input  wire [7:0] region_req,
+    input  wire [7:0] lane_access,
+    input  wire       merge_busy,
+    input  wire       event_busy,
+    input  wire       reply_pending,
+    output wire [7:0] lane_clk,
+    output wire       merge_clk,
+    output wire       buffer_clk,
+    output wire       buffer_open
+);
+
+    // ----------------------------------------------------------------------
+    // Reset hold
+    // ----------------------------------------------------------------------
+
+    // Keep every gate open for two cycles after the reset is released. Each
+    // lane synchronizes cclk_rst_n on its own, up to a cycle after this block,
+    // and its regional flops must still be clocked when it does.
+    reg [1:0] reset_hold;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            reset_hold <= 2'b11;
+        else
+            reset_hold <= {reset_hold[0], 1'b0};
+    end
+
+    wire hold_open = reset_hold[1];
+
+    // ----------------------------------------------------------------------
+    // Enable registers
+    // ----------------------------------------------------------------------
+
+    // The merge enable covers every lane enable of the same cycle, and the
+    // buffer enable covers the merge enable, so both sides of every record
+    // handshake are clocked at the same edges.
+    wire [7:0] lane_next   = region_req | lane_access | {8{hold_open}};
+    wire       merge_next  = (|lane_next) | merge_busy;
+    wire       buffer_next = merge_next | event_busy | reply_pending;
+
+    reg [7:0] lane_enable;
+    reg       merge_enable;
+    reg       buffer_enable;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            lane_enable   <= 8'hff;
+            merge_enable  <= 1'b1;
+            buffer_enable <= 1'b1;
+        end else begin
+            lane_enable   <= lane_next;
+            merge_enable  <= merge_next;
+            buffer_enable <= buffer_next;
+        end
+    end
+
+    // The gate passes the next edge exactly when its enable register is set,
+    // so the command unit offers a reply only while this is high.
+    assign buffer_open = buffer_enable;
+
+    // ----------------------------------------------------------------------
+    // Clock gates
+    // ----------------------------------------------------------------------
+
+    // Each enable register drives its gate with no logic between them. The
+    // gates sit beside the root and see the clock about 430 ps before the
+    // register does, which leaves about 367 ps for this hop.
+    genvar lane;
+    generate
+        for (lane = 0; lane < 8; lane = lane + 1) begin : g_lane
+            hca_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (lane_enable[lane]),
+                .test_enable (scan_en),
+                .gated_clk   (lane_clk[lane])
+            );
+        end
+    endgenerate
+
+    hca_clock_gate u_gate_merge (
+        .clk         (clk),
+        .enable      (merge_enable),
+        .test_enable (scan_en),
+        .gated_clk   (merge_clk)
+    );
+
+    hca_clock_gate u_gate_buffer (
+        .clk         (clk),
+        .enable      (buffer_enable),
+        .test_enable (scan_en),
+        .gated_clk   (buffer_clk)
+    );
+
+    // ----------------------------------------------------------------------
+    // Assertions
+    // ----------------------------------------------------------------------
+
+    // Written as plain expressions with $past so that Icarus can parse them.
+    generate
+        for (lane = 0; lane < 8; lane = lane + 1) begin : g_check
+            lane_follows_request : assert property (
+                @(posedge clk) !rst_n || !$past(region_req[lane]) || lane_enable[lane]
+            );
+        end
+    endgenerate
+
+    merge_covers_lanes : assert property (
+        @(posedge clk) !(|lane_enable) || merge_enable
+    );
+
+    buffer_covers_merge : assert property (
+        @(posedge clk) !merge_enable || buffer_enable
+    );
+
+endmodule
