@@ -38,3 +38,4 @@ bench:
 
 -include flow/lane.mk
 -include flow/top.mk
+-include scripts/checks.mk

@@ -1,0 +1,972 @@
+# ==========================================================================
+# crevasse_hca.toml  sign-off configuration of the top level
+# ==========================================================================
+
+include = "signoff/crevasse_hca.limits.toml"
+design  = "designs/crevasse_hca.json"
+
+[files]
+synth = "build/crevasse_hca/1_synth.v"
+odb   = "build/crevasse_hca/6_final.odb"
+gds   = "build/crevasse_hca/6_final.gds"
+
+# --------------------------------------------------------------------------
+# Modes
+# --------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/crevasse_hca.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/crevasse_hca.shift.sdc"]
+
+# --------------------------------------------------------------------------
+# Hardened lane and memories
+# --------------------------------------------------------------------------
+
+# The lane's abstract and timing views are written from its own layout by
+# the top's flow, and its GDS and report come from its own run.
+[[macro]]
+name   = "hca_lane"
+lef    = "build/crevasse_hca/views/hca_lane.lef"
+gds    = "build/hca_lane/6_final.gds"
+lib    = { slow = "build/crevasse_hca/views/hca_lane_slow.lib", fast = "build/crevasse_hca/views/hca_lane_fast.lib" }
+report = "build/signoff/hca_lane/report.json"
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+# The lane's memories are named here too, since the top is checked with
+# the lane's RTL in place.
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
+# --------------------------------------------------------------------------
+# Scan
+# --------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the top's four chains are swapped and stitched in the placement flow"
+
+# --------------------------------------------------------------------------
+# Bump feed
+# --------------------------------------------------------------------------
+
+# Bumps of each rail stand on a 50 um grid, VDD and VSS half a pitch apart,
+# and feed the M9 straps under their 16 um pads (flow/top/bumps.tcl).
+[power]
+sources.VDD = [
+  ["M9", 23.080, 19.000],
+  ["M9", 23.080, 25.000],
+  ["M9", 23.080, 31.000],
+  ["M9", 31.080, 19.000],
+  ["M9", 31.080, 25.000],
+  ["M9", 31.080, 31.000],
+  ["M9", 23.080, 69.000],
+  ["M9", 23.080, 75.000],
+  ["M9", 23.080, 81.000],
+  ["M9", 31.080, 69.000],
+  ["M9", 31.080, 75.000],
+  ["M9", 31.080, 81.000],
+  ["M9", 23.080, 119.000],
+  ["M9", 23.080, 125.000],
+  ["M9", 23.080, 131.000],
+  ["M9", 31.080, 119.000],
+  ["M9", 31.080, 125.000],
+  ["M9", 31.080, 131.000],
+  ["M9", 23.080, 169.000],
+  ["M9", 23.080, 175.000],
+  ["M9", 23.080, 181.000],
+  ["M9", 31.080, 169.000],
+  ["M9", 31.080, 175.000],
+  ["M9", 31.080, 181.000],
+  ["M9", 23.080, 219.000],
+  ["M9", 23.080, 225.000],
+  ["M9", 23.080, 231.000],
+  ["M9", 31.080, 219.000],
+  ["M9", 31.080, 225.000],
+  ["M9", 31.080, 231.000],
+  ["M9", 71.080, 19.000],
+  ["M9", 71.080, 25.000],
+  ["M9", 71.080, 31.000],
+  ["M9", 79.080, 19.000],
+  ["M9", 79.080, 25.000],
+  ["M9", 79.080, 31.000],
+  ["M9", 71.080, 69.000],
+  ["M9", 71.080, 75.000],
+  ["M9", 71.080, 81.000],
+  ["M9", 79.080, 69.000],
+  ["M9", 79.080, 75.000],
+  ["M9", 79.080, 81.000],
+  ["M9", 71.080, 119.000],
+  ["M9", 71.080, 125.000],
+  ["M9", 71.080, 131.000],
+  ["M9", 79.080, 119.000],
+  ["M9", 79.080, 125.000],
+  ["M9", 79.080, 131.000],
+  ["M9", 71.080, 169.000],
+  ["M9", 71.080, 175.000],
+  ["M9", 71.080, 181.000],
+  ["M9", 79.080, 169.000],
+  ["M9", 79.080, 175.000],
+  ["M9", 79.080, 181.000],
+  ["M9", 71.080, 219.000],
+  ["M9", 71.080, 225.000],
+  ["M9", 71.080, 231.000],
+  ["M9", 79.080, 219.000],
+  ["M9", 79.080, 225.000],
+  ["M9", 79.080, 231.000],
+  ["M9", 119.080, 19.000],
+  ["M9", 119.080, 25.000],
+  ["M9", 119.080, 31.000],
+  ["M9", 127.080, 19.000],
+  ["M9", 127.080, 25.000],
+  ["M9", 127.080, 31.000],
+  ["M9", 119.080, 69.000],
+  ["M9", 119.080, 75.000],
+  ["M9", 119.080, 81.000],
+  ["M9", 127.080, 69.000],
+  ["M9", 127.080, 75.000],
+  ["M9", 127.080, 81.000],
+  ["M9", 119.080, 119.000],
+  ["M9", 119.080, 125.000],
+  ["M9", 119.080, 131.000],
+  ["M9", 127.080, 119.000],
+  ["M9", 127.080, 125.000],
+  ["M9", 127.080, 131.000],
+  ["M9", 119.080, 169.000],
+  ["M9", 119.080, 175.000],
+  ["M9", 119.080, 181.000],
+  ["M9", 127.080, 169.000],
+  ["M9", 127.080, 175.000],
+  ["M9", 127.080, 181.000],
+  ["M9", 119.080, 219.000],
+  ["M9", 119.080, 225.000],
+  ["M9", 119.080, 231.000],
+  ["M9", 127.080, 219.000],
+  ["M9", 127.080, 225.000],
+  ["M9", 127.080, 231.000],
+  ["M9", 167.080, 19.000],
+  ["M9", 167.080, 25.000],
+  ["M9", 167.080, 31.000],
+  ["M9", 175.080, 19.000],
+  ["M9", 175.080, 25.000],
+  ["M9", 175.080, 31.000],
+  ["M9", 167.080, 69.000],
+  ["M9", 167.080, 75.000],
+  ["M9", 167.080, 81.000],
+  ["M9", 175.080, 69.000],
+  ["M9", 175.080, 75.000],
+  ["M9", 175.080, 81.000],
+  ["M9", 167.080, 119.000],
+  ["M9", 167.080, 125.000],
+  ["M9", 167.080, 131.000],
+  ["M9", 175.080, 119.000],
+  ["M9", 175.080, 125.000],
+  ["M9", 175.080, 131.000],
+  ["M9", 167.080, 169.000],
+  ["M9", 167.080, 175.000],
+  ["M9", 167.080, 181.000],
+  ["M9", 175.080, 169.000],
+  ["M9", 175.080, 175.000],
+  ["M9", 175.080, 181.000],
+  ["M9", 167.080, 219.000],
+  ["M9", 167.080, 225.000],
+  ["M9", 167.080, 231.000],
+  ["M9", 175.080, 219.000],
+  ["M9", 175.080, 225.000],
+  ["M9", 175.080, 231.000],
+  ["M9", 223.080, 19.000],
+  ["M9", 223.080, 25.000],
+  ["M9", 223.080, 31.000],
+  ["M9", 231.080, 19.000],
+  ["M9", 231.080, 25.000],
+  ["M9", 231.080, 31.000],
+  ["M9", 223.080, 69.000],
+  ["M9", 223.080, 75.000],
+  ["M9", 223.080, 81.000],
+  ["M9", 231.080, 69.000],
+  ["M9", 231.080, 75.000],
+  ["M9", 231.080, 81.000],
+  ["M9", 223.080, 119.000],
+  ["M9", 223.080, 125.000],
+  ["M9", 223.080, 131.000],
+  ["M9", 231.080, 119.000],
+  ["M9", 231.080, 125.000],
+  ["M9", 231.080, 131.000],
+  ["M9", 223.080, 169.000],
+  ["M9", 223.080, 175.000],
+  ["M9", 223.080, 181.000],
+  ["M9", 231.080, 169.000],
+  ["M9", 231.080, 175.000],
+  ["M9", 231.080, 181.000],
+  ["M9", 223.080, 219.000],
+  ["M9", 223.080, 225.000],
+  ["M9", 223.080, 231.000],
+  ["M9", 231.080, 219.000],
+  ["M9", 231.080, 225.000],
+  ["M9", 231.080, 231.000],
+  ["M9", 271.080, 19.000],
+  ["M9", 271.080, 25.000],
+  ["M9", 271.080, 31.000],
+  ["M9", 279.080, 19.000],
+  ["M9", 279.080, 25.000],
+  ["M9", 279.080, 31.000],
+  ["M9", 271.080, 69.000],
+  ["M9", 271.080, 75.000],
+  ["M9", 271.080, 81.000],
+  ["M9", 279.080, 69.000],
+  ["M9", 279.080, 75.000],
+  ["M9", 279.080, 81.000],
+  ["M9", 271.080, 119.000],
+  ["M9", 271.080, 125.000],
+  ["M9", 271.080, 131.000],
+  ["M9", 279.080, 119.000],
+  ["M9", 279.080, 125.000],
+  ["M9", 279.080, 131.000],
+  ["M9", 271.080, 169.000],
+  ["M9", 271.080, 175.000],
+  ["M9", 271.080, 181.000],
+  ["M9", 279.080, 169.000],
+  ["M9", 279.080, 175.000],
+  ["M9", 279.080, 181.000],
+  ["M9", 271.080, 219.000],
+  ["M9", 271.080, 225.000],
+  ["M9", 271.080, 231.000],
+  ["M9", 279.080, 219.000],
+  ["M9", 279.080, 225.000],
+  ["M9", 279.080, 231.000],
+  ["M9", 319.080, 19.000],
+  ["M9", 319.080, 25.000],
+  ["M9", 319.080, 31.000],
+  ["M9", 327.080, 19.000],
+  ["M9", 327.080, 25.000],
+  ["M9", 327.080, 31.000],
+  ["M9", 319.080, 69.000],
+  ["M9", 319.080, 75.000],
+  ["M9", 319.080, 81.000],
+  ["M9", 327.080, 69.000],
+  ["M9", 327.080, 75.000],
+  ["M9", 327.080, 81.000],
+  ["M9", 319.080, 119.000],
+  ["M9", 319.080, 125.000],
+  ["M9", 319.080, 131.000],
+  ["M9", 327.080, 119.000],
+  ["M9", 327.080, 125.000],
+  ["M9", 327.080, 131.000],
+  ["M9", 319.080, 169.000],
+  ["M9", 319.080, 175.000],
+  ["M9", 319.080, 181.000],
+  ["M9", 327.080, 169.000],
+  ["M9", 327.080, 175.000],
+  ["M9", 327.080, 181.000],
+  ["M9", 319.080, 219.000],
+  ["M9", 319.080, 225.000],
+  ["M9", 319.080, 231.000],
+  ["M9", 327.080, 219.000],
+  ["M9", 327.080, 225.000],
+  ["M9", 327.080, 231.000],
+  ["M9", 367.080, 19.000],
+  ["M9", 367.080, 25.000],
+  ["M9", 367.080, 31.000],
+  ["M9", 375.080, 19.000],
+  ["M9", 375.080, 25.000],
+  ["M9", 375.080, 31.000],
+  ["M9", 367.080, 69.000],
+  ["M9", 367.080, 75.000],
+  ["M9", 367.080, 81.000],
+  ["M9", 375.080, 69.000],
+  ["M9", 375.080, 75.000],
+  ["M9", 375.080, 81.000],
+  ["M9", 367.080, 119.000],
+  ["M9", 367.080, 125.000],
+  ["M9", 367.080, 131.000],
+  ["M9", 375.080, 119.000],
+  ["M9", 375.080, 125.000],
+  ["M9", 375.080, 131.000],
+  ["M9", 367.080, 169.000],
+  ["M9", 367.080, 175.000],
+  ["M9", 367.080, 181.000],
+  ["M9", 375.080, 169.000],
+  ["M9", 375.080, 175.000],
+  ["M9", 375.080, 181.000],
+  ["M9", 367.080, 219.000],
+  ["M9", 367.080, 225.000],
+  ["M9", 367.080, 231.000],
+  ["M9", 375.080, 219.000],
+  ["M9", 375.080, 225.000],
+  ["M9", 375.080, 231.000],
+  ["M9", 423.080, 19.000],
+  ["M9", 423.080, 25.000],
+  ["M9", 423.080, 31.000],
+  ["M9", 431.080, 19.000],
+  ["M9", 431.080, 25.000],
+  ["M9", 431.080, 31.000],
+  ["M9", 423.080, 69.000],
+  ["M9", 423.080, 75.000],
+  ["M9", 423.080, 81.000],
+  ["M9", 431.080, 69.000],
+  ["M9", 431.080, 75.000],
+  ["M9", 431.080, 81.000],
+  ["M9", 423.080, 119.000],
+  ["M9", 423.080, 125.000],
+  ["M9", 423.080, 131.000],
+  ["M9", 431.080, 119.000],
+  ["M9", 431.080, 125.000],
+  ["M9", 431.080, 131.000],
+  ["M9", 423.080, 169.000],
+  ["M9", 423.080, 175.000],
+  ["M9", 423.080, 181.000],
+  ["M9", 431.080, 169.000],
+  ["M9", 431.080, 175.000],
+  ["M9", 431.080, 181.000],
+  ["M9", 423.080, 219.000],
+  ["M9", 423.080, 225.000],
+  ["M9", 423.080, 231.000],
+  ["M9", 431.080, 219.000],
+  ["M9", 431.080, 225.000],
+  ["M9", 431.080, 231.000],
+  ["M9", 471.080, 19.000],
+  ["M9", 471.080, 25.000],
+  ["M9", 471.080, 31.000],
+  ["M9", 479.080, 19.000],
+  ["M9", 479.080, 25.000],
+  ["M9", 479.080, 31.000],
+  ["M9", 471.080, 69.000],
+  ["M9", 471.080, 75.000],
+  ["M9", 471.080, 81.000],
+  ["M9", 479.080, 69.000],
+  ["M9", 479.080, 75.000],
+  ["M9", 479.080, 81.000],
+  ["M9", 471.080, 119.000],
+  ["M9", 471.080, 125.000],
+  ["M9", 471.080, 131.000],
+  ["M9", 479.080, 119.000],
+  ["M9", 479.080, 125.000],
+  ["M9", 479.080, 131.000],
+  ["M9", 471.080, 169.000],
+  ["M9", 471.080, 175.000],
+  ["M9", 471.080, 181.000],
+  ["M9", 479.080, 169.000],
+  ["M9", 479.080, 175.000],
+  ["M9", 479.080, 181.000],
+  ["M9", 471.080, 219.000],
+  ["M9", 471.080, 225.000],
+  ["M9", 471.080, 231.000],
+  ["M9", 479.080, 219.000],
+  ["M9", 479.080, 225.000],
+  ["M9", 479.080, 231.000],
+  ["M9", 519.080, 19.000],
+  ["M9", 519.080, 25.000],
+  ["M9", 519.080, 31.000],
+  ["M9", 527.080, 19.000],
+  ["M9", 527.080, 25.000],
+  ["M9", 527.080, 31.000],
+  ["M9", 519.080, 69.000],
+  ["M9", 519.080, 75.000],
+  ["M9", 519.080, 81.000],
+  ["M9", 527.080, 69.000],
+  ["M9", 527.080, 75.000],
+  ["M9", 527.080, 81.000],
+  ["M9", 519.080, 119.000],
+  ["M9", 519.080, 125.000],
+  ["M9", 519.080, 131.000],
+  ["M9", 527.080, 119.000],
+  ["M9", 527.080, 125.000],
+  ["M9", 527.080, 131.000],
+  ["M9", 519.080, 169.000],
+  ["M9", 519.080, 175.000],
+  ["M9", 519.080, 181.000],
+  ["M9", 527.080, 169.000],
+  ["M9", 527.080, 175.000],
+  ["M9", 527.080, 181.000],
+  ["M9", 519.080, 219.000],
+  ["M9", 519.080, 225.000],
+  ["M9", 519.080, 231.000],
+  ["M9", 527.080, 219.000],
+  ["M9", 527.080, 225.000],
+  ["M9", 527.080, 231.000],
+  ["M9", 567.080, 19.000],
+  ["M9", 567.080, 25.000],
+  ["M9", 567.080, 31.000],
+  ["M9", 575.080, 19.000],
+  ["M9", 575.080, 25.000],
+  ["M9", 575.080, 31.000],
+  ["M9", 567.080, 69.000],
+  ["M9", 567.080, 75.000],
+  ["M9", 567.080, 81.000],
+  ["M9", 575.080, 69.000],
+  ["M9", 575.080, 75.000],
+  ["M9", 575.080, 81.000],
+  ["M9", 567.080, 119.000],
+  ["M9", 567.080, 125.000],
+  ["M9", 567.080, 131.000],
+  ["M9", 575.080, 119.000],
+  ["M9", 575.080, 125.000],
+  ["M9", 575.080, 131.000],
+  ["M9", 567.080, 169.000],
+  ["M9", 567.080, 175.000],
+  ["M9", 567.080, 181.000],
+  ["M9", 575.080, 169.000],
+  ["M9", 575.080, 175.000],
+  ["M9", 575.080, 181.000],
+  ["M9", 567.080, 219.000],
+  ["M9", 567.080, 225.000],
+  ["M9", 567.080, 231.000],
+  ["M9", 575.080, 219.000],
+  ["M9", 575.080, 225.000],
+  ["M9", 575.080, 231.000],
+  ["M9", 623.080, 19.000],
+  ["M9", 623.080, 25.000],
+  ["M9", 623.080, 31.000],
+  ["M9", 631.080, 19.000],
+  ["M9", 631.080, 25.000],
+  ["M9", 631.080, 31.000],
+  ["M9", 623.080, 69.000],
+  ["M9", 623.080, 75.000],
+  ["M9", 623.080, 81.000],
+  ["M9", 631.080, 69.000],
+  ["M9", 631.080, 75.000],
+  ["M9", 631.080, 81.000],
+  ["M9", 623.080, 119.000],
+  ["M9", 623.080, 125.000],
+  ["M9", 623.080, 131.000],
+  ["M9", 631.080, 119.000],
+  ["M9", 631.080, 125.000],
+  ["M9", 631.080, 131.000],
+  ["M9", 623.080, 169.000],
+  ["M9", 623.080, 175.000],
+  ["M9", 623.080, 181.000],
+  ["M9", 631.080, 169.000],
+  ["M9", 631.080, 175.000],
+  ["M9", 631.080, 181.000],
+  ["M9", 623.080, 219.000],
+  ["M9", 623.080, 225.000],
+  ["M9", 623.080, 231.000],
+  ["M9", 631.080, 219.000],
+  ["M9", 631.080, 225.000],
+  ["M9", 631.080, 231.000],
+  ["M9", 671.080, 19.000],
+  ["M9", 671.080, 25.000],
+  ["M9", 671.080, 31.000],
+  ["M9", 679.080, 19.000],
+  ["M9", 679.080, 25.000],
+  ["M9", 679.080, 31.000],
+  ["M9", 671.080, 69.000],
+  ["M9", 671.080, 75.000],
+  ["M9", 671.080, 81.000],
+  ["M9", 679.080, 69.000],
+  ["M9", 679.080, 75.000],
+  ["M9", 679.080, 81.000],
+  ["M9", 671.080, 119.000],
+  ["M9", 671.080, 125.000],
+  ["M9", 671.080, 131.000],
+  ["M9", 679.080, 119.000],
+  ["M9", 679.080, 125.000],
+  ["M9", 679.080, 131.000],
+  ["M9", 671.080, 169.000],
+  ["M9", 671.080, 175.000],
+  ["M9", 671.080, 181.000],
+  ["M9", 679.080, 169.000],
+  ["M9", 679.080, 175.000],
+  ["M9", 679.080, 181.000],
+  ["M9", 671.080, 219.000],
+  ["M9", 671.080, 225.000],
+  ["M9", 671.080, 231.000],
+  ["M9", 679.080, 219.000],
+  ["M9", 679.080, 225.000],
+  ["M9", 679.080, 231.000],
+  ["M9", 719.080, 19.000],
+  ["M9", 719.080, 25.000],
+  ["M9", 719.080, 31.000],
+  ["M9", 727.080, 19.000],
+  ["M9", 727.080, 25.000],
+  ["M9", 727.080, 31.000],
+  ["M9", 719.080, 69.000],
+  ["M9", 719.080, 75.000],
+  ["M9", 719.080, 81.000],
+  ["M9", 727.080, 69.000],
+  ["M9", 727.080, 75.000],
+  ["M9", 727.080, 81.000],
+  ["M9", 719.080, 119.000],
+  ["M9", 719.080, 125.000],
+  ["M9", 719.080, 131.000],
+  ["M9", 727.080, 119.000],
+  ["M9", 727.080, 125.000],
+  ["M9", 727.080, 131.000],
+  ["M9", 719.080, 169.000],
+  ["M9", 719.080, 175.000],
+  ["M9", 719.080, 181.000],
+  ["M9", 727.080, 169.000],
+  ["M9", 727.080, 175.000],
+  ["M9", 727.080, 181.000],
+  ["M9", 719.080, 219.000],
+  ["M9", 719.080, 225.000],
+  ["M9", 719.080, 231.000],
+  ["M9", 727.080, 219.000],
+  ["M9", 727.080, 225.000],
+  ["M9", 727.080, 231.000]
+]
+sources.VSS = [
+  ["M9", 43.080, 44.000],
+  ["M9", 43.080, 50.000],
+  ["M9", 43.080, 56.000],
+  ["M9", 51.080, 44.000],
+  ["M9", 51.080, 50.000],
+  ["M9", 51.080, 56.000],
+  ["M9", 43.080, 94.000],
+  ["M9", 43.080, 100.000],
+  ["M9", 43.080, 106.000],
+  ["M9", 51.080, 94.000],
+  ["M9", 51.080, 100.000],
+  ["M9", 51.080, 106.000],
+  ["M9", 43.080, 144.000],
+  ["M9", 43.080, 150.000],
+  ["M9", 43.080, 156.000],
+  ["M9", 51.080, 144.000],
+  ["M9", 51.080, 150.000],
+  ["M9", 51.080, 156.000],
+  ["M9", 43.080, 194.000],
+  ["M9", 43.080, 200.000],
+  ["M9", 43.080, 206.000],
+  ["M9", 51.080, 194.000],
+  ["M9", 51.080, 200.000],
+  ["M9", 51.080, 206.000],
+  ["M9", 43.080, 244.000],
+  ["M9", 43.080, 250.000],
+  ["M9", 43.080, 256.000],
+  ["M9", 51.080, 244.000],
+  ["M9", 51.080, 250.000],
+  ["M9", 51.080, 256.000],
+  ["M9", 99.080, 44.000],
+  ["M9", 99.080, 50.000],
+  ["M9", 99.080, 56.000],
+  ["M9", 107.080, 44.000],
+  ["M9", 107.080, 50.000],
+  ["M9", 107.080, 56.000],
+  ["M9", 99.080, 94.000],
+  ["M9", 99.080, 100.000],
+  ["M9", 99.080, 106.000],
+  ["M9", 107.080, 94.000],
+  ["M9", 107.080, 100.000],
+  ["M9", 107.080, 106.000],
+  ["M9", 99.080, 144.000],
+  ["M9", 99.080, 150.000],
+  ["M9", 99.080, 156.000],
+  ["M9", 107.080, 144.000],
+  ["M9", 107.080, 150.000],
+  ["M9", 107.080, 156.000],
+  ["M9", 99.080, 194.000],
+  ["M9", 99.080, 200.000],
+  ["M9", 99.080, 206.000],
+  ["M9", 107.080, 194.000],
+  ["M9", 107.080, 200.000],
+  ["M9", 107.080, 206.000],
+  ["M9", 99.080, 244.000],
+  ["M9", 99.080, 250.000],
+  ["M9", 99.080, 256.000],
+  ["M9", 107.080, 244.000],
+  ["M9", 107.080, 250.000],
+  ["M9", 107.080, 256.000],
+  ["M9", 147.080, 44.000],
+  ["M9", 147.080, 50.000],
+  ["M9", 147.080, 56.000],
+  ["M9", 155.080, 44.000],
+  ["M9", 155.080, 50.000],
+  ["M9", 155.080, 56.000],
+  ["M9", 147.080, 94.000],
+  ["M9", 147.080, 100.000],
+  ["M9", 147.080, 106.000],
+  ["M9", 155.080, 94.000],
+  ["M9", 155.080, 100.000],
+  ["M9", 155.080, 106.000],
+  ["M9", 147.080, 144.000],
+  ["M9", 147.080, 150.000],
+  ["M9", 147.080, 156.000],
+  ["M9", 155.080, 144.000],
+  ["M9", 155.080, 150.000],
+  ["M9", 155.080, 156.000],
+  ["M9", 147.080, 194.000],
+  ["M9", 147.080, 200.000],
+  ["M9", 147.080, 206.000],
+  ["M9", 155.080, 194.000],
+  ["M9", 155.080, 200.000],
+  ["M9", 155.080, 206.000],
+  ["M9", 147.080, 244.000],
+  ["M9", 147.080, 250.000],
+  ["M9", 147.080, 256.000],
+  ["M9", 155.080, 244.000],
+  ["M9", 155.080, 250.000],
+  ["M9", 155.080, 256.000],
+  ["M9", 195.080, 44.000],
+  ["M9", 195.080, 50.000],
+  ["M9", 195.080, 56.000],
+  ["M9", 203.080, 44.000],
+  ["M9", 203.080, 50.000],
+  ["M9", 203.080, 56.000],
+  ["M9", 195.080, 94.000],
+  ["M9", 195.080, 100.000],
+  ["M9", 195.080, 106.000],
+  ["M9", 203.080, 94.000],
+  ["M9", 203.080, 100.000],
+  ["M9", 203.080, 106.000],
+  ["M9", 195.080, 144.000],
+  ["M9", 195.080, 150.000],
+  ["M9", 195.080, 156.000],
+  ["M9", 203.080, 144.000],
+  ["M9", 203.080, 150.000],
+  ["M9", 203.080, 156.000],
+  ["M9", 195.080, 194.000],
+  ["M9", 195.080, 200.000],
+  ["M9", 195.080, 206.000],
+  ["M9", 203.080, 194.000],
+  ["M9", 203.080, 200.000],
+  ["M9", 203.080, 206.000],
+  ["M9", 195.080, 244.000],
+  ["M9", 195.080, 250.000],
+  ["M9", 195.080, 256.000],
+  ["M9", 203.080, 244.000],
+  ["M9", 203.080, 250.000],
+  ["M9", 203.080, 256.000],
+  ["M9", 243.080, 44.000],
+  ["M9", 243.080, 50.000],
+  ["M9", 243.080, 56.000],
+  ["M9", 251.080, 44.000],
+  ["M9", 251.080, 50.000],
+  ["M9", 251.080, 56.000],
+  ["M9", 243.080, 94.000],
+  ["M9", 243.080, 100.000],
+  ["M9", 243.080, 106.000],
+  ["M9", 251.080, 94.000],
+  ["M9", 251.080, 100.000],
+  ["M9", 251.080, 106.000],
+  ["M9", 243.080, 144.000],
+  ["M9", 243.080, 150.000],
+  ["M9", 243.080, 156.000],
+  ["M9", 251.080, 144.000],
+  ["M9", 251.080, 150.000],
+  ["M9", 251.080, 156.000],
+  ["M9", 243.080, 194.000],
+  ["M9", 243.080, 200.000],
+  ["M9", 243.080, 206.000],
+  ["M9", 251.080, 194.000],
+  ["M9", 251.080, 200.000],
+  ["M9", 251.080, 206.000],
+  ["M9", 243.080, 244.000],
+  ["M9", 243.080, 250.000],
+  ["M9", 243.080, 256.000],
+  ["M9", 251.080, 244.000],
+  ["M9", 251.080, 250.000],
+  ["M9", 251.080, 256.000],
+  ["M9", 299.080, 44.000],
+  ["M9", 299.080, 50.000],
+  ["M9", 299.080, 56.000],
+  ["M9", 307.080, 44.000],
+  ["M9", 307.080, 50.000],
+  ["M9", 307.080, 56.000],
+  ["M9", 299.080, 94.000],
+  ["M9", 299.080, 100.000],
+  ["M9", 299.080, 106.000],
+  ["M9", 307.080, 94.000],
+  ["M9", 307.080, 100.000],
+  ["M9", 307.080, 106.000],
+  ["M9", 299.080, 144.000],
+  ["M9", 299.080, 150.000],
+  ["M9", 299.080, 156.000],
+  ["M9", 307.080, 144.000],
+  ["M9", 307.080, 150.000],
+  ["M9", 307.080, 156.000],
+  ["M9", 299.080, 194.000],
+  ["M9", 299.080, 200.000],
+  ["M9", 299.080, 206.000],
+  ["M9", 307.080, 194.000],
+  ["M9", 307.080, 200.000],
+  ["M9", 307.080, 206.000],
+  ["M9", 299.080, 244.000],
+  ["M9", 299.080, 250.000],
+  ["M9", 299.080, 256.000],
+  ["M9", 307.080, 244.000],
+  ["M9", 307.080, 250.000],
+  ["M9", 307.080, 256.000],
+  ["M9", 347.080, 44.000],
+  ["M9", 347.080, 50.000],
+  ["M9", 347.080, 56.000],
+  ["M9", 355.080, 44.000],
+  ["M9", 355.080, 50.000],
+  ["M9", 355.080, 56.000],
+  ["M9", 347.080, 94.000],
+  ["M9", 347.080, 100.000],
+  ["M9", 347.080, 106.000],
+  ["M9", 355.080, 94.000],
+  ["M9", 355.080, 100.000],
+  ["M9", 355.080, 106.000],
+  ["M9", 347.080, 144.000],
+  ["M9", 347.080, 150.000],
+  ["M9", 347.080, 156.000],
+  ["M9", 355.080, 144.000],
+  ["M9", 355.080, 150.000],
+  ["M9", 355.080, 156.000],
+  ["M9", 347.080, 194.000],
+  ["M9", 347.080, 200.000],
+  ["M9", 347.080, 206.000],
+  ["M9", 355.080, 194.000],
+  ["M9", 355.080, 200.000],
+  ["M9", 355.080, 206.000],
+  ["M9", 347.080, 244.000],
+  ["M9", 347.080, 250.000],
+  ["M9", 347.080, 256.000],
+  ["M9", 355.080, 244.000],
+  ["M9", 355.080, 250.000],
+  ["M9", 355.080, 256.000],
+  ["M9", 395.080, 44.000],
+  ["M9", 395.080, 50.000],
+  ["M9", 395.080, 56.000],
+  ["M9", 403.080, 44.000],
+  ["M9", 403.080, 50.000],
+  ["M9", 403.080, 56.000],
+  ["M9", 395.080, 94.000],
+  ["M9", 395.080, 100.000],
+  ["M9", 395.080, 106.000],
+  ["M9", 403.080, 94.000],
+  ["M9", 403.080, 100.000],
+  ["M9", 403.080, 106.000],
+  ["M9", 395.080, 144.000],
+  ["M9", 395.080, 150.000],
+  ["M9", 395.080, 156.000],
+  ["M9", 403.080, 144.000],
+  ["M9", 403.080, 150.000],
+  ["M9", 403.080, 156.000],
+  ["M9", 395.080, 194.000],
+  ["M9", 395.080, 200.000],
+  ["M9", 395.080, 206.000],
+  ["M9", 403.080, 194.000],
+  ["M9", 403.080, 200.000],
+  ["M9", 403.080, 206.000],
+  ["M9", 395.080, 244.000],
+  ["M9", 395.080, 250.000],
+  ["M9", 395.080, 256.000],
+  ["M9", 403.080, 244.000],
+  ["M9", 403.080, 250.000],
+  ["M9", 403.080, 256.000],
+  ["M9", 443.080, 44.000],
+  ["M9", 443.080, 50.000],
+  ["M9", 443.080, 56.000],
+  ["M9", 451.080, 44.000],
+  ["M9", 451.080, 50.000],
+  ["M9", 451.080, 56.000],
+  ["M9", 443.080, 94.000],
+  ["M9", 443.080, 100.000],
+  ["M9", 443.080, 106.000],
+  ["M9", 451.080, 94.000],
+  ["M9", 451.080, 100.000],
+  ["M9", 451.080, 106.000],
+  ["M9", 443.080, 144.000],
+  ["M9", 443.080, 150.000],
+  ["M9", 443.080, 156.000],
+  ["M9", 451.080, 144.000],
+  ["M9", 451.080, 150.000],
+  ["M9", 451.080, 156.000],
+  ["M9", 443.080, 194.000],
+  ["M9", 443.080, 200.000],
+  ["M9", 443.080, 206.000],
+  ["M9", 451.080, 194.000],
+  ["M9", 451.080, 200.000],
+  ["M9", 451.080, 206.000],
+  ["M9", 443.080, 244.000],
+  ["M9", 443.080, 250.000],
+  ["M9", 443.080, 256.000],
+  ["M9", 451.080, 244.000],
+  ["M9", 451.080, 250.000],
+  ["M9", 451.080, 256.000],
+  ["M9", 499.080, 44.000],
+  ["M9", 499.080, 50.000],
+  ["M9", 499.080, 56.000],
+  ["M9", 507.080, 44.000],
+  ["M9", 507.080, 50.000],
+  ["M9", 507.080, 56.000],
+  ["M9", 499.080, 94.000],
+  ["M9", 499.080, 100.000],
+  ["M9", 499.080, 106.000],
+  ["M9", 507.080, 94.000],
+  ["M9", 507.080, 100.000],
+  ["M9", 507.080, 106.000],
+  ["M9", 499.080, 144.000],
+  ["M9", 499.080, 150.000],
+  ["M9", 499.080, 156.000],
+  ["M9", 507.080, 144.000],
+  ["M9", 507.080, 150.000],
+  ["M9", 507.080, 156.000],
+  ["M9", 499.080, 194.000],
+  ["M9", 499.080, 200.000],
+  ["M9", 499.080, 206.000],
+  ["M9", 507.080, 194.000],
+  ["M9", 507.080, 200.000],
+  ["M9", 507.080, 206.000],
+  ["M9", 499.080, 244.000],
+  ["M9", 499.080, 250.000],
+  ["M9", 499.080, 256.000],
+  ["M9", 507.080, 244.000],
+  ["M9", 507.080, 250.000],
+  ["M9", 507.080, 256.000],
+  ["M9", 547.080, 44.000],
+  ["M9", 547.080, 50.000],
+  ["M9", 547.080, 56.000],
+  ["M9", 555.080, 44.000],
+  ["M9", 555.080, 50.000],
+  ["M9", 555.080, 56.000],
+  ["M9", 547.080, 94.000],
+  ["M9", 547.080, 100.000],
+  ["M9", 547.080, 106.000],
+  ["M9", 555.080, 94.000],
+  ["M9", 555.080, 100.000],
+  ["M9", 555.080, 106.000],
+  ["M9", 547.080, 144.000],
+  ["M9", 547.080, 150.000],
+  ["M9", 547.080, 156.000],
+  ["M9", 555.080, 144.000],
+  ["M9", 555.080, 150.000],
+  ["M9", 555.080, 156.000],
+  ["M9", 547.080, 194.000],
+  ["M9", 547.080, 200.000],
+  ["M9", 547.080, 206.000],
+  ["M9", 555.080, 194.000],
+  ["M9", 555.080, 200.000],
+  ["M9", 555.080, 206.000],
+  ["M9", 547.080, 244.000],
+  ["M9", 547.080, 250.000],
+  ["M9", 547.080, 256.000],
+  ["M9", 555.080, 244.000],
+  ["M9", 555.080, 250.000],
+  ["M9", 555.080, 256.000],
+  ["M9", 595.080, 44.000],
+  ["M9", 595.080, 50.000],
+  ["M9", 595.080, 56.000],
+  ["M9", 603.080, 44.000],
+  ["M9", 603.080, 50.000],
+  ["M9", 603.080, 56.000],
+  ["M9", 595.080, 94.000],
+  ["M9", 595.080, 100.000],
+  ["M9", 595.080, 106.000],
+  ["M9", 603.080, 94.000],
+  ["M9", 603.080, 100.000],
+  ["M9", 603.080, 106.000],
+  ["M9", 595.080, 144.000],
+  ["M9", 595.080, 150.000],
+  ["M9", 595.080, 156.000],
+  ["M9", 603.080, 144.000],
+  ["M9", 603.080, 150.000],
+  ["M9", 603.080, 156.000],
+  ["M9", 595.080, 194.000],
+  ["M9", 595.080, 200.000],
+  ["M9", 595.080, 206.000],
+  ["M9", 603.080, 194.000],
+  ["M9", 603.080, 200.000],
+  ["M9", 603.080, 206.000],
+  ["M9", 595.080, 244.000],
+  ["M9", 595.080, 250.000],
+  ["M9", 595.080, 256.000],
+  ["M9", 603.080, 244.000],
+  ["M9", 603.080, 250.000],
+  ["M9", 603.080, 256.000],
+  ["M9", 643.080, 44.000],
+  ["M9", 643.080, 50.000],
+  ["M9", 643.080, 56.000],
+  ["M9", 651.080, 44.000],
+  ["M9", 651.080, 50.000],
+  ["M9", 651.080, 56.000],
+  ["M9", 643.080, 94.000],
+  ["M9", 643.080, 100.000],
+  ["M9", 643.080, 106.000],
+  ["M9", 651.080, 94.000],
+  ["M9", 651.080, 100.000],
+  ["M9", 651.080, 106.000],
+  ["M9", 643.080, 144.000],
+  ["M9", 643.080, 150.000],
+  ["M9", 643.080, 156.000],
+  ["M9", 651.080, 144.000],
+  ["M9", 651.080, 150.000],
+  ["M9", 651.080, 156.000],
+  ["M9", 643.080, 194.000],
+  ["M9", 643.080, 200.000],
+  ["M9", 643.080, 206.000],
+  ["M9", 651.080, 194.000],
+  ["M9", 651.080, 200.000],
+  ["M9", 651.080, 206.000],
+  ["M9", 643.080, 244.000],
+  ["M9", 643.080, 250.000],
+  ["M9", 643.080, 256.000],
+  ["M9", 651.080, 244.000],
+  ["M9", 651.080, 250.000],
+  ["M9", 651.080, 256.000],
+  ["M9", 699.080, 44.000],
+  ["M9", 699.080, 50.000],
+  ["M9", 699.080, 56.000],
+  ["M9", 707.080, 44.000],
+  ["M9", 707.080, 50.000],
+  ["M9", 707.080, 56.000],
+  ["M9", 699.080, 94.000],
+  ["M9", 699.080, 100.000],
+  ["M9", 699.080, 106.000],
+  ["M9", 707.080, 94.000],
+  ["M9", 707.080, 100.000],
+  ["M9", 707.080, 106.000],
+  ["M9", 699.080, 144.000],
+  ["M9", 699.080, 150.000],
+  ["M9", 699.080, 156.000],
+  ["M9", 707.080, 144.000],
+  ["M9", 707.080, 150.000],
+  ["M9", 707.080, 156.000],
+  ["M9", 699.080, 194.000],
+  ["M9", 699.080, 200.000],
+  ["M9", 699.080, 206.000],
+  ["M9", 707.080, 194.000],
+  ["M9", 707.080, 200.000],
+  ["M9", 707.080, 206.000],
+  ["M9", 699.080, 244.000],
+  ["M9", 699.080, 250.000],
+  ["M9", 699.080, 256.000],
+  ["M9", 707.080, 244.000],
+  ["M9", 707.080, 250.000],
+  ["M9", 707.080, 256.000],
+  ["M9", 747.080, 44.000],
+  ["M9", 747.080, 50.000],
+  ["M9", 747.080, 56.000],
+  ["M9", 755.080, 44.000],
+  ["M9", 755.080, 50.000],
+  ["M9", 755.080, 56.000],
+  ["M9", 747.080, 94.000],
+  ["M9", 747.080, 100.000],
+  ["M9", 747.080, 106.000],
+  ["M9", 755.080, 94.000],
+  ["M9", 755.080, 100.000],
+  ["M9", 755.080, 106.000],
+  ["M9", 747.080, 144.000],
+  ["M9", 747.080, 150.000],
+  ["M9", 747.080, 156.000],
+  ["M9", 755.080, 144.000],
+  ["M9", 755.080, 150.000],
+  ["M9", 755.080, 156.000],
+  ["M9", 747.080, 194.000],
+  ["M9", 747.080, 200.000],
+  ["M9", 747.080, 206.000],
+  ["M9", 755.080, 194.000],
+  ["M9", 755.080, 200.000],
+  ["M9", 755.080, 206.000],
+  ["M9", 747.080, 244.000],
+  ["M9", 747.080, 250.000],
+  ["M9", 747.080, 256.000],
+  ["M9", 755.080, 244.000],
+  ["M9", 755.080, 250.000],
+  ["M9", 755.080, 256.000]
+]
