@@ -32,6 +32,18 @@ module hca_clusterer (
     // row_max 36:28, charge 27:16, count 15:8, tag 7:0. A table entry
     // holds a cluster in the same layout.
 
+    // Tags are compared with close_tag by their signed offset from it, so
+    // offset -128 still counts as at or before close_tag.
+    function closed_by;
+        input [7:0] tag;
+        input [7:0] close;
+        reg   [7:0] offset;
+        begin
+            offset    = tag - close;
+            closed_by = offset[7] | (offset == 8'd0);
+        end
+    endfunction
+
     // ======================================================================
     // Input register
     // ======================================================================
@@ -84,8 +96,7 @@ module hca_clusterer (
     reg [3:0] window_epoch;
     reg       window_adjacent;
 
-    wire [7:0] window_age     = close_tag - window_tag;
-    wire       window_expired = window_active & !window_age[7];
+    wire       window_expired = window_active & closed_by(window_tag, close_tag);
 
     wire       s1_new_window = s0_first | s0_end | !window_active | window_expired;
     wire       s1_same_row   = !s1_new_window & (s0_row == window_row);
@@ -162,8 +173,6 @@ module hca_clusterer (
         .current_up    (current_up)
     );
 
-    wire [7:0] s1_age = close_tag - s0_tag;
-
     always @(posedge clk) begin
         if (!rst_n) begin
             s2_hit      <= 1'b0;
@@ -177,7 +186,7 @@ module hca_clusterer (
     end
 
     always @(posedge clk) begin
-        s2_late      <= !s1_age[7];
+        s2_late      <= closed_by(s0_tag, close_tag);
         s2_col       <= s0_col;
         s2_col_left  <= s0_col - 9'd1;
         s2_col_right <= s0_col + 9'd1;
@@ -858,7 +867,8 @@ module hca_clusterer (
     // ======================================================================
     // Entry states
     // ======================================================================
-    reg [7:0] scan_tag;
+    reg  [7:0]   scan_tag;
+    wire         scan_due;
     wire         any_used;
     wire         entries_held;
     wire [127:0] scan_closed;
@@ -895,7 +905,7 @@ module hca_clusterer (
     hca_clu_output u_output (
         .clk           (clk),
         .rst_n         (rst_n),
-        .closed        (scan_closed),
+        .closed        (scan_closed & {128{scan_due}}),
         .members       (members),
         .members_valid (members_valid),
         .member_of     (member_of),
@@ -914,14 +924,15 @@ module hca_clusterer (
     // ======================================================================
     // Truncation reports
     // ======================================================================
-    wire trunc_held;
-    wire trunc_holding;
-    wire scan_advance;
+    wire       trunc_held;
+    wire       trunc_holding;
+    wire       scan_advance;
+    wire [7:0] scan_effective;
 
     hca_clu_trunc u_trunc (
         .clk         (clk),
         .rst_n       (rst_n),
-        .scan_tag    (scan_tag),
+        .scan_tag    (scan_effective),
         .advance     (scan_advance),
         .flag0_valid (s0_flag_a),
         .flag0_tag   (s0_flag_a_tag),
@@ -951,18 +962,23 @@ module hca_clusterer (
     // ======================================================================
     // The scan tag is the oldest tag that may still be held. It passes a
     // tag once close_tag has reached it and nothing of it is left, and it
-    // jumps to close_tag + 1 when the clusterer holds nothing at all.
-    wire [7:0] scan_age     = close_tag - scan_tag;
-    wire       scan_due     = !scan_age[7];
+    // jumps to close_tag + 1 when the clusterer holds nothing at all. Flags
+    // are judged against that jump in the same cycle, as the lane shows
+    // close_tag as its done tag while the clusterer is idle.
+    wire       scan_ahead   = !closed_by(scan_tag - 8'd1, close_tag);
     wire       scan_hold    = entries_held | trunc_held | out_active | (s2_hit & (s2_tag == scan_tag)) | (s3_drop & (s3_tag == scan_tag));
     wire       nothing_held = !any_used & !trunc_holding & !out_active;
 
-    assign scan_advance = !nothing_held & scan_due & !scan_hold;
+    assign scan_due       = closed_by(scan_tag, close_tag);
+    assign scan_effective = nothing_held ? close_tag + 8'd1 : scan_tag;
+    assign scan_advance   = !nothing_held & !scan_ahead & scan_due & !scan_hold;
 
     reg [7:0] done_q;
 
+    // A write that moves close_tag back pulls the scan back with it, one
+    // cycle later, so done_tag stays a register output
     always @(posedge clk) begin
-        if (!rst_n | nothing_held) begin
+        if (!rst_n | nothing_held | scan_ahead) begin
             scan_tag <= close_tag + 8'd1;
             done_q   <= close_tag;
         end else if (scan_advance) begin

@@ -77,10 +77,13 @@ module hca_clusterer_tb;
     longint cycle = 0;
     int watchdog_cycles = 400000;
 
+    // Tags are compared by their signed offset from close_tag
     function automatic bit at_or_before(input logic [7:0] a, input logic [7:0] b);
-        logic [7:0] d;
-        d = b - a;
-        return !d[7];
+        logic signed [7:0] offset_a;
+        logic signed [7:0] offset_b;
+        offset_a = a - close_tag;
+        offset_b = b - close_tag;
+        return offset_a <= offset_b;
     endfunction
 
     function automatic void fail(input string text);
@@ -314,6 +317,7 @@ module hca_clusterer_tb;
     // ======================================================================
     // Monitors
     // ======================================================================
+    bit         close_back = 0;
     logic [7:0] done_pin;
     logic [7:0] done_last;
     bit         done_known = 0;
@@ -332,11 +336,12 @@ module hca_clusterer_tb;
             end
 
             done_pin = busy ? done_tag : close_tag;
-            if (!at_or_before(done_pin, close_tag))
+            // the clusterer follows a backward move of close_tag one cycle later
+            if (!at_or_before(done_pin, close_tag) && !close_back)
                 fail($sformatf("done_tag %0d passes close_tag %0d", done_pin, close_tag));
-            if (done_known && !at_or_before(done_last, done_pin))
+            if (done_known && !at_or_before(done_last, done_pin) && !close_back)
                 fail($sformatf("done_tag moved back from %0d to %0d", done_last, done_pin));
-            if (done_known && done_pin != done_last && at_or_before(done_last, done_pin)) begin
+            if (done_known && done_pin != done_last && at_or_before(done_last, done_pin) && !close_back) begin
                 for (logic [7:0] t = done_last + 8'd1; t != done_pin + 8'd1; t++) begin
                     check_tag(int'(t));
                     check_reports(int'(t));
@@ -344,6 +349,8 @@ module hca_clusterer_tb;
             end
             done_last  = done_pin;
             done_known = 1;
+            if (close_back && at_or_before(done_pin, close_tag))
+                close_back = 0;
 
             if (clu_valid && clu_ready) begin
                 logic [7:0] tag;
@@ -351,6 +358,8 @@ module hca_clusterer_tb;
                 tag = clu_data[7:0];
                 if (at_or_before(tag, done_pin))
                     fail($sformatf("record of tag %0d after done_tag %0d", tag, done_pin));
+                if (!at_or_before(tag, close_tag))
+                    fail($sformatf("record of tag %0d before close_tag %0d reached it", tag, close_tag));
                 if (record_seen && !at_or_before(record_tag_last, tag))
                     fail($sformatf("record of tag %0d after tag %0d", tag, record_tag_last));
                 record_tag_last = tag;
@@ -381,8 +390,11 @@ module hca_clusterer_tb;
     // ======================================================================
     // Test frame
     // ======================================================================
+    int errors_before = 0;
+
     task automatic start_test(input string name);
         $display("test %s", name);
+        errors_before = errors;
         expected.delete();
         received.delete();
         trunc_seen.delete();
@@ -400,8 +412,6 @@ module hca_clusterer_tb;
     // Close every tag, wait for the records and check the counts
     task automatic end_test(input string name, input logic [7:0] last_tag);
         int wait_cycles;
-        int errors_before;
-        errors_before = errors;
         idle(1);
         finish_window();
         idle(12);
@@ -508,7 +518,9 @@ module hca_clusterer_tb;
         end_test("saturation", t);
     endtask
 
-    // A trailer closing 100 clusters, then 16 short tags
+    // A trailer closing 100 clusters, then 16 short tags of one entry each.
+    // No record leaves before close_tag reaches its tag, so all 116 wait in
+    // the table together.
     task automatic test_close_burst();
         logic [7:0] t;
         logic [7:0] first_tag;
@@ -521,7 +533,7 @@ module hca_clusterer_tb;
         for (int k = 0; k < 16; k++) begin
             t = next_tag();
             drive(1, 1, 1, 5 + k, 9, k, t, 0);
-            drive(0, 1, 0, 7 + k, 9, k, t, 0);
+            drive(0, 1, 0, 6 + k, 9, k, t, 0);
             drive(0, 1, 0, 6 + k, 10, k, t, 0);
         end
         drive(1, 0, 0, 0, 0, 0, t, 0);
@@ -615,6 +627,28 @@ module hca_clusterer_tb;
         idle(20);
         ready_rate = 1.0;
         end_test("late", t);
+    endtask
+
+    // close_tag moves back while a record waits: done_tag follows it back,
+    // never passes it, and the record still leaves once close_tag returns
+    task automatic test_close_back();
+        logic [7:0] t;
+        start_test("close_back");
+        t = next_tag();
+        t = next_tag();
+        close_tag = t - 8'd2;
+        drive(0, 1, 1, 40, 40, 3, t, 0);
+        drive(0, 1, 0, 41, 40, 3, t, 0);
+        drive(1, 0, 0, 0, 0, 0, t, 0);
+        idle(20);
+        @(negedge clk);
+        close_back = 1;
+        close_tag = t - 8'd9;
+        idle(20);
+        drive(0, 1, 1, 100, 7, 5, t, 0);
+        drive(1, 0, 0, 0, 0, 0, t, 0);
+        idle(20);
+        end_test("close_back", t);
     endtask
 
     // Flags from the front end, repeated, and one for a finished tag
@@ -850,6 +884,7 @@ module hca_clusterer_tb;
             test_full_table();
             test_late();
             test_flags();
+            test_close_back();
         end
         if (test_name == "all" || test_name == "random") begin
             test_random("random_backlog", 300, 0, 1.0);
