@@ -298,8 +298,10 @@ A write of 0 to CLOSE_LATENCY is stored as 1. The bunch counter advances by
 one every 28 cclk cycles, and close_tag is the bunch counter less
 CLOSE_LATENCY, modulo 256. A write of BUNCH or CLOSE_LATENCY moves close_tag
 at once, and may move it back. A done tag never passes close_tag, so it moves
-back with it, and a record of a tag that the packet builder has already
-finished is then dropped and counted (section 10). Both registers are meant
+back with it. While the packet builder has no event open and no truncation
+flag pending, it follows the root's done tag back as well, so a write on a
+quiet block loses nothing. A record of a tag that the builder has already
+finished is dropped and counted (section 10). Both registers are meant
 to be written while no link carries traffic.
 
 9 Link input, FIFO and losses
@@ -308,8 +310,11 @@ to be written while no link carries traffic.
 The link FIFO holds 16 words. A word is taken into it at an lclk edge when
 link_valid is high, the FIFO is not full, both of its sides are out of reset
 and the lane is enabled. Otherwise the word is dropped. The first word taken
-after one or more drops, or after an lclk reset, carries a loss mark. A cclk
-reset clears a pending mark of an lclk reset that overlaps it. When
+after an lclk reset, or after a word dropped while lclk_rst_n was high,
+carries a loss mark. A word offered while lclk_rst_n is low sets no mark of
+its own, because the reset marks the next word. A cclk reset clears the marks
+that are pending when it is asserted, so that resets which overlap at power-up
+mark nothing. When
 the lane takes a marked word from the FIFO, it counts it in LINK_LOSS and
 flags tags as step 4 of section 4 says.
 

@@ -12,8 +12,8 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from hca_model import (CCLK_NS, BUNCH_CYCLES, Ambiguous, Model, Stimulus, hit_word,  # noqa: E402
-                       trailer_word)
+from hca_model import (CCLK_NS, BUNCH_CYCLES, COMMIT_PER_RECORD, COMMIT_SLACK,  # noqa: E402
+                       Ambiguous, Model, Stimulus, hit_word, trailer_word)
 
 GENERATOR = 'model/gen_cases.py'
 BUNCH_NS = BUNCH_CYCLES * CCLK_NS
@@ -126,16 +126,21 @@ class Case:
 
     # resets and start-up
 
-    def startup(self, lanes=range(8)):
+    def startup(self, lanes=range(8), last_low=()):
         self.resets.append((CORE_RELEASE_NS, 'cclk_rst_n', 1))
         for lane in range(8):
             self.resets.append((LINK_RELEASE_NS, 'lclk%d_rst_n' % lane, 1))
         self.resets.append((LINK_RELEASE_NS, 'txclk_rst_n', 1))
 
-        # A word dropped while the link reset is held makes the loss mark of
-        # the first word certain, and a trailer of no tag in progress takes it.
+        # A word offered while the link reset is held is dropped without a
+        # mark, and the overlapping core reset withdraws the reset's own mark.
+        # The lanes in last_low offer it in the last cycle before the release.
         for lane in lanes:
-            self.put(lane, self.cycle_at(lane, 30.0 - self.period(lane) / 2), trailer_word(0xff))
+            if lane in last_low:
+                cycle = self.cycle_at(lane, LINK_RELEASE_NS) - 1
+            else:
+                cycle = self.cycle_at(lane, 30.0 - self.period(lane) / 2)
+            self.put(lane, cycle, trailer_word(0xff))
             self.put(lane, self.cycle_at(lane, PRIMER_NS), trailer_word(0xff))
 
     def pulse(self, signal, start, end):
@@ -186,7 +191,10 @@ class Case:
                    + [cycle * CCLK_NS for cycle, _ in stimulus.commands]
                    + [time for time, _, _ in stimulus.resets]
                    + [time for time, _ in stimulus.ready] + [0.0])
-        self.end_ns = int(math.ceil(max(self.model.end_ns, last) / 100.0) * 100 + 200)
+        latest = max([packet.out_hi for packet in self.model.events + self.model.replies
+                      if packet.out_hi is not None and packet.out_hi != float('inf')] + [0.0])
+        finish = max(self.model.end_ns, last, latest)
+        self.end_ns = int(math.ceil(finish / 100.0) * 100 + 200)
         self.end_ns = max(self.end_ns, self.min_end_ns)
         check = self.check
         if check == 'reset' and not any(event.optional for event in self.model.events):
@@ -283,9 +291,10 @@ def run_backlog():
     case = Case('backlog', seed=202, figure='hits_per_cycle', lclk_ps=800)
     case.startup()
     for lane in range(8):
-        case.read(180.0 + 45 * lane, lane, 0x05)
+        case.read(150.0 + 40 * lane, lane, 0x05)
+        case.read(150.0 + 40 * lane, lane, 0x04)
 
-    start = 700.0
+    start = 1000.0
     words_per_lane = 2400
     rng = case.random
     stop_times = []
@@ -331,7 +340,8 @@ def run_backlog():
         stop_times.append(case.sample_time(lane, offsets[-1]))
     after = max(stop_times) + 150.0
     for lane in range(8):
-        case.read(after + 45 * lane, lane, 0x05)
+        case.read(after + 40 * lane, lane, 0x05)
+        case.read(after + 40 * lane, lane, 0x04)
     return case
 
 
@@ -352,25 +362,37 @@ def run_reset_cclk():
     case.write(100.0, TOP, 0x04, 0x0badcafe)
     case.write(160.0, 1, 0x01, 0x01000020)
 
-    # traffic, and one large event on the output when the reset comes
-    big = case.bunch_at(700.0) + 1
-    for lane in range(4):
-        hits = [(c, 40 + 3 * lane, 5) for c in range(0, 200, 2)][:60 - 8 * lane]
-        case.send(lane, case.bunch_time(big) + 5.0, words_of(hits, big & 0xff))
-    commit = case.close_time(big)
-    assert_ns = int(commit + 120)
-    steady_traffic(case, [4, 5, 6, 7], TRAFFIC_NS, assert_ns - 100.0,
+    # lane 3: a word dropped while the lane is disabled, then nothing until
+    # the reset, which must withdraw the pending loss mark
+    case.write(220.0, 3, 0x00, 0)
+    case.send(3, 400.0, [trailer_word(0xee)])
+
+    # traffic that has left before one large event, the only packet on out_*
+    big = case.bunch_at(900.0) + 1
+    steady_traffic(case, [4, 5, 6, 7], TRAFFIC_NS, case.bunch_time(big) - 400.0,
                    clusters=[1, 1, 2], sizes=[3, 4, 5, 6])
-    for time in range(int(commit) - 60, assert_ns + 400, 23):
-        case.ready.append((time, 1 if (time // 23) % 3 == 0 else 0))
-    case.ready.append((assert_ns + 400, 1))
+    records = 0
+    for lane in range(3):
+        hits = [(c, 40 + 3 * lane, 5) for c in range(0, 200, 2)][:64 - 4 * lane]
+        records += len(hits)
+        case.send(lane, case.bunch_time(big) + 5.0, words_of(hits, big & 0xff))
+
+    # out_ready freezes the event after a few words, and the reset falls
+    close = case.close_time(big)
+    case.ready.append((int(close - 20.0), 0))
+    committed = close + (COMMIT_SLACK + COMMIT_PER_RECORD * records + 40) * CCLK_NS
+    pulse_ns = int(committed + 30.0)
+    case.ready.append((pulse_ns, 1))
+    case.ready.append((pulse_ns + 8, 0))
+    assert_ns = pulse_ns + 40
     release_ns = assert_ns + 60
     case.pulse('cclk_rst_n', assert_ns, release_ns)
+    case.ready.append((release_ns + 30, 1))
 
     # words offered across the reset are trailers of no tag in progress
-    for lane in range(8):
+    for lane in (0, 1, 2, 4, 5, 6, 7):
         time = assert_ns + 10.0
-        while time < release_ns + 24 * case.period(lane) + 40.0:
+        while time < release_ns + 24 * case.period(lane) + 40 * CCLK_NS + 40.0:
             case.send(lane, time, [trailer_word(0xee)])
             time += 4 * case.period(lane)
 
@@ -382,16 +404,17 @@ def run_reset_cclk():
     case.read(after + 40.0, TOP, 0x01)
     case.read(after + 80.0, 1, 0x01)
     case.read(after + 300.0, 2, 0x03)
-    restart = release_ns + 24 * 3.125 + 80.0
+    restart = release_ns + 24 * 3.125 + 40 * CCLK_NS + 80.0
     end = steady_traffic(case, range(8), restart, restart + 24 * BUNCH_NS,
                          clusters=[0, 1, 1, 2], sizes=[2, 3, 4, 6, 8])
     case.read(end + 300.0, 2, 0x03)
+    case.read(end + 300.0, 3, 0x03)
     return case
 
 
 def run_reset_lclk():
     case = Case('reset_lclk', seed=505)
-    case.startup()
+    case.startup(last_low=(0, 1, 2))
     case.set_latency(60.0, 20)
     rng = case.random
     steady_traffic(case, [0, 1, 2, 4, 6, 7], TRAFFIC_NS, TRAFFIC_NS + 40 * BUNCH_NS,
@@ -436,7 +459,7 @@ def run_reset_lclk():
     quiet_tag = case.bunch_at(stop + 300.0)
     case.send(0, stop + 300.0, words_of([(400, 400, 12)], quiet_tag & 0xff))
     stop = case.close_time(quiet_tag) + 300.0
-    for lane in (0, 3, 5):
+    for lane in (0, 1, 2, 3, 5):
         case.read(stop + 50.0 * lane, lane, 0x03)
     return case
 
@@ -448,20 +471,27 @@ def run_reset_txclk():
     steady_traffic(case, [4, 5, 6, 7], TRAFFIC_NS, TRAFFIC_NS + 36 * BUNCH_NS,
                    clusters=[0, 1, 1, 2], sizes=[2, 3, 4, 5, 6])
 
-    # a large event is on the output when the reset comes
+    # a large event frozen on out_* after a few words when the reset falls
     big = case.bunch_at(300.0)
+    records = 0
     for lane in range(4):
         hits = [(c, 100 + 3 * lane, 7) for c in range(0, 160, 2)]
+        records += len(hits)
         case.send(lane, case.bunch_time(big) + 2.0, words_of(hits, big & 0xff))
-    assert_ns = int(case.close_time(big) + 150)
+    close = case.close_time(big)
+    case.ready.append((int(close - 20.0), 0))
+    committed = close + (COMMIT_SLACK + COMMIT_PER_RECORD * records + 40) * CCLK_NS
+    pulse_ns = int(committed + 30.0)
+    case.ready.append((pulse_ns, 1))
+    case.ready.append((pulse_ns + 8, 0))
+    assert_ns = pulse_ns + 30
     release_ns = assert_ns + 80
     case.pulse('txclk_rst_n', assert_ns, release_ns)
-    case.ready.append((assert_ns, 0))
-    case.ready.append((release_ns, 1))
+    case.ready.append((release_ns + 20, 1))
     case.read(assert_ns + 20.0, TOP, 0x00)
 
     # idle output reset once everything has left
-    quiet = case.close_time(case.bunch_at(TRAFFIC_NS + 36 * BUNCH_NS)) + 900.0
+    quiet = release_ns + 2000.0
     case.pulse('txclk_rst_n', int(quiet), int(quiet) + 40)
     tag = case.bunch_at(quiet + 200.0)
     case.send(2, quiet + 200.0, words_of([(5, 5, 5), (6, 6, 6)], tag & 0xff))
@@ -486,7 +516,7 @@ def run_trunc_table():
     hits = [(c, 50, 3) for c in range(0, 256, 2)]
     end = case.send(1, t0, words_of(hits, tag_b & 0xff, trailer=False))
     tag_u = tag_b + 1
-    case.send(1, end + 5.0, [hit_word(400, 300, 9, tag_u)])
+    case.send(1, end + 5.0, [hit_word(400, 300, 9, tag_u), trailer_word(tag_u)])
 
     # lane 2: a large tag while the other lanes run at moderate load
     tag_c = case.bunch_at(t0) - 2
@@ -545,33 +575,28 @@ def run_trunc_table():
 def run_trunc_buffer():
     case = Case('trunc_buffer', seed=808, check='buffer')
     case.startup()
-    case.set_latency(60.0, 127)
-    t0 = 200.0
+    case.set_latency(60.0, 10)
 
-    # one tag larger than the packet buffer, built while the tree drains it
-    tag = case.bunch_at(t0) - 4
-    for lane in range(8):
-        hits = []
-        for row in range(0, 28, 2):
-            hits += [(c, row + 100 * (lane % 2), 1 + lane) for c in range(lane % 2, 40, 2)]
-        words = words_of(hits[:280], tag & 0xff, trailer=False)
-        if lane == 7:
-            words.append(hit_word(500, 0, 3, tag))
-        words.append(trailer_word(tag))
-        end = case.send(lane, t0, words, spacing=2)
-    close = end + 200.0
-    case.set_latency(close, 8)
-
-    # buffer filled with out_ready held low behind it
-    case.ready.append((int(close + 300.0), 0))
-    fill = close + 1150.0
-    for bunch in range(case.bunch_at(fill) + 1, case.bunch_at(fill) + 9):
+    # out_ready held low while nine events of 400 records arrive, so the
+    # buffer takes five whole, cuts the sixth and loses the rest
+    case.ready.append((200, 0))
+    first = case.bunch_at(250.0) + 1
+    tags = [first + 16 * index for index in range(9)]
+    for tag in tags:
         for lane in range(8):
-            hits = [(60 * k + 3 * lane, 2 * k + (bunch % 5), 5) for k in range(7)]
-            case.send(lane, case.bunch_time(bunch) + 1.0, words_of(hits, bunch & 0xff))
-    release = close + 1700.0
+            hits = [(2 * k + (lane % 2), 20 + 2 * (tag % 7), 1 + (k + lane) % 31)
+                    for k in range(50)]
+            case.send(lane, case.bunch_time(tag) + 1.0, words_of(hits, tag & 0xff))
+    release = case.close_time(tags[-1]) + 600.0
     case.ready.append((int(release), 1))
-    case.read(release + 300.0, TOP, 0x03)
+
+    # two small events after the buffer has drained carry the lost count
+    later = case.bunch_at(release + 3500.0) + 1
+    for tag in (later, later + 2):
+        for lane in (0, 5):
+            case.send(lane, case.bunch_time(tag) + 1.0,
+                      words_of([(100 + lane, 30, 4), (101 + lane, 30, 5)], tag & 0xff))
+    case.read(case.close_time(later + 2) + 400.0, TOP, 0x03)
     return case
 
 
@@ -653,6 +678,17 @@ def run_config():
     case.write(t, 7, 0x00, 0xfffffffe)
     case.write(t, 7, 0x00, 0x00000001)
 
+    # writes to read-only registers, and the order of the status checks
+    case.write(t, 6, 0x03, 0xffffffff)
+    case.write(t, 6, 0x04, 0x00001234)
+    case.write(t, TOP, 0x00, 0x00000000)
+    case.write(t, TOP, 0x03, 0x0000ffff)
+    case.read(t, 6, 0x03)
+    case.read(t, TOP, 0x00)
+    case.command(t, [case.header(0x0, 12, 0xff)])
+    case.command(t, [case.header(0x2, 10, 0x77)])
+    case.command(t, [case.header(0x1, 9, 0xff), 0x12345678])
+
     done = case.close_time(case.bunch_at(TRAFFIC_NS + 80 * BUNCH_NS)) + 500.0
     for lane in range(8):
         case.read(done, lane, 0x03)
@@ -726,6 +762,25 @@ def run_tags():
     for lane in (0, 1, 2, 6):
         case.read(stop + 60.0 * lane, lane, 0x04)
     case.read(stop + 500.0, 2, 0x03)
+
+    # close_tag moved back on a quiet block, first by CLOSE_LATENCY and then
+    # by BUNCH, over tags that the builder has already finished
+    quiet = stop + 700.0
+    case.set_latency(quiet, 40)
+    reused = case.bunch_at(quiet + 100.0) - 30
+    for lane in (4, 5):
+        case.send(lane, quiet + 100.0,
+                  words_of([(60 + lane, 70, 3), (61 + lane, 71, 4)], reused & 0xff))
+    quiet = case.close_time(reused) + 400.0
+    now = case.bunch_at(quiet)
+    case.set_bunch(quiet, (now - 50) & 0xff)
+    case.set_latency(quiet + 40.0, 16)
+    start = quiet + 150.0
+    back = case.bunch_at(start) - 8
+    for offset, lane in ((0, 4), (0, 7), (2, 3)):
+        case.send(lane, start, words_of([(200 + offset, 300, 5), (201 + offset, 300, 6)],
+                                        (back + offset) & 0xff))
+    case.read(case.close_time(back + 2) + 300.0, TOP, 0x03)
     return case
 
 

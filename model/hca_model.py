@@ -14,8 +14,6 @@ TABLE_ENTRIES = 128
 FIFO_DEPTH = 16
 BUFFER_WORDS = 2048
 MASK_ENTRIES = 16
-MASK_SURE = 16
-MASK_MOST = 48
 LANES = 8
 ID_VALUE = 0x48434131
 
@@ -42,6 +40,7 @@ COMMIT_PER_RECORD = 3
 DONE_MARGIN = 30
 LCLK_OPEN_FROM = 2
 LCLK_OPEN_TO = 24
+CORE_OPEN_CCLK = 40
 ASSERT_GUARD_LCLK = 3
 ENABLE_SYNC_NS = 15.0
 OUT_SLOWDOWN = 1.5
@@ -209,7 +208,7 @@ class Segment:
         self.anchors = [(start_ns + BUNCH_START_MIN * cclk_ns,
                          start_ns + BUNCH_START_MAX * cclk_ns, base)]
         self.latencies = [(start_ns, start_ns, 8)]
-        self.latency_raised_ns = start_ns
+        self.moved_back = []
 
     def _bunch_at(self, index, time):
         lo, hi, value = self.anchors[index]
@@ -247,12 +246,14 @@ class Segment:
     def set_bunch(self, lo, hi, value8):
         reference = self.bunch_range(lo)[0]
         step = (value8 - reference) % 256
+        if step >= 128:
+            self.moved_back.append((lo, hi))
         self.anchors.append((lo, hi, reference + step))
 
     def set_latency(self, lo, hi, value):
         old = self.latency_range(hi)[1]
         if value > old:
-            self.latency_raised_ns = hi
+            self.moved_back.append((lo, hi))
         self.latencies.append((lo, hi, value))
 
     def absolute(self, tag8, time):
@@ -263,22 +264,37 @@ class Segment:
         return reference - ((reference - tag8) % 256)
 
     def close_window(self, tag, horizon):
-        """Earliest and latest time at which close_tag reaches an absolute tag."""
+        """Earliest and latest time at which close_tag reaches an absolute tag, and
+        the time from which the tag is live for that close."""
+        # close_tag only rises between two moves back, and a move back can
+        # make a closed tag live again
+        bounds = sorted({self.start_ns} | {hi for lo, hi in self.moved_back
+                                           if self.start_ns < hi < horizon})
+        pieces = list(zip(bounds, bounds[1:] + [horizon]))
+        opened = self.start_ns
+        for lo, _ in pieces[1:]:
+            if self.close_range(lo)[1] < tag:
+                opened = lo
+
         def first(test):
-            lo, hi = self.latency_raised_ns, horizon
-            if not test(hi):
-                return float('inf')
-            if test(lo):
-                return lo
-            while hi - lo > 0.01:
-                middle = (lo + hi) / 2
-                if test(middle):
-                    hi = middle
-                else:
-                    lo = middle
-            return hi
+            for lo, end in pieces:
+                if end <= opened:
+                    continue
+                hi = end if end == horizon else end - 0.001
+                if not test(hi):
+                    continue
+                if test(lo):
+                    return lo
+                while hi - lo > 0.01:
+                    middle = (lo + hi) / 2
+                    if test(middle):
+                        hi = middle
+                    else:
+                        lo = middle
+                return hi
+            return float('inf')
         return (first(lambda t: self.close_range(t)[1] >= tag),
-                first(lambda t: self.close_range(t)[0] >= tag))
+                first(lambda t: self.close_range(t)[0] >= tag), opened)
 
 
 # --------------------------------------------------------------------------
@@ -405,7 +421,6 @@ class Cluster:
         self.lost = False
         self.into = None
         self.absorbed_into = None
-        self.fragile = False
         self.sent_hi = None
 
     def add(self, col, row, tot):
@@ -528,6 +543,9 @@ class Lane:
     # table occupancy
 
     def occupancy(self, lo, hi):
+        # A closed record holds its entry at least until close_tag reaches
+        # its tag, and an absorbed entry may stay in use until its survivor
+        # leaves, because the fold has no fixed cycle.
         self.prune(lo)
         fewest = most = 0
         for cluster in self.live:
@@ -536,10 +554,11 @@ class Lane:
             if not cluster.closed:
                 fewest += 1
                 most += 1 + cluster.absorbed
-            elif cluster.close_lo >= lo:
+                continue
+            tag_close = self.model.tag_close(cluster.segment, cluster.tag)[0]
+            if max(cluster.close_lo, tag_close) >= lo:
                 fewest += 1
-                most += 1 + cluster.absorbed
-            elif self.sent_by(cluster) > lo:
+            if self.sent_by(cluster) > lo:
                 most += 1 + cluster.absorbed
         return fewest, most
 
@@ -588,6 +607,11 @@ class Lane:
             if decided is None:
                 raise Ambiguous('lane %d: tag %d in progress closes while word %08x is handled'
                                 % (self.number, self.progress & 0xff, word))
+            # An 8-bit tag held 128 bunches or more behind close_tag reads
+            # as ahead of it again, which absolute tags cannot follow.
+            if decided and segment.close_range(hi)[1] - self.progress >= 128:
+                raise Ambiguous('lane %d: tag %d has been in progress for 128 bunches or more'
+                                % (self.number, self.progress & 0xff))
             if decided:
                 self.progress = None
                 self.window = None
@@ -668,25 +692,16 @@ class Lane:
                 self.flag(tag, lo, hi, 'table full')
                 self.close_rows(row, lo, hi)
                 return
-            fragile = most >= TABLE_ENTRIES
-            if fragile and model.stimulus.check != 'buffer':
+            if most >= TABLE_ENTRIES:
                 raise Ambiguous('lane %d: cluster table may be full for hit (%d,%d) of tag %d'
                                 % (self.number, col, row, tag8))
             cluster = Cluster(self.number, tag, window, col, row, tot, segment)
-            if fragile:
-                # the bench takes a record subset of a truncated event
-                cluster.fragile = True
-                self.lost_hits.add(lo, hi, certain=False)
-                model.fragile_tags.add((id(segment), tag))
             self.clusters.append(cluster)
             self.live.append(cluster)
             key = (id(segment), tag)
             self.tag_counts[key] = self.tag_counts.get(key, 0) + 1
             window.open.append(cluster)
         else:
-            if any(other.fragile for other in neighbours):
-                raise Ambiguous('lane %d: hit (%d,%d) joins a hit that may have been dropped'
-                                % (self.number, col, row))
             cluster = neighbours[0]
             for other in neighbours[1:]:
                 cluster.absorb(other)
@@ -758,7 +773,6 @@ class Model:
         self.cclk_ns = stimulus.cclk_ns
         self.lanes = [Lane(self, lane) for lane in range(LANES)]
         self.close_cache = {}
-        self.fragile_tags = set()
         self.horizon = 0.0
         self.notes = []
 
@@ -781,7 +795,11 @@ class Model:
         key = (id(segment), tag)
         if key not in self.close_cache:
             self.close_cache[key] = segment.close_window(tag, segment.end_ns)
-        return self.close_cache[key]
+        return self.close_cache[key][:2]
+
+    def tag_opened(self, segment, tag):
+        self.tag_close(segment, tag)
+        return self.close_cache[(id(segment), tag)][2]
 
     # run
 
@@ -870,11 +888,11 @@ class Model:
     def execute(self, command, top, lane_shadow, segment):
         if command.opcode not in (1, 2):
             command.status = 1
-            command.value = None
+            command.value = 0
             return
         if command.unit > 8:
             command.status = 2
-            command.value = None
+            command.value = 0
             return
         write = command.opcode == 1
         address = command.address
@@ -903,14 +921,10 @@ class Model:
             else:
                 command.status = 3
                 command.value = 0
-            if write and address in (0x00, 0x03):
-                raise Ambiguous('write to a read-only top register')
             return
         lane = self.lanes[command.unit]
         shadow = lane_shadow[command.unit]
-        if MASK_SURE <= address - 0x40 < MASK_MOST:
-            raise Ambiguous('mask address %02x depends on MASK_ENTRIES' % address)
-        if address in (0x00, 0x01, 0x02) or 0x40 <= address < 0x40 + MASK_SURE:
+        if address in (0x00, 0x01, 0x02) or 0x40 <= address < 0x40 + MASK_ENTRIES:
             if write:
                 command.value = shadow.write(address, command.data)
                 lane.config.add(command.exec_lo, command.exec_hi, address, command.data)
@@ -919,8 +933,6 @@ class Model:
             else:
                 command.value = shadow.masks[address - 0x40]
         elif address in (0x03, 0x04, 0x05):
-            if write:
-                raise Ambiguous('write to a read-only lane register')
             command.read_of = ('lane', command.unit, address)
             command.value = None
         else:
@@ -939,26 +951,32 @@ class Model:
         lane.offered = len(words)
 
         # write side
+        # A link reset marks the next word taken, and so does a word dropped
+        # while the link is out of reset. A core reset withdraws whatever
+        # mark is pending when it falls, and a link reset that overlaps a
+        # core reset marks nothing.
         accepted = []
         pending = 'none'
         resets_seen = set()
+        falls = sorted([(start, 'link', end) for start, end in link_resets]
+                       + [(start, 'core', end) for start, end in self.core_resets])
         for cycle, word in words:
             time = stimulus.word_time(number, cycle)
-            for start, end in link_resets:
-                if start <= time and ('link', start) not in resets_seen:
-                    resets_seen.add(('link', start))
-                    alone = not any(s < end and start < e for s, e in self.core_resets)
-                    if alone:
-                        pending = 'certain'
-                    elif pending == 'none':
-                        pending = 'maybe'
-            for start, end in self.core_resets:
-                if 0.0 < start <= time and ('core', start) not in resets_seen:
-                    resets_seen.add(('core', start))
-                    if pending == 'none':
-                        pending = 'maybe'
+            for start, kind, end in falls:
+                if start > time or (kind, start) in resets_seen:
+                    continue
+                resets_seen.add((kind, start))
+                if kind == 'core':
+                    pending = 'none'
+                elif any(s < end and start < e for s, e in self.core_resets):
+                    pending = 'none'
+                else:
+                    pending = 'certain'
 
             fate = self.write_fate(number, time, period, link_resets)
+            if fate == 'drop-quiet':
+                lane.dropped += 1
+                continue
             if fate == 'drop':
                 lane.dropped += 1
                 pending = 'certain' if pending != 'group' else 'group'
@@ -1036,7 +1054,9 @@ class Model:
         for start, end in link_resets:
             if start - ASSERT_GUARD_LCLK * period <= time < start:
                 raise Ambiguous('lane %d: word at %.1f ns meets a link reset' % (number, time))
-            if start <= time <= end + LCLK_OPEN_FROM * period:
+            if start <= time < end:
+                return 'drop-quiet'
+            if end <= time <= end + LCLK_OPEN_FROM * period:
                 return 'drop'
             if end + LCLK_OPEN_FROM * period < time < end + LCLK_OPEN_TO * period:
                 raise Ambiguous('lane %d: word at %.1f ns is in the open window after a link reset'
@@ -1046,7 +1066,10 @@ class Model:
                 raise Ambiguous('lane %d: word at %.1f ns meets a core reset' % (number, time))
             if start <= time <= end:
                 return 'drop'
-            if end < time < end + LCLK_OPEN_TO * period:
+            # at power-up the link reset's own window governs
+            if any(s < end and start < e for s, e in link_resets):
+                continue
+            if end < time < end + LCLK_OPEN_TO * period + CORE_OPEN_CCLK * self.cclk_ns:
                 return 'maybe'
         versions = self.lanes[number].config.versions(time, time, slack=ENABLE_SYNC_NS)
         enabled = {config.enabled() for config in versions}
@@ -1094,15 +1117,18 @@ class Model:
                 event = events.setdefault(key, Event(segment, tag))
                 event.lane_trunc = 1
                 event.start_lo = min(event.start_lo, lo)
-        for key in self.fragile_tags:
-            if not events[key].lane_trunc:
-                raise Ambiguous('tag %d may lose a hit to a full table without a certain flag'
-                                % (events[key].tag & 0xff))
         order = {id(segment): index for index, segment in enumerate(self.segments)}
         self.events = sorted(events.values(), key=lambda e: (order[id(e.segment)], e.tag))
         cclk_ns = self.cclk_ns
         for event in self.events:
             close_lo, close_hi = self.tag_close(event.segment, event.tag)
+            for lo, hi in event.segment.moved_back:
+                if event.start_lo <= hi and close_hi >= lo:
+                    raise Ambiguous('close_tag moves back while tag %d is live'
+                                    % (event.tag & 0xff))
+            if event.start_lo < self.tag_opened(event.segment, event.tag):
+                raise Ambiguous('tag %d is used both before and after close_tag moves back'
+                                % (event.tag & 0xff))
             event.commit_lo = close_lo + 2 * cclk_ns
             event.commit_hi = close_hi + (COMMIT_SLACK + COMMIT_PER_RECORD * len(event.records)) \
                 * cclk_ns

@@ -163,13 +163,25 @@ module hca_lane #(
         .drop       (mask_drop)
     );
 
+    // ----------------------------------------------------------------------
+    // close_tag pin register
+    // ----------------------------------------------------------------------
+    // close_tag crosses the spine from the bunch counter, so it is taken
+    // into a register at the pins and every unit of the lane sees it one
+    // cycle later, alike.
+    reg [7:0] close_tag_q;
+
+    always @(posedge cclk_aon) begin
+        close_tag_q <= close_tag;
+    end
+
     hca_decoder u_decoder (
         .clk          (cclk),
         .rst_n        (rst_n),
         .word         (fifo_word),
         .word_valid   (fifo_word_valid),
         .lane_enable  (lane_enable),
-        .close_tag    (close_tag),
+        .close_tag    (close_tag_q),
         .drop         (mask_drop),
         .end_valid    (end_valid),
         .end_tag      (end_tag),
@@ -208,7 +220,7 @@ module hca_lane #(
         .hit_row      (hit_row),
         .hit_tot      (hit_tot),
         .hit_tag      (hit_tag),
-        .close_tag    (close_tag),
+        .close_tag    (close_tag_q),
         .clu_data     (clu_data),
         .clu_valid    (clu_valid),
         .clu_ready    (clu_ready),
@@ -225,7 +237,16 @@ module hca_lane #(
     // region_req leaves the lane without a register, so that the region
     // opens within five cycles of the FIFO going non-empty.
     assign region_req = fifo_region_req | reset_region_req | decoder_busy | regs_busy | clusterer_busy;
-    assign done_tag   = clusterer_busy ? clusterer_done_tag : close_tag;
+
+    // done_tag is registered on the always-on clock, so it follows close_tag
+    // while the region is stopped. A later promise is always an older one.
+    reg [7:0] done_tag_q;
+
+    always @(posedge cclk_aon) begin
+        done_tag_q <= clusterer_busy ? clusterer_done_tag : close_tag_q;
+    end
+
+    assign done_tag = done_tag_q;
 
     // Scan chains are stitched after synthesis.
     assign scan_out = 4'd0;

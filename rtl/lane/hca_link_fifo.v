@@ -137,11 +137,18 @@ module hca_link_fifo (
 
     // Loss marks
     // A reset of the read side also restarts the decoder, so it withdraws
-    // the mark of an earlier link reset. Drops always mark.
+    // the marks pending when it arrives. A drop in the link's own reset sets
+    // no mark, since the reset marks the next word by itself.
+    reg rd_request_held;
+
     always @(posedge lclk) begin
-        if (wr_drop)
+        rd_request_held <= rd_request_seen;
+    end
+
+    always @(posedge lclk) begin
+        if (wr_drop & !wr_reset)
             drop_mark <= 1'b1;
-        else if (wr_take | wr_reset)
+        else if (wr_take | wr_reset | (rd_request_seen & !rd_request_held))
             drop_mark <= 1'b0;
     end
 

@@ -156,13 +156,73 @@ def test_register_replies():
         (0xC007001800000000, 0x48434131),
         (0xC008001800000001, 1),
         (0xC309001000000070, 0),
-        (0xC10A001000000000, None),
+        (0xC10A001000000000, 0),
     ]
 
 
-def test_mask_address_beyond_sixteen_is_refused():
-    with pytest.raises(Ambiguous):
-        Model(stimulus({}, [(30, 0x20000055)])).run()
+def test_mask_address_beyond_sixteen_is_unknown():
+    assert reply_values(stimulus({}, [(30, 0x20000055)])) == [(0xC300001000000055, 0)]
+
+
+def test_unit_checked_before_address():
+    assert reply_values(stimulus({}, [(30, 0x2c0000ff)])) == [(0xC200001C000000FF, 0)]
+
+
+def test_write_to_read_only_register_succeeds():
+    commands = [(30, 0x18030000), (30, 0x12345678), (30, 0x110d0004), (30, 0xffffffff)]
+    assert reply_values(stimulus({}, commands)) == [
+        (0xC003001800000000, 0x48434131),
+        (0xC00D001100000004, 0),
+    ]
+
+
+# --------------------------------------------------------------------------
+# Loss marks
+# --------------------------------------------------------------------------
+
+def link_loss_after(extra_resets):
+    stim = stimulus({0: []}, commands=[(900, 0x20200003)])
+    stim.resets += extra_resets
+    stim.links[0].append((120, trailer_word(0xff)))
+    return reply_values(stim)[0][1]
+
+
+def test_resets_overlapping_at_power_up_mark_nothing():
+    assert link_loss_after([]) == 0
+
+
+def test_link_reset_alone_marks_the_next_word():
+    assert link_loss_after([(200.0, 'lclk0_rst_n', 0), (230.0, 'lclk0_rst_n', 1)]) == 1
+
+
+def test_core_reset_withdraws_a_pending_link_mark():
+    resets = [(200.0, 'lclk0_rst_n', 0), (230.0, 'lclk0_rst_n', 1),
+              (260.0, 'cclk_rst_n', 0), (280.0, 'cclk_rst_n', 1)]
+    stim = stimulus({0: []}, commands=[(900, 0x20200003)])
+    stim.resets += resets
+    stim.links[0].append((150, trailer_word(0xff)))
+    assert reply_values(stim)[0][1] == 0
+
+
+def test_core_reset_withdraws_a_pending_drop_mark():
+    # the word of cycle 60 is dropped while lane 0 is disabled
+    stim = stimulus({0: []}, commands=[(30, 0x10000000), (30, 0), (1000, 0x20200003)])
+    stim.resets += [(500.0, 'cclk_rst_n', 0), (520.0, 'cclk_rst_n', 1)]
+    stim.links[0] += [(60, trailer_word(0xff)), (210, trailer_word(0xff))]
+    assert reply_values(stim)[1][1] == 0
+
+
+# --------------------------------------------------------------------------
+# Cluster table
+# --------------------------------------------------------------------------
+
+def test_closed_records_hold_the_table_until_their_tag_closes():
+    # CLOSE_LATENCY 40 keeps tag 6 open until about 1,150 ns
+    row = hits(*[(2 * k, 10, 1) for k in range(128)]) + [hit_word(5, 100, 2, TAG + 1)]
+    stim = stimulus({0: row}, commands=[(30, 0x18000001), (30, 40)])
+    result = events(stim)
+    assert [(tag, trunc, len(records)) for tag, trunc, records in result] == \
+        [(TAG, 0, 128), (TAG + 1, 1, 0)]
 
 
 # --------------------------------------------------------------------------
@@ -200,3 +260,18 @@ def test_event_packet_with_even_length():
     assert packet[0] == header
     assert packet[3] == (0x42 << 48) | crc32_words([header] + records)
     assert len(packet) == 4
+
+
+# --------------------------------------------------------------------------
+# close_tag moved back
+# --------------------------------------------------------------------------
+
+def test_close_latency_raised_on_a_quiet_block():
+    stim = stimulus({2: hits((30, 40, 2))}, commands=[(30, 0x18000001), (30, 20)])
+    assert events(stim) == [(TAG, 0, [record_word(30, 30, 40, 40, 2, 1, 2)])]
+
+
+def test_close_latency_raised_under_traffic_is_refused():
+    stim = stimulus({2: hits((30, 40, 2))}, commands=[(250, 0x18000001), (250, 20)])
+    with pytest.raises(Ambiguous):
+        Model(stim).run()
