@@ -1,0 +1,258 @@
+.. ==========================================================================
+.. lane_floorplan.rst  lane outline, memories, pins, power grid and clock tree
+.. ==========================================================================
+
+8.1 Lane outline
+----------------
+
+The lane is a rectangle of 3:2 with its long side on the link edge. The
+link edge is the north edge of an unmirrored lane (lanes 0 to 3) and the
+spine edge is its south edge. Lanes 4 to 7 are the same block placed MX, so
+the link edge always lies on the die edge and the spine edge faces the
+spine.
+
+The core is sized from the synthesized netlist, not from the planned cell
+count. The routed cell area is taken as the scan netlist's area plus 16%,
+the growth from the scan netlist to routing, until a routed lane gives its
+own figure. Utilization counts the memories with the cells and is 52% of the
+core once routed. The height is rounded up to whole row pairs, so that the
+rails at the top and bottom edges are both VSS and the MX copy stays on the
+row grid, and the width then keeps the die at 3:2. The margin between die
+and core holds the pins clear of the M5 straps.
+
+The sizes derived from the first synthesis of the full RTL (MASK_ENTRIES =
+32) are shown below, beside the plan's estimate.
+
+===========================================  ==============  ==============
+item                                         plan estimate   first netlist
+===========================================  ==============  ==============
+cells, synthesized                           24,000          51,280
+standard cell area, synthesized                              6,177 um2
+scan swap (6,831 flops to SDFHx1)                            +498 um2
+routed cell area (scan netlist x 1.16)       3,620 um2       7,743 um2
+memories (2 x 702.2 + 280.9)                 1,685 um2       1,685 um2
+core area at 52%                             10,200 um2      18,131 um2
+core (width x height)                        124 x 83 um     167.616 x 110.160 um
+die-to-core margin (east/west, north/south)                  0.432 um, 1.080 um
+die (width x height)                                         168.480 x 112.320 um
+rows (0.270 um)                                              408
+===========================================  ==============  ==============
+
+Note that the measured lane is 1.85 times the planned area. At a pitch of
+168.5 um plus a 10 um channel, four lanes need 704 um of die width against
+the planned 600 um, so the top floorplan and the cell budget of the plan do
+not hold for this RTL (section 8.8).
+
+8.2 Memories
+------------
+
+Every memory has its pins on one short side (M4, west side in R0), so each
+memory stands flush with a side edge of the core and is oriented with its
+pins toward the logic. The label memories take the two link-side corners,
+one on each side of the link FIFO, where the decoder and the clusterer sit
+between them. The cluster table stands in the spine-side corner under the
+east label memory, next to the output stage that reads the closed clusters.
+Each origin is moved inward onto the M4 track grid (0.048 um) and the site
+grid (0.054 um), so each memory lies within one grid step of its edges.
+
+If the core is shorter than a label memory, the table and two halos
+(79.6 um), the table moves onto the spine edge, just west of the east
+memory's column. The memories are found by their masters, and the label
+memory with the lower instance name goes west.
+
+The placement of the first netlist is shown below.
+
+=========================================  ==================  ======  =========================
+instance                                   master              orient  lower left, upper right
+=========================================  ==================  ======  =========================
+u_clusterer/u_labels/u_bank0/u_macro       fakeram_256x64      MY      (0.432, 69.216),
+                                                                       (17.152, 111.216)
+u_clusterer/u_labels/u_bank1/u_macro       fakeram_256x64      R0      (151.308, 69.216),
+                                                                       (168.028, 111.216)
+u_clusterer/u_table/u_macro                fakeregfile_128x64  R0      (159.678, 1.104),
+                                                                       (168.038, 34.704)
+=========================================  ==================  ======  =========================
+
+Rows are cut 2 um around every memory. The pin side of each memory faces
+open rows, which leaves room for the hold buffers that the fakeram inputs
+need (about five an input at 50 ps each).
+
+8.3 Pins
+--------
+
+Pins stand on M5 in the die margin, with at least
+0.288 um (six M5 tracks) between neighbours. They are grouped by interface
+as listed below.
+
+=================================================  ===========  =======================================
+pins                                               edge         place
+=================================================  ===========  =======================================
+lclk, lclk_rst_n, link_valid, link_data[31:0]      link         between the two label memories,
+                                                                link_data in bit order
+cclk_aon, cclk, cclk_rst_n                         spine        centre of the edge, cclk at the exact
+                                                                centre and one pin pair either side
+scan_mode, scan_en, scan_in, scan_out, cfg_*,      spine        west half, facing the command unit and
+region_req, close_tag                                           region control at the west end
+clu_ready, clu_valid, clu_data[63:0], done_tag,    spine        east half up to the cluster table,
+trunc_tag, trunc_valid                                          facing the merge node, clu_data in order
+=================================================  ===========  =======================================
+
+8.4 Port budgets
+----------------
+
+The budgets follow the top floorplan of the plan: lanes of 124 um on a
+134 um pitch, a spine 54 um high between the rows, the command unit, the
+bunch counter and the region control beside the cclk root at the west end,
+and each first-level merge node in the spine between its two lanes. Every
+budget counts from the mean cclk arrival at the lane's registers, and the
+lane's own tree is balanced to the top's, so clock latency cancels.
+
+The delays that the top adds are estimates from the kit's wire model (M4 and
+M5 at about 20 ohm and 0.18 fF a micron) with BUFx4 repeaters every 50 um,
+about 30 ps a stage at SS, so 0.6 ps a micron. A register at the top is
+taken at 50 ps of clock-to-output and 25 ps of setup. The derivation is
+shown below.
+
+=================================  ========================================  ================  ========
+pins                               top path                                  estimate          budget
+=================================  ========================================  ================  ========
+cfg_valid, cfg_write, cfg_addr,    register at the west end, 500 um of       50 + 20 + 300     400 ps
+cfg_wdata, close_tag (in)          spine to the farthest pin of lane 3       = 370 ps
+cfg_rdata, cfg_done, region_req,   500 um to the west end, a gate and the    300 + 20 + 25     400 ps
+trunc_tag, trunc_valid (out)       register's setup                          = 345 ps
+clu_ready (in)                     node register, 100 um to the lane         50 + 20 + 60      200 ps
+                                                                             = 130 ps
+clu_data, clu_valid (out)          100 um to the node, skid mux and setup    60 + 20 + 20      200 ps
+                                                                             + 25 = 125 ps
+done_tag (out)                     100 um, the node's 8-bit tag compare      60 + 20 + 100     300 ps
+                                   and setup                                 + 25 = 205 ps
+link_data, link_valid (in)         1,560 ps at the top's port, its buffer    1,560 + 30        1,600 ps
+                                   and 20 um to the lane on the die edge     = 1,590 ps
+=================================  ========================================  ================  ========
+
+Every cclk input has a minimum delay of 30 ps (a register's clock-to-output
+at FF with no wire) and every output a minimum of 0 ps. Every pin is driven
+by BUFx4_ASAP7_75t_R and loaded with 10 fF. cclk_rst_n and lclk_rst_n are
+asynchronous and bounded to one cclk period into their synchronizers. The
+scan pins are timed only in shift mode, at 3 ns (30% of the sclk period) each
+way. Inside the lane, every crossing of the link FIFO (Gray pointers,
+handshakes, the lane enable and the FIFO storage) is bounded to one cclk
+period.
+
+8.5 Power grid
+--------------
+
+The lane's grid is listed below. The M5 straps are the block's supply pins,
+and the top crosses them with its M6 straps. Every M5 strap that passes over
+a memory drops onto the memory's M4 supply bars. In the first floorplan the
+west label memory is crossed by four strap pairs (440 vias), the east one by
+three (330 vias) and the cluster table by one (88 vias). The M3 straps stop
+at the memory halos, and none crosses a memory.
+
+=====  =============  ========  ===========  ========  =====================================
+layer  use            width     pitch        offset    connects to
+=====  =============  ========  ===========  ========  =====================================
+M1     rails          0.018 um  0.54 um      0         cell pins
+M2     rails          0.018 um  0.54 um      0         M1
+M3     straps         0.090 um  10.8 um      2.664 um  M2
+M4     memory pins                                     M5, over each memory
+M5     straps, pins   0.120 um  5.4 um       0.300 um  M2 (stacked), memory M4
+=====  =============  ========  ===========  ========  =====================================
+
+VDD and VSS straps of a layer are one strap width plus its spacing apart
+(0.432 um on M3, 0.192 um on M5). The lane's share of static drop is 1% of
+the rail. Well taps (TAPCELL_ASAP7_75t_L) stand every 25 um in each row, with
+end caps at each row end and beside each memory halo.
+
+8.6 Lane clock tree
+-------------------
+
+The lane has three clock pins, all at the spine edge centre except lclk. Its
+trees start at the pins and are built after placement, which is as far as
+the lane has been taken. Every cclk flop and memory, on either pin, must be
+balanced to the top's insertion budget of 220 ps from the lane pin. The
+trees are specified below.
+
+=========  =============  =====================================================  ===========
+pin        clock          sinks                                                  budget
+=========  =============  =====================================================  ===========
+cclk       cclk           regional logic, the FIFO read side and the three       220 ps,
+                          memories                                               20 ps skew
+cclk_aon   cclk           cclk side synchronizers, the core reset synchronizer   220 ps,
+                          and the region reset                                   20 ps skew
+lclk       lclk           link input registers, FIFO storage and write side,     350 ps,
+                          lclk reset synchronizer                                80 ps skew
+=========  =============  =====================================================  ===========
+
+The cclk and cclk_aon trees must match each other within 10 ps at the pins'
+mean, so the pair stays within the 80 ps skew of a partition with the top's
+OCV share. Clock buffers are LVT, and the tree is sized with the M5 wire
+resistance (19 ohm a micron) rather than the platform's clock estimate of
+51. The memories' clock pins are taken off the tree while it is built and
+hung on the register tree after it, so they are not clocked early on a tree
+of their own. In shift mode sclk arrives on all three pins, and each chain
+stays on one SDC clock.
+
+8.7 Scan chains
+---------------
+
+Every DFFHQN flop is replaced by the SDFHx1 of its own Vt at the floorplan
+stage, keeping its name, and the four chains are stitched by location after
+global placement. Each clock takes at least one chain and the rest go by
+flop count. cclk_aon flops count with cclk, since both pins carry one SDC
+clock. Each synchronizer's first stage is followed in its chain by its own
+second stage, so it drives no new load and never ends a chain. SDFHx1 has
+only QN, so the data inverts at every stage of a chain. The chains of the
+first netlist are listed below.
+
+=====  =========  =====  ======================================
+chain  clock      flops  pins
+=====  =========  =====  ======================================
+0      cclk       2,068  scan_in[0] to scan_out[0]
+1      lclk         628  scan_in[1] to scan_out[1]
+2      cclk       2,068  scan_in[2] to scan_out[2]
+3      cclk       2,067  scan_in[3] to scan_out[3]
+=====  =========  =====  ======================================
+
+Seventeen synchronizers are paired this way: the two reset synchronizers and
+the fifteen bit synchronizers of the link FIFO.
+
+8.8 Placement of the first netlist
+----------------------------------
+
+The first netlist was placed and repaired at SS with 5% derates, the 3%
+setup uncertainty and the scan flops in, with ideal clocks and placement
+parasitics. No clock tree, routing or hold repair has been run. The results
+are listed below.
+
+=====================================  ======================================
+figure                                 value
+=====================================  ======================================
+cells placed (taps and macros aside)   49,343
+scan flops (SDFHx1)                    6,831
+cell area (taps included)              6,598.0 um2
+utilization at placement               44.9%
+SLVT share                             1.1%
+setup WNS / TNS at SS                  -37.0 ps / -15.6 ns (673 endpoints)
+hold WNS at FF, ideal clocks           -12.4 ps (fakeregfile_128x64 wdata_in)
+=====================================  ======================================
+
+The worst setup slack is 4.1% of the 892.857 ps period. The failing
+endpoints fall into the groups below.
+
+===================================================  =========  ========  ======
+from, to                                             endpoints  worst     levels
+===================================================  =========  ========  ======
+close_tag pins, u_clusterer/u_occupancy row bitmaps  548        -37.0 ps  14
+close_tag pins, done_tag pins (through path)         7          -30.9 ps  4
+u_clusterer/u_trunc pending, u_clusterer/u_trunc     77         -22.3 ps  18
+u_clusterer s0_col, u_clusterer s2_occupied          9          -20.4 ps  16
+u_clusterer scan_tag, u_clusterer/u_output           7          -19.8 ps  19
+close_tag pins, u_clusterer/u_trunc reported         24         -8.5 ps   13
+close_tag pins, u_clusterer scan_tag                 1          -4.3 ps   11
+===================================================  =========  ========  ======
+
+close_tag enters the lane with 400 ps of its cycle used at the top and is
+used without a register, so the groups that start at it close once the lane
+registers close_tag at its pins and drives done_tag from a register. The
+other three groups are single-cycle paths inside the clusterer.
