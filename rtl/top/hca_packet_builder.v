@@ -15,6 +15,7 @@ module hca_packet_builder (
     output wire         finish,
     input  wire         flag_at_cursor,
     input  wire         flags_pending,
+    input  wire         report_arriving,
     input  wire         reply_valid,
     output wire         reply_ready,
     input  wire [3:0]   reply_status,
@@ -64,7 +65,20 @@ module hca_packet_builder (
     wire       head_stale   = head_valid & head_offset[7];
     wire [7:0] done_lag     = root_done - cursor_q;
     wire       done_reached = ~done_lag[7];
+    wire       done_behind  = done_lag[7] & ~&done_lag;
     wire       tag_done     = done_reached & ~head_current & ~head_stale;
+
+    // A write of BUNCH or CLOSE_LATENCY can move the done tag back. With
+    // no event open and no flag pending, the cursor then follows it back
+    // to the tag after it. The follow is decided one cycle ahead, so only
+    // flops reach the cursor select. Every registered target is used only
+    // while the done tag still holds the value it was formed from, which
+    // also covers a buffer clock that was stopped in between.
+    reg  [7:0] done_seen;
+    reg        follow_ready;
+
+    wire       done_steady   = root_done == done_seen;
+    wire       cursor_follow = follow_ready & done_steady;
 
     // ------------------------------------------------------------------
     // Buffer room
@@ -101,11 +115,20 @@ module hca_packet_builder (
     wire reply_state   = state == ST_REPLY;
     wire zero_state    = state == ST_ZERO;
 
+    // While the cursor is about to follow the done tag back, no record is
+    // taken in the idle state, because a record behind the cursor may
+    // belong to a tag that is live again. The hold is registered to keep
+    // it off the pop path, so it starts one cycle after the done tag has
+    // moved back. A record of such a tag needs a new hit and a bunch step
+    // first, so it arrives later.
+    reg  follow_hold;
+
     wire take_reply    = idle_state & reply_valid & room_two;
     wire idle_free     = idle_state & ~take_reply;
-    wire taking        = idle_free | open_state | lost_state;
+    wire idle_take     = idle_free & ~follow_hold;
+    wire taking        = idle_take | open_state | lost_state;
 
-    wire start_event   = idle_free & head_current;
+    wire start_event   = idle_take & head_current;
     wire start_ok      = start_event & room_two;
     wire idle_finish   = idle_free & tag_done;
     wire idle_step     = idle_finish & flags_pending;
@@ -129,7 +152,7 @@ module hca_packet_builder (
     assign finish   = (idle_step & ~flag_at_cursor) | zero_state | lost_finish | header_state;
 
     // ------------------------------------------------------------------
-    // Cursor jump
+    // Cursor jump and follow
     // ------------------------------------------------------------------
 
     // With no flag pending, every tag up to the next record or past the
@@ -145,29 +168,42 @@ module hca_packet_builder (
 
     reg  [7:0] jump_target;
     reg        jump_ready;
-
-    wire cursor_jump = idle_jump & jump_ready;
-    wire cursor_move = finish | cursor_jump;
+    reg  [7:0] done_next_q;
 
     always @(posedge clk) begin
         jump_target <= head_first ? head_data[7:0] : done_next;
+        done_seen   <= root_done;
+        done_next_q <= done_next;
     end
+
+    wire cursor_jump = idle_jump & jump_ready & done_steady;
+    wire cursor_move = finish | cursor_jump | cursor_follow;
+
+    // A report on its way into the flag register would be compared with
+    // the old cursor, so none may arrive while the cursor moves back.
+    wire follow_next = idle_free & ~flags_pending & ~report_arriving & ~start_event & done_behind & ~cursor_follow;
 
     // The next cursor is formed both ways ahead of tag_done, which comes
     // late and only selects.
     wire [7:0] cursor_plus  = cursor_q + 8'd1;
     wire       step_fixed   = zero_state | header_state;
     wire       step_if_done = step_fixed | lost_state | (idle_free & flags_pending & ~flag_at_cursor);
-    wire       jump_if_done = idle_free & ~flags_pending & jump_ready;
+    wire       jump_if_done = idle_free & ~flags_pending & jump_ready & done_steady;
     wire [7:0] cursor_done  = step_if_done ? cursor_plus : (jump_if_done ? jump_target : cursor_q);
-    wire [7:0] cursor_held  = step_fixed ? cursor_plus : cursor_q;
+    wire [7:0] cursor_back  = cursor_follow ? done_next_q : cursor_q;
+    wire [7:0] cursor_held  = step_fixed ? cursor_plus : cursor_back;
     wire [7:0] cursor_next  = tag_done ? cursor_done : cursor_held;
 
     always @(posedge clk) begin
-        if (!rst_n)
-            jump_ready <= 1'b0;
-        else
-            jump_ready <= done_reached & ~cursor_move;
+        if (!rst_n) begin
+            jump_ready   <= 1'b0;
+            follow_ready <= 1'b0;
+            follow_hold  <= 1'b0;
+        end else begin
+            jump_ready   <= done_reached & ~cursor_move;
+            follow_ready <= follow_next;
+            follow_hold  <= idle_state & ~flags_pending & done_behind;
+        end
     end
 
     // ------------------------------------------------------------------
@@ -350,6 +386,6 @@ module hca_packet_builder (
     assign write_valid    = write_valid_q;
     assign write_addr     = write_addr_q;
     assign write_data     = write_data_q;
-    assign busy           = ~idle_state | event_lost_q | stale_drop_q | (done_reached & done_lag[6]);
+    assign busy           = ~idle_state | event_lost_q | stale_drop_q | (done_reached & done_lag[6]) | done_behind;
 
 endmodule

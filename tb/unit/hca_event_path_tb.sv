@@ -164,6 +164,16 @@ module hca_event_path_tb;
     int     ready_percent = 100;
     int     epoch = 0;
 
+    // A write that moves close_tag back is modelled as a shift between the
+    // absolute tags of the model and the 8-bit tags at the ports. Each tag
+    // keeps the port value that its records and reports carried.
+    int     tag_shift = 0;
+    int     event_port_tag [int];
+
+    function automatic [7:0] port_tag(input int tag);
+        return 8'(tag - tag_shift);
+    endfunction
+
     int     missing_events = 0;
     int     lost_in_headers = 0;
     int     received_events = 0;
@@ -177,13 +187,14 @@ module hca_event_path_tb;
         logic [63:0] data;
         logic [2:0]  lane;
         for (int i = 0; i < count; i++) begin
-            data = {record_seq[31:0], 24'($urandom), 8'(tag)};
+            data = {record_seq[31:0], 24'($urandom), port_tag(tag)};
             lane = 3'($urandom);
             record_seq = record_seq + 1;
             root_queue_data.push_back(data);
             root_queue_tag.push_back(tag);
             root_queue_lane.push_back(lane);
             event_records[tag].push_back({data[63:8], 5'd0, lane});
+            event_port_tag[tag] = port_tag(tag);
         end
     endtask
 
@@ -247,9 +258,11 @@ module hca_event_path_tb;
                 if (report_due[i] <= cycle && !port_busy[report_lane[i]]) begin
                     port_busy[report_lane[i]] = 1'b1;
                     trunc_valid[report_lane[i]] <= 1'b1;
-                    trunc_tag[8*report_lane[i] +: 8] <= 8'(report_tag[i]);
-                    if (report_tag[i] > done_abs)
+                    trunc_tag[8*report_lane[i] +: 8] <= port_tag(report_tag[i]);
+                    if (report_tag[i] > done_abs) begin
                         event_reported[report_tag[i]] = 1'b1;
+                        event_port_tag[report_tag[i]] = port_tag(report_tag[i]);
+                    end
                     recent_tag.push_back(report_tag[i]);
                     recent_cycle.push_back(cycle);
                     report_tag.delete(i);
@@ -303,8 +316,8 @@ module hca_event_path_tb;
             if (event_records.exists(done_abs) || event_reported.exists(done_abs))
                 event_order.push_back(done_abs);
         end
-        root_done <= 8'(done_abs);
-        close_tag <= 8'(done_abs);
+        root_done <= port_tag(done_abs);
+        close_tag <= port_tag(done_abs);
 
         gate_enable <= ~rst_n | busy | activity | (root_queue_tag.size() != 0) | (reply_queue.size() != 0) | (report_tag.size() != 0);
     end
@@ -340,7 +353,7 @@ module hca_event_path_tb;
         tag = -1;
         while (event_order.size() != 0) begin
             tag = event_order.pop_front();
-            if (8'(tag) == rx_header[55:48])
+            if (event_port_tag[tag] == rx_header[55:48])
                 break;
             missing_events = missing_events + 1;
             if (verbose)
@@ -564,6 +577,7 @@ module hca_event_path_tb;
         event_order.delete();
         event_records.delete();
         event_reported.delete();
+        event_port_tag.delete();
         missing_events = 0;
         lost_in_headers = 0;
         stale_lost = 0;
@@ -587,6 +601,10 @@ module hca_event_path_tb;
     int lost_before;
     int stale_lost = 0;
     int stale_tag;
+    int stale_count;
+    int open_tag;
+    int back_steps [3] = '{23, 52, 40};
+    int stale_offsets [3] = '{1, 11, 22};
     int report_only_tag;
     bit saw_busy;
 
@@ -654,14 +672,98 @@ module hca_event_path_tb;
         check(lane_trunc_events > 0 && zero_events > 0, "no zero-record truncated event seen");
 
         // ------------------------------------------------------------------
+        // close_tag moved back on a quiet path
+        // ------------------------------------------------------------------
+
+        // The cursor first catches up with the done tag. Every step is then
+        // taken while the buffer clock is stopped, so busy must wake it for
+        // the cursor to follow. In the last step the first records of the
+        // next tag follow the move at once and must be held, not dropped.
+        $display("close_tag back by 23, 52 and 40 bunches on a quiet path");
+        foreach (back_steps[step]) begin
+            missing_before = missing_events;
+            lost_before = lost_in_headers + lost_events;
+            activity = 1'b1;
+            wait_cycles(10);
+            activity = 1'b0;
+            wait_cycles(10);
+            check(dut.u_builder.cursor_q == port_tag(done_abs + 1), "cursor not after the done tag before the move");
+            edges_before = gated_edges;
+            wait_cycles(10);
+            check(gated_edges == edges_before, "buffer clock not stopped before the move");
+            tag_shift = tag_shift + back_steps[step];
+            if (step == 2) begin
+                activity = 1'b1;
+                add_records(done_abs + 1, 3);
+            end
+            wait_cycles(12);
+            check(step == 2 || dut.u_builder.cursor_q == port_tag(done_abs + 1),
+                  $sformatf("cursor %0d did not follow the done tag %0d back by %0d", dut.u_builder.cursor_q,
+                            port_tag(done_abs), back_steps[step]));
+            traffic(12, 28, 5, 10, 10);
+            drain(20000);
+            check_accounting($sformatf("back by %0d", back_steps[step]));
+            check(missing_events == missing_before,
+                  $sformatf("%0d events lost after a move back by %0d", missing_events - missing_before,
+                            back_steps[step]));
+            check(lost_in_headers + lost_events == lost_before,
+                  $sformatf("lost count rose by %0d after a move back by %0d",
+                            lost_in_headers + lost_events - lost_before, back_steps[step]));
+        end
+
+        // ------------------------------------------------------------------
+        // close_tag moved back while an event is open
+        // ------------------------------------------------------------------
+
+        // The open event keeps the cursor, so the records of the tags that
+        // come round again before it are dropped and counted. The event is
+        // written once the done tag reaches it again.
+        $display("close_tag back by 23 bunches while an event is open");
+        lost_before = lost_in_headers + lost_events;
+        rx_before = received_events;
+        open_tag = done_abs + 1;
+        activity = 1'b1;
+        add_records(open_tag, 3);
+        wait_cycles(30);
+        check(dut.u_builder.state == 3'd1 && dut.u_builder.cursor_q == port_tag(open_tag), "event not open");
+        tag_shift = tag_shift + 23;
+        wait_cycles(12);
+        check(dut.u_builder.cursor_q == event_port_tag[open_tag], "cursor left the open event");
+        stale_count = 0;
+        foreach (stale_offsets[i]) begin
+            stale_tag = open_tag + stale_offsets[i];
+            for (int j = 0; j <= i; j++) begin
+                root_queue_data.push_back({32'hbac00000 + stale_count, 24'd0, port_tag(stale_tag)});
+                root_queue_tag.push_back(stale_tag);
+                root_queue_lane.push_back(3'(j));
+                stale_count = stale_count + 1;
+            end
+        end
+        wait_cycles(60);
+        check(lost_in_headers + lost_events == lost_before + stale_count,
+              $sformatf("%0d records of finished tags counted %0d lost events", stale_count,
+                        lost_in_headers + lost_events - lost_before));
+        stale_lost = stale_lost + stale_count;
+        check(received_events == rx_before, "open event written before the done tag came round");
+        bunch_period = 4;
+        bunch_running = 1'b1;
+        while (done_abs < open_tag + 25)
+            wait_cycles(1);
+        wait_cycles(200);
+        check(received_events == rx_before + 1, "open event not written after the done tag came round");
+        traffic(10, 28, 4, 10, 10);
+        drain(20000);
+        check_accounting("back while open");
+
+        // ------------------------------------------------------------------
         // A record of a tag that the builder has finished
         // ------------------------------------------------------------------
 
         $display("stale records: tag already finished");
         lost_before = lost_events;
-        stale_tag = done_abs - 8'(8'(done_abs) - (dut.u_builder.cursor_q - 8'd2));
+        stale_tag = done_abs - 8'(port_tag(done_abs) - (dut.u_builder.cursor_q - 8'd2));
         for (int i = 0; i < 2; i++) begin
-            root_queue_data.push_back({32'hdead0000 + i, 24'd0, 8'(stale_tag)});
+            root_queue_data.push_back({32'hdead0000 + i, 24'd0, port_tag(stale_tag)});
             root_queue_tag.push_back(stale_tag);
             root_queue_lane.push_back(3'd1);
         end
@@ -724,6 +826,7 @@ module hca_event_path_tb;
                 pulse_txclk_reset(3);
                 wait_cycles(600);
                 pulse_txclk_reset(12);
+                add_records(bunch_abs + 1, 16);
                 wait_until_mid_packet();
                 pulse_txclk_reset(5);
             end
