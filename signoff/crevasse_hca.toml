@@ -23,6 +23,22 @@ name = "shift"
 sdc  = ["constraints/crevasse_hca.shift.sdc"]
 
 # --------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# --------------------------------------------------------------------------
+
+[[timing.port]]
+name      = "scan_*"                # no function in this mode, a token budget
+modes     = ["func"]
+input_ns  = [0.0, 0.05]
+output_ns = [0.0, 0.05]
+
+[[timing.port]]
+name      = "*"                     # tester at sclk, scan and held functional ports alike
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# --------------------------------------------------------------------------
 # Hardened lane and memories
 # --------------------------------------------------------------------------
 
@@ -32,7 +48,7 @@ sdc  = ["constraints/crevasse_hca.shift.sdc"]
 name   = "hca_lane"
 lef    = "build/crevasse_hca/views/hca_lane.lef"
 gds    = "build/hca_lane/6_final.gds"
-lib    = { slow = "build/crevasse_hca/views/hca_lane_slow.lib", fast = "build/crevasse_hca/views/hca_lane_fast.lib" }
+lib    = { slow = "build/crevasse_hca/views/hca_lane_slow.lib", typical = "build/crevasse_hca/views/hca_lane_typical.lib", fast = "build/crevasse_hca/views/hca_lane_fast.lib" }
 report = "build/signoff/hca_lane/report.json"
 
 [[macro]]

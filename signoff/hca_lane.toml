@@ -81,6 +81,12 @@ input_ns  = [0.030, 0.200]
 output_ns = [0.000, 0.200]
 
 [[timing.port]]
+name      = "scan_*"                # static in function mode, west end budget
+modes     = ["func"]
+input_ns  = [0.030, 0.400]
+output_ns = [0.000, 0.400]
+
+[[timing.port]]
 name      = "*"                     # shift: tester on the top's west edge
 modes     = ["shift"]
 input_ns  = [0.030, 3.000]
@@ -99,3 +105,60 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped to scan cells and stitched on the placed database"
+
+# ------------------------------------------------------------------------
+# Link FIFO crossings
+# ------------------------------------------------------------------------
+# Synthesis merges the top bit of each Gray pointer with the same bit of
+# its binary count, so that register is named beside the pointer.
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_link_fifo.wr_gray", "u_link_fifo.wr_bin[4]"]
+gated_by = ["u_region_reset.reset_pending", "u_link_fifo.rd_request", "u_link_fifo.rd_arm",
+            "u_link_fifo.u_wr_request_sync.sync_last"]
+reason   = "write pointer in Gray code into cclk_aon, cleared while the read side is held"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_link_fifo.rd_gray", "u_link_fifo.rd_bin[4]"]
+gated_by = ["u_lclk_reset_sync.rst_last_n", "u_link_fifo.reset_tail", "u_link_fifo.wr_request",
+            "u_link_fifo.wr_arm", "u_link_fifo.u_rd_request_sync.sync_last"]
+reason   = "read pointer in Gray code into lclk, cleared while the write side is held"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_link_fifo.wr_request", "u_link_fifo.wr_ack"]
+reason = "write side reset request and acknowledgement, levels held until answered"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_link_fifo.rd_request", "u_link_fifo.rd_ack"]
+reason = "read side reset request and acknowledgement, levels held until answered"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.lane_enable"]
+reason = "lane enable level into the write side"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_link_fifo.storage"]
+to     = ["u_link_fifo.word"]
+reason = "a word is read only after the synchronized write pointer covers it"
+
+# ------------------------------------------------------------------------
+# Reset crossings
+# ------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["cclk_rst_n", "lclk_rst_n"]
+modes  = ["func"]
+reason = "asynchronous resets, released through two flops on cclk_aon and lclk"
+
+# scan_mode bypasses both reset synchronizers, so the raw pins reach the
+# logic in shift mode.
+[[crossing]]
+scheme = "other"
+from   = ["cclk_rst_n", "lclk_rst_n"]
+modes  = ["shift"]
+reason = "the tester holds both resets steady on sclk while the chains shift"

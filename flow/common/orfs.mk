@@ -1,0 +1,15 @@
+# ==========================================================================
+# orfs.mk  calling ORFS synthesis from the project Makefile
+# ==========================================================================
+
+FLOW_HOME ?= /opt/orfs/flow
+
+# The platform overwrites DONT_USE_CELLS, so the full list goes on the
+# command line. DFFHQx4 has no scan twin and must never be mapped.
+ORFS_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# $(call orfs_synth,CONFIG,WORK_HOME,EXTRA)
+orfs_synth = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(abspath $(1)) WORK_HOME=$(abspath $(2)) \
+	PROJECT_ROOT=$(CURDIR) DONT_USE_CELLS="$(ORFS_DONT_USE)" \
+	NUM_CORES=$(NUM_CORES) $(3) synth

@@ -1,0 +1,105 @@
+# ==========================================================================
+# top.mk  crevasse_hca synthesis, floorplan and placement stages
+# ==========================================================================
+
+include flow/common/orfs.mk
+
+NUM_CORES      ?= 4
+TOP_BUILD      ?= build/crevasse_hca
+TOP_FLOW        = flow/top
+TOP_SOURCES     = $(wildcard rtl/common/*.v rtl/top/*.v)
+TOP_SDC         = constraints/crevasse_hca.func.sdc
+TOP_SETUP       = $(TOP_FLOW)/load.tcl $(TOP_FLOW)/latency.tcl flow/common/platform.tcl $(TOP_SDC)
+TOP_EARLY_IN   ?= $(TOP_BUILD)/3_3_place.odb
+TOP_EARLY_OUT  ?= $(TOP_BUILD)/signoff_early
+
+# Lane views come from the lane's placed database.
+LANE_VIEW_ODB  ?= build/hca_lane/3_3_place.odb
+TOP_VIEWS       = $(TOP_BUILD)/views
+TOP_LANE_VIEWS  = $(TOP_VIEWS)/hca_lane.lef $(TOP_VIEWS)/hca_lane_slow.lib \
+                  $(TOP_VIEWS)/hca_lane_typical.lib $(TOP_VIEWS)/hca_lane_fast.lib
+
+# $(call top_stage,SCRIPT,INPUT): one openroad session on the previous database
+top_stage = mkdir -p $(TOP_BUILD)/logs && \
+	PROJECT_ROOT=$(CURDIR) TOP_BUILD=$(abspath $(TOP_BUILD)) \
+	LANE_LEF=$(abspath $(TOP_VIEWS)/hca_lane.lef) \
+	LANE_LIB_SLOW=$(abspath $(TOP_VIEWS)/hca_lane_slow.lib) \
+	LANE_LIB_FAST=$(abspath $(TOP_VIEWS)/hca_lane_fast.lib) \
+	TOP_NETLIST=$(abspath $(TOP_BUILD)/1_synth.v) LOAD_ODB=$(abspath $(2)) \
+	openroad -threads $(NUM_CORES) -no_init -no_splash -exit $(TOP_FLOW)/$(1).tcl \
+	> $(TOP_BUILD)/logs/$(1).log 2>&1 || { tail -30 $(TOP_BUILD)/logs/$(1).log; exit 1; }
+
+.PHONY: top-views top-synth top-floorplan top-power top-trunks top-global-place \
+	top-scan-stitch top-place top-early top-clean
+
+top-views:        $(TOP_LANE_VIEWS)
+top-synth:        $(TOP_BUILD)/1_synth.v
+top-floorplan:    $(TOP_BUILD)/2_1_floorplan.odb
+top-power:        $(TOP_BUILD)/2_2_power.odb
+top-trunks:       $(TOP_BUILD)/2_3_trunks.odb
+top-global-place: $(TOP_BUILD)/3_1_global_place.odb
+top-scan-stitch:  $(TOP_BUILD)/3_2_scan_stitch.odb
+top-place:        $(TOP_BUILD)/3_3_place.odb
+
+# ------------------------------------------------------------------------
+# Lane views
+# ------------------------------------------------------------------------
+# $(call lane_view,CORNER,LOG): one session a corner, so that each view
+# keeps its own clock-to-output
+lane_view = mkdir -p $(TOP_BUILD)/logs && \
+	LANE_VIEW_CORNER=$(1) LANE_ODB=$(abspath $<) LANE_SDC=$(CURDIR)/constraints/hca_lane.func.sdc \
+	TOP_BUILD=$(abspath $(TOP_BUILD)) openroad -threads $(NUM_CORES) -no_init -no_splash -exit \
+	$(TOP_FLOW)/lane_views.tcl > $(TOP_BUILD)/logs/lane_views_$(2).log 2>&1
+
+$(TOP_VIEWS)/hca_lane.lef $(TOP_VIEWS)/hca_lane_slow.lib: $(LANE_VIEW_ODB) $(TOP_FLOW)/lane_views.tcl constraints/hca_lane.func.sdc
+	$(call lane_view,SS,slow)
+
+$(TOP_VIEWS)/hca_lane_typical.lib: $(LANE_VIEW_ODB) $(TOP_FLOW)/lane_views.tcl constraints/hca_lane.func.sdc
+	$(call lane_view,TT,typical)
+
+$(TOP_VIEWS)/hca_lane_fast.lib: $(LANE_VIEW_ODB) $(TOP_FLOW)/lane_views.tcl constraints/hca_lane.func.sdc
+	$(call lane_view,FF,fast)
+
+# ------------------------------------------------------------------------
+# Synthesis in ORFS
+# ------------------------------------------------------------------------
+$(TOP_BUILD)/1_synth.v: $(TOP_SOURCES) $(TOP_SDC) $(TOP_FLOW)/config.mk flow/common/synth.mk $(TOP_LANE_VIEWS)
+	mkdir -p $(TOP_BUILD)/logs
+	TMPDIR=/tmp $(call orfs_synth,$(TOP_FLOW)/config.mk,$(TOP_BUILD)/orfs,\
+		TOP_LANE_LEF=$(abspath $(TOP_VIEWS)/hca_lane.lef) TOP_LANE_LIB=$(abspath $(TOP_VIEWS)/hca_lane_slow.lib)) \
+		> $(TOP_BUILD)/logs/synth.log 2>&1 || { tail -30 $(TOP_BUILD)/logs/synth.log; exit 1; }
+	cp $(TOP_BUILD)/orfs/results/asap7/crevasse_hca/base/1_2_yosys.v $@
+	cp $(TOP_BUILD)/orfs/reports/asap7/crevasse_hca/base/synth_stat.txt $(TOP_BUILD)/logs/synth_stat.txt
+
+# ------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------
+$(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/1_synth.v $(TOP_LANE_VIEWS) $(TOP_FLOW)/floorplan.tcl flow/common/scan_swap.tcl $(TOP_SETUP)
+	$(call top_stage,floorplan,)
+
+$(TOP_BUILD)/2_2_power.odb: $(TOP_BUILD)/2_1_floorplan.odb $(TOP_FLOW)/power.tcl
+	$(call top_stage,power,$<)
+
+$(TOP_BUILD)/2_3_trunks.odb: $(TOP_BUILD)/2_2_power.odb $(TOP_FLOW)/trunks.tcl
+	$(call top_stage,trunks,$<)
+
+# ------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------
+$(TOP_BUILD)/3_1_global_place.odb: $(TOP_BUILD)/2_3_trunks.odb $(TOP_FLOW)/global_place.tcl
+	$(call top_stage,global_place,$<)
+
+$(TOP_BUILD)/3_2_scan_stitch.odb: $(TOP_BUILD)/3_1_global_place.odb $(TOP_FLOW)/scan_stitch.tcl flow/common/scan_stitch.tcl
+	$(call top_stage,scan_stitch,$<)
+
+$(TOP_BUILD)/3_3_place.odb: $(TOP_BUILD)/3_2_scan_stitch.odb $(TOP_FLOW)/detail_place.tcl $(TOP_FLOW)/report.tcl
+	$(call top_stage,detail_place,$<)
+
+# ------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------
+top-early: $(TOP_EARLY_IN)
+	signoff run signoff/crevasse_hca.toml --early $< --out $(TOP_EARLY_OUT)
+
+top-clean:
+	rm -rf $(TOP_BUILD)
