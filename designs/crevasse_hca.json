@@ -185,8 +185,7 @@
   "flow": {
     "config": "flow/top/config.mk",
     "sdc": [
-      "constraints/crevasse_hca.func.sdc",
-      "constraints/crevasse_hca.shift.sdc"
+      "constraints/crevasse_hca.func.sdc"
     ]
   },
   "goal": {

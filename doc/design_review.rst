@@ -122,8 +122,9 @@ T7     Queued truncation reports reach the         serious   every lane's report
 T8     A tag whose words were all lost to a link   serious   none: the lane cannot tell such a tag from  listed as a known limitation
        loss is never flagged                                 one without hits; LINK_LOSS counts the
                                                              loss
-T9     The lane enable acts at the lclk write      minor     the enable is specified at the write side,  config
-       side, not after cfg_done                              within 4 lclk cycles
+T9     The lane enable acts at the lclk write      minor     the enable discards words taken after       config
+       side, not after cfg_done                              cfg_done, and the write side follows within
+                                                             4 lclk cycles
 T10    Loss mark after an lclk reset with nothing  minor     the mark follows every lclk reset, stated   reset_lclk
        dropped is stated two ways                            once
 T11    "128 clusters" against entries held by      minor     capacity is counted in entries              trunc_table
