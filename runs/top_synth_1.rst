@@ -39,5 +39,7 @@ output FIFO            5,597   8 x 128 bits of storage in flops, with its
 truncation flags       4,385   per-tag flags of eight lanes
 =====================  ======  =============================================
 
-Nothing was changed in the flow for this. The count stands against the
-ceiling, and the plan's estimate should be raised to about 27,500.
+Nothing was changed in the flow for this. The resynthesis for the last
+placement (top_place_4), on the RTL of that time, gave 27,608 cells
+(3,248 um2). The count stands against the ceiling, and the plan's estimate
+should be raised to about 27,500.
