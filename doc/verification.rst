@@ -84,9 +84,11 @@ reset_lclk    lane 3 link reset inside a tag with the FIFO pointers at     R7, R
               13, words in the first two cycles after the release, link
               resets of an idle lane and of an idle block, words offered
               in the last lclk cycle before the power-up release
-reset_txclk   output reset while a 320-record event is frozen on out_*     R7, S2      924     5,000   reset
-              after a few words (sent again whole), a read executed
-              during the reset, an output reset of the idle block
+reset_txclk   output reset while a 320-record event is frozen on out_*     R7, S2      830     5,000   reset
+              after a few words (sent again whole), with no other traffic
+              for ten bunches before it so that no earlier event stands
+              in front, a read executed during the reset, an output reset
+              of the idle block
 trunc_table   200 isolated hits of one tag, a tag whose only hit meets a   R4, R5,     1,252   6,000   exact
               full table and the same tag number 256 bunches later, a      R17, S4
               64-cluster tag beside two lanes at moderate load, a
@@ -96,24 +98,54 @@ trunc_buffer  out_ready held low while nine events of 400 records arrive,  R9   
               so five fill the 1,024 buffer words, the sixth is cut
               (buffer_trunc) and three are lost, then two small events
               carry the lost count and LOST_EVENTS is read
-config        back-to-back mask writes with readback, masked pixels,       R2, R19     1,002   4,700   exact
+config        back-to-back mask writes with readback, masked pixels,       R2, R19     3,498   12,700  exact
               column and row limits, a mask entry and lane enable
               changed in traffic, a disabled lane and a silent lane,
               every register, writes to read-only registers, unknown
-              opcode, unit and address, and their order of checking
-tags          counter wrap-around, lanes starting at different tags,       R2, R8,     385     4,100   exact
+              opcode, unit and address, and their order of checking,
+              then in every lane all 16 mask entries, COLS and ROWS
+              written back at their reset values, and hits on each
+              masked pixel and on every pixel one bit away from it
+tags          counter wrap-around, lanes starting at different tags,       R2, R8,     777     5,900   exact
               broken row and column order, a tag jump, a trailer lost to   R14, S1
               a link reset, all lanes in one tag at the same pixels, open
               clusters of T closed by time beside a closed record of T+1,
               a late hit after its event, close_tag moved back on a quiet
               block by CLOSE_LATENCY and by BUNCH over tags that the
-              builder has finished
-patterns      hits in consecutive cycles (lclk at 850 ps): every field     R1, R6,     261     1,100   exact
+              builder has finished, then CLOSE_LATENCY at 127 with
+              truncation reports about 124 tags ahead of each lane's scan
+patterns      hits in consecutive cycles (lclk at 850 ps): every field     R1, R6,     11,061  8,900   exact
               at its maximum, row ends of the label words, merged label    R20, S6
               reuse, four hits each touching a cluster above, V, U,
-              diagonal and staircase merges
+              diagonal and staircase merges, then in every lane a new
+              window beside the last hit of the previous one, the comb
+              merge and the arch units below
 backpressure  moderate traffic with out_ready toggling at random           none        1,342   3,200   exact
 ============  ===========================================================  ==========  ======  ======  ======
+
+Every feature that sits in the lane is exercised in all eight lanes,
+because a fault can sit in one lane copy alone. The patterns run sends
+the following to every lane, at 850 ps per lclk and one word every two
+cycles unless stated.
+
+* Comb merge. A row of 127 isolated hits fills the cluster table up to
+  label 126, and the next row merges them all into one cluster, so every
+  label from 1 to 126 is absorbed and folded at readout. The eight hits
+  on each side of the row change are sent in consecutive cycles, which
+  leaves six label words in the tail of the label memories.
+* Arch units. Each unit holds an arch K, a cluster L left of its left
+  foot and a cluster N between its feet. A hit below L and the left foot
+  absorbs K, and a later hit below N and the right foot reads K's label
+  as the second of two upper runs while K is aliased. A chain in the
+  last row absorbs every L, which moves the aliases of K and N once
+  more. The units run twice, after 0 and after 43 isolated fill
+  clusters, so that labels over the whole table take each role. The row
+  below the feet is sent at one word every four cycles, so that each
+  absorption has reached the alias table before the next lookup.
+
+The masked pixels of the config run are chosen so that every bit of the
+column and of the row is 0 in some entries and 1 in others, and no two
+pixels are one bit apart.
 
 The wake assertion of R15 and the hits_per_cycle figure are the bench's own.
 After end_ns the bench waits until no packet has arrived for 2,000 cclk
@@ -170,40 +202,81 @@ number in them is hexadecimal unless its key names a unit or a cycle.
 ====================
 
 The bench was built with Verilator from the RTL of the work tree, with the
-flags that sign-off uses, and every run was given +period_ns=0.892857. The
+flags that sign-off uses, and every run was given +period_ns=0.892857. Every
+run passes, and the twelve runs take 5.1 s of wall time together. The
 results are listed below.
 
-============  ======  ====================================================================
-run           result  first mismatch or figure
-============  ======  ====================================================================
-workload      pass
-backlog       pass    hits_per_cycle 1.0000, LOST_HITS unchanged in every lane
-idle          pass
-reset_cclk    fail    event 08 lane_trunc 1, expected 0 (tag 8 after the reset)
-reset_lclk    fail    LINK_LOSS of lane 0 reads 2, expected 1
-reset_txclk   pass    one packet cut on out_* and sent again whole
-trunc_table   pass
-trunc_buffer  pass    five events whole, one with buffer_trunc (36 of 400 records), three
-                      lost and counted in the next header
-config        pass
-tags          pass
-patterns      pass
-backpressure  pass
-============  ======  ====================================================================
+============  ======  ========  ================================================================
+run           result  wall (s)  figure or note
+============  ======  ========  ================================================================
+workload      pass    0.33
+backlog       pass    0.84      hits_per_cycle 1.0000, LOST_HITS unchanged in every lane
+idle          pass    0.05
+reset_cclk    pass    0.22      the frozen packet is completed with an abort trailer
+reset_lclk    pass    0.28
+reset_txclk   pass    0.32      the 320-record packet is cut after 6 words and sent again whole
+trunc_table   pass    0.50
+trunc_buffer  pass    0.81      five events whole, one with buffer_trunc, three lost and counted
+config        pass    0.49
+tags          pass    0.26
+patterns      pass    0.83
+backpressure  pass    0.19
+============  ======  ========  ================================================================
 
-The reset_cclk failure is a fault of the link FIFO (hca_link_fifo). Lane 3
-drops a word while it is disabled and takes no word before the core reset,
-so the core reset must withdraw that pending mark. The write side keeps its
-drop mark through the reset, because only a take or a link reset clears it,
-and the first hit after the reset is marked. That hit flags tag 8, and
-LINK_LOSS of lane 3 reads 1 where 0 is expected. With the dropped word
-removed from the stimulus the run passes, and the packet frozen on out_* is
-completed with an abort trailer.
+6 Mutants
+=========
 
-The reset_lclk failure is a second fault of the same register. Lanes 0 to 2
-offer a word in the last lclk cycle before the power-up release. The drop of
-a word sets the drop mark even while the synchronized link reset is still
-low, and the reset clears the mark again only in a later cycle, which the
-release takes away. The overlapping core reset has withdrawn the reset's
-own mark, so LINK_LOSS must stay at the count of the later link resets. With
-the three words offered one cycle earlier the run passes.
+The mutant check of sign-off draws 30 mutants over all modules and 20 in
+control logic, each in one lane copy or in the top. Its results on the same
+RTL, before and after the case changes of section 2, are listed
+below.
+
+=======  ============  ============  =====
+draw     before        after         bar
+=======  ============  ============  =====
+all      22 of 30      28 of 30      26
+control  16 of 20      19 of 20      14
+=======  ============  ============  =====
+
+The mutants that the earlier cases missed, and the run that now catches
+each, are listed below.
+
+======  ====================================================  ============  =========
+number  mutant                                                 caught by     result
+======  ====================================================  ============  =========
+1       lane 7, free decoder of the alias table, one entry     patterns      caught
+7       lane 2, sixth tail word of the label memories kept     patterns      caught
+        only while pushed
+13      lane 5, one scan bit lost in the report range check    tags          caught
+17      lane 0, one absorbed entry never found at readout      patterns      caught
+18      packet end flag of the buffer reader stuck at 1        reset_txclk   caught
+21      lane 7, one row bit of one mask compare stuck at 0     config        caught
+93      lane 7, a new window in the last row not stepped       patterns      caught
+103     lane 2, mask entry 1 written by every write whose      config        caught
+        address has 1 in its low six bits
+108     lane 6, one alias not moved when its target is         patterns      caught
+        absorbed
+3       lane 4, region request of the reset stretch stuck at   none          survives
+        0
+12      lane 6, alias lookup of the second upper run, one      none          survives
+        entry pair swapped
+95      buffer room flag held at its reset value               none          survives
+======  ====================================================  ============  =========
+
+Mutant 3 cannot be seen at the outputs. The region control at the top
+holds every regional gate open from the third cclk edge of a core reset
+until two cycles after its release, and the lane synchronizes the same
+reset on the same clock, so the lane's own request during the reset
+stretch changes no clock edge.
+
+Mutant 12 makes a lookup of label 66 return the target of label 67. The
+arch units read label 66 while it is aliased, but the target left in
+entry 67 by the earlier unit run names a fill cluster that is already
+closed. That record leaves first and frees its entry, so the wrong merge
+changes no record. A case whose stale targets name free entries is still
+to be written.
+
+Mutant 95 lets one more word into a full packet buffer. The word that it
+overwrites is the head of the oldest packet, which the output FIFO already
+holds, so it would show only after an output reset while the buffer is
+full.

@@ -13,7 +13,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from hca_model import (CCLK_NS, BUNCH_CYCLES, COMMIT_PER_RECORD, COMMIT_SLACK,  # noqa: E402
-                       Ambiguous, Model, Stimulus, hit_word, trailer_word)
+                       LANE_EXEC, SEND_PER_RECORD, SEND_SLACK, Ambiguous, Model, Stimulus, hit_word, trailer_word)
 
 GENERATOR = 'model/gen_cases.py'
 BUNCH_NS = BUNCH_CYCLES * CCLK_NS
@@ -468,11 +468,17 @@ def run_reset_txclk():
     case = Case('reset_txclk', seed=606, check='reset')
     case.startup()
     case.set_latency(60.0, 16)
-    steady_traffic(case, [4, 5, 6, 7], TRAFFIC_NS, TRAFFIC_NS + 36 * BUNCH_NS,
+
+    # Traffic stops well before the large event, so that every earlier
+    # event has left when out_ready falls and the large one is the packet
+    # frozen on out_*.
+    big = case.bunch_at(300.0)
+    steady_traffic(case, [4, 5, 6, 7], TRAFFIC_NS, case.bunch_time(big - 10),
+                   clusters=[0, 1, 1, 2], sizes=[2, 3, 4, 5, 6])
+    steady_traffic(case, [4, 5, 6, 7], case.bunch_time(big), TRAFFIC_NS + 36 * BUNCH_NS,
                    clusters=[0, 1, 1, 2], sizes=[2, 3, 4, 5, 6])
 
     # a large event frozen on out_* after a few words when the reset falls
-    big = case.bunch_at(300.0)
     records = 0
     for lane in range(4):
         hits = [(c, 100 + 3 * lane, 7) for c in range(0, 160, 2)]
@@ -695,7 +701,54 @@ def run_config():
         case.read(done, lane, 0x04)
     case.write(done, TOP, 0x01, 0xffffff88)
     case.write(done, TOP, 0x01, 0)
+
+    # every lane: all mask entries and the limits written back at their
+    # reset values, then hits on each masked pixel and on every pixel one
+    # bit away from it, once the lane's writes have certainly landed
+    quiet = done + 1500.0
+    case.set_latency(quiet, 8)
+    pixels = mask_pixels()
+    writes = len(pixels) + 2
+    for lane in range(8):
+        for index, (col, row) in enumerate(pixels):
+            case.write(quiet, lane, 0x40 + index, 0x80000000 | (row << 16) | col)
+        case.write(quiet, lane, 0x01, 0x01ff0000)
+        case.write(quiet, lane, 0x02, 0x01ff0000)
+        start = quiet + 100.0 + (lane + 1) * writes * (LANE_EXEC[1] + 8) * CCLK_NS
+        for group in range(8):
+            tag = case.bunch_at(start) + 2
+            hits = []
+            for col, row in pixels[2 * group:2 * group + 2]:
+                hits.append((col, row, 1 + group))
+                hits += [(col ^ (1 << bit), row, 2) for bit in range(9)]
+                hits += [(col, row ^ (1 << bit), 3) for bit in range(9)]
+            hits = sorted(hits, key=lambda h: (h[1], h[0]))
+            case.send(lane, case.bunch_time(tag) + 1.0, words_of(hits, tag & 0xff))
+            start = case.bunch_time(tag) + 4 * BUNCH_NS
+    for index in range(len(pixels)):
+        case.read(quiet, 5, 0x40 + index)
     return case
+
+
+def mask_pixels():
+    """Sixteen pixels whose columns and rows take every bit at 0 and at 1.
+
+    No pixel lies one bit away from another, so each flipped hit is a
+    plain hit.
+    """
+    pixels = []
+    for index in range(16):
+        col = (index * 0x95 + 0x0a3) & 0x1ff
+        row = (index * 0x6b + 0x15c) & 0x1ff
+        pixels.append((col, row))
+    for bit in range(9):
+        assert {(c >> bit) & 1 for c, _ in pixels} == {0, 1}
+        assert {(r >> bit) & 1 for _, r in pixels} == {0, 1}
+    for first in pixels:
+        for second in pixels:
+            distance = bin(first[0] ^ second[0]).count('1') + bin(first[1] ^ second[1]).count('1')
+            assert first == second or distance > 1
+    return pixels
 
 
 def run_tags():
@@ -759,6 +812,11 @@ def run_tags():
     case.send(6, case.bunch_time(tag) + 1.0, words_of(hits, tag & 0xff))
 
     stop = case.close_time(now + 30) + 300.0
+
+    # A word in every lane lets each lapsed tag in progress go before the
+    # 8-bit compare with close_tag could read it as ahead again.
+    for lane in range(8):
+        case.send(lane, stop, [trailer_word(0x77)])
     for lane in (0, 1, 2, 6):
         case.read(stop + 60.0 * lane, lane, 0x04)
     case.read(stop + 500.0, 2, 0x03)
@@ -781,6 +839,27 @@ def run_tags():
         case.send(lane, start, words_of([(200 + offset, 300, 5), (201 + offset, 300, 6)],
                                         (back + offset) & 0xff))
     case.read(case.close_time(back + 2) + 300.0, TOP, 0x03)
+
+    # CLOSE_LATENCY at its maximum: sixteen tags two bunches behind the
+    # counter, of which each lane breaks the order of two, eight bunches
+    # apart. Its truncation reports then name tags about 124 bunches ahead
+    # of its scan, with bit 3 of the scan at 0 and at 1, and no other lane
+    # flags the same tag. The bunch counter first jumps ahead, so that raising the
+    # latency reopens no tag that was used. Lowering the latency again
+    # closes them at once.
+    quiet = case.close_time(back + 2) + 700.0
+    case.set_bunch(quiet, (case.bunch_at(quiet) + 120) & 0xff)
+    case.set_latency(quiet + 40.0, 127)
+    first = case.bunch_at(quiet + 140.0) + 1
+    for tag in range(first, first + 16):
+        for lane in range(8):
+            columns = [10 + 2 * lane, 9 + 2 * lane]
+            if lane != (tag - first) % 8:
+                columns.reverse()
+            words = [hit_word(columns[0], 5, 1, tag), hit_word(columns[1], 5, 2, tag),
+                     trailer_word(tag)]
+            case.send(lane, case.bunch_time(tag + 2) + 2.0 + lane, words)
+    case.set_latency(case.bunch_time(first + 19), 8)
     return case
 
 
@@ -839,7 +918,73 @@ def run_patterns():
         lane = (lane + 1) % 8
         if lane == 0:
             time += BUNCH_NS * 1.5
+
+    # every lane: a new window in the row of the last one, one column on
+    time = 400.0
+    for lane in range(8):
+        tag = case.bunch_at(time)
+        words = [hit_word(30, 400, 3, tag), hit_word(31, 400, 4, tag + 1), trailer_word(tag + 1),
+                 hit_word(40, 402, 5, tag + 2), trailer_word(tag + 2), hit_word(41, 402, 6, tag + 3),
+                 trailer_word(tag + 3)]
+        case.send(lane, time + 1.0 + 3.0 * lane, [word & 0xffffffff for word in words])
+
+    # every lane: the table filled by one row and merged by the next, then
+    # labels in each role at two fill levels
+    for lane in range(8):
+        time = comb_merge(case, lane, 1000.0)
+        time = alias_units(case, lane, time, fill=0, units=42)
+        alias_units(case, lane, time, fill=43, units=28)
     return case
+
+
+def send_rows(case, lane, time, rows, tag):
+    """Offer rows of hits, each row with its own spacing, and a trailer."""
+    for hits, spacing in rows:
+        if hits:
+            time = case.send(lane, time, [hit_word(c, r, t, tag) for c, r, t in hits], spacing)
+    return case.send(lane, time, [trailer_word(tag)])
+
+
+def after_close(case, tag, clusters):
+    # Absorbed entries may stay in use until the survivor has left, which
+    # the model allows up to the send time of every cluster of the tag.
+    return case.close_time(tag) + (SEND_SLACK + SEND_PER_RECORD * clusters + 40) * CCLK_NS
+
+
+def comb_merge(case, lane, time):
+    """127 clusters in one row, merged by the next row into one.
+
+    The row change is sent in consecutive cycles, so the last six label
+    words of the first row wait in the tail and are read from it.
+    """
+    tag = case.bunch_at(time) + 14
+    top = [(c, 100, 1 + (c // 2) % 31) for c in range(0, 254, 2)]
+    bottom = [(c, 101, 2) for c in range(1, 252, 2)]
+    rows = [(top[:-8], 2), (top[-8:], 1), (bottom[:8], 1), (bottom[8:], 2)]
+    send_rows(case, lane, time, rows, tag & 0xff)
+    return after_close(case, tag, len(top))
+
+
+def alias_units(case, lane, time, fill, units):
+    """Units of three clusters whose labels are read while absorbed.
+
+    In each unit an arch K is absorbed by L from the left, and the hit
+    below its right foot then reads K's label as the second of two upper
+    runs. A chain in the last row absorbs every L, so each K and N is
+    moved once more. fill isolated clusters first shift the labels.
+    """
+    tag = case.bunch_at(time) + 50
+    base = 200
+    filler = [(2 * k, base, 1) for k in range(fill)]
+    centres = [8 * u + 7 for u in range(units)]
+    arch = [(x + d, base + 2, 2) for x in centres for d in (-2, -1, 0)]
+    legs = [(x + d, base + 3, 3) for x in centres for d in (-3, 1)]
+    feet = [(x + d, base + 4, 4 + (d & 3)) for x in centres for d in (-5, -3, -1, 1)]
+    below = [(x + d, base + 5, 5) for x in centres for d in (-4, -2, 0)]
+    chain = [(x + d, base + 6, 6) for x in centres[1:] for d in (-7, -6, -5)]
+    rows = [(filler, 2), (arch, 2), (legs, 2), (feet, 2), (below, 4), (chain, 2)]
+    send_rows(case, lane, time, rows, tag & 0xff)
+    return after_close(case, tag, fill + 3 * units)
 
 
 def run_backpressure():

@@ -80,6 +80,24 @@ def test_v_merge():
     assert result == [(TAG, 0, [record_word(10, 14, 5, 7, 15, 5, 0)])]
 
 
+def test_new_window_beside_the_last_hit():
+    # the next tag starts in the same row one column on: two records, and
+    # the implied end flags the first tag
+    words = [hit_word(30, 400, 3, TAG), hit_word(31, 400, 4, TAG + 1), trailer_word(TAG + 1)]
+    result = events(stimulus({7: words}))
+    assert result == [(TAG, 1, [record_word(30, 30, 400, 400, 3, 1, 7)]),
+                      (TAG + 1, 0, [record_word(31, 31, 400, 400, 4, 1, 7)])]
+
+
+def test_arch_joined_below_both_feet():
+    # arch K over rows 2 to 4, L and N beside its feet, and row 5 joining
+    # all three: one cluster of fourteen hits
+    unit = [(5, 2, 1), (6, 2, 1), (7, 2, 1), (4, 3, 1), (8, 3, 1),
+            (2, 4, 1), (4, 4, 1), (6, 4, 1), (8, 4, 1), (3, 5, 1), (5, 5, 1), (7, 5, 1)]
+    result = events(stimulus({6: hits(*unit)}))
+    assert result == [(TAG, 0, [record_word(2, 8, 2, 5, 12, 12, 6)])]
+
+
 def test_charge_and_count_saturate():
     block = [(col, row, 31) for row in range(100, 120) for col in range(200, 215)]
     stim = stimulus({})
