@@ -15,6 +15,10 @@ failing case worked through the plan, with its severity, the fix taken into
 the specification and the bench run or flow run that covers it. Bench runs
 are named by their +test plusarg (see the verification document).
 
+Every bench run named in the tables below passes in ``signoff run
+--only lock,design,bench`` at both levels. Flow runs marked as not run yet
+need the clock tree or routing.
+
 =====  ==========================================  ========  ==========================================  ==============================
 id     failing case                                severity  fix                                         covered by
 =====  ==========================================  ========  ==========================================  ==============================
@@ -41,14 +45,14 @@ R11    Skew leaves nothing for OCV, and registers  serious   skew budget 30 + 15
        beside the root are 300 ps early                      flop balanced to one insertion
 R12    One feed point a bump gives 2.7% drop at    serious   bumps feed the M9 straps under their pads   signoff ir (not run yet)
        the top against its 2% share
-R13    The lane outline was sized from the scan    serious   outline sized from the routed estimate      placement runs in runs/
-       netlist
+R13    The lane outline was sized from the scan    serious   outline sized from the routed estimate      runs/hca_lane_place_2.rst
+       netlist                                                                                           (46.0% placed)
 R14    Records carry no lane number                serious   lane bit added per merge level, lane        tags
                                                              number replaces the tag byte
 R15    Wake latency has no margin with two         minor     region_req leaves the lane unregistered     RTL assertions in every run
        registers
-R16    The window update has no margin after an    minor     label read registered                       lane placement run
-       unregistered SRAM read
+R16    The window update has no margin after an    minor     label read registered                       runs/hca_lane_place_2.rst
+       unregistered SRAM read                                                                            (-1.3 ps placed, 4 endpoints)
 R17    Charge sum and hit count overflow           minor     both saturate                               trunc_table
 R18    Idle power counted the lclk input register  minor     only the data register and FIFO storage     idle power ratio (not run yet)
        as gated                                              are written on a valid word
