@@ -20,28 +20,28 @@ rails at the top and bottom edges are both VSS and the MX copy stays on the
 row grid, and the width then keeps the die at 3:2. The margin between die
 and core holds the pins clear of the M5 straps.
 
-The sizes derived from the first synthesis of the full RTL (MASK_ENTRIES =
-32) are shown below, beside the plan's estimate.
+The sizes derived from the synthesis with MASK_ENTRIES = 16 are shown below,
+beside the plan's estimate.
 
 ===========================================  ==============  ==============
-item                                         plan estimate   first netlist
+item                                         plan estimate   netlist
 ===========================================  ==============  ==============
-cells, synthesized                           24,000          51,280
-standard cell area, synthesized                              6,177 um2
-scan swap (6,831 flops to SDFHx1)                            +498 um2
-routed cell area (scan netlist x 1.16)       3,620 um2       7,743 um2
+cells, synthesized                           24,000          47,312
+standard cell area, synthesized                              5,747 um2
+scan swap (6,545 flops to SDFHx1)                            +477 um2
+routed cell area (scan netlist x 1.16)       3,620 um2       7,220 um2
 memories (2 x 702.2 + 280.9)                 1,685 um2       1,685 um2
-core area at 52%                             10,200 um2      18,131 um2
-core (width x height)                        124 x 83 um     167.616 x 110.160 um
+core area at 52%                             10,200 um2      17,126 um2
+core (width x height)                        124 x 83 um     162.864 x 106.920 um
 die-to-core margin (east/west, north/south)                  0.432 um, 1.080 um
-die (width x height)                                         168.480 x 112.320 um
-rows (0.270 um)                                              408
+die (width x height)                                         163.728 x 109.080 um
+rows (0.270 um)                                              396
 ===========================================  ==============  ==============
 
-Note that the measured lane is 1.85 times the planned area. At a pitch of
-168.5 um plus a 10 um channel, four lanes need 704 um of die width against
-the planned 600 um, so the top floorplan and the cell budget of the plan do
-not hold for this RTL (section 8.8).
+Note that the measured lane is 1.71 times the planned core area. At a pitch
+of 163.7 um plus a 10 um channel, four lanes need 684.9 um of die width
+against the planned 600 um, so the top floorplan and the cell budget of the
+plan do not hold for this RTL (section 8.8).
 
 8.2 Memories
 ------------
@@ -60,17 +60,17 @@ If the core is shorter than a label memory, the table and two halos
 memory's column. The memories are found by their masters, and the label
 memory with the lower instance name goes west.
 
-The placement of the first netlist is shown below.
+The placement of the current netlist is shown below.
 
 =========================================  ==================  ======  =========================
 instance                                   master              orient  lower left, upper right
 =========================================  ==================  ======  =========================
-u_clusterer/u_labels/u_bank0/u_macro       fakeram_256x64      MY      (0.432, 69.216),
-                                                                       (17.152, 111.216)
-u_clusterer/u_labels/u_bank1/u_macro       fakeram_256x64      R0      (151.308, 69.216),
-                                                                       (168.028, 111.216)
-u_clusterer/u_table/u_macro                fakeregfile_128x64  R0      (159.678, 1.104),
-                                                                       (168.038, 34.704)
+u_clusterer/u_labels/u_bank0/u_macro       fakeram_256x64      MY      (0.432, 66.000),
+                                                                       (17.152, 108.000)
+u_clusterer/u_labels/u_bank1/u_macro       fakeram_256x64      R0      (146.556, 66.000),
+                                                                       (163.276, 108.000)
+u_clusterer/u_table/u_macro                fakeregfile_128x64  R0      (154.926, 1.104),
+                                                                       (163.286, 34.704)
 =========================================  ==================  ======  =========================
 
 Rows are cut 2 um around every memory. The pin side of each memory faces
@@ -144,10 +144,8 @@ period.
 
 The lane's grid is listed below. The M5 straps are the block's supply pins,
 and the top crosses them with its M6 straps. Every M5 strap that passes over
-a memory drops onto the memory's M4 supply bars. In the first floorplan the
-west label memory is crossed by four strap pairs (440 vias), the east one by
-three (330 vias) and the cluster table by one (88 vias). The M3 straps stop
-at the memory halos, and none crosses a memory.
+a memory drops onto the memory's M4 supply bars. The M3 straps stop at the
+memory halos, and none crosses a memory.
 
 =====  =============  ========  ===========  ========  =====================================
 layer  use            width     pitch        offset    connects to
@@ -168,10 +166,9 @@ end caps at each row end and beside each memory halo.
 -------------------
 
 The lane has three clock pins, all at the spine edge centre except lclk. Its
-trees start at the pins and are built after placement, which is as far as
-the lane has been taken. Every cclk flop and memory, on either pin, must be
-balanced to the top's insertion budget of 220 ps from the lane pin. The
-trees are specified below.
+trees start at the pins and are built after detailed placement. Every cclk
+flop and memory, on either pin, must be balanced to the top's insertion
+budget of 220 ps from the lane pin. The trees are specified below.
 
 =========  =============  =====================================================  ===========
 pin        clock          sinks                                                  budget
@@ -188,10 +185,16 @@ The cclk and cclk_aon trees must match each other within 10 ps at the pins'
 mean, so the pair stays within the 80 ps skew of a partition with the top's
 OCV share. Clock buffers are LVT, and the tree is sized with the M5 wire
 resistance (19 ohm a micron) rather than the platform's clock estimate of
-51. The memories' clock pins are taken off the tree while it is built and
-hung on the register tree after it, so they are not clocked early on a tree
-of their own. In shift mode sclk arrives on all three pins, and each chain
-stays on one SDC clock.
+51. The memories' clock pins are taken off the tree while it is built, so
+they are not clocked early on a tree of their own. Each is then driven by a
+buffer of its own in front of the memory, fed from the net above the
+nearest register leaf. The cclk_aon tree has 33 sinks and comes out about
+110 ps earlier than the regional tree, so buffers are added at its root
+until the two means meet. In shift mode sclk arrives on all three pins, and
+each chain stays on one SDC clock.
+
+CTS_RESULTS_PLACEHOLDER
+
 
 8.7 Scan chains
 ---------------
@@ -203,56 +206,54 @@ flop count. cclk_aon flops count with cclk, since both pins carry one SDC
 clock. Each synchronizer's first stage is followed in its chain by its own
 second stage, so it drives no new load and never ends a chain. SDFHx1 has
 only QN, so the data inverts at every stage of a chain. The chains of the
-first netlist are listed below.
+current netlist are listed below. Chains go to the ports by clock name, so
+the lclk chain takes the last port.
 
 =====  =========  =====  ======================================
 chain  clock      flops  pins
 =====  =========  =====  ======================================
-0      cclk       2,068  scan_in[0] to scan_out[0]
-1      lclk         628  scan_in[1] to scan_out[1]
-2      cclk       2,068  scan_in[2] to scan_out[2]
-3      cclk       2,067  scan_in[3] to scan_out[3]
+0      cclk       1,972  scan_in[0] to scan_out[0]
+1      cclk       1,972  scan_in[1] to scan_out[1]
+2      cclk       1,972  scan_in[2] to scan_out[2]
+3      lclk         629  scan_in[3] to scan_out[3]
 =====  =========  =====  ======================================
 
 Seventeen synchronizers are paired this way: the two reset synchronizers and
 the fifteen bit synchronizers of the link FIFO.
 
-8.8 Placement of the first netlist
-----------------------------------
+8.8 Placement
+-------------
 
-The first netlist was placed and repaired at SS with 5% derates, the 3%
-setup uncertainty and the scan flops in, with ideal clocks and placement
-parasitics. No clock tree, routing or hold repair has been run. The results
-are listed below.
+The netlist was placed and repaired at SS with 5% derates, the 3% setup
+uncertainty and the scan flops in, with ideal clocks and placement
+parasitics. The results are listed below.
 
 =====================================  ======================================
 figure                                 value
 =====================================  ======================================
-cells placed (taps and macros aside)   49,343
-scan flops (SDFHx1)                    6,831
-cell area (taps included)              6,598.0 um2
-utilization at placement               44.9%
-SLVT share                             1.1%
-setup WNS / TNS at SS                  -37.0 ps / -15.6 ns (673 endpoints)
-hold WNS at FF, ideal clocks           -12.4 ps (fakeregfile_128x64 wdata_in)
+cells placed (taps and macros aside)   46,816
+scan flops (SDFHx1)                    6,545
+cell area (taps included)              6,319.9 um2
+utilization at placement               46.0%
+SLVT share                             2.0%
+setup WNS / TNS at SS                  -24.8 ps / -0.93 ns (95 endpoints)
+hold WNS at FF, ideal clocks           -16.3 ps (fakeram_256x64 data inputs)
 =====================================  ======================================
 
-The worst setup slack is 4.1% of the 892.857 ps period. The failing
+The worst setup slack is 2.8% of the 892.857 ps period. The failing
 endpoints fall into the groups below.
 
 ===================================================  =========  ========  ======
 from, to                                             endpoints  worst     levels
 ===================================================  =========  ========  ======
-close_tag pins, u_clusterer/u_occupancy row bitmaps  548        -37.0 ps  14
-close_tag pins, done_tag pins (through path)         7          -30.9 ps  4
-u_clusterer/u_trunc pending, u_clusterer/u_trunc     77         -22.3 ps  18
-u_clusterer s0_col, u_clusterer s2_occupied          9          -20.4 ps  16
-u_clusterer scan_tag, u_clusterer/u_output           7          -19.8 ps  19
-close_tag pins, u_clusterer/u_trunc reported         24         -8.5 ps   13
-close_tag pins, u_clusterer scan_tag                 1          -4.3 ps   11
+u_clusterer/u_entries used, u_clusterer/u_trunc      86         -24.8 ps  27
+reported
+u_clusterer/u_trunc pending, pending                 3          -3.2 ps   21
+close_tag_q, u_clusterer/u_occupancy row_a, row_b    2          -2.8 ps   17
+u_clusterer s5_a_label, s5_b_label, s6_a_label,      4          -1.3 ps   19
+s6_b_label
 ===================================================  =========  ========  ======
 
-close_tag enters the lane with 400 ps of its cycle used at the top and is
-used without a register, so the groups that start at it close once the lane
-registers close_tag at its pins and drives done_tag from a register. The
-other three groups are single-cycle paths inside the clusterer.
+The first group runs from the cluster table's full flag through the tag
+scan of u_trunc and back into its pass decode in one cycle. It closes only
+with a register in the clusterer's RTL. The others are within 4 ps.
