@@ -10,3 +10,4 @@ crevasse_hca_place_region,crevasse_hca,place,uncommitted,-119.0,-421.2,7.8,,,421
 hca_lane_synth_mask16,hca_lane,synth,uncommitted,,,,,,5747.0,47312,,runs/hca_lane_place_2.rst
 hca_lane_place_2,hca_lane,place,uncommitted,-24.8,-931.8,-16.3,,,6319.9,46816,46.0,runs/hca_lane_place_2.rst
 crevasse_hca_place,crevasse_hca,place,uncommitted,-122.8,-537.7,10.2,,,4181.3,29306,74.8,runs/top_place_4.rst
+hca_lane_cts_1,hca_lane,cts,uncommitted,-49.6,-19384.1,5.0,,,,,,runs/hca_lane_cts_1.rst

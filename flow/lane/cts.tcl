@@ -39,8 +39,10 @@ proc clock_port {iterm} {
 # Memory clock pins
 # ------------------------------------------------------------------------
 # The tree builder gives macros a tree of their own that is clocked early,
-# so the memory clock pins leave their nets for the build and join the
-# nearest register leaf afterwards.
+# so the memory clock pins leave their nets for the build. Each pin then
+# gets a buffer of its own in front of it, fed from the net above the
+# nearest register leaf, because the memory pins on a register leaf slowed
+# it by up to 35 ps.
 set memory_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -57,6 +59,8 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------------------
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -apply_ndr none
+repair_clock_nets
+detailed_placement
 
 # Register leaves: buffers whose output clocks scan flops
 set leaves {}
@@ -93,10 +97,62 @@ foreach entry $memory_pins {
     if {$best eq ""} {
         utl::error FLW 151 "no $port leaf for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
-    $iterm connect [[$best findITerm Y] getNet]
-    utl::info FLW 152 [format "%s/%s on leaf %s, %.1f um away" [[$iterm getInst] getName] \
+    set index  [lsearch -exact $memory_pins $entry]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $memory_clock_buffer] clkbuf_memory_$index]
+    set net    [odb::dbNet_create $block clknet_memory_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    set macro_box [[$iterm getInst] getBBox]
+    set outward   [expr {$pin_x > ([$macro_box xMin] + [$macro_box xMax]) / 2 ? 1 : -1}]
+    $buffer setLocation [expr {$pin_x + $outward * round(($macro_halo + 1.0) * $dbu)}] $pin_y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 152 [format "%s/%s fed beside leaf %s, %.1f um away" [[$iterm getInst] getName] \
         [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
 }
+
+# ------------------------------------------------------------------------
+# Always-on branch delay
+# ------------------------------------------------------------------------
+# cclk_aon has 33 sinks, so its tree is four levels shorter than the
+# regional one and about 110 ps earlier, though both carry one clock.
+# Buffers go in at its root until the two means meet.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc tree_gap {} {
+    set sums {}
+    set counts {}
+    dict for {clock pins} [::clock_arrival::latencies] {
+        dict for {pin corners} $pins {
+            set port [clock_port [sta::sta_to_db_pin $pin]]
+            if {![dict exists $sums $port]} { dict set sums $port 0.0 }
+            dict set sums $port [expr {[dict get $sums $port] + [dict get $corners slow]}]
+            dict incr counts $port
+        }
+    }
+    expr {([dict get $sums cclk] / [dict get $counts cclk]
+           - [dict get $sums cclk_aon] / [dict get $counts cclk_aon]) * 1e12}
+}
+
+set aon_port  [$block findBTerm cclk_aon]
+set aon_net   [$aon_port getNet]
+set pin_box   [lindex [[lindex [$aon_port getBPins] 0] getBoxes] 0]
+set aon_place [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] 2.0]
+set gap       [tree_gap]
+set step      0.0
+for {set added 0} {$added < 16 && $step >= 0 && $gap > $step / 2} {incr added} {
+    set loads [lmap iterm [$aon_net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+    insert_buffer -load_pins [get_pins $loads] -buffer_cell $aon_delay_buffer -location $aon_place \
+        -buffer_name clkbuf_aon_delay -net_name clknet_aon_delay
+    estimate_parasitics -placement
+    set last $gap
+    set gap  [tree_gap]
+    set step [expr {$last - $gap}]
+}
+utl::info FLW 153 [format "%d buffers on cclk_aon, tree means %.1f ps apart" $added $gap]
+detailed_placement
 
 # ------------------------------------------------------------------------
 # Constraints on the built tree
@@ -115,10 +171,11 @@ puts $report [format "hold wns slow  %8.1f ps" [sta::worst_slack -min -corner sl
 close $report
 
 # ------------------------------------------------------------------------
-# Hold and setup repair
+# Hold repair
 # ------------------------------------------------------------------------
+# Setup repair on the built tree ran for over 18 minutes without a pass on
+# this netlist, so the stage repairs hold only.
 repair_timing -hold -hold_margin $hold_margin -repair_tns 100
-repair_timing -setup -repair_tns 100
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -141,17 +198,18 @@ dict for {clock pins} $latencies {
         set port [clock_port $db_pin]
         dict for {corner seconds} $corners {
             dict lappend trees [list $port $corner] [expr {$seconds * 1e12}]
+            dict lappend trees [list "$clock (all)" $corner] [expr {$seconds * 1e12}]
         }
     }
 }
 set report [open $report_dir/cts.txt w]
-puts $report [format "%-10s %-6s %6s %9s %9s %9s %8s" pin corner sinks "min ps" "mean ps" "max ps" "skew ps"]
+puts $report [format "%-12s %-6s %6s %9s %9s %9s %8s" tree corner sinks "min ps" "mean ps" "max ps" "skew ps"]
 foreach key [lsort [dict keys $trees]] {
     set values [dict get $trees $key]
     set low  [tcl::mathfunc::min {*}$values]
     set high [tcl::mathfunc::max {*}$values]
     set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values]}]
-    puts $report [format "%-10s %-6s %6d %9.1f %9.1f %9.1f %8.1f" {*}$key [llength $values] $low $mean $high [expr {$high - $low}]]
+    puts $report [format "%-12s %-6s %6d %9.1f %9.1f %9.1f %8.1f" {*}$key [llength $values] $low $mean $high [expr {$high - $low}]]
 }
 puts $report ""
 puts $report [format "setup wns slow %8.1f ps" [sta::worst_slack -max -corner slow]]

@@ -60,10 +60,12 @@ set max_routing_layer   M5
 # ------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------
-set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root_buffer  BUFx12f_ASAP7_75t_L
-set memory_clock_pins  {clk wclk rclk}
-set hold_margin        5.0
+set clock_buffers        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer    BUFx12f_ASAP7_75t_L
+set memory_clock_pins    {clk wclk rclk}
+set memory_clock_buffer  BUFx12f_ASAP7_75t_L
+set aon_delay_buffer     BUFx2_ASAP7_75t_L
+set hold_margin          5.0
 
 # Stage database with timing views
 set func_sdc $project_root/constraints/hca_lane.func.sdc
