@@ -1,13 +1,14 @@
-run,level,stage,commit,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,utilization_pct,record
-hca_lane_synth_lvt_rvt_slvt,hca_lane,synth,uncommitted,,,,,,6162.9,51123,,runs/hca_lane_synth_vt.rst
-hca_lane_synth_lvt_rvt,hca_lane,synth,uncommitted,,,,,,6177.0,51277,,runs/hca_lane_synth_vt.rst
-hca_lane_place_scan_clock,hca_lane,place (repair stopped),uncommitted,-204.7,-182086.4,,,,,,,runs/hca_lane_place.rst
-hca_lane_place,hca_lane,place,uncommitted,-37.0,-15596.0,-12.4,,,6598.0,49343,44.9,runs/hca_lane_place.rst
-crevasse_hca_synth,crevasse_hca,synth,uncommitted,,,,,,3247.9,27608,,runs/top_synth_1.rst
-crevasse_hca_place_ideal,crevasse_hca,place,uncommitted,-283.9,-1215.0,-227.9,,,4177.7,29337,75.2,runs/top_place_1.rst
-crevasse_hca_place_latency,crevasse_hca,place,uncommitted,-285.8,-5647.9,-73.4,,,4161.5,28974,75.2,runs/top_place_2.rst
-crevasse_hca_place_region,crevasse_hca,place,uncommitted,-119.0,-421.2,7.8,,,4215.3,29403,75.2,runs/top_place_3.rst
-hca_lane_synth_mask16,hca_lane,synth,uncommitted,,,,,,5747.0,47312,,runs/hca_lane_place_2.rst
-hca_lane_place_2,hca_lane,place,uncommitted,-24.8,-931.8,-16.3,,,6319.9,46816,46.0,runs/hca_lane_place_2.rst
-crevasse_hca_place,crevasse_hca,place,uncommitted,-122.8,-537.7,10.2,,,4181.3,29306,74.8,runs/top_place_4.rst
-hca_lane_cts_1,hca_lane,cts,uncommitted,-49.6,-19384.1,5.0,,,,,,runs/hca_lane_cts_1.rst
+run,level,stage,commit,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,utilization_pct,record,channel_um
+hca_lane_synth_lvt_rvt_slvt,hca_lane,synth,uncommitted,,,,,,6162.9,51123,,runs/hca_lane_synth_vt.rst,
+hca_lane_synth_lvt_rvt,hca_lane,synth,uncommitted,,,,,,6177.0,51277,,runs/hca_lane_synth_vt.rst,
+hca_lane_place_scan_clock,hca_lane,place (repair stopped),uncommitted,-204.7,-182086.4,,,,,,,runs/hca_lane_place.rst,
+hca_lane_place,hca_lane,place,uncommitted,-37.0,-15596.0,-12.4,,,6598.0,49343,44.9,runs/hca_lane_place.rst,
+crevasse_hca_synth,crevasse_hca,synth,uncommitted,,,,,,3247.9,27608,,runs/top_synth_1.rst,
+crevasse_hca_place_ideal,crevasse_hca,place,uncommitted,-283.9,-1215.0,-227.9,,,4177.7,29337,75.2,runs/top_place_1.rst,
+crevasse_hca_place_latency,crevasse_hca,place,uncommitted,-285.8,-5647.9,-73.4,,,4161.5,28974,75.2,runs/top_place_2.rst,
+crevasse_hca_place_region,crevasse_hca,place,uncommitted,-119.0,-421.2,7.8,,,4215.3,29403,75.2,runs/top_place_3.rst,
+hca_lane_synth_mask16,hca_lane,synth,uncommitted,,,,,,5747.0,47312,,runs/hca_lane_place_2.rst,
+hca_lane_place_2,hca_lane,place,uncommitted,-24.8,-931.8,-16.3,,,6319.9,46816,46.0,runs/hca_lane_place_2.rst,
+crevasse_hca_place,crevasse_hca,place,uncommitted,-122.8,-537.7,10.2,,,4181.3,29306,74.8,runs/top_place_4.rst,10.368
+hca_lane_cts_1,hca_lane,cts,uncommitted,-49.6,-19384.1,5.0,,,,,,runs/hca_lane_cts_1.rst,
+crevasse_hca_place_5,crevasse_hca,place,uncommitted,-40.2,-75.7,10.2,,,4332.6,30023,74.9,runs/top_place_5.rst,10.368

@@ -23,6 +23,13 @@ name = "shift"
 sdc  = ["constraints/crevasse_hca.shift.sdc"]
 
 # --------------------------------------------------------------------------
+# Derates
+# --------------------------------------------------------------------------
+
+[timing]
+depth_derates = "the lanes take no derate at the top, since their views are written with the lane's own 5% derates inside every arc"
+
+# --------------------------------------------------------------------------
 # Port budgets beyond the specification's
 # --------------------------------------------------------------------------
 
@@ -74,6 +81,58 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the top's four chains are swapped and stitched in the placement flow"
+
+# --------------------------------------------------------------------------
+# Output FIFO crossings
+# --------------------------------------------------------------------------
+# The crossings are searched in the final netlist, so these entries are
+# judged only once the top is routed. Synthesis names each synchronizer's
+# last stage after its output (sync_out).
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_event.u_fifo.write_gray"]
+gated_by = ["u_event.tx_rst_late_n", "u_event.u_fifo.read_req", "u_event.u_fifo.u_write_req_sync.sync_out"]
+reason   = "write pointer in Gray code into txclk, cleared while the read side is held"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_event.u_fifo.read_gray"]
+gated_by = ["u_cclk_reset.rst_last_n", "u_event.u_fifo.write_clear"]
+reason   = "sent pointer in Gray code into cclk, cleared while the write side is held"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_event.u_fifo.write_req", "u_event.u_fifo.write_clear"]
+reason = "write side reset request and pointer clear into txclk, levels held until answered"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_event.u_fifo.read_req", "u_event.u_fifo.read_clear"]
+reason = "read side reset request and pointer clear into cclk_aon, levels held until answered"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_event.u_fifo.storage"]
+reason = "an entry is read on txclk only after the synchronized write pointer covers it"
+
+# --------------------------------------------------------------------------
+# Reset crossings
+# --------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["cclk_rst_n", "txclk_rst_n"]
+modes  = ["func"]
+reason = "asynchronous resets, released through two flops on cclk and txclk"
+
+# scan_mode bypasses both reset synchronizers, so the raw pins reach the
+# logic in shift mode.
+[[crossing]]
+scheme = "other"
+from   = ["cclk_rst_n", "txclk_rst_n"]
+modes  = ["shift"]
+reason = "the tester holds both resets steady on sclk while the chains shift"
 
 # --------------------------------------------------------------------------
 # Bump feed

@@ -73,9 +73,11 @@ Rows end 1 um (x) and 1.08 um (y) short of every lane and bank, which keeps
 their pins reachable from below M5.
 
 The command unit and the bunch counter are held in a region of 80 um of the
-spine, 5 um east of the gate cluster, next to the cmd_* ports. The rest of
-the spine's logic is placed freely, and the placer draws each merge node
-toward its lanes' record pins and the packet builder toward the banks.
+spine, 5 um east of the gate cluster, next to the cmd_* ports. The region
+control's logic is held in the 4 um strip between the two, beside the
+enable registers that it feeds. The rest of the spine's logic is placed
+freely, and the placer draws each merge node toward its lanes' record pins
+and the packet builder toward the banks.
 
 5.2 Pins
 --------
@@ -113,6 +115,29 @@ The insertion budget at SS with OCV is 110 ps from the port to a gate's
 clock pin, 210 ps along the trunk to the lane pin and 220 ps inside the
 lane, 540 ps against the limit of 595 ps. The gates lie within 12 um of the
 port, which leaves the first segment to the root buffer and its wire.
+
+A lane's region_req reaches its enable registers in the same cycle, with no
+register of its own, because the five-cycle wake has no cycle to spare. The
+path from lanes 3 and 7 is the longest, and its budget at SS with OCV is
+compared below with the present placement.
+
+=================================  ===============  ==========================
+segment                            budget           present
+=================================  ===============  ==========================
+lane register to region_req pin    466 ps           429 ps
+spine wire                         300 ps (500 um)  344 ps (588 um, 0.59 ps/um)
+region control gates               20 ps            109 ps (OR4 and OR5)
+setup                              25 ps            23 ps
+uncertainty                        27 ps            27 ps
+margin                             55 ps            -40 ps
+=================================  ===============  ==========================
+
+The budget assumed 450 to 500 um of wire. The present lane puts its
+region_req pin 61 um from the west end of its spine edge, and the path runs
+588 um, so the top's part takes 476 ps of its 400 ps. The requests of lanes 2,
+3, 6 and 7 are kept apart in synthesis to reach the merge and buffer enables
+through the last gate, and the region control's logic is placed in the strip
+beside the registers.
 
 5.4 Trunks
 ----------

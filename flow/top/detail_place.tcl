@@ -11,15 +11,19 @@ estimate_parasitics -placement
 # ------------------------------------------------------------------------
 # Electrical repair
 # ------------------------------------------------------------------------
-repair_design
+# Long spine nets get a repeater at least every 150 um, which leaves timing
+# repair to size them rather than to find them.
+repair_design -max_wire_length 150
 detailed_placement
 optimize_mirroring
 
 # ------------------------------------------------------------------------
 # Setup repair at the slow corner
 # ------------------------------------------------------------------------
+# Buffer removal is skipped, because it took repeaters off the long spine
+# nets that the later moves then could not put back.
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -21,14 +21,14 @@ set south 0
 set north [[$block getDieArea] yMax]
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
-  switch -glob [[$inst getMaster] getName] {
-    ICG*     { set west [expr {max($west, [$box xMax])}] }
-    hca_lane {
-      if {[$inst getOrient] eq "MX"} {
-        set south [expr {max($south, [$box yMax])}]
-      } else {
-        set north [expr {min($north, [$box yMin])}]
-      }
+  if {[string match u_region/* [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+    set west [expr {max($west, [$box xMax])}]
+  }
+  if {[[$inst getMaster] getName] eq "hca_lane"} {
+    if {[$inst getOrient] eq "MX"} {
+      set south [expr {max($south, [$box yMax])}]
+    } else {
+      set north [expr {min($north, [$box yMin])}]
     }
   }
 }
@@ -39,6 +39,21 @@ odb::dbBox_create $region [expr {$west + 5 * $dbu}] [expr {$south + 2 * $dbu}] \
 set group [odb::dbGroup_create $region west_end]
 foreach inst [$block getInsts] {
   if {[string match u_cmd/* [$inst getName]] || [string match u_bunch/* [$inst getName]]} {
+    $group addInst $inst
+  }
+}
+
+# The region control's logic is held in the 4 um between the gate cluster
+# and the command unit, so that the gates feeding the enable registers sit
+# beside them. Left free, the placer pulls that logic 80 um east toward the
+# lanes' region_req pins, and every enable then crosses that distance twice.
+set region [odb::dbRegion_create $block region_logic]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {$west + round(0.5 * $dbu)}] [expr {$south + 2 * $dbu}] \
+  [expr {$west + round(4.5 * $dbu)}] [expr {$north - 2 * $dbu}]
+set group [odb::dbGroup_create $region region_logic]
+foreach inst [$block getInsts] {
+  if {[string match u_region/* [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} {
     $group addInst $inst
   }
 }

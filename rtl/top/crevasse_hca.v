@@ -181,7 +181,7 @@ module crevasse_hca (
     wire [7:0]   cfg_done;
     wire [15:0]  lost_events;
     wire         reply_valid;
-    wire         reply_ready;
+    wire         reply_held;
     wire [3:0]   reply_status;
     wire [7:0]   reply_id;
     wire [3:0]   reply_unit;
@@ -212,7 +212,7 @@ module crevasse_hca (
         .buffer_open   (buffer_open),
         .reply_pending (reply_pending),
         .reply_valid   (reply_valid),
-        .reply_ready   (reply_ready),
+        .reply_ready   (~reply_held),
         .reply_status  (reply_status),
         .reply_id      (reply_id),
         .reply_unit    (reply_unit),
@@ -483,6 +483,39 @@ module crevasse_hca (
     );
 
     // ----------------------------------------------------------------------
+    // Reply hop
+    // ----------------------------------------------------------------------
+
+    // The command unit sits at the west end of the spine and the packet
+    // builder at the east end, so a reply crosses in two registered hops. The
+    // command unit hands a reply over only while the hop register is empty,
+    // and the builder takes it from there, so no signal crosses the spine
+    // twice in one cycle. The register is on the packet buffer's clock, which
+    // the command unit keeps running while a reply is held.
+    reg        hop_valid;
+    reg [55:0] hop_reply;
+    wire       hop_ready;
+
+    wire hop_load = reply_valid & ~hop_valid;
+    wire hop_take = hop_valid & hop_ready;
+
+    always @(posedge buffer_clk) begin
+        if (!core_rst_n)
+            hop_valid <= 1'b0;
+        else if (hop_load)
+            hop_valid <= 1'b1;
+        else if (hop_take)
+            hop_valid <= 1'b0;
+    end
+
+    always @(posedge buffer_clk) begin
+        if (hop_load)
+            hop_reply <= {reply_status, reply_id, reply_unit, reply_addr, reply_data};
+    end
+
+    assign reply_held = hop_valid;
+
+    // ----------------------------------------------------------------------
     // Event path
     // ----------------------------------------------------------------------
 
@@ -499,13 +532,13 @@ module crevasse_hca (
         .root_done    (root_done),
         .trunc_valid  (trunc_valid),
         .trunc_tag    (trunc_tag),
-        .reply_valid  (reply_valid),
-        .reply_ready  (reply_ready),
-        .reply_status (reply_status),
-        .reply_id     (reply_id),
-        .reply_unit   (reply_unit),
-        .reply_addr   (reply_addr),
-        .reply_data   (reply_data),
+        .reply_valid  (hop_valid),
+        .reply_ready  (hop_ready),
+        .reply_status (hop_reply[55:52]),
+        .reply_id     (hop_reply[51:44]),
+        .reply_unit   (hop_reply[43:40]),
+        .reply_addr   (hop_reply[39:32]),
+        .reply_data   (hop_reply[31:0]),
         .lost_events  (lost_events),
         .busy         (event_busy),
         .txclk        (txclk_root),

@@ -237,6 +237,7 @@ module hca_cmd_unit #(
     // buffer region is clocked at the next edge.
     reg [REPLY_BITS*QUEUE_DEPTH-1:0] queue;
     reg [2:0]                        count;
+    reg                              in_flight;
 
     wire                  push        = (state == REPLY);
     wire                  head_valid  = (count != 3'd0);
@@ -265,14 +266,23 @@ module hca_cmd_unit #(
         end
     endgenerate
 
+    // reply_ready is a registered ready on the packet builder's side of the
+    // spine, low while its one-entry hop register holds a reply. A reply in
+    // that register still counts against the queue's four places, and keeps
+    // the packet buffer's clock running until the builder has taken it.
+    wire in_flight_next = pop | (in_flight & ~reply_ready);
+
     always @(posedge clk) begin
-        if (!rst_n)
-            count <= 3'd0;
-        else
-            count <= count_next;
+        if (!rst_n) begin
+            count     <= 3'd0;
+            in_flight <= 1'b0;
+        end else begin
+            count     <= count_next;
+            in_flight <= in_flight_next;
+        end
     end
 
-    assign reply_pending = head_valid;
+    assign reply_pending = head_valid | in_flight;
     assign reply_valid   = head_valid & buffer_open;
     assign reply_status  = queue[55:52];
     assign reply_id      = queue[51:44];
@@ -310,7 +320,8 @@ module hca_cmd_unit #(
     // cmd_ready is a flop, because the port leaves little of the cycle. The
     // queue has room for the reply of every command it lets in, because
     // only this unit fills the queue.
-    wire ready_next = ((state_next == HEADER) || (state_next == DATA)) && (count_next != QUEUE_DEPTH);
+    wire [2:0] held_next  = count_next + {2'd0, in_flight_next};
+    wire       ready_next = ((state_next == HEADER) || (state_next == DATA)) && (held_next < QUEUE_DEPTH);
 
     always @(posedge clk) begin
         if (!rst_n) begin

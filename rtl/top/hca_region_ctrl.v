@@ -42,28 +42,36 @@ module hca_region_ctrl (
     // The merge enable covers every lane enable of the same cycle, and the
     // buffer enable covers the merge enable, so both sides of every record
     // handshake are clocked at the same edges.
-    wire [7:0] lane_next   = region_req | lane_access | {8{hold_open}};
-    wire       merge_next  = (|lane_next) | merge_busy;
-    wire       buffer_next = merge_next | event_busy | reply_pending;
+    wire [7:0] lane_next = region_req | lane_access | {8{hold_open}};
+
+    // The requests of lanes 2, 3, 6 and 7 cross most of the spine and come
+    // last, so they meet the merge and buffer enables in the final gate. The
+    // other terms, the reset to 1 included, are gathered ahead of it, and
+    // the keep stops synthesis from folding the far requests back into one
+    // balanced tree with them.
+    (* keep *) wire far_request  = region_req[2] | region_req[3] | region_req[6] | region_req[7];
+    (* keep *) wire merge_local  = ~rst_n | region_req[0] | region_req[1] | region_req[4] | region_req[5]
+                                 | (|lane_access) | hold_open | merge_busy;
+    (* keep *) wire buffer_local = merge_local | event_busy | reply_pending;
 
     reg [7:0] lane_enable;
     reg       merge_enable;
     reg       buffer_enable;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
-            lane_enable   <= 8'hff;
-            merge_enable  <= 1'b1;
-            buffer_enable <= 1'b1;
-        end else begin
-            lane_enable   <= lane_next;
-            merge_enable  <= merge_next;
-            buffer_enable <= buffer_next;
-        end
+        if (!rst_n)
+            lane_enable <= 8'hff;
+        else
+            lane_enable <= lane_next;
+    end
+
+    always @(posedge clk) begin
+        merge_enable  <= far_request | merge_local;
+        buffer_enable <= far_request | buffer_local;
     end
 
     // The gate passes the next edge exactly when its enable register is set,
-    // so the command unit offers a reply only while this is high.
+    // so the command unit hands a reply over only while this is high.
     assign buffer_open = buffer_enable;
 
     // ----------------------------------------------------------------------
