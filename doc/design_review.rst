@@ -90,7 +90,7 @@ S5     cmd_ready must be at the port 466 ps after  none      the case is wrong f
        540 ps can launch it                                  arrival at the port registers, and the
                                                              chip clocks its neighbours with the same
                                                              insertion delay
-S6     Two held label words are too few for the    serious   the number of held words is derived from   patterns, clusterer unit test
+S6     Two held label words are too few for the    serious   the number of held words is derived from    patterns, clusterer unit test
        clusterer's pipeline                                  the clusterer's pipeline
 =====  ==========================================  ========  ==========================================  ==============================
 
@@ -127,8 +127,8 @@ T8     A tag whose words were all lost to a link   serious   none: the lane cann
        loss is never flagged                                 one without hits; LINK_LOSS counts the
                                                              loss
 T9     The lane enable acts at the lclk write      minor     the enable discards words taken after       config
-       side, not after cfg_done                              cfg_done, and the write side follows within
-                                                             4 lclk cycles
+       side, not after cfg_done                              cfg_done, and the write side follows
+                                                             within 4 lclk cycles
 T10    Loss mark after an lclk reset with nothing  minor     the mark follows every lclk reset, stated   reset_lclk
        dropped is stated two ways                            once
 T11    "128 clusters" against entries held by      minor     capacity is counted in entries              trunc_table

@@ -37,10 +37,10 @@ cclk_rst_n                    in   async     core reset
 cmd_data[31:0]                in   cclk      command word
 cmd_valid                     in   cclk      command word valid
 cmd_ready                     out  cclk      command word accepted
-link\ *N*\ _data[31:0]        in   lclk\ *N* link word of uplink *N* (N = 0 to 7)
-link\ *N*\ _valid             in   lclk\ *N* link word valid
-lclk\ *N*                     in             uplink clock, 320 MHz
-lclk\ *N*\ _rst_n             in   async     uplink reset
+linkN_data[31:0]              in   lclkN     link word of uplink N (N = 0 to 7)
+linkN_valid                   in   lclkN     link word valid
+lclkN                         in             uplink clock, 320 MHz
+lclkN_rst_n                   in   async     uplink reset
 out_data[63:0]                out  txclk     output word
 out_valid                     out  txclk     output word valid
 out_ready                     in   txclk     output word accepted
@@ -432,7 +432,7 @@ cclk_rst_n      Every cclk register, the lanes' included, returns to its reset v
                 txclk side completes it to its stated length with zero payload words,
                 an abort trailer and, for an odd length, the pad word. A word offered
                 on out_* is never withdrawn.
-lclk\ *N*\ _rst_n  Link FIFO *N* is emptied and drops words until both sides are released
+lclkN_rst_n     Link FIFO N is emptied and drops words until both sides are released
                 (section 9). Words already taken are processed as usual. The next word
                 taken carries a loss mark. Other lanes are not affected.
 txclk_rst_n     out_valid is low. The output FIFO is emptied, and reading of the packet

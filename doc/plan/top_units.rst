@@ -39,6 +39,12 @@ is a flop of the next state and the queue's room, ANDed with the raw cclk_rst_n
 port so that no word is taken before the synchronized reset arrives. The path
 from cclk_rst_n to cmd_ready is therefore combinational.
 
+Between the queue at the west end and the builder at the east end, a reply
+passes a one-entry hop register on the packet buffer's clock. Its ready is
+its own empty flag, so each handshake signal crosses the spine once a cycle.
+The command unit counts a reply held in the hop against the queue's four
+places, so the rules of the interface document, section 8, are unchanged.
+
 4.2 Bunch counter and close_tag
 -------------------------------
 
