@@ -9,7 +9,9 @@ FLOW_HOME ?= /opt/orfs/flow
 ORFS_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 # $(call orfs_synth,CONFIG,WORK_HOME,EXTRA)
-orfs_synth = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# ORFS runs serially: under a parallel make two of its Yosys steps wrote
+# the same memory dump at once and the top's synthesis failed to read it.
+orfs_synth = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(abspath $(1)) WORK_HOME=$(abspath $(2)) \
 	PROJECT_ROOT=$(CURDIR) DONT_USE_CELLS="$(ORFS_DONT_USE)" \
 	NUM_CORES=$(NUM_CORES) $(3) synth
