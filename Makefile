@@ -86,3 +86,4 @@ pictures:
 	klayout -zz -r scripts/layout_picture.py -rd def=build/pictures/crevasse_hca.def \
 		-rd png=doc/pictures/crevasse_hca_placed.png -rd layers="M1 M4 M5 M6" -rd width=1200 \
 		-rd lefs="$(CELL_LEFS) $(KIT_LEF)/fakeram_256x128.lef build/crevasse_hca/views/hca_lane.lef" > build/pictures/klayout_top.log 2>&1
+-include scripts/scan.mk
