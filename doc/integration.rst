@@ -51,8 +51,9 @@ time, with the effects stated in the interface document, section 12.
 scan_mode is static. In shift mode (scan_mode = 1, scan_en = 1) every clock
 root selects sclk and every clock gate is open. The 36 chains run from
 scan_in[i] to scan_out[i]. Chains 0 to 31 belong to the lanes, four each, in
-lane order, and chains 32 to 35 to the top. Each chain inverts its data,
-because the scan flop has only an inverted output.
+lane order, and chains 32 to 35 to the top. A chain with an odd number of
+flops inverts its data, because the scan flop has only an inverted output.
+Each lane's chains 0 to 2 are on cclk and chain 3 on lclk.
 
 5 Power
 =======

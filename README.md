@@ -67,6 +67,8 @@ and the run that gave it.
 | static IR drop per rail | 3% (1% lane, 2% top) | not measured yet | |
 | setup and hold, every mode and corner | no violation | not measured yet (no routing) | |
 | mutants caught, all / control | 85% / 70% | top 28 of 30 / 19 of 20; lane passed | `signoff run --only mutants` (build/signoff/mutants2, CI) |
+| scan shift through every chain | every chain shifts | lane chains 0 to 3 and top chains 32 to 35 pass; lane chains at the top not simulated | `scripts/scan_shift` on the placed databases |
+| no control output unknown after reset | none unknown | pass, 8,467 checked edges | `make check-xprop` |
 | coverage of lines and branches | 90% | not run yet | |
 
 The lane is 1.71 times its planned area because the plan's structures need
