@@ -61,6 +61,7 @@ ci-flow:
 	$(MAKE) top-early TOP_EARLY_IN=build/crevasse_hca/1_synth.v NUM_CORES=4
 
 -include flow/lane.mk
+-include flow/lane_route.mk
 -include flow/top.mk
 -include scripts/checks.mk
 

@@ -12,3 +12,4 @@ hca_lane_place_2,hca_lane,place,uncommitted,-24.8,-931.8,-16.3,,,6319.9,46816,46
 crevasse_hca_place,crevasse_hca,place,uncommitted,-122.8,-537.7,10.2,,,4181.3,29306,74.8,runs/top_place_4.rst,10.368
 hca_lane_cts_1,hca_lane,cts,uncommitted,-49.6,-19384.1,5.0,,,,,,runs/hca_lane_cts_1.rst,
 crevasse_hca_place_5,crevasse_hca,place,uncommitted,-40.2,-75.7,10.2,,,4332.6,30023,74.9,runs/top_place_5.rst,10.368
+hca_lane_route_1,hca_lane,route,uncommitted,-55.4,-13072.2,1.4,0,0,,,,runs/hca_lane_route_1.rst,
