@@ -28,8 +28,11 @@ The specification is in [doc/plan.rst](doc/plan.rst) and
 
 The design is not signed off. Both levels are synthesized at full size and
 placed on their floorplans with scan flops stitched and timing repaired.
-No clock tree, routing or GDS exists yet, so the sign-off groups timing,
-layout and decks have not run. The figures below come from the runs named
+The lane also has a first clock tree and a first routing with no overflow
+and no DRC violation (runs/hca_lane_route_1.rst, setup -55.4 ps at SS
+before any repair after the tree). The top has no clock tree or routing,
+and no GDS exists, so the sign-off groups timing, layout and decks have
+not run. The figures below come from the runs named
 in each row, on commit 3d085d2 and the commits before it.
 
 Closed so far: the specification and its three design reviews, the
