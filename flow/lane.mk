@@ -25,7 +25,7 @@ lane_stage = mkdir -p $(LANE_BUILD)/logs && \
 lane-synth:     $(LANE_BUILD)/1_synth.v
 lane-floorplan: $(LANE_BUILD)/2_5_pin_place.odb
 lane-place:     $(LANE_BUILD)/3_3_place.odb
-lane-cts:       $(LANE_BUILD)/4_1_cts.odb
+lane-cts:       $(LANE_BUILD)/4_2_cts_repair.odb
 
 # ------------------------------------------------------------------------
 # Synthesis in ORFS
@@ -72,6 +72,9 @@ $(LANE_BUILD)/3_3_place.odb: $(LANE_BUILD)/3_2_scan_stitch.odb $(LANE_FLOW)/deta
 # ------------------------------------------------------------------------
 $(LANE_BUILD)/4_1_cts.odb: $(LANE_BUILD)/3_3_place.odb $(LANE_FLOW)/cts.tcl
 	$(call lane_stage,cts)
+
+$(LANE_BUILD)/4_2_cts_repair.odb: $(LANE_BUILD)/4_1_cts.odb $(LANE_FLOW)/cts_repair.tcl
+	$(call lane_stage,cts_repair)
 
 # ------------------------------------------------------------------------
 # Checks

@@ -15,5 +15,54 @@ lane-route: $(LANE_BUILD)/5_2_route.odb
 # ------------------------------------------------------------------------
 # One session writes 5_1_grt.odb and then 5_2_route.odb, and it stops
 # after the first when global routing leaves overflow.
-$(LANE_BUILD)/5_2_route.odb: $(LANE_BUILD)/4_1_cts.odb $(LANE_FLOW)/route.tcl
+$(LANE_BUILD)/5_2_route.odb: $(LANE_BUILD)/4_2_cts_repair.odb $(LANE_FLOW)/route.tcl
 	$(call lane_stage,route)
+
+# ------------------------------------------------------------------------
+# Fill and layout
+# ------------------------------------------------------------------------
+include flow/common/gds.mk
+
+.PHONY: lane-final lane-gds
+
+lane-final: $(LANE_BUILD)/6_final.odb
+lane-gds:   $(LANE_BUILD)/6_final.gds
+
+$(LANE_BUILD)/6_final.odb: $(LANE_BUILD)/5_2_route.odb $(LANE_FLOW)/final.tcl
+	$(call lane_stage,final)
+
+$(LANE_BUILD)/6_final.gds: $(LANE_BUILD)/6_final.odb flow/common/gds.mk
+	$(call gds_merge,hca_lane,$(abspath $(LANE_BUILD))/6_final.def,$(abspath $@),\
+		$(KIT_DIR)/lef/fakeram_256x64.lef $(KIT_DIR)/lef/fakeregfile_128x64.lef,)
+
+# ------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------
+# The top's sign-off reads the lane's abstract and its Liberty views from
+# the final layout and its extracted wires, one corner a session.
+LANE_HANDOFF  = $(LANE_BUILD)/handoff
+LANE_HANDOFF_VIEWS = $(LANE_HANDOFF)/hca_lane.lef $(LANE_HANDOFF)/hca_lane_slow.lib \
+	$(LANE_HANDOFF)/hca_lane_typical.lib $(LANE_HANDOFF)/hca_lane_fast.lib
+
+.PHONY: lane-views
+lane-views: $(LANE_HANDOFF_VIEWS) $(LANE_HANDOFF)/hca_lane.v
+
+handoff_view = mkdir -p $(LANE_BUILD)/logs && \
+	LANE_VIEW_CORNER=$(1) LANE_ODB=$(abspath $(LANE_BUILD)/6_final.odb) \
+	LANE_SPEF=$(abspath $(LANE_BUILD)/5_2_route.spef) \
+	LANE_SDC=$(CURDIR)/constraints/hca_lane.func.sdc VIEW_DIR=$(abspath $(LANE_HANDOFF)) \
+	openroad -threads $(NUM_CORES) -no_init -no_splash -exit flow/top/lane_views.tcl \
+	> $(LANE_BUILD)/logs/handoff_$(2).log 2>&1 || { tail -20 $(LANE_BUILD)/logs/handoff_$(2).log; exit 1; }
+
+$(LANE_HANDOFF)/hca_lane.lef $(LANE_HANDOFF)/hca_lane_slow.lib: $(LANE_BUILD)/6_final.odb flow/top/lane_views.tcl
+	$(call handoff_view,SS,slow)
+
+$(LANE_HANDOFF)/hca_lane_typical.lib: $(LANE_BUILD)/6_final.odb flow/top/lane_views.tcl
+	$(call handoff_view,TT,typical)
+
+$(LANE_HANDOFF)/hca_lane_fast.lib: $(LANE_BUILD)/6_final.odb flow/top/lane_views.tcl
+	$(call handoff_view,FF,fast)
+
+$(LANE_HANDOFF)/hca_lane.v: $(LANE_BUILD)/6_final.odb
+	mkdir -p $(LANE_HANDOFF)
+	cp $(LANE_BUILD)/6_final.v $@

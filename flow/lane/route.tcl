@@ -6,7 +6,7 @@ source [file dirname [info script]]/setup.tcl
 
 set ::scan_enable_free  1
 set ::clock_tree_built  1
-open_stage $build_dir/4_1_cts.odb
+open_stage $build_dir/4_2_cts_repair.odb
 set_propagated_clock [all_clocks]
 
 set_dont_use $dont_use_cells

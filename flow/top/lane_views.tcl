@@ -6,7 +6,7 @@
 set kit_dir    $::env(FLOW_HOME)/platforms/asap7
 set lib_dir    $kit_dir/lib/NLDM
 set corner     $::env(LANE_VIEW_CORNER)
-set view_dir   $::env(TOP_BUILD)/views
+set view_dir   $::env(VIEW_DIR)
 set memories   {fakeram_256x64 fakeregfile_128x64}
 file mkdir $view_dir
 suppress_message STA 1212
@@ -49,19 +49,34 @@ foreach line [split $text "\n"] {
   if {![string match set_driving_cell* [string trim $line]]} { puts $copy $line }
 }
 close $copy
+
+# A database with clock buffers has its tree, and port delays then count
+# from the tree's mean arrival.
+set tree_built 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match clkbuf* [$inst getName]]} { set tree_built 1; break }
+}
+if {$tree_built} { set ::clock_tree_built 1 }
 read_sdc $view_dir/hca_lane_view.sdc
 source $kit_dir/setRC.tcl
 
-# A lane database from before placement gives arcs without wire.
+# Routed lanes bring their extracted wires, and placed ones an estimate.
 set placed 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock] && [$inst isPlaced] && ![string match TAP* [$inst getName]]} { set placed 1; break }
 }
-if {$placed} { estimate_parasitics -placement }
+if {[info exists ::env(LANE_SPEF)] && $::env(LANE_SPEF) ne ""} {
+  read_spef $::env(LANE_SPEF)
+} elseif {$placed} {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 
-# The lane's own tree is not built yet, so its budgeted insertion from the
+# Before the lane's own tree is built, its budgeted insertion from the
 # clock pins to the flops and memories stands in as latency.
-if {![info exists ::env(LANE_TREE_BUILT)]} {
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
+} else {
   set_clock_latency 220.0 [get_clocks {cclk lclk}]
 }
 
