@@ -49,13 +49,14 @@ output_ns = [0.0, 3.0]
 # Hardened lane and memories
 # --------------------------------------------------------------------------
 
-# The lane's abstract and timing views are written from its own layout by
-# the top's flow, and its GDS and report come from its own run.
+# The lane's abstract and timing views are written from its final layout
+# and extracted wires (make lane-views), one corner a session, and its GDS
+# and report come from its own run.
 [[macro]]
 name   = "hca_lane"
-lef    = "build/crevasse_hca/views/hca_lane.lef"
+lef    = "build/hca_lane/handoff/hca_lane.lef"
 gds    = "build/hca_lane/6_final.gds"
-lib    = { slow = "build/crevasse_hca/views/hca_lane_slow.lib", typical = "build/crevasse_hca/views/hca_lane_typical.lib", fast = "build/crevasse_hca/views/hca_lane_fast.lib" }
+lib    = { slow = "build/hca_lane/handoff/hca_lane_slow.lib", typical = "build/hca_lane/handoff/hca_lane_typical.lib", fast = "build/hca_lane/handoff/hca_lane_fast.lib" }
 report = "build/signoff/hca_lane/report.json"
 
 [[macro]]

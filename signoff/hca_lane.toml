@@ -115,14 +115,15 @@ reason = "flops are swapped to scan cells and stitched on the placed database"
 scheme   = "synchroniser"
 from     = ["u_link_fifo.wr_gray", "u_link_fifo.wr_bin[4]"]
 gated_by = ["u_region_reset.reset_pending", "u_link_fifo.rd_request", "u_link_fifo.rd_arm",
-            "u_link_fifo.u_wr_request_sync.sync_last"]
+            "u_link_fifo.u_wr_request_sync.sync_last", "u_link_fifo.u_wr_request_sync.sync_out"]
 reason   = "write pointer in Gray code into cclk_aon, cleared while the read side is held"
 
 [[crossing]]
 scheme   = "synchroniser"
 from     = ["u_link_fifo.rd_gray", "u_link_fifo.rd_bin[4]"]
 gated_by = ["u_lclk_reset_sync.rst_last_n", "u_link_fifo.reset_tail", "u_link_fifo.wr_request",
-            "u_link_fifo.wr_arm", "u_link_fifo.u_rd_request_sync.sync_last"]
+            "u_link_fifo.wr_arm", "u_link_fifo.u_rd_request_sync.sync_last",
+            "u_link_fifo.u_rd_request_sync.sync_out"]
 reason   = "read pointer in Gray code into lclk, cleared while the write side is held"
 
 [[crossing]]
@@ -155,10 +156,15 @@ from   = ["cclk_rst_n", "lclk_rst_n"]
 modes  = ["func"]
 reason = "asynchronous resets, released through two flops on cclk_aon and lclk"
 
-# scan_mode bypasses both reset synchronizers, so the raw pins reach the
-# logic in shift mode.
-[[crossing]]
-scheme = "other"
-from   = ["cclk_rst_n", "lclk_rst_n"]
-modes  = ["shift"]
-reason = "the tester holds both resets steady on sclk while the chains shift"
+# Shift mode is not searched for crossings, so the reset bypass of
+# scan_mode needs no entry of its own.
+
+# ------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]",
+          "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]",
+          "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]"]
+reason = "reserved bits of every lane register; the command unit forwards the whole 32-bit write word"

@@ -112,20 +112,28 @@ module hca_region_ctrl (
     // ----------------------------------------------------------------------
 
     // Written as plain expressions with $past so that Icarus can parse them.
+    // The checks start once a reset has been seen, because gate-level runs
+    // begin with random register values.
+    reg checks_armed = 1'b0;
+
+    always @(posedge clk)
+        if (!rst_n)
+            checks_armed <= 1'b1;
+
     generate
         for (lane = 0; lane < 8; lane = lane + 1) begin : g_check
             lane_follows_request : assert property (
-                @(posedge clk) !rst_n || !$past(region_req[lane]) || lane_enable[lane]
+                @(posedge clk) !checks_armed || !rst_n || !$past(region_req[lane]) || lane_enable[lane]
             );
         end
     endgenerate
 
     merge_covers_lanes : assert property (
-        @(posedge clk) !(|lane_enable) || merge_enable
+        @(posedge clk) !checks_armed || !rst_n || !(|lane_enable) || merge_enable
     );
 
     buffer_covers_merge : assert property (
-        @(posedge clk) !merge_enable || buffer_enable
+        @(posedge clk) !checks_armed || !rst_n || !merge_enable || buffer_enable
     );
 
 endmodule
