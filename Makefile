@@ -66,6 +66,20 @@ ci-flow:
 -include scripts/checks.mk
 
 # --------------------------------------------------------------------------
+# Full sign-off from a clean checkout
+# --------------------------------------------------------------------------
+# Each level's run may end in FAIL while misses are open, so the steps go
+# on and the verdicts are read from build/signoff/NAME/report.json.
+SIGNOFF_THREADS ?= 8
+
+signoff:
+	$(MAKE) lane-gds lane-views NUM_CORES=$(SIGNOFF_THREADS)
+	-signoff run signoff/hca_lane.toml -j $(SIGNOFF_THREADS)
+	$(MAKE) top-gds NUM_CORES=$(SIGNOFF_THREADS)
+	-signoff run signoff/crevasse_hca.toml -j $(SIGNOFF_THREADS)
+	-$(MAKE) -k checks
+
+# --------------------------------------------------------------------------
 # Layout pictures for the README (generated, committed with their generator)
 # --------------------------------------------------------------------------
 

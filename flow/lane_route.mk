@@ -28,7 +28,11 @@ include flow/common/gds.mk
 lane-final: $(LANE_BUILD)/6_final.odb
 lane-gds:   $(LANE_BUILD)/6_final.gds
 
-$(LANE_BUILD)/6_final.odb: $(LANE_BUILD)/5_2_route.odb $(LANE_FLOW)/final.tcl
+# Port buffers and shift-mode hold, on the routed database
+$(LANE_BUILD)/5_3_eco.odb: $(LANE_BUILD)/5_2_route.odb $(LANE_FLOW)/eco.tcl
+	$(call lane_stage,eco)
+
+$(LANE_BUILD)/6_final.odb: $(LANE_BUILD)/5_3_eco.odb $(LANE_FLOW)/final.tcl
 	$(call lane_stage,final)
 
 $(LANE_BUILD)/6_final.gds: $(LANE_BUILD)/6_final.odb flow/common/gds.mk
@@ -49,7 +53,7 @@ lane-views: $(LANE_HANDOFF_VIEWS) $(LANE_HANDOFF)/hca_lane.v
 
 handoff_view = mkdir -p $(LANE_BUILD)/logs && \
 	LANE_VIEW_CORNER=$(1) LANE_ODB=$(abspath $(LANE_BUILD)/6_final.odb) \
-	LANE_SPEF=$(abspath $(LANE_BUILD)/5_2_route.spef) \
+	LANE_SPEF=$(abspath $(LANE_BUILD)/5_3_eco.spef) \
 	LANE_SDC=$(CURDIR)/constraints/hca_lane.func.sdc VIEW_DIR=$(abspath $(LANE_HANDOFF)) \
 	openroad -threads $(NUM_CORES) -no_init -no_splash -exit flow/top/lane_views.tcl \
 	> $(LANE_BUILD)/logs/handoff_$(2).log 2>&1 || { tail -20 $(LANE_BUILD)/logs/handoff_$(2).log; exit 1; }
