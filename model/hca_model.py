@@ -302,10 +302,11 @@ class Segment:
 # --------------------------------------------------------------------------
 
 class Command:
-    def __init__(self, header, data, present_ns):
+    def __init__(self, header, data, present_ns, data_ns=None):
         self.header = header
         self.data = data
         self.present_ns = present_ns
+        self.data_ns = present_ns if data_ns is None else data_ns
         self.opcode = header >> 28
         self.unit = (header >> 24) & 0xf
         self.ident = (header >> 16) & 0xff
@@ -324,13 +325,14 @@ def parse_commands(words, cclk_ns):
         opcode = header >> 28
         unit = (header >> 24) & 0xf
         data = None
+        data_cycle = cycle
         index += 1
         if opcode == 1:
             if index >= len(words):
                 raise ValueError('write header without data word')
-            data = words[index][1]
+            data_cycle, data = words[index]
             index += 1
-        commands.append(Command(header, data, cycle * cclk_ns))
+        commands.append(Command(header, data, cycle * cclk_ns, data_cycle * cclk_ns))
     return commands
 
 
@@ -865,11 +867,16 @@ class Model:
                         raise Ambiguous('command %08x meets a core reset' % command.header)
                     start_lo = max(start_lo, reset_end + 2 * cclk_ns)
                     start_hi = max(start_hi, reset_end + 8 * cclk_ns)
-            words = 2 if command.data is not None else 1
+            # a data word presented late holds the command in its data state
+            last_lo = start_lo
+            last_hi = start_hi
+            if command.data is not None:
+                last_lo = max(start_lo + cclk_ns, command.data_ns)
+                last_hi = max(start_hi + cclk_ns, command.data_ns)
             lane_access = command.unit < 8 and command.opcode in (1, 2)
             extra = LANE_EXEC if lane_access else TOP_EXEC
-            command.exec_lo = start_lo + (words - 1 + extra[0]) * cclk_ns
-            command.exec_hi = start_hi + (words - 1 + extra[1]) * cclk_ns
+            command.exec_lo = last_lo + extra[0] * cclk_ns
+            command.exec_hi = last_hi + extra[1] * cclk_ns
             ready_lo = command.exec_lo + cclk_ns
             ready_hi = command.exec_hi + 6 * cclk_ns
             for reset_start, _ in self.core_resets:

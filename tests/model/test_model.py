@@ -10,7 +10,7 @@ import pytest
 
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), '..', '..', 'model'))
 
-from hca_model import (Ambiguous, Model, Stimulus, crc32_words, event_packet,  # noqa: E402
+from hca_model import (CCLK_NS, Ambiguous, Model, Stimulus, crc32_words, event_packet,  # noqa: E402
                        hit_word, record_word, reply_packet, trailer_word)
 
 # Hits go out in lclk cycle 60 (about 190 ns), in bunch 6 or 7, so tag 6 is
@@ -184,6 +184,13 @@ def test_mask_address_beyond_sixteen_is_unknown():
 
 def test_unit_checked_before_address():
     assert reply_values(stimulus({}, [(30, 0x2c0000ff)])) == [(0xC200001C000000FF, 0)]
+
+
+def test_write_waits_for_a_late_data_word():
+    stim = stimulus({}, [(30, 0x18000004), (130, 0x0000abcd)])
+    command = Model(stim).run().commands[0]
+    assert (command.exec_lo, command.exec_hi) == pytest.approx((132 * CCLK_NS, 146 * CCLK_NS))
+    assert reply_values(stim) == [(0xC000001800000004, 0xabcd)]
 
 
 def test_write_to_read_only_register_succeeds():
