@@ -74,12 +74,14 @@ backlog       every lclk at 800 ps, one word offered per cclk period for   R3   
               2,400 words a lane, RATE and LOST_HITS of every lane read
               before and after, R3 row pattern in every lane
 idle          resets released, no word and no command                      R2, R18     0       2,000   exact
-reset_cclk    core reset while a 180-record event is frozen on out_*       R7, S3      1,599   3,600   reset
+reset_cclk    core reset while a 180-record event is frozen on out_*       R7, S3      2,009   5,600   reset
               after a few words (completed with an abort trailer),
               trailers offered across the reset, a loss mark pending in
               lane 3 from a word dropped while disabled, a command in
               the first cycle after the reset, registers read back at
-              their reset values, traffic from the restarted counter
+              their reset values, traffic from the restarted counter,
+              then a second core reset two cycles after a release, with
+              a command in the first cycle after it and traffic again
 reset_lclk    lane 3 link reset inside a tag with the FIFO pointers at     R7, R8, S2  1,189   3,500   exact
               13, words in the first two cycles after the release, link
               resets of an idle lane and of an idle block, words offered
@@ -103,6 +105,8 @@ config        back-to-back mask writes with readback, masked pixels,       R2, R
               changed in traffic, a disabled lane and a silent lane,
               every register, writes to read-only registers, unknown
               opcode, unit and address, and their order of checking,
+              writes whose data word comes 3 to 9 cycles after the
+              header,
               then in every lane all 16 mask entries, COLS and ROWS
               written back at their reset values, and hits on each
               masked pixel and on every pixel one bit away from it
@@ -114,12 +118,12 @@ tags          counter wrap-around, lanes starting at different tags,       R2, R
               block by CLOSE_LATENCY and by BUNCH over tags that the
               builder has finished, then CLOSE_LATENCY at 127 with
               truncation reports about 124 tags ahead of each lane's scan
-patterns      hits in consecutive cycles (lclk at 850 ps): every field     R1, R6,     11,061  8,900   exact
+patterns      hits in consecutive cycles (lclk at 850 ps): every field     R1, R6,     11,093  9,300   exact
               at its maximum, row ends of the label words, merged label    R20, S6
               reuse, four hits each touching a cluster above, V, U,
               diagonal and staircase merges, then in every lane a new
               window beside the last hit of the previous one, the comb
-              merge and the arch units below
+              merge, the arch units and the repeated link reset below
 backpressure  moderate traffic with out_ready toggling at random           none        1,342   3,200   exact
 ============  ===========================================================  ==========  ======  ======  ======
 
@@ -142,6 +146,16 @@ cycles unless stated.
   clusters, so that labels over the whole table take each role. The row
   below the feet is sent at one word every four cycles, so that each
   absorption has reached the alias table before the next lookup.
+* Repeated link reset. A link reset of 40 cycles is released for one
+  lclk edge and asserted again for 4.4 cycles. The second reset meets
+  the read side's acknowledgement of the first and ends before it has
+  fallen, so the write side leaves reset in the arm state. One tag of
+  three hits follows the open window, and LINK_LOSS reads 1 in every lane.
+
+The second core reset of reset_cclk does the same on the read side of
+every link FIFO. It falls two cycles after the first is released and is
+held for five cycles, which is shorter than the round trip of the write
+side's acknowledgement at 3.125 ns per lclk cycle.
 
 The masked pixels of the config run are chosen so that every bit of the
 column and of the row is 0 in some entries and 1 in others, and no two
@@ -203,24 +217,25 @@ number in them is hexadecimal unless its key names a unit or a cycle.
 
 The bench was built with Verilator from the RTL of the work tree, with the
 flags that sign-off uses, and every run was given +period_ns=0.892857. Every
-run passes, and the twelve runs take 5.1 s of wall time together. The
+run passes, and the twelve runs take 5.2 s of wall time together, one
+after another, with the bench that ``signoff run --only bench`` built. The
 results are listed below.
 
 ============  ======  ========  ================================================================
 run           result  wall (s)  figure or note
 ============  ======  ========  ================================================================
-workload      pass    0.33
-backlog       pass    0.84      hits_per_cycle 1.0000, LOST_HITS unchanged in every lane
-idle          pass    0.05
-reset_cclk    pass    0.22      the frozen packet is completed with an abort trailer
-reset_lclk    pass    0.28
-reset_txclk   pass    0.32      the 320-record packet is cut after 6 words and sent again whole
-trunc_table   pass    0.50
-trunc_buffer  pass    0.81      five events whole, one with buffer_trunc, three lost and counted
-config        pass    0.49
-tags          pass    0.26
-patterns      pass    0.83
-backpressure  pass    0.19
+workload      pass    0.32
+backlog       pass    0.60      hits_per_cycle 1.0000, LOST_HITS unchanged in every lane
+idle          pass    0.08
+reset_cclk    pass    0.29      the frozen packet is completed with an abort trailer
+reset_lclk    pass    0.21
+reset_txclk   pass    0.33      the 320-record packet is cut after 6 words and sent again whole
+trunc_table   pass    0.43
+trunc_buffer  pass    0.71      five events whole, one with buffer_trunc, three lost and counted
+config        pass    0.79
+tags          pass    0.32
+patterns      pass    0.98      LINK_LOSS reads 1 in every lane after the repeated link reset
+backpressure  pass    0.22
 ============  ======  ========  ================================================================
 
 6 Mutants

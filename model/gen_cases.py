@@ -83,18 +83,19 @@ class Case:
 
     # commands
 
-    def command(self, time, words):
+    def command(self, time, words, gap=0):
+        """Queue a command's words at time, each later word gap cycles after the one before."""
         cycle = math.ceil(time / CCLK_NS)
-        for word in words:
-            self.commands.append((cycle, word))
+        for index, word in enumerate(words):
+            self.commands.append((cycle + index * gap, word))
 
     def header(self, opcode, unit, address):
         ident = self.ident
         self.ident = (self.ident + 1) & 0xff
         return (opcode << 28) | (unit << 24) | (ident << 16) | (address & 0xff)
 
-    def write(self, time, unit, address, value):
-        self.command(time, [self.header(1, unit, address), value & 0xffffffff])
+    def write(self, time, unit, address, value, gap=0):
+        self.command(time, [self.header(1, unit, address), value & 0xffffffff], gap)
 
     def read(self, time, unit, address):
         self.command(time, [self.header(2, unit, address)])
@@ -409,6 +410,26 @@ def run_reset_cclk():
                          clusters=[0, 1, 1, 2], sizes=[2, 3, 4, 6, 8])
     case.read(end + 300.0, 2, 0x03)
     case.read(end + 300.0, 3, 0x03)
+
+    # A second reset falls two cycles after a release, while every link
+    # FIFO still holds the acknowledgement of the first, and ends before
+    # that acknowledgement has fallen.
+    edge = math.ceil((end + 1500.0) / CCLK_NS)
+    first_ns = (edge + 1.0) * CCLK_NS
+    release_ns = first_ns + 40 * CCLK_NS
+    again_ns = release_ns + 2 * CCLK_NS
+    last_ns = again_ns + 5 * CCLK_NS
+    case.pulse('cclk_rst_n', first_ns, release_ns)
+    case.pulse('cclk_rst_n', again_ns, last_ns)
+    case.anchors.append((last_ns + 4 * CCLK_NS, 2048))
+    case.latency = 8
+    case.read(last_ns + CCLK_NS, TOP, 0x04)
+    case.read(last_ns + 40.0, 0, 0x03)
+    restart = last_ns + 24 * 3.125 + 40 * CCLK_NS + 80.0
+    end = steady_traffic(case, range(8), restart, restart + 12 * BUNCH_NS,
+                         clusters=[0, 1, 1, 2], sizes=[2, 3, 4, 6])
+    case.read(end + 300.0, 0, 0x03)
+    case.read(end + 300.0, 5, 0x04)
     return case
 
 
@@ -666,6 +687,13 @@ def run_config():
             (511, 511, 7)]
     hits = sorted(hits, key=lambda h: (h[1], h[0]))
     case.send(0, case.bunch_time(tag) + 2.0, words_of(hits, tag & 0xff))
+
+    # writes whose data word comes some cycles after the header
+    case.write(2250.0, TOP, 0x04, 0x600dda7a, gap=5)
+    case.write(2310.0, 5, 0x01, 0x01230045, gap=9)
+    case.write(2370.0, 9, 0x04, 0x28000004, gap=3)
+    case.read(2430.0, TOP, 0x04)
+    case.read(2430.0, 5, 0x01)
 
     # every register, and unknown opcode, unit and address
     t = 2600.0
@@ -930,10 +958,31 @@ def run_patterns():
 
     # every lane: the table filled by one row and merged by the next, then
     # labels in each role at two fill levels
+    finish = 0.0
     for lane in range(8):
         time = comb_merge(case, lane, 1000.0)
         time = alias_units(case, lane, time, fill=0, units=42)
-        alias_units(case, lane, time, fill=43, units=28)
+        finish = max(finish, alias_units(case, lane, time, fill=43, units=28))
+
+    # every lane: a link reset released for one lclk edge and asserted
+    # again for 4.4 cycles, so that the second reset meets the read side's
+    # acknowledgement of the first and ends before it falls
+    quiet = finish + 200.0
+    for lane in range(8):
+        period = case.period(lane)
+        edge = math.ceil((quiet - case.phase(lane)) / period)
+        first_ns = case.phase(lane) + (edge + 0.5) * period
+        release_ns = first_ns + 40 * period
+        again_ns = release_ns + 0.8 * period
+        last_ns = again_ns + 4.4 * period
+        case.pulse('lclk%d_rst_n' % lane, round(first_ns, 3), round(release_ns, 3))
+        case.pulse('lclk%d_rst_n' % lane, round(again_ns, 3), round(last_ns, 3))
+        tag = case.bunch_at(last_ns + 30 * period) + 1
+        case.send(lane, case.bunch_time(tag) + 2.0,
+                  words_of([(20 + lane, 40, 3), (21 + lane, 41, 4), (60, 40, 5)], tag & 0xff))
+    stop = case.close_time(case.bunch_at(quiet) + 3) + 400.0
+    for lane in range(8):
+        case.read(stop, lane, 0x03)
     return case
 
 
