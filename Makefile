@@ -48,10 +48,10 @@ CI_LANE_DB   = build/hca_lane/3_3_place.odb
 ci: model-test cases-check ci-top-signoff ci-lane-signoff ci-flow
 
 ci-top-signoff:
-	signoff run signoff/crevasse_hca.toml --only lock,design,bench,mutants -j 5 --out build/signoff/ci-top
+	signoff run signoff/crevasse_hca.toml --only lock,design,bench,coverage,mutants -j 5 --out build/signoff/ci-top
 
 ci-lane-signoff:
-	signoff run signoff/hca_lane.toml --only lock,design,bench,mutants -j 3 --out build/signoff/ci-lane
+	signoff run signoff/hca_lane.toml --only lock,design,bench,coverage,mutants -j 3 --out build/signoff/ci-lane
 
 ci-flow:
 	$(MAKE) lane-place NUM_CORES=4

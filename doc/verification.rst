@@ -295,3 +295,80 @@ Mutant 95 lets one more word into a full packet buffer. The word that it
 overwrites is the head of the oldest packet, which the output FIFO already
 holds, so it would show only after an output reset while the buffer is
 full.
+
+The check was run again at both levels on the RTL of commit 46e5282, once
+with the cases of section 7 and once with the cases before them. Both case
+sets give the results below, with the same survivors. The draw is not the
+one of the tables above, so its numbers differ from theirs.
+
+=====  ========  ========  ===========================
+level  all       control   survivors
+=====  ========  ========  ===========================
+top    28 of 30  18 of 20  3, 12, 92, 97
+lane   26 of 30  17 of 20  4, 5, 13, 15, 90, 98, 103
+=====  ========  ========  ===========================
+
+Top survivors 3 and 12 are the region request and alias lookup faults
+described above, and 92 inverts the same region request. Lane survivor 103
+inverts the read side's arm decision during a core reset. It adds a second
+handshake round after the reset, which ends inside the open window of
+section 9 of the interface specification, where a word's fate is left
+open. The other survivors have not been analysed yet.
+
+7 Coverage
+==========
+
+The coverage check of sign-off counts the lines and branches of the RTL
+that the twelve runs reach, with every copy of a module counted as one.
+The lane level counts only the copy dut.u_lane0, so every lane feature is
+also sent to lane 0. Both levels must reach 90% of lines and 90% of
+branches. The check runs in CI, in the same sign-off commands as the
+mutants (``make ci-top-signoff`` and ``make ci-lane-signoff``). Run at
+``-j 3``, it lengthened the top's command from 21.3 to 22.6 minutes and the
+lane's from 13.9 to 15.0 minutes.
+
+The runs before the changes of section 2 left three groups of branches
+unreached, which the following cases now reach:
+
+* config. Three writes present their data word 5, 9 and 3 cycles after the
+  header, so the command unit waits in its data state. Their replies and
+  the readback of SCRATCH and of lane 5 COLS are checked.
+* reset_cclk. The second core reset meets the write side's stale
+  acknowledgement in every link FIFO, so the read side waits in its arm
+  state and leaves reset in it.
+* patterns. The repeated link reset does the same on the write side of
+  every link FIFO.
+
+Each case was also run against a copy of the RTL with its branch broken
+(the arm state never left, or the data state left without a transfer).
+The changed run failed each time, and the cases before the change passed
+on the same copy. The figures below were measured with ``signoff run
+signoff/<level>.toml --only coverage -j 3``.
+
+=====  ===============================  ==============================  =========
+level  lines, before / after            branches, before / after        check (s)
+=====  ===============================  ==============================  =========
+top    99.49 % / 100 % of 1,176         98.67 % / 99.17 % of 602        91
+lane   99.12 % / 100 % of 684           98.68 % / 99.34 % of 302        80
+=====  ===============================  ==============================  =========
+
+No exclusion is configured. The branches that no run reaches are listed
+below, and each of them can be reached at the ports.
+
+=========================  ======================================  ==========================================
+place                      branch                                  reason it is not reached
+=========================  ======================================  ==========================================
+hca_clock_mux.v:12         scan_mode selects sclk                  scan_mode is 0 in function, and scan shift
+                                                                   is simulated on the netlists
+                                                                   (scripts/scan_shift)
+hca_reset_sync.v:23        scan_mode bypasses the synchronizer     as above
+hca_region_reset.v:30      scan_mode bypasses the region reset     as above
+hca_event_path.v:194       scan_mode bypasses the txclk reset      as above
+hca_packet_builder.v:338   lost count saturates at 0xffff          needs 65,536 lost events with no event
+                                                                   header between them, about 1.6 ms of
+                                                                   simulated time at one event per bunch
+                                                                   crossing
+=========================  ======================================  ==========================================
+
+The lane level misses the second and third of these. A run of 1.6 ms
+would take minutes, while all runs together must stay under 40 s.

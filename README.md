@@ -33,12 +33,14 @@ and no DRC violation (runs/hca_lane_route_1.rst, setup -55.4 ps at SS
 before any repair after the tree). The top has no clock tree or routing,
 and no GDS exists, so the sign-off groups timing, layout and decks have
 not run. The figures below come from the runs named
-in each row, on commit 3d085d2 and the commits before it.
+in each row, on commit 3d085d2 and the commits before it. Coverage and
+mutants were measured on the RTL of commit 46e5282 with the present cases.
 
 Closed so far: the specification and its three design reviews, the
 reference model and twelve bench cases, the RTL of every unit, the
 top-level bench (all twelve runs pass in `signoff run --only
-lock,design,bench` at both levels), constraints for both modes at both
+lock,design,bench` at both levels), line and branch coverage above 99% at
+both levels, constraints for both modes at both
 levels, synthesis and placement of both levels, and the early sign-off
 checks. Open: the cell count against the estimate, the placed setup
 misses that remain inside the 5% goal, and everything from the clock tree
@@ -69,10 +71,10 @@ and the run that gave it.
 | idle power | at most 15% of full load | not measured yet | |
 | static IR drop per rail | 3% (1% lane, 2% top) | not measured yet | |
 | setup and hold, every mode and corner | no violation | not measured yet (no routing) | |
-| mutants caught, all / control | 85% / 70% | top 28 of 30 / 19 of 20; lane passed | `signoff run --only mutants` (build/signoff/mutants2, CI) |
+| mutants caught, all / control | 85% / 70% | top 28 of 30 / 18 of 20; lane 26 of 30 / 17 of 20 | `signoff run --only mutants` (CI targets at -j 3), doc/verification.rst section 6 |
 | scan shift through every chain | every chain shifts | lane chains 0 to 3 and top chains 32 to 35 pass; lane chains at the top not simulated | `scripts/scan_shift` on the placed databases |
 | no control output unknown after reset | none unknown | pass, 8,467 checked edges | `make check-xprop` |
-| coverage of lines and branches | 90% | not run yet | |
+| coverage of lines and branches | 90% | top 100% of lines, 99.2% of branches; lane 100% and 99.3% | `signoff run --only coverage` (CI), doc/verification.rst section 7 |
 
 The lane is 1.71 times its planned area because the plan's structures need
 6,545 flip-flops and ASAP7 has no flop with an enable, so the die is
@@ -81,7 +83,10 @@ lanes is about 613 um instead of the plan's 485 um.
 
 CI (`make -j3 ci`) took about 30 minutes on a clean clone, more than the
 20 minutes aimed at: the lane's flow through detailed placement takes about
-19 minutes and each level's mutant check about 17, side by side.
+19 minutes and each level's mutant check about 17, side by side. The
+coverage check runs in the same sign-off commands as the mutants and adds
+about a minute to each (measured at -j 3, top 21.3 to 22.6 minutes, lane
+13.9 to 15.0 minutes).
 
 ## Running
 
@@ -93,7 +98,7 @@ Verilator, Icarus Verilog, KLayout and Python 3 with pytest, which
 
 | target | what it does |
 |---|---|
-| `make ci` | model tests, case check, sign-off lock, design, bench and mutants, the lane's flow through placement with its early sign-off and floorplan check, and the top's synthesis with its early sign-off |
+| `make ci` | model tests, case check, sign-off lock, design, bench, coverage and mutants, the lane's flow through placement with its early sign-off and floorplan check, and the top's synthesis with its early sign-off |
 | `make cases` | regenerates the bench cases in tests/cases from model/gen_cases.py |
 | `make lane-place`, `make top-place` | synthesis and placement of each level |
 | `make checks` | the project's own checks: four-state simulation, gated-flop and SLVT shares, utilization and channels |
