@@ -40,10 +40,11 @@ bench:
 # Continuous integration
 # --------------------------------------------------------------------------
 
-# The lane runs through detailed placement, since the floorplan check needs
-# legal cells; its views for the top's synthesis are written from there.
+# The lane runs through global placement, whose stage fails on an
+# unconstrained endpoint, an unmatched constraint, an illegal macro or an
+# open supply; its views for the top's synthesis are written from there.
 # Run as make -j3 ci: the two sign-off runs and the flow go side by side.
-CI_LANE_DB   = build/hca_lane/3_3_place.odb
+CI_LANE_DB   = build/hca_lane/3_1_global_place.odb
 
 ci: model-test cases-check ci-top-signoff ci-lane-signoff ci-flow
 
@@ -54,9 +55,8 @@ ci-lane-signoff:
 	signoff run signoff/hca_lane.toml --only lock,design,bench,coverage,mutants -j 3 --out build/signoff/ci-lane
 
 ci-flow:
-	$(MAKE) lane-place NUM_CORES=4
+	$(MAKE) $(CI_LANE_DB) NUM_CORES=4
 	$(MAKE) lane-early LANE_EARLY_IN=$(CI_LANE_DB) NUM_CORES=4
-	$(MAKE) lane-check LANE_CHECK_DB=$(CI_LANE_DB) NUM_CORES=4
 	$(MAKE) top-synth LANE_VIEW_ODB=$(CI_LANE_DB) NUM_CORES=4
 	$(MAKE) top-early TOP_EARLY_IN=build/crevasse_hca/1_synth.v NUM_CORES=4
 
