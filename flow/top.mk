@@ -3,6 +3,7 @@
 # ==========================================================================
 
 include flow/common/orfs.mk
+include flow/common/gds.mk
 
 NUM_CORES      ?= 4
 TOP_BUILD      ?= build/crevasse_hca
@@ -14,7 +15,8 @@ TOP_EARLY_IN   ?= $(TOP_BUILD)/3_3_place.odb
 TOP_EARLY_OUT  ?= $(TOP_BUILD)/signoff_early
 
 # Lane views come from the lane's placed database.
-LANE_VIEW_ODB  ?= build/hca_lane/3_3_place.odb
+LANE_VIEW_ODB  ?= build/hca_lane/4_1_cts.odb
+LANE_CLOCK_REPORT ?= build/hca_lane/reports/cts.txt
 TOP_VIEWS       = $(TOP_BUILD)/views
 TOP_LANE_VIEWS  = $(TOP_VIEWS)/hca_lane.lef $(TOP_VIEWS)/hca_lane_slow.lib \
                   $(TOP_VIEWS)/hca_lane_typical.lib $(TOP_VIEWS)/hca_lane_fast.lib
@@ -26,10 +28,11 @@ top_stage = mkdir -p $(TOP_BUILD)/logs && \
 	LANE_LIB_SLOW=$(abspath $(TOP_VIEWS)/hca_lane_slow.lib) \
 	LANE_LIB_FAST=$(abspath $(TOP_VIEWS)/hca_lane_fast.lib) \
 	TOP_NETLIST=$(abspath $(TOP_BUILD)/1_synth.v) LOAD_ODB=$(abspath $(2)) \
+	LANE_CLOCK_REPORT=$(abspath $(LANE_CLOCK_REPORT)) \
 	openroad -threads $(NUM_CORES) -no_init -no_splash -exit $(TOP_FLOW)/$(1).tcl \
 	> $(TOP_BUILD)/logs/$(1).log 2>&1 || { tail -30 $(TOP_BUILD)/logs/$(1).log; exit 1; }
 
-.PHONY: top-views top-synth top-floorplan top-power top-trunks top-global-place \
+.PHONY: top-cts top-route top-final top-gds top-views top-synth top-floorplan top-power top-trunks top-global-place \
 	top-scan-stitch top-place top-early top-clean
 
 top-views:        $(TOP_LANE_VIEWS)
@@ -48,7 +51,7 @@ top-place:        $(TOP_BUILD)/3_3_place.odb
 # keeps its own clock-to-output
 lane_view = mkdir -p $(TOP_BUILD)/logs && \
 	LANE_VIEW_CORNER=$(1) LANE_ODB=$(abspath $<) LANE_SDC=$(CURDIR)/constraints/hca_lane.func.sdc \
-	TOP_BUILD=$(abspath $(TOP_BUILD)) openroad -threads $(NUM_CORES) -no_init -no_splash -exit \
+	VIEW_DIR=$(abspath $(TOP_VIEWS)) openroad -threads $(NUM_CORES) -no_init -no_splash -exit \
 	$(TOP_FLOW)/lane_views.tcl > $(TOP_BUILD)/logs/lane_views_$(2).log 2>&1
 
 $(TOP_VIEWS)/hca_lane.lef $(TOP_VIEWS)/hca_lane_slow.lib: $(LANE_VIEW_ODB) $(TOP_FLOW)/lane_views.tcl constraints/hca_lane.func.sdc
@@ -94,6 +97,31 @@ $(TOP_BUILD)/3_2_scan_stitch.odb: $(TOP_BUILD)/3_1_global_place.odb $(TOP_FLOW)/
 
 $(TOP_BUILD)/3_3_place.odb: $(TOP_BUILD)/3_2_scan_stitch.odb $(TOP_FLOW)/detail_place.tcl $(TOP_FLOW)/report.tcl
 	$(call top_stage,detail_place,$<)
+
+# ------------------------------------------------------------------------
+# Clock tree, routing and fill
+# ------------------------------------------------------------------------
+top-cts:   $(TOP_BUILD)/4_2_cts_repair.odb
+top-route: $(TOP_BUILD)/5_2_route.odb
+top-final: $(TOP_BUILD)/6_final.odb
+top-gds:   $(TOP_BUILD)/6_final.gds
+
+$(TOP_BUILD)/4_1_cts.odb: $(TOP_BUILD)/3_3_place.odb $(TOP_FLOW)/cts.tcl
+	$(call top_stage,cts,$<)
+
+$(TOP_BUILD)/4_2_cts_repair.odb: $(TOP_BUILD)/4_1_cts.odb $(TOP_FLOW)/cts_repair.tcl
+	$(call top_stage,cts_repair,$<)
+
+$(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/4_2_cts_repair.odb $(TOP_FLOW)/route.tcl
+	$(call top_stage,route,$<)
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_FLOW)/final.tcl
+	$(call top_stage,final,$<)
+
+# The lanes' layout is the lane's own final GDS.
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb build/hca_lane/6_final.gds flow/common/gds.mk
+	$(call gds_merge,crevasse_hca,$(abspath $(TOP_BUILD))/6_final.def,$(abspath $@),\
+		$(KIT_DIR)/lef/fakeram_256x128.lef $(abspath $(TOP_VIEWS)/hca_lane.lef),$(abspath build/hca_lane/6_final.gds))
 
 # ------------------------------------------------------------------------
 # Checks

@@ -210,3 +210,38 @@ signoff/crevasse_hca.toml holds them as power.sources.
 
 The static drop limit of 3% of the supply is shared as 1% inside the lane and
 2% in the top, 12.6 mV of the 0.63 V at SS, because the two drops add.
+
+5.6 Clock trees as built
+------------------------
+
+The first build of the top's trees (runs/top_cts_1.rst) departs from the
+trunk plan of 5.4. The corridors are lifted before the trees are built, and
+each gate drives an ordinary clock net to its lane pin, which the repair of
+long clock wires repeats in the spine and channels. Each lane's cclk_aon pin
+has a net of its own from a buffer beside the root, built the same way. The
+merge tree and the packet buffer get a trunk to a buffer at the middle of
+their registers, where their trees start, and the top's always-on registers
+are split into those within 100 um of the root and the rest, each with a
+tree of its own. Every branch is then balanced to the latest one with BUFx4
+stages at its head, beside the gate cluster.
+
+The measured latencies at SS (mean of early and late arrival, 5% derates,
+placement parasitics) are listed below. A lane's total adds its own 204.0 ps
+(cclk) or 207.6 ps (cclk_aon) from its pin.
+
+======================  ================  ================  ================
+branch                  gate clock pin    region pin        registers, mean
+======================  ================  ================  ================
+lanes 0 to 7, regional  127.7 to 128.9    467.0 to 488.9    671.0 to 692.9
+lanes 0 to 7, aon       (no gate)         463.7 to 478.6    671.3 to 686.2
+merge tree              128.9             (trunk end)       681.5
+packet buffer           127.8             (trunk end)       673.7
+top always-on           (no gate)                           673.9 to 687.0
+======================  ================  ================  ================
+
+The gates meet their 150 ps, but the common insertion of about 679 ps is
+84 ps over the 595 ps limit. The trunks take 340 to 360 ps from gate to lane
+pin against the 210 ps of the budget, because the repeaters that the repair
+inserts are small and the trunks are not on M6 and M7. The drawn,
+wire-matched trunks of 5.4 are the next step, and until they exist the
+balance rests on buffer stages, which R21 of the design review ruled out.

@@ -28,6 +28,8 @@ set func_sdc $project_root/constraints/crevasse_hca.func.sdc
 if {[info exists ::env(TOP_FUNC_SDC)]} { set func_sdc $::env(TOP_FUNC_SDC) }
 if {![info exists ::env(SKIP_SDC)]} {
   read_sdc $func_sdc
-  source [file dirname [info script]]/latency.tcl
+  if {![info exists ::skip_planned_latency] && ![info exists ::clock_tree_built]} {
+    source [file dirname [info script]]/latency.tcl
+  }
 }
 set_wire_models
