@@ -58,7 +58,7 @@ ci-flow:
 	$(MAKE) $(CI_LANE_DB) NUM_CORES=4
 	$(MAKE) lane-early LANE_EARLY_IN=$(CI_LANE_DB) NUM_CORES=4
 	$(MAKE) top-synth LANE_VIEW_ODB=$(CI_LANE_DB) NUM_CORES=4
-	$(MAKE) top-early TOP_EARLY_IN=build/crevasse_hca/1_synth.v NUM_CORES=4
+	$(MAKE) top-early TOP_EARLY_IN=build/crevasse_hca/1_synth.v LANE_VIEW_ODB=$(CI_LANE_DB) NUM_CORES=4
 
 -include flow/lane.mk
 -include flow/lane_route.mk
@@ -86,8 +86,8 @@ signoff:
 KIT_LEF      = $(FLOW_HOME)/platforms/asap7/lef
 CELL_LEFS    = $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
                $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
-PICTURE_LANE = build/hca_lane/3_3_place.odb
-PICTURE_TOP  = build/crevasse_hca/3_3_place.odb
+PICTURE_LANE = build/hca_lane/6_final.odb
+PICTURE_TOP  = build/crevasse_hca/6_final.odb
 
 pictures:
 	mkdir -p build/pictures doc/pictures
@@ -96,9 +96,9 @@ pictures:
 	openroad -no_init -no_splash -exit build/pictures/lane.tcl > build/pictures/lane.log
 	openroad -no_init -no_splash -exit build/pictures/top.tcl > build/pictures/top.log
 	klayout -zz -r scripts/layout_picture.py -rd def=build/pictures/hca_lane.def \
-		-rd png=doc/pictures/hca_lane_placed.png -rd layers="M1 M4 M5" -rd width=900 \
+		-rd png=doc/pictures/hca_lane_final.png -rd layers="M1 M4 M5" -rd width=900 \
 		-rd lefs="$(CELL_LEFS) $(KIT_LEF)/fakeram_256x64.lef $(KIT_LEF)/fakeregfile_128x64.lef" > build/pictures/klayout_lane.log 2>&1
 	klayout -zz -r scripts/layout_picture.py -rd def=build/pictures/crevasse_hca.def \
-		-rd png=doc/pictures/crevasse_hca_placed.png -rd layers="M1 M4 M5 M6" -rd width=1200 \
-		-rd lefs="$(CELL_LEFS) $(KIT_LEF)/fakeram_256x128.lef build/crevasse_hca/views/hca_lane.lef" > build/pictures/klayout_top.log 2>&1
+		-rd png=doc/pictures/crevasse_hca_final.png -rd layers="M1 M6 M7" -rd width=1200 \
+		-rd lefs="$(CELL_LEFS) $(KIT_LEF)/fakeram_256x128.lef build/hca_lane/handoff/hca_lane.lef" > build/pictures/klayout_top.log 2>&1
 -include scripts/scan.mk
