@@ -10,6 +10,35 @@ set_dont_use $dont_use_cells
 set report_dir $build_dir/reports
 
 # ------------------------------------------------------------------------
+# Clock port shapes
+# ------------------------------------------------------------------------
+# The floorplan drew the cclk and txclk pins 0.5 um tall on M4, which runs
+# horizontally, so the detailed router found no access point (DRT-0074).
+# Each is redrawn 0.5 um long and one wire wide on the nearest M4 track.
+set block [ord::get_db_block]
+set m4    [[ord::get_db_tech] findLayer M4]
+set grid  [$block findTrackGrid $m4]
+set track_ys [$grid getGridY]
+foreach name {cclk txclk} {
+    set bterm [$block findBTerm $name]
+    set bpin  [lindex [$bterm getBPins] 0]
+    set box   [lindex [$bpin getBoxes] 0]
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    set y [lindex $track_ys 0]
+    foreach track $track_ys {
+        if {abs($track - $centre) < abs($y - $centre)} { set y $track }
+    }
+    set west [expr {[$box xMin] == [[$block getDieArea] xMin]}]
+    set x1 [expr {$west ? [$box xMin] : [$box xMax] - 500}]
+    set x2 [expr {$west ? [$box xMin] + 500 : [$box xMax]}]
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $m4 $x1 [expr {$y - 12}] $x2 [expr {$y + 12}]
+    $bpin setPlacementStatus FIRM
+    utl::info FLW 362 [format "%s pin redrawn at y = %.3f um" $name [expr {$y / 1000.0}]]
+}
+
+# ------------------------------------------------------------------------
 # Layers
 # ------------------------------------------------------------------------
 # The lanes hold M1 to M5 for themselves, so the top's signals cross them
