@@ -39,29 +39,32 @@ R8     A lost trailer leaves clusters open and     serious   tag change or row o
        out of order                                          and flags it
 R9     A full packet buffer loses the CRC or a     serious   first and last words reserved at the        trunc_buffer
        whole event without a flag                            start, records stop before the trailer
-R10    The trunk cannot meet 230 ps on RVT         serious   LVT clock cells, ICGx4, double-width        flow run (not run yet)
-                                                             trunks, budget 110 + 210 + 220 ps
-R11    Skew leaves nothing for OCV, and registers  serious   skew budget 30 + 15 + 45 ps, every cclk     flow run (not run yet)
-       beside the root are 300 ps early                      flop balanced to one insertion
-R12    One feed point a bump gives 2.7% drop at    serious   bumps feed the M9 straps under their pads   signoff ir (not run yet)
+R10    The trunk cannot meet 230 ps on RVT         serious   LVT clock cells, ICGx4, double-width        runs/top_cts_1.rst: gates at 128 ps,
+                                                             trunks, budget 110 + 210 + 220 ps           trunks 340 to 360 ps, total 679 ps
+                                                                                                         (miss, open)
+R11    Skew leaves nothing for OCV, and registers  serious   skew budget 30 + 15 + 45 ps, every cclk     runs/top_cts_1.rst: branch means within
+       beside the root are 300 ps early                      flop balanced to one insertion              24 ps; in context not run
+R12    One feed point a bump gives 2.7% drop at    serious   bumps feed the M9 straps under their pads   signoff ir: lane 0.28%; top not run
        the top against its 2% share
-R13    The lane outline was sized from the scan    serious   outline sized from the routed estimate      runs/hca_lane_place_2.rst
-       netlist                                                                                           (46.0% placed)
+R13    The lane outline was sized from the scan    serious   outline sized from the routed estimate      runs/hca_lane_signoff_1.rst
+       netlist                                                                                           (47.6% routed)
 R14    Records carry no lane number                serious   lane bit added per merge level, lane        tags
                                                              number replaces the tag byte
 R15    Wake latency has no margin with two         minor     region_req leaves the lane unregistered     RTL assertions in every run
        registers
-R16    The window update has no margin after an    minor     label read registered                       runs/hca_lane_place_2.rst
-       unregistered SRAM read                                                                            (-1.3 ps placed, 4 endpoints)
+R16    The window update has no margin after an    minor     label read registered                       runs/hca_lane_signoff_1.rst
+       unregistered SRAM read                                                                            (-15.7 ps routed, 13 endpoints,
+                                                                                                         open)
 R17    Charge sum and hit count overflow           minor     both saturate                               trunc_table
-R18    Idle power counted the lclk input register  minor     only the data register and FIFO storage     idle power ratio (not run yet)
-       as gated                                              are written on a valid word
+R18    Idle power counted the lclk input register  minor     only the data register and FIFO storage     idle power ratio (not run: no top
+       as gated                                              are written on a valid word                 layout)
 R19    Back-to-back mask writes outrun the lane    minor     cmd_ready low while a command executes      config
        access
 R20    A merged label reused at once joins the     minor     an absorbed label is freed after two row    patterns
        wrong cluster                                         changes
-R21    Trunks matched with delay cells spread at   minor     trunks matched with wire                    flat timing at FF (not run yet)
-       FF
+R21    Trunks matched with delay cells spread at   minor     trunks matched with wire                    flat timing at FF (not run); the first
+       FF                                                                                                trees balance with buffer stages
+                                                                                                         (plan 5.6), open
 R22    The output design point was unstated        minor     stated as about 1.5 records per lane per    workload
                                                              bunch crossing
 =====  ==========================================  ========  ==========================================  ==============================
@@ -133,8 +136,8 @@ T10    Loss mark after an lclk reset with nothing  minor     the mark follows ev
        dropped is stated two ways                            once
 T11    "128 clusters" against entries held by      minor     capacity is counted in entries              trunc_table
        absorbed clusters
-T12    The always-on and regional branches of a    minor     that pair budgeted at 20 + 10 + 43 = 73 ps  flow run (not run yet)
-       lane skew by 88 ps in context
+T12    The always-on and regional branches of a    minor     that pair budgeted at 20 + 10 + 43 = 73 ps  runs/top_cts_1.rst: pin pairs within
+       lane skew by 88 ps in context                                                                     22 ps; in context not run
 T13    Abort completion leaves the pad word and    minor     the pad is sent, and an offered word is     reset_cclk
        an offered header open                                never withdrawn
 T14    RATE counts words taken, not hits kept      minor     the backlog run also reads LOST_HITS        backlog

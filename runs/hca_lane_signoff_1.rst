@@ -2,9 +2,9 @@
 .. hca_lane_signoff_1.rst  first full sign-off runs of the lane
 .. ==========================================================================
 
-=================================
+==================================
 hca_lane sign-off, first full runs
-=================================
+==================================
 
 1. Runs
 =======

@@ -13,3 +13,8 @@ crevasse_hca_place,crevasse_hca,place,uncommitted,-122.8,-537.7,10.2,,,4181.3,29
 hca_lane_cts_1,hca_lane,cts,uncommitted,-49.6,-19384.1,5.0,,,,,,runs/hca_lane_cts_1.rst,
 crevasse_hca_place_5,crevasse_hca,place,uncommitted,-40.2,-75.7,10.2,,,4332.6,30023,74.9,runs/top_place_5.rst,10.368
 hca_lane_route_1,hca_lane,route,uncommitted,-55.4,-13072.2,1.4,0,0,,,,runs/hca_lane_route_1.rst,
+hca_lane_cts_2,hca_lane,cts,46e5282,-40.7,-2632.1,5.0,,,,,,runs/hca_lane_cts_2.rst,
+hca_lane_route_2,hca_lane,route,906008d,-49.4,-3491.3,1.6,0,0,,,,runs/hca_lane_route_2.rst,
+hca_lane_signoff_3,hca_lane,signoff,2fad1a1,-49.3,-3487.0,5.0,,0,6542.3,48772,47.6,runs/hca_lane_signoff_1.rst,
+crevasse_hca_cts_1,crevasse_hca,cts,d96223d,-83.8,-322.1,5.0,,,,,,runs/top_cts_1.rst,10.368
+crevasse_hca_route_1,crevasse_hca,global route,uncommitted,-68.4,-3853.7,-35.8,0,,,,,runs/top_route_1.rst,10.368

@@ -2,9 +2,9 @@
 .. top_cts_1.rst  first clock trees of the top
 .. ==========================================================================
 
-==================================
+===================================
 crevasse_hca clock trees, first run
-==================================
+===================================
 
 1. Run
 ======
