@@ -27,6 +27,9 @@ proc timing_line {label} {
     [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast] [sta::worst_slack -min -corner slow]]
 }
 
+# The router follows every edit from here, so the changed nets get guides.
+global_route -start_incremental
+
 set placed_before {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} { lappend placed_before $inst }
@@ -84,7 +87,6 @@ global_connect
 # ------------------------------------------------------------------------
 # Routing of the changed nets
 # ------------------------------------------------------------------------
-global_route -start_incremental
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED" || [lsearch -exact $placed_before $inst] >= 0} continue
   foreach iterm [$inst getITerms] {
