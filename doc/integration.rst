@@ -9,9 +9,12 @@ crevasse-hca integration
 1 Views
 =======
 
-The block is delivered as the views below, all built by ``make handoff`` from
-a clean checkout. Figures that rest on the kit's fakeram Liberty, which has a
-single typical view, are estimates.
+The block is delivered as the views below. Figures that rest on the kit's
+fakeram Liberty, which has a single typical view, are estimates. At present
+only the lane's views exist: ``make lane-gds lane-views`` builds its GDS and
+writes its LEF, its Liberty for SS, TT and FF (one corner a session) and its
+netlist to build/hca_lane/handoff. The top stops at detailed routing
+(runs/top_route_1.rst), so its own views are not yet built.
 
 =====================  ============================================================
 view                   content
@@ -29,7 +32,8 @@ SDC                    constraints/crevasse_hca.func.sdc, crevasse_hca.shift.sdc
 ========
 
 cclk enters at the west edge midpoint. The block's insertion delay from the
-cclk port to every flop and SRAM is at most 595 ps at SS with OCV, and the
+cclk port to every flop and SRAM is specified at 595 ps at most at SS with
+OCV (about 679 ps on the first clock trees, runs/top_cts_1.rst), and the
 port budgets of the command stream (0.45 ns in, 0.40 ns out) are referenced to
 the mean cclk arrival at the port registers. The chip's clock tree must
 therefore deliver cclk to the command router with the block's insertion delay,
