@@ -38,7 +38,10 @@ and no DRC violation, an ECO stage for port buffers and shift-mode hold,
 fill, a GDS and the hand-off views (LEF, Liberty written one corner a
 session, netlist). Its full sign-off run in both modes and all corners
 passes 26 checks and fails two: slack (setup -49.3 ps at SS in the
-clusterer) and record (runs/hca_lane_signoff_1.rst).
+clusterer) and record (runs/hca_lane_signoff_1.rst). The record's row in
+runs/signoff.csv was then written by `signoff run --record` on the figure
+checks (build/signoff/lane-record), so only slack is left, and it stands in
+signoff/pending.
 
 The top has its clock trees and repairs (runs/top_cts_1.rst) and a global
 routing with no overflow, but its detailed routing stopped at four pins of
