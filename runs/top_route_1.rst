@@ -54,25 +54,38 @@ Timing with the global routes of the second attempt: setup -68.4 ps at SS
 3. Detailed routing
 ===================
 
-The detailed router stopped in both attempts with DRT-0255 on four nets of
-bank 1 (u_event/u_buffer/g_bank[1]), the upper bank of the west column::
+With the ports redrawn, the detailed router stopped with DRT-0255 on four
+nets of bank 1 (u_event/u_buffer/g_bank[1]), the upper bank of the west
+column::
 
     Maze Route cannot find path of net clknet_bank_1 in worker of routeBox ( 694260 183540 ) ( 698250 187530 ).
     Failed to find a path between pin ...g_bank\[1\].u_ram/u_macro/addr_in[1] and source aps
     Failed to find a path between pin ...g_bank\[1\].u_ram/u_macro/wd_in[79] and source aps
     Failed to find a path between pin ...g_bank\[1\].u_ram/u_macro/wd_in[98] and source aps
 
-The second attempt moved the bank clock buffers 10 um away from the pin
-edge, with the same result, so the buffer was not the cause. The grid was
-read next to the pins. The top's rows run to 696.65 um, 1 um short of the
-bank's pin edge at 697.68 um, and a VDD M5 strap at 696.07 um drops to the
-rails there with stacked vias (M3 and M4 pads at y = 191.95 um, beside
-addr_in[1] at y = 192.08 um), while the bank's own M5 strap at 698.81 um
-lands a via at y = 192.00 um. An M4 approach from the west and an M5 drop
-from above are then both blocked for pins that lie on a rail's height. The
-lower banks face the gap between the two bank columns, where no strap
-drops, and route. Keeping the straps' vias and the row ends 2 to 3 um back
-from each bank's pin edge is the fix, in flow/top/power.tcl, which needs
-the top to be placed again; it is open.
+Three more attempts each changed one suspect, and each stopped with the
+same error on the same pins (clk, addr_in[1], wd_in[79] or wd_in[98] of
+bank 1):
+
+=================================================  ==========================
+change                                             result
+=================================================  ==========================
+bank clock buffers moved 10 um off the pin edge    DRT-0255, same four nets
+core M5 straps kept 3 um off the banks' west       DRT-0255, same nets
+edge (top placed again from the grid)
+582 cells moved out of a 2 um band in front of     DRT-0255, same nets
+each bank and legalized again
+=================================================  ==========================
+
+The grid and the rows in front of bank 1 were compared with those in front
+of bank 3, which is mirrored the same way and raised no error. Both have
+rows ending about 1 um from the pin edge and the bank's own M5 straps
+landing on its M4 bars beside the pins. Bank 1 also has core M5 straps
+with via stacks down to the rails 3.7 and 3.9 um from its pin edge, which
+the 3 um keep-out of the second change left in place, while bank 3 has
+none within 4 um. A wider keep-out is the next lead, with the router's
+debug output for one failing worker (the routeBox from 694.26 to 698.25 um)
+and a comparison of the two banks' pin access points. None of the three
+changes is kept, since none had an effect.
 
 No 5_2_route.odb, GDS or sign-off run of the top exists from this session.

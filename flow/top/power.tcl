@@ -49,11 +49,8 @@ add_pdn_connect -grid lane -layers {M5 M6}
 # --------------------------------------------------------------------------
 
 # The banks bring VDD and VSS out as M4 bars, so M5 straps are laid over
-# each bank to reach the M6 grid. The core straps stop 3 um short of the
-# banks' west edge, where all their pins lie, because a strap's via stack
-# down to the rails beside the pins left the detailed router no way in to
-# pins at a rail's height (DRT-0255 on bank 1).
-define_pdn_grid -macro -cells fakeram_256x128 -name bank -halo {3.0 1.08 1.0 1.08}
+# each bank to reach the M6 grid.
+define_pdn_grid -macro -cells fakeram_256x128 -name bank -halo {1.0 1.08 1.0 1.08}
 add_pdn_stripe -grid bank -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
 add_pdn_connect -grid bank -layers {M4 M5}
 add_pdn_connect -grid bank -layers {M5 M6}
