@@ -46,11 +46,13 @@ signoff/pending.
 The top has its clock trees and repairs (runs/top_cts_1.rst) and a global
 routing with no overflow, but its detailed routing stopped at four pins of
 packet-buffer bank 1 (DRT-0255, runs/top_route_1.rst). So the top has no
-GDS, and `signoff run` has not run on it beyond CI's early groups. A grid
-change that keeps the straps off the banks' pin edge is being tried.
+GDS, and `signoff run` has not run on it beyond CI's early groups. Three
+further attempts (bank clock buffers moved, straps kept 3 um off the banks,
+cells cleared from the banks' pin edge) ended the same way, and the cause
+is open.
 
 The figures below come from the runs named in each row, on commits
-88af856 to 6da7be8 for the layout and on the RTL of commit 3561002.
+88af856 to d1dd20e for the layout and on the RTL of commit 3561002.
 
 ## Targets and measured results
 
