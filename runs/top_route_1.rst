@@ -83,9 +83,19 @@ rows ending about 1 um from the pin edge and the bank's own M5 straps
 landing on its M4 bars beside the pins. Bank 1 also has core M5 straps
 with via stacks down to the rails 3.7 and 3.9 um from its pin edge, which
 the 3 um keep-out of the second change left in place, while bank 3 has
-none within 4 um. A wider keep-out is the next lead, with the router's
-debug output for one failing worker (the routeBox from 694.26 to 698.25 um)
-and a comparison of the two banks' pin access points. None of the three
-changes is kept, since none had an effect.
+none within 4 um. A diagnostic run outside the flow removed every M5
+strap and via in the 5 um in front of the west bank column from the
+globally routed database and ran the detailed router again: the same four
+nets failed, so the straps are not the cause either.
+
+The remaining lead is the routing grid. Every failing worker is 3.99 um
+wide and ends at x = 698.25 um, which is where the router puts the pins'
+access points (for example (698250, 191568) for addr_in[1]), 0.57 um inside
+bank 1's edge at 697.68 um. The global route's last gcell for such a net
+then ends exactly at its access point. Bank 3's edge (726.624 um) and access
+points lie inside one gcell. If that is the cause, moving the bank column by
+part of a gcell, or a routing grid that does not end on the access points,
+cures it. The router's guides for one failing net will show it. None of
+the three changes above is kept, since none had an effect.
 
 No 5_2_route.odb, GDS or sign-off run of the top exists from this session.
