@@ -7,9 +7,12 @@ CHECK_LANE_NETLIST ?= build/hca_lane/1_synth.v
 CHECK_TOP_NETLIST  ?= build/crevasse_hca/1_synth.v
 CHECK_LANE_DB      ?= build/hca_lane/3_3_place.odb
 CHECK_TOP_DB       ?= build/crevasse_hca/3_3_place.odb
+CHECK_TOP_OUT      ?= build/signoff/crevasse_hca
+CHECK_LANE_OUT     ?= build/signoff/hca_lane
 
 .PHONY: checks check-xprop check-gated-share check-vt-share check-utilization \
-	check-gated-share-placed check-vt-share-placed
+	check-gated-share-placed check-vt-share-placed check-flat check-flat-timing \
+	check-clock-latency check-idle-power check-views check-failures
 
 checks: check-xprop check-gated-share check-vt-share check-gated-share-placed \
 	check-vt-share-placed check-utilization
@@ -59,3 +62,48 @@ check-utilization: $(CHECK_LANE_DB) $(CHECK_TOP_DB)
 		scripts/utilization $(CHECK_TOP_DB) 2>&1 | grep '^utilization'; \
 		top=$${PIPESTATUS[0]}; \
 		exit $$(( lane || top ))
+
+# --------------------------------------------------------------------------
+# Flat design from the sign-off outputs
+# --------------------------------------------------------------------------
+# Each target reads both levels' layout/final.v and parasitics/CORNER.spef.
+# Every session spends about 20 minutes in the function mode constraints,
+# so run them side by side (make -j3 -k check-flat).
+FLAT_RUNS = func-SS func-FF shift-SS shift-FF
+
+check-flat: check-flat-timing check-clock-latency check-idle-power
+
+check-flat-timing: $(addprefix check-flat-timing-,$(FLAT_RUNS))
+
+check-flat-timing-%:
+	mkdir -p $(CHECK_BUILD)/flat
+	scripts/flat_timing.tcl $(CHECK_TOP_OUT) $(CHECK_LANE_OUT) $(subst -, ,$*) $(CHECK_BUILD)/flat/$* \
+		> $(CHECK_BUILD)/flat/timing_$*.log 2>&1; \
+		status=$$?; grep '^flat_timing' $(CHECK_BUILD)/flat/timing_$*.log; exit $$status
+
+check-clock-latency:
+	mkdir -p $(CHECK_BUILD)/flat
+	scripts/clock_latency.tcl $(CHECK_TOP_OUT) $(CHECK_LANE_OUT) $(CHECK_BUILD)/flat/clocks \
+		> $(CHECK_BUILD)/flat/clock_latency.log 2>&1; \
+		status=$$?; grep '^clock_' $(CHECK_BUILD)/flat/clock_latency.log; exit $$status
+
+check-idle-power:
+	scripts/idle_power $(CHECK_TOP_OUT) $(CHECK_LANE_OUT) $(CHECK_BUILD)/power
+
+# Views of stage databases in the sign-off layout, for the flat checks
+# before sign-off has run: CHECK_TOP_OUT=$(CHECK_BUILD)/views/crevasse_hca
+# CHECK_LANE_OUT=$(CHECK_BUILD)/views/hca_lane. A routed database needs its
+# extracted parasitics.
+CHECK_VIEWS_TOP_DB    ?= build/crevasse_hca/3_3_place.odb
+CHECK_VIEWS_LANE_DB   ?= build/hca_lane/5_2_route.odb
+CHECK_VIEWS_LANE_SPEF ?= build/hca_lane/5_2_route.spef
+
+check-views:
+	scripts/stage_views.tcl $(CHECK_VIEWS_TOP_DB) $(CHECK_BUILD)/views/crevasse_hca
+	scripts/stage_views.tcl $(CHECK_VIEWS_LANE_DB) $(CHECK_BUILD)/views/hca_lane $(CHECK_VIEWS_LANE_SPEF)
+
+# --------------------------------------------------------------------------
+# Own checks on bad inputs
+# --------------------------------------------------------------------------
+check-failures:
+	tests/checks/bad_inputs $(CHECK_BUILD)/bad_inputs
