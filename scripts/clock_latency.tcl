@@ -17,12 +17,12 @@ set corner SS
 set mode   func
 source [file dirname [info script]]/flat_design.tcl
 
-set cclk_insertion_limit 595.0
-set cclk_block_limit     100.0
-set cclk_lane_limit      80.0
-set gate_arrival_limit   150.0
+set cclk_insertion_limit  595.0
+set cclk_block_limit      100.0
+set cclk_lane_limit        80.0
+set gate_arrival_limit    150.0
 set other_insertion_limit 350.0
-set other_skew_limit     80.0
+set other_skew_limit       80.0
 
 # --------------------------------------------------------------------------
 # Arrivals
@@ -169,7 +169,7 @@ foreach {clock insertion_limit skew_limit} $clocks {
     result "clock_skew_ps $clock block" [lindex [group_skew $root *] 0] $skew_limit
 
     if {$clock ne "cclk"} continue
-    foreach lane $lanes {
+    foreach lane $lane_instances {
         lassign [group_skew $root $lane/*] skew latest
         if {$latest eq ""} { fail "cclk reaches no register of $lane" }
         result "clock_skew_ps cclk $lane" $skew $cclk_lane_limit

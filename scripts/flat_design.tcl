@@ -9,7 +9,7 @@
 
 set project_root [file normalize [file dirname [info script]]/..]
 set kit_dir      $::env(FLOW_HOME)/platforms/asap7
-set lanes        {u_lane0 u_lane1 u_lane2 u_lane3 u_lane4 u_lane5 u_lane6 u_lane7}
+set lane_instances {u_lane0 u_lane1 u_lane2 u_lane3 u_lane4 u_lane5 u_lane6 u_lane7}
 set cclk_period  892.857
 
 if {$corner ni {SS FF}} { fail "corner $corner is neither SS nor FF" }
@@ -45,7 +45,7 @@ if {[catch {
     read_verilog $lane_dir/layout/final.v
     link_design crevasse_hca
 } error]} { fail "cannot link crevasse_hca: $error" }
-foreach lane $lanes {
+foreach lane $lane_instances {
     if {[get_cells -quiet $lane] eq "" || [get_property [get_cells $lane] ref_name] ne "hca_lane"} {
         fail "no hca_lane instance $lane in $top_dir/layout/final.v"
     }
@@ -53,7 +53,7 @@ foreach lane $lanes {
 
 if {[catch {
     read_spef $top_dir/parasitics/$corner.spef
-    foreach lane $lanes {
+    foreach lane $lane_instances {
         read_spef -path $lane $lane_dir/parasitics/$corner.spef
     }
 } error]} { fail "cannot read parasitics: $error" }
@@ -71,13 +71,12 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
 set loaded 0
 foreach line [split $annotation \n] {
     if {![string match " *" $line]} continue
-    set pin [get_pins -quiet [string trim $line]]
-    if {$pin eq ""} { fail "unannotated driver [string trim $line] not found" }
+    set pin [sta::find_pin [string trim $line]]
+    if {$pin eq "" || $pin eq "NULL"} { fail "unannotated driver [string trim $line] not found" }
     set edges [[lindex [$pin vertices] 0] out_edge_iterator]
     while {[$edges has_next]} {
         if {[[$edges next] role] eq "wire"} {
-            incr loaded
-            puts "flat_design: no parasitics on the net of [string trim $line]"
+            if {[incr loaded] <= 20} { puts "flat_design: no parasitics on the net of [string trim $line]" }
             break
         }
     }
@@ -114,8 +113,11 @@ set memories [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
 set_timing_derate -cell_delay -early 0.90 $memories
 set_timing_derate -cell_delay -late  1.10 $memories
 
+# The constraints are read in this scope, so a name that they set again
+# would be lost here.
+if {[llength $lane_instances] != 8} { fail "the constraints changed the lane list" }
 if {$mode eq "func"} {
-    foreach lane $lanes {
+    foreach lane $lane_instances {
         set link_clock [get_clocks lclk[string index $lane end]]
         set into_cclk [get_cells [list $lane/u_link_fifo/u_wr_gray_sync/sync_meta* \
                                        $lane/u_link_fifo/u_wr_request_sync/sync_meta* \
