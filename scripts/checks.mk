@@ -15,7 +15,7 @@ CHECK_LANE_OUT     ?= build/signoff/hca_lane
 	check-clock-latency check-idle-power check-views check-failures
 
 checks: check-xprop check-gated-share check-vt-share check-gated-share-placed \
-	check-vt-share-placed check-utilization
+	check-vt-share-placed check-utilization check-flat
 
 # --------------------------------------------------------------------------
 # RTL
