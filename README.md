@@ -93,7 +93,9 @@ miss follows from it and from trunks that are not yet drawn as planned
 
 Open misses stand in signoff/pending. The project's own checks that need
 the top's final layout (flat timing, clock insertion and skew in context,
-idle power ratio, the top's IR drop) have not run.
+idle power ratio, the top's IR drop) have not run. The first three are
+scripts/flat_timing.tcl, scripts/clock_latency.tcl and scripts/idle_power
+(`make check-flat`), which read both levels' sign-off outputs.
 
 CI (`make -j3 ci`) took 29 minutes on a clean clone of commit 2fad1a1, more
 than the 20 minutes aimed at: the top's mutant and coverage check takes
