@@ -88,14 +88,23 @@ strap and via in the 5 um in front of the west bank column from the
 globally routed database and ran the detailed router again: the same four
 nets failed, so the straps are not the cause either.
 
-The remaining lead is the routing grid. Every failing worker is 3.99 um
-wide and ends at x = 698.25 um, which is where the router puts the pins'
-access points (for example (698250, 191568) for addr_in[1]), 0.57 um inside
-bank 1's edge at 697.68 um. The global route's last gcell for such a net
-then ends exactly at its access point. Bank 3's edge (726.624 um) and access
-points lie inside one gcell. If that is the cause, moving the bank column by
-part of a gcell, or a routing grid that does not end on the access points,
-cures it. The router's guides for one failing net will show it. None of
-the three changes above is kept, since none had an effect.
+The cause was then found in the router's pin-access warnings, read in a
+diagnostic run of the route stage on the same database: all 267 pins of
+each mirrored bank (banks 1 and 3), and no pin of the upright ones, are off
+the routing grid::
 
-No 5_2_route.odb, GDS or sign-off run of the top exists from this session.
+    [WARNING DRT-0418] Term u_event/u_buffer/g_bank\[1\].u_ram/u_macro/rd_out[0] has no pins on routing grid
+
+A bank's M4 pins sit 0.060 um above its base (rd_out[0] spans 0.048 to
+0.072 um in the LEF), and the upright banks' pins are on the M4 tracks, so
+the tracks lie at 0.012 um plus multiples of 0.048 um. The floorplan puts every bank's base
+on a multiple of 0.048 um, which lands an upright bank's pins on the tracks
+(1.104 + 0.060 = 1.164 um). A mirrored bank's pins then sit 83.94 um above
+its base, 270.708 um for bank 1, which is 0.024 um between two tracks.
+Bank 3 reached its pins off the grid, bank 1 did not for four of them.
+flow/top/floorplan.tcl now steps the mirrored banks down by 0.024 um, which
+puts their pins on the tracks, and the top is being placed and routed again
+with it.
+
+No 5_2_route.odb, GDS or sign-off run of the top exists from the runs
+above.

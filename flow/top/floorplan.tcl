@@ -170,7 +170,12 @@ set banks [lsort -dictionary $banks]
 if {[llength $banks] != 4} { error "packet buffer has [llength $banks] banks" }
 set column_west [expr {ceil(($lanes_east + $channel) / $macro_grid) * $macro_grid}]
 set bank_low    [expr {ceil($core_low / 0.048) * 0.048}]
-set bank_high   [expr {floor(($core_high - $ram_height) / 0.048) * 0.048}]
+# The bank's M4 pins sit 0.060 um above its base on the 0.048 um track
+# pitch, so an upright bank on a 0.048 um step puts them on the tracks, but
+# a mirrored one of 84 um height lands them 0.024 um between tracks, and the
+# router found no access to four pins of bank 1 (DRT-0418 on every pin of
+# the mirrored banks, then DRT-0255). The mirrored banks step down 0.024 um.
+set bank_high   [expr {floor(($core_high - $ram_height) / 0.048) * 0.048 - 0.024}]
 set index 0
 foreach name $banks {
   set x [expr {ceil(($column_west + ($index / 2) * ($ram_width + $ram_channel)) / $macro_grid) * $macro_grid}]
