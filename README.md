@@ -48,8 +48,10 @@ routing with no overflow, but its detailed routing stopped at four pins of
 packet-buffer bank 1 (DRT-0255, runs/top_route_1.rst). So the top has no
 GDS, and `signoff run` has not run on it beyond CI's early groups. Three
 further attempts (bank clock buffers moved, straps kept 3 um off the banks,
-cells cleared from the banks' pin edge) ended the same way, and the cause
-is open.
+cells cleared from the banks' pin edge) ended the same way. The cause is
+the floorplan: every pin of the two mirrored banks lay 0.024 um between M4
+tracks (DRT-0418). The floorplan now steps those banks down by 0.024 um,
+and the top is being rebuilt with it.
 
 The figures below come from the runs named in each row, on commits
 88af856 to d1dd20e for the layout and on the RTL of commit 3561002.
