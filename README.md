@@ -99,9 +99,9 @@ idle power ratio, the top's IR drop) have not run. The first three are
 scripts/flat_timing.tcl, scripts/clock_latency.tcl and scripts/idle_power
 (`make check-flat`), which read both levels' sign-off outputs.
 
-CI (`make -j3 ci`) took 29 minutes on a clean clone of commit 2fad1a1, more
-than the 20 minutes aimed at: the top's mutant and coverage check takes
-about 22 minutes at -j 5 by itself, and the lane's flow now stops at global
+CI (`make -j3 ci`) took 14 minutes 47 seconds on a clean clone of commit
+77a9ef9 with the machine otherwise idle, and 29 minutes on commit 2fad1a1
+while layout runs shared the machine. The lane's flow in CI stops at global
 placement.
 
 ## Running
