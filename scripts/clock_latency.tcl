@@ -155,6 +155,11 @@ foreach {clock insertion_limit skew_limit} $clocks {
     array unset sink_arrival
     set root [sta::get_port_pin [get_ports $clock]]
     build $clock $root rise
+
+    # Latencies count from the port's own arrival.
+    set port_late [lindex $node_arrival($root) 0]
+    if {$port_late eq ""} { fail "no $clock arrival at its port" }
+    set port_arrival($clock) $port_late
     set sinks [array names sink_arrival]
     if {[llength $sinks] == 0} { fail "$clock reaches no register or memory" }
 
@@ -164,8 +169,9 @@ foreach {clock insertion_limit skew_limit} $clocks {
         puts $report [format "%-6s %8.1f %8.1f %s" $clock {*}$sink_arrival($sink) [get_full_name $sink]]
         if {$worst eq "" || $late > [lindex $sink_arrival($worst) 0]} { set worst $sink }
     }
-    result [format "clock_insertion_ps %s max" $clock] [lindex $sink_arrival($worst) 0] $insertion_limit
-    puts [format "clock_latency: %s %d sinks, latest %s" $clock [llength $sinks] [get_full_name $worst]]
+    result [format "clock_insertion_ps %s max" $clock] [expr {[lindex $sink_arrival($worst) 0] - $port_late}] $insertion_limit
+    puts [format "clock_latency: %s %d sinks, latest %s, port arrival %.1f ps" $clock [llength $sinks] \
+        [get_full_name $worst] $port_late]
     result "clock_skew_ps $clock block" [lindex [group_skew $root *] 0] $skew_limit
 
     if {$clock ne "cclk"} continue
@@ -191,7 +197,7 @@ foreach gate $gates {
     set pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
     set late [arrival $pin cclk rise max]
     if {$late eq ""} { fail "cclk does not reach [get_full_name $pin]" }
-    result "clock_gate_arrival_ps [get_full_name $gate]" $late $gate_arrival_limit
+    result "clock_gate_arrival_ps [get_full_name $gate]" [expr {$late - $port_arrival(cclk)}] $gate_arrival_limit
 }
 
 exit [expr {$misses > 0}]

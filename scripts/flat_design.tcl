@@ -7,10 +7,10 @@
 # electrical_only set, only the ports' drivers and loads are taken from
 # the constraints.
 
-set project_root [file normalize [file dirname [info script]]/..]
-set kit_dir      $::env(FLOW_HOME)/platforms/asap7
+set project_root   [file normalize [file dirname [info script]]/..]
+set kit_dir        $::env(FLOW_HOME)/platforms/asap7
 set lane_instances {u_lane0 u_lane1 u_lane2 u_lane3 u_lane4 u_lane5 u_lane6 u_lane7}
-set cclk_period  892.857
+set cclk_period    892.857
 
 if {$corner ni {SS FF}} { fail "corner $corner is neither SS nor FF" }
 if {$mode ni {func shift}} { fail "mode $mode is neither func nor shift" }
