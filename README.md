@@ -74,17 +74,17 @@ and the run that gave it.
 | lane utilization | 52% routed | 47.57% routed (fill left out) | `scripts/utilization`, lane 6_final.odb |
 | top plain channels | 12 um at most | 10.368 um | `make check-utilization` |
 | partition outline | 3:2, long side on the link edge | 163.7 x 109.1 um | runs/hca_lane_signoff_1.rst |
-| cclk insertion delay | at most 595 ps | about 679 ps at SS, every branch 667 to 691 ps (placement parasitics, top tree database) | runs/top_cts_1.rst |
-| cclk skew, block / partition | 100 ps / 80 ps | branch means within 24 ps, packet buffer branch 132 ps (bank pins); lane alone 89.1 ps by sign-off's measure; in context not measured | runs/top_cts_1.rst, runs/hca_lane_signoff_1.rst |
-| regional gate latency from the port | at most 150 ps | 127.7 to 128.9 ps at SS | runs/top_cts_1.rst |
-| lclk and txclk insertion / skew | 350 ps / 80 ps | lclk 52.6 ps to the lane pin + 128.5 ps inside, skew 10.8 ps; txclk 142.8 ps, skew 7.5 ps | runs/top_cts_1.rst, runs/hca_lane_cts_1.rst |
-| idle power | at most 15% of full load | not measured (needs the top's final netlist) | |
+| cclk insertion delay | at most 595 ps | branch means 667 to 691 ps at SS (flow); latest sink 855.8 ps late with OCV by the own check on the same tree database and estimated wires | runs/top_cts_1.rst; `make check-clock-latency` on `make check-views` of the top's 4_2_cts_repair.odb and the lane's sign-off output |
+| cclk skew, block / partition | 100 ps / 80 ps | 262.9 ps / 98.7 to 132.9 ps by the own check on the tree database with estimated wires (common tree removed, OCV); final layout not measured | `make check-clock-latency`, as above |
+| regional gate latency from the port | at most 150 ps | 127.7 to 128.9 ps mean at SS (flow report); 150.7 to 152.2 ps late with OCV by the own check | runs/top_cts_1.rst, `make check-clock-latency` as above |
+| lclk and txclk insertion / skew | 350 ps / 80 ps | lclk0 to 7 162.3 to 165.5 ps, skew about 21.4 ps; txclk 159.5 ps, skew 17.5 ps (own check, tree database) | `make check-clock-latency` as above |
+| idle power | at most 15% of full load | 9.28% (12.89 of 138.94 mW standard-cell power at SS), on the top's tree database with estimated wires and the lane's sign-off output | `make check-idle-power` on `make check-views` output |
 | static IR drop per rail | 3% (1% lane, 2% top) | lane 0.28% (1.74 mV); top not measured | runs/hca_lane_signoff_1.rst |
 | mutants caught, all / control | 85% / 70% | top 28 of 30 / 18 of 20; lane 86.7% / 85.0% | CI, runs/hca_lane_signoff_1.rst |
 | scan shift through every chain | every chain shifts | lane chains 0 to 3 pass on the final lane (with its ECO buffers); top chains 32 to 35 pass on the placed top | `make check-scan-lane SCAN_LANE_DB=build/hca_lane/6_final.odb`, `scripts/scan_shift` |
 | no control output unknown after reset | none unknown | pass, 8,467 checked edges | `make check-xprop` |
 | coverage of lines and branches | 90% | top 100% of lines, 99.2% of branches; lane 100% and 99.3% | signoff coverage (CI), doc/verification.rst section 7 |
-| flat timing across the hierarchy | no violation | not run (needs the top's routed layout) | |
+| flat timing across the hierarchy | no violation | on the tree database with estimated wires: func SS setup -85.4 ps, hold -70.1 ps; func FF hold -44.3 ps; shift SS hold -440.9 ps; final layout not run | `make check-flat-timing-*` on `make check-views` output |
 
 The lane is about twice its planned size because the plan's structures need
 6,545 flip-flops and ASAP7 has no flop with an enable, so the die is
@@ -93,11 +93,13 @@ lanes is about 613 um instead of the plan's 485 um. The clock insertion
 miss follows from it and from trunks that are not yet drawn as planned
 (doc/plan.rst section 5.6).
 
-Open misses stand in signoff/pending. The project's own checks that need
-the top's final layout (flat timing, clock insertion and skew in context,
-idle power ratio, the top's IR drop) have not run. The first three are
-scripts/flat_timing.tcl, scripts/clock_latency.tcl and scripts/idle_power
-(`make check-flat`), which read both levels' sign-off outputs.
+Open misses stand in signoff/pending. The flat checks (scripts/flat_timing.tcl,
+scripts/clock_latency.tcl and scripts/idle_power, `make check-flat`) read
+both levels' sign-off outputs. The top has none yet, so their figures above
+come from views of the top's clock-tree database with parasitics estimated
+from placement (`make check-views`) and the lane's sign-off output; they are
+not final. The top's IR drop has not been measured. `make check-failures`
+feeds the flat checks seven broken inputs, and each case failed as it should when it was run on the checks branch.
 
 CI (`make -j3 ci`) took 14 minutes 47 seconds on a clean clone of commit
 77a9ef9 with the machine otherwise idle, and 29 minutes on commit 2fad1a1
