@@ -43,7 +43,8 @@ R10    The trunk cannot meet 230 ps on RVT         serious   LVT clock cells, IC
                                                              trunks, budget 110 + 210 + 220 ps           trunks 340 to 360 ps, total 679 ps
                                                                                                          (miss, open)
 R11    Skew leaves nothing for OCV, and registers  serious   skew budget 30 + 15 + 45 ps, every cclk     runs/top_cts_1.rst: branch means within
-       beside the root are 300 ps early                      flop balanced to one insertion              24 ps; in context not run
+       beside the root are 300 ps early                      flop balanced to one insertion              24 ps; own check on the tree database:
+                                                                                                         262.9 ps across the block (miss)
 R12    One feed point a bump gives 2.7% drop at    serious   bumps feed the M9 straps under their pads   signoff ir: lane 0.28%; top not run
        the top against its 2% share
 R13    The lane outline was sized from the scan    serious   outline sized from the routed estimate      runs/hca_lane_signoff_1.rst
@@ -56,8 +57,8 @@ R16    The window update has no margin after an    minor     label read register
        unregistered SRAM read                                                                            (-15.7 ps routed, 13 endpoints,
                                                                                                          open)
 R17    Charge sum and hit count overflow           minor     both saturate                               trunc_table
-R18    Idle power counted the lclk input register  minor     only the data register and FIFO storage     idle power ratio (not run: no top
-       as gated                                              are written on a valid word                 layout)
+R18    Idle power counted the lclk input register  minor     only the data register and FIFO storage     idle power ratio: 9.28% on the tree
+       as gated                                              are written on a valid word                 database, final not run
 R19    Back-to-back mask writes outrun the lane    minor     cmd_ready low while a command executes      config
        access
 R20    A merged label reused at once joins the     minor     an absorbed label is freed after two row    patterns
@@ -137,7 +138,8 @@ T10    Loss mark after an lclk reset with nothing  minor     the mark follows ev
 T11    "128 clusters" against entries held by      minor     capacity is counted in entries              trunc_table
        absorbed clusters
 T12    The always-on and regional branches of a    minor     that pair budgeted at 20 + 10 + 43 = 73 ps  runs/top_cts_1.rst: pin pairs within
-       lane skew by 88 ps in context                                                                     22 ps; in context not run
+       lane skew by 88 ps in context                                                                     22 ps; own check on the tree database:
+                                                                                                         98.7 to 132.9 ps in the lanes (miss)
 T13    Abort completion leaves the pad word and    minor     the pad is sent, and an offered word is     reset_cclk
        an offered header open                                never withdrawn
 T14    RATE counts words taken, not hits kept      minor     the backlog run also reads LOST_HITS        backlog
