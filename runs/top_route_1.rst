@@ -106,5 +106,18 @@ flow/top/floorplan.tcl now steps the mirrored banks down by 0.024 um, which
 puts their pins on the tracks, and the top is being placed and routed again
 with it.
 
+4. Rebuild with the floorplan fix
+=================================
+
+The top was placed, clocked and repaired again from the fixed floorplan
+(commit 524cc1b). The tree stage's figures moved with the new placement:
+setup -121.2 ps at SS after repair (TNS -3.39 ns, placement parasitics),
+hold +4.9 ps at FF. Global routing left no overflow (698,745 um of wire;
+setup -151.1 ps, hold -34.3 ps at FF with the global routes). The detailed
+router then printed no DRT-0418 and no DRT-0255, and its violations fell
+from 11,212 after the first iteration to 1,841 after the second, at the
+time this record was written (18:01 UTC). Whether it ends clean, and the
+top's GDS, are for the next record.
+
 No 5_2_route.odb, GDS or sign-off run of the top exists from the runs
 above.

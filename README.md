@@ -50,8 +50,10 @@ GDS, and `signoff run` has not run on it beyond CI's early groups. Three
 further attempts (bank clock buffers moved, straps kept 3 um off the banks,
 cells cleared from the banks' pin edge) ended the same way. The cause is
 the floorplan: every pin of the two mirrored banks lay 0.024 um between M4
-tracks (DRT-0418). The floorplan now steps those banks down by 0.024 um,
-and the top is being rebuilt with it.
+tracks (DRT-0418). The floorplan now steps those banks down by 0.024 um.
+In the rebuild with it the detailed router found every pin (no DRT-0418 or
+DRT-0255) and was converging when this was written (1,841 violations after
+two iterations, runs/top_route_1.rst section 4).
 
 The figures below come from the runs named in each row, on commits
 88af856 to d1dd20e for the layout and on the RTL of commit 3561002.
