@@ -18,3 +18,4 @@ hca_lane_route_2,hca_lane,route,906008d,-49.4,-3491.3,1.6,0,0,,,,runs/hca_lane_r
 hca_lane_signoff_3,hca_lane,signoff,2fad1a1,-49.3,-3487.0,5.0,,0,6542.3,48772,47.6,runs/hca_lane_signoff_1.rst,
 crevasse_hca_cts_1,crevasse_hca,cts,d96223d,-83.8,-322.1,5.0,,,,,,runs/top_cts_1.rst,10.368
 crevasse_hca_route_1,crevasse_hca,global route,uncommitted,-68.4,-3853.7,-35.8,0,,,,,runs/top_route_1.rst,10.368
+crevasse_hca_route_2,crevasse_hca,route,524cc1b,-161.9,-9296.1,-39.6,0,0,,,,runs/top_route_1.rst,10.368

@@ -115,9 +115,17 @@ setup -121.2 ps at SS after repair (TNS -3.39 ns, placement parasitics),
 hold +4.9 ps at FF. Global routing left no overflow (698,745 um of wire;
 setup -151.1 ps, hold -34.3 ps at FF with the global routes). The detailed
 router then printed no DRT-0418 and no DRT-0255, and its violations fell
-from 11,212 after the first iteration to 1,841 after the second, at the
-time this record was written (18:01 UTC). Whether it ends clean, and the
-top's GDS, are for the next record.
+from 11,212 to 1,841, 773, 22 and 0. Fill and the KLayout merge with the
+lane's GDS followed (6_final.gds, 163 MB), with the fakeram cells empty as
+allowed. The stage's own extraction gives::
 
-No 5_2_route.odb, GDS or sign-off run of the top exists from the runs
-above.
+    drc violations         0
+    wire length       635598 um
+    setup wns slow    -161.9 ps
+    setup tns slow   -9296.1 ps
+    hold wns fast      -39.6 ps
+    hold tns fast    -3186.6 ps
+    hold wns slow      -14.9 ps
+
+The top is routed and has a GDS, but its setup and hold misses are not
+repaired after routing, and ``signoff run`` has not run on it.

@@ -9,14 +9,13 @@ events with a header, a count and a CRC-32, buffers them in four
 fakeram_256x128 banks and sends 64-bit words to the output serializer. The
 block is built in ASAP7 at a 1.12 GHz core clock with 28 SRAM macros.
 
-![hca_lane final](doc/pictures/hca_lane_final.png)
+![crevasse_hca final](doc/pictures/crevasse_hca_final.png)
 
-The picture shows the lane's final layout (rails on M1, signal wires and
-straps on M4 and M5) from runs/hca_lane_signoff_1.rst. The placed top
-(doc/pictures/crevasse_hca_placed.png, lanes 0 to 3 north, 4 to 7 south and
-mirrored, the spine between them, the packet buffer column at the east end)
-comes from runs/top_place_5.rst. `make pictures` writes both levels' final
-pictures once the top has a final database.
+The picture shows the top's final layout (lanes 0 to 3 north, 4 to 7 south
+and mirrored, the spine between them with its M6 wiring, the packet buffer
+column at the east end, M7 straps over all) from runs/top_route_1.rst. The
+lane's final layout is in doc/pictures/hca_lane_final.png. `make pictures`
+writes both from the final databases.
 
 The specification is in [doc/plan.rst](doc/plan.rst) and
 [doc/interface.rst](doc/interface.rst), the review record in
@@ -43,20 +42,18 @@ runs/signoff.csv was then written by `signoff run --record` on the figure
 checks (build/signoff/lane-record), so only slack is left, and it stands in
 signoff/pending.
 
-The top has its clock trees and repairs (runs/top_cts_1.rst) and a global
-routing with no overflow, but its detailed routing stopped at four pins of
-packet-buffer bank 1 (DRT-0255, runs/top_route_1.rst). So the top has no
-GDS, and `signoff run` has not run on it beyond CI's early groups. Three
-further attempts (bank clock buffers moved, straps kept 3 um off the banks,
-cells cleared from the banks' pin edge) ended the same way. The cause is
-the floorplan: every pin of the two mirrored banks lay 0.024 um between M4
-tracks (DRT-0418). The floorplan now steps those banks down by 0.024 um.
-In the rebuild with it the detailed router found every pin (no DRT-0418 or
-DRT-0255) and was converging when this was written (1,841 violations after
-two iterations, runs/top_route_1.rst section 4).
+The top has its clock trees and repairs (runs/top_cts_1.rst), and after a
+floorplan fix it is routed with no DRC violation and has a GDS built by
+`make top-gds` (runs/top_route_1.rst). The first routings stopped at four
+pins of packet-buffer bank 1 (DRT-0255): every pin of the two mirrored banks
+lay 0.024 um between M4 tracks (DRT-0418), and the floorplan now steps
+those banks down by 0.024 um. The routed top misses setup by 161.9 ps at SS
+and hold by 39.6 ps at FF on the stage's own extraction, with no repair
+after routing yet, and `signoff run` has not run on it beyond CI's early
+groups.
 
 The figures below come from the runs named in each row, on commits
-88af856 to d1dd20e for the layout and on the RTL of commit 3561002.
+88af856 to d63335f for the layout and on the RTL of commit 3561002.
 
 ## Targets and measured results
 
@@ -67,7 +64,7 @@ and the run that gave it.
 |---|---|---|---|
 | bench hits per cycle (backlog) | at least 1.0 | 1.0000 | signoff bench, runs/hca_lane_signoff_1.rst |
 | setup and hold, every mode and corner, lane | no violation | setup -49.3 ps func SS (199 endpoints), +201.7 TT, +308.5 FF; hold +5.0 ps or more everywhere; shift passes | runs/hca_lane_signoff_1.rst |
-| setup and hold, top | no violation | not signed off (no detailed routing); -68.4 ps setup and -35.8 ps hold at global route | runs/top_route_1.rst |
+| setup and hold, top | no violation | routed, stage extraction: setup -161.9 ps at SS, hold -39.6 ps at FF, no repair after routing; not signed off | runs/top_route_1.rst |
 | lane cells | about 24,000 placed | 48,772 placed, 47,309 synthesized | runs/hca_lane_signoff_1.rst |
 | block cells | about 209,000 placed | about 424,600 standard cells (8 lanes and the top after the tree, fill aside) | `make check-vt-share-placed` on the lane's final and the top's tree database |
 | synthesized cells, lane / top | 48,000 / 34,000 at most | 47,309 / 27,608 | runs/hca_lane_signoff_1.rst, runs/top_place_4.rst |
