@@ -21,18 +21,23 @@ TOP_VIEWS       = $(TOP_BUILD)/views
 TOP_LANE_VIEWS  = $(TOP_VIEWS)/hca_lane.lef $(TOP_VIEWS)/hca_lane_slow.lib \
                   $(TOP_VIEWS)/hca_lane_typical.lib $(TOP_VIEWS)/hca_lane_fast.lib
 
-# $(call top_stage,SCRIPT,INPUT): one openroad session on the previous database
+# $(call top_stage,SCRIPT,INPUT[,VIEWS]): one openroad session on the previous
+# database, with the lane views of TOP_VIEWS or of the folder VIEWS
 top_stage = mkdir -p $(TOP_BUILD)/logs && \
 	PROJECT_ROOT=$(CURDIR) TOP_BUILD=$(abspath $(TOP_BUILD)) \
-	LANE_LEF=$(abspath $(TOP_VIEWS)/hca_lane.lef) \
-	LANE_LIB_SLOW=$(abspath $(TOP_VIEWS)/hca_lane_slow.lib) \
-	LANE_LIB_FAST=$(abspath $(TOP_VIEWS)/hca_lane_fast.lib) \
+	LANE_LEF=$(abspath $(or $(3),$(TOP_VIEWS))/hca_lane.lef) \
+	LANE_LIB_SLOW=$(abspath $(or $(3),$(TOP_VIEWS))/hca_lane_slow.lib) \
+	LANE_LIB_FAST=$(abspath $(or $(3),$(TOP_VIEWS))/hca_lane_fast.lib) \
 	TOP_NETLIST=$(abspath $(TOP_BUILD)/1_synth.v) LOAD_ODB=$(abspath $(2)) \
 	LANE_CLOCK_REPORT=$(abspath $(LANE_CLOCK_REPORT)) \
 	openroad -threads $(NUM_CORES) -no_init -no_splash -exit $(TOP_FLOW)/$(1).tcl \
 	> $(TOP_BUILD)/logs/$(1).log 2>&1 || { tail -30 $(TOP_BUILD)/logs/$(1).log; exit 1; }
 
-.PHONY: top-cts top-route top-final top-gds top-views top-synth top-floorplan top-power top-trunks top-global-place \
+# The repair on the routed top reads the lanes' hand-off views, which come
+# from their extracted layout.
+LANE_HANDOFF_DIR = build/hca_lane/handoff
+
+.PHONY: top-cts top-route top-eco top-final top-gds top-views top-synth top-floorplan top-power top-trunks top-global-place \
 	top-scan-stitch top-place top-early top-clean
 
 top-views:        $(TOP_LANE_VIEWS)
@@ -103,6 +108,7 @@ $(TOP_BUILD)/3_3_place.odb: $(TOP_BUILD)/3_2_scan_stitch.odb $(TOP_FLOW)/detail_
 # ------------------------------------------------------------------------
 top-cts:   $(TOP_BUILD)/4_2_cts_repair.odb
 top-route: $(TOP_BUILD)/5_2_route.odb
+top-eco:   $(TOP_BUILD)/5_3_eco.odb
 top-final: $(TOP_BUILD)/6_final.odb
 top-gds:   $(TOP_BUILD)/6_final.gds
 
@@ -115,7 +121,12 @@ $(TOP_BUILD)/4_2_cts_repair.odb: $(TOP_BUILD)/4_1_cts.odb $(TOP_FLOW)/cts_repair
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/4_2_cts_repair.odb $(TOP_FLOW)/route.tcl
 	$(call top_stage,route,$<)
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_FLOW)/final.tcl
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_shift.tcl \
+		$(TOP_FLOW)/eco_common.tcl $(LANE_HANDOFF_DIR)/hca_lane_slow.lib $(LANE_HANDOFF_DIR)/hca_lane_fast.lib
+	$(call top_stage,eco,$<,$(LANE_HANDOFF_DIR))
+	$(call top_stage,eco_shift,$(TOP_BUILD)/5_3_eco_func.odb,$(LANE_HANDOFF_DIR))
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_FLOW)/final.tcl
 	$(call top_stage,final,$<)
 
 # The lanes' layout is the lane's own final GDS.

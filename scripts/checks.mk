@@ -9,13 +9,15 @@ CHECK_LANE_DB      ?= build/hca_lane/3_3_place.odb
 CHECK_TOP_DB       ?= build/crevasse_hca/3_3_place.odb
 CHECK_TOP_OUT      ?= build/signoff/crevasse_hca
 CHECK_LANE_OUT     ?= build/signoff/hca_lane
+CHECK_TOP_GDS      ?= build/crevasse_hca/6_final.gds
+PYTHON_EXE         ?= python3
 
 .PHONY: checks check-xprop check-gated-share check-vt-share check-utilization \
 	check-gated-share-placed check-vt-share-placed check-flat check-flat-timing \
-	check-clock-latency check-idle-power check-views check-failures
+	check-clock-latency check-idle-power check-views check-well-taps check-failures
 
 checks: check-xprop check-gated-share check-vt-share check-gated-share-placed \
-	check-vt-share-placed check-utilization check-flat
+	check-vt-share-placed check-utilization check-flat check-well-taps
 
 # --------------------------------------------------------------------------
 # RTL
@@ -101,6 +103,17 @@ CHECK_VIEWS_LANE_SPEF ?= build/hca_lane/5_2_route.spef
 check-views:
 	scripts/stage_views.tcl $(CHECK_VIEWS_TOP_DB) $(CHECK_BUILD)/views/crevasse_hca
 	scripts/stage_views.tcl $(CHECK_VIEWS_LANE_DB) $(CHECK_BUILD)/views/hca_lane $(CHECK_VIEWS_LANE_SPEF)
+
+# --------------------------------------------------------------------------
+# Final layout
+# --------------------------------------------------------------------------
+# The top's GDS holds the lanes, so one run covers every n-well. The GDS is
+# read as it stands and is no prerequisite, so the check never starts a
+# rebuild of the top.
+check-well-taps:
+	mkdir -p $(CHECK_BUILD)
+	$(PYTHON_EXE) scripts/well_taps.py $(CHECK_TOP_GDS) > $(CHECK_BUILD)/well_taps.log 2>&1; \
+		status=$$?; grep '^well_taps' $(CHECK_BUILD)/well_taps.log; exit $$status
 
 # --------------------------------------------------------------------------
 # Own checks on bad inputs

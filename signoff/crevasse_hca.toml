@@ -5,10 +5,19 @@
 include = "signoff/crevasse_hca.limits.toml"
 design  = "designs/crevasse_hca.json"
 
+# The top holds eight lanes and a flat GDS of every level, so each tool's
+# time-out is stretched.
+patience = 4
+
+# The layout's folder: the flow's own by default, or a copy of one stage's
+# outputs (signoff run ... -D top_build=FOLDER) while the flow goes on.
+[vars]
+top_build = "build/crevasse_hca"
+
 [files]
-synth = "build/crevasse_hca/1_synth.v"
-odb   = "build/crevasse_hca/6_final.odb"
-gds   = "build/crevasse_hca/6_final.gds"
+synth = "$top_build/1_synth.v"
+odb   = "$top_build/6_final.odb"
+gds   = "$top_build/6_final.gds"
 
 # --------------------------------------------------------------------------
 # Modes
@@ -121,19 +130,23 @@ reason = "an entry is read on txclk only after the synchronized write pointer co
 # Reset crossings
 # --------------------------------------------------------------------------
 
+# Each lane takes the raw cclk and lclk resets at its pins and releases
+# them through two flops of its own, which the lane's sign-off checks.
+[[crossing]]
+scheme = "other"
+from   = ["cclk_rst_n", "lclk*_rst_n"]
+to     = ["u_lane*.cclk_rst_n", "u_lane*.lclk_rst_n"]
+modes  = ["func"]
+reason = "raw resets into the lanes, each released by the lane's own two-flop synchronizer"
+
 [[crossing]]
 scheme = "reset"
 from   = ["cclk_rst_n", "txclk_rst_n"]
 modes  = ["func"]
 reason = "asynchronous resets, released through two flops on cclk and txclk"
 
-# scan_mode bypasses both reset synchronizers, so the raw pins reach the
-# logic in shift mode.
-[[crossing]]
-scheme = "other"
-from   = ["cclk_rst_n", "txclk_rst_n"]
-modes  = ["shift"]
-reason = "the tester holds both resets steady on sclk while the chains shift"
+# Shift mode is not searched for crossings, so the reset bypass of
+# scan_mode needs no entry of its own.
 
 # --------------------------------------------------------------------------
 # Bump feed

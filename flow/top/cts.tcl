@@ -97,8 +97,18 @@ foreach inst [$block getInsts] {
     break
   }
 }
+# The clock mux, an AO21x2, drove the twenty branch heads itself and gave
+# them about 290 ps of slew at SS. A large buffer beside it takes them over.
 set root_driver [driver_of $root_net]
 lassign [[$root_driver getInst] getLocation] root_x root_y
+set root_loads {}
+foreach iterm [$root_net getITerms] {
+  if {![$iterm isOutputSignal]} { lappend root_loads $iterm }
+}
+set root_buffer [split_loads $root_loads cclk_root_buffer \
+  [list [expr {$root_x / double($dbu) + 1.0}] [expr {$root_y / double($dbu)}]]]
+set root_net    [[$root_buffer findITerm Y] getNet]
+set root_driver [$root_buffer findITerm Y]
 set lane_aon {}
 set top_aon  {}
 foreach iterm [$root_net getITerms] {
@@ -367,6 +377,151 @@ dict for {branch mean} $means {
   utl::info FLW 306 [format "%-28s %7.1f ps after balance, target %.1f" $branch $mean $target]
 }
 utl::info FLW 307 "$added delay buffers in $round rounds"
+
+# ------------------------------------------------------------------------
+# Port registers
+# ------------------------------------------------------------------------
+# The command port's registers must sit within 5% of the period of the
+# mean register arrival at every corner. Their always-on branch is made of
+# buffers alone, while the other branches run long trunks, so the branch
+# that is balanced at SS comes out early at FF. Delay stages go in front of
+# it while they bring the worst corner's offset closer.
+set port_registers {}
+foreach path [find_timing_paths -from [get_ports {cmd_data* cmd_valid}] -group_path_count 5000 -endpoint_path_count 1] {
+  lappend port_registers {*}[get_pins -of_objects [get_cells -of_objects [get_property $path endpoint]] -filter "is_clock"]
+}
+foreach path [find_timing_paths -to [get_ports cmd_ready] -group_path_count 500 -endpoint_path_count 500] {
+  set start [get_property $path startpoint]
+  if {[get_property $start direction] eq "input"} continue
+  lappend port_registers {*}[get_pins -of_objects [get_cells -of_objects $start] -filter "is_clock"]
+}
+set port_registers [lsort -unique [lmap pin $port_registers {
+  expr {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]] ? $pin : [continue]}
+}]]
+
+proc port_offset {} {
+  # worst distance of a port register from the mean register arrival, ps
+  global port_registers
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  lassign [::clock_arrival::measure cclk] name pins means
+  set worst 0.0
+  set text ""
+  foreach corner {slow fast} {
+    set low 1e9
+    set high -1e9
+    foreach pin $port_registers {
+      set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+      set offset [expr {([dict get $times cclk $corner] - [dict get $means $corner]) * 1e12}]
+      set low  [expr {min($low, $offset)}]
+      set high [expr {max($high, $offset)}]
+    }
+    set worst [expr {max($worst, abs($low), abs($high))}]
+    append text [format " %s %.1f to %.1f ps" $corner $low $high]
+  }
+  return [list $worst $text]
+}
+
+set port_branches {}
+foreach pin $port_registers {
+  set branch [branch_of [sta::sta_to_db_pin $pin]]
+  if {$branch ne "" && $branch ni $port_branches} { lappend port_branches $branch }
+}
+lassign [port_offset] worst text
+utl::info FLW 311 "[llength $port_registers] port registers on $port_branches:$text"
+for {set stage 0} {$stage < 6} {incr stage} {
+  set inserted {}
+  foreach branch $port_branches {
+    set net [branch_root $branch]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} { lappend loads $iterm }
+    }
+    lassign [[[driver_of $net] getInst] getLocation] x y
+    insert_buffer -load_pins [sta_pins $loads] -buffer_cell $delay_buffer \
+      -location [list [expr {$x / double($dbu) + 1.0}] [expr {$y / double($dbu)}]] \
+      -buffer_name port_delay -net_name port_delay_clk
+    lappend inserted [[driver_of [[lindex $loads 0] getNet]] getInst]
+  }
+  lassign [port_offset] next_worst text
+  if {$next_worst >= $worst} {
+    # the stage made it worse: its loads go back to the branch head
+    foreach buffer $inserted {
+      set input  [[$buffer findITerm A] getNet]
+      set output [[$buffer findITerm Y] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        $iterm disconnect
+        $iterm connect $input
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+    }
+    break
+  }
+  set worst $next_worst
+  utl::info FLW 312 "port delay stage [expr {$stage + 1}]:$text"
+}
+lassign [port_offset] worst text
+utl::info FLW 313 [format "port registers within %.1f ps of the mean:%s" $worst $text]
+
+# ------------------------------------------------------------------------
+# Leaf slew
+# ------------------------------------------------------------------------
+# A few leaves reach registers spread over a long run and break the 60 ps
+# clock slew limit. Each such leaf's farther half moves to a copy of its
+# buffer placed among those registers.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set leaf_limit 45.0
+set split_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} continue
+  set buffer [$driver getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} continue
+  set sinks {}
+  set worst_slew 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[[$iterm getMTerm] getName] ne "CLK"} { set sinks {}; break }
+    lappend sinks $iterm
+    foreach pin [sta_pins [list $iterm]] {
+      set worst_slew [expr {max($worst_slew, [get_property $pin slew_max_rise])}]
+    }
+  }
+  if {[llength $sinks] < 4 || $worst_slew < $leaf_limit} continue
+  lassign [$buffer getLocation] bx by
+  set ranked {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    lappend ranked [list [expr {abs($x - $bx) + abs($y - $by)}] $iterm $x $y]
+  }
+  set far [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {[llength $ranked] / 2 - 1}]]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach entry $far {
+    set sum_x [expr {$sum_x + [lindex $entry 2]}]
+    set sum_y [expr {$sum_y + [lindex $entry 3]}]
+  }
+  set copy [odb::dbInst_create $block [$buffer getMaster] leaf_split_$split_count]
+  set copy_net [odb::dbNet_create $block leaf_split_${split_count}_clk]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  foreach entry $far {
+    set iterm [lindex $entry 1]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  $copy setLocation [expr {round($sum_x / [llength $far])}] [expr {round($sum_y / [llength $far])}]
+  $copy setPlacementStatus PLACED
+  utl::info FLW 314 [format "%s: %.1f ps slew, %d of %d registers to %s" [$net getName] $worst_slew \
+    [llength $far] [llength $sinks] [$copy getName]]
+  incr split_count
+}
+utl::info FLW 315 "$split_count leaves split"
 detailed_placement
 
 # ------------------------------------------------------------------------

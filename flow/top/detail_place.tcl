@@ -2,6 +2,8 @@
 # detail_place.tcl  crevasse_hca repair, legal placement and timing
 # ==========================================================================
 
+# Scan enable is left free, so that its net to every scan flop is buffered.
+set ::scan_enable_free 1
 source [file dirname [info script]]/load.tcl
 
 set_dont_use $dont_use_cells

@@ -41,7 +41,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # Lanes
 # --------------------------------------------------------------------------
 
-define_pdn_grid -macro -cells hca_lane -name lane -halo {1.0 1.08 1.0 1.08}
+# The rows stop 1.08 um from the lanes, so a core grid halo of that size
+# ends the straps short of the outermost rail on each side of the spine,
+# which then reached the grid only 150 um away. The halo is made smaller.
+define_pdn_grid -macro -cells hca_lane -name lane -halo {1.0 0.95 1.0 0.95}
 add_pdn_connect -grid lane -layers {M5 M6}
 
 # --------------------------------------------------------------------------

@@ -1,0 +1,79 @@
+# ==========================================================================
+# eco_common.tcl  bookkeeping of an ECO session on the routed top
+# ==========================================================================
+
+proc timing_line {label} {
+  utl::info FLW 391 [format "%-16s setup slow %7.1f ps  tns %9.1f ps  hold fast %6.1f ps  hold slow %6.1f ps" $label \
+    [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
+    [sta::worst_slack -min -corner fast] [sta::worst_slack -min -corner slow]]
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+
+# Each net's pins and each cell's master are kept, so that the nets that
+# the repair changes can be found and routed again. The router follows
+# every edit from here, so the changed nets get guides.
+proc eco_begin {} {
+  global placed_before master_before pins_before
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  set placed_before {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend placed_before $inst
+      set master_before([$inst getName]) [[$inst getMaster] getName]
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    set pins_before([$net getName]) [net_pins $net]
+  }
+}
+
+# New and resized cells are legalized around the others, and every net
+# whose pins changed or whose cells moved loses its wires.
+proc eco_end {} {
+  global placed_before master_before pins_before
+  set block [ord::get_db_block]
+  set held {}
+  set moved {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists master_before($name)] && $master_before($name) eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    } elseif {![[$inst getMaster] isBlock]} {
+      lappend moved $inst
+    }
+  }
+  utl::info FLW 393 "[llength $held] cells held, [llength $moved] new or resized"
+  detailed_placement
+  foreach inst $held { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+  global_connect
+
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    set name [$net getName]
+    if {[info exists pins_before($name)] && $pins_before($name) eq [net_pins $net]} continue
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+  foreach inst $moved {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  utl::info FLW 392 "$rerouted wires taken up"
+  global_route -end_incremental
+}
