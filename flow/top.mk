@@ -123,8 +123,8 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/4_2_cts_repair.odb $(TOP_FLOW)/route.tc
 
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_shift.tcl \
 		$(TOP_FLOW)/eco_common.tcl $(LANE_HANDOFF_DIR)/hca_lane_slow.lib $(LANE_HANDOFF_DIR)/hca_lane_fast.lib
-	$(call top_stage,eco,$<,$(LANE_HANDOFF_DIR))
-	$(call top_stage,eco_shift,$(TOP_BUILD)/5_3_eco_func.odb,$(LANE_HANDOFF_DIR))
+	$(call top_stage,eco_shift,$<,$(LANE_HANDOFF_DIR))
+	$(call top_stage,eco,$(TOP_BUILD)/5_3_eco_shift.odb,$(LANE_HANDOFF_DIR))
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_FLOW)/final.tcl
 	$(call top_stage,final,$<)

@@ -245,3 +245,35 @@ pin against the 210 ps of the budget, because the repeaters that the repair
 inserts are small and the trunks are not on M6 and M7. The drawn,
 wire-matched trunks of 5.4 are the next step, and until they exist the
 balance rests on buffer stages, which R21 of the design review ruled out.
+
+The second build (runs/top_signoff_1.rst) keeps that structure and changes
+three things that the first sign-off run of the routed top found. The
+clock mux, an AO21x2, had driven the twenty branch heads itself with about
+290 ps of slew at SS. A BUFx16f beside it now takes them over, which brings
+the gates' clock pins from 128 ps to 65 to 66 ps and the common insertion
+from about 679 ps to about 600 ps. The command port's registers sit on the
+west always-on branch, whose balance is made of buffer stages alone, so
+they came out 31 ps (SS) to 61 ps (FF) before the mean register arrival,
+against 44.6 ps. Delay stages now go ahead of that branch while they bring
+the worst corner's offset closer, which took one stage. Last, every leaf
+whose estimated slew at SS exceeds 45 ps has its farther half of registers
+moved to a copy of its buffer, which split eight leaves of the east
+always-on tree.
+
+The rebuilt trees' latencies at SS, on placement parasitics, are listed
+below.
+
+======================  ================  ================  ================
+branch                  gate clock pin    region pin        registers, mean
+======================  ================  ================  ================
+lanes 0 to 7, regional  65.0 to 66.1      385.8 to 408.1    588.0 to 607.9
+lanes 0 to 7, aon       (no gate)         389.3 to 415.4    594.2 to 622.4
+merge tree              66.1              (trunk end)       606.3
+packet buffer           65.0              (trunk end)       601.8
+top always-on, west     (no gate)                           637.9
+top always-on, east     (no gate)                           596.3
+======================  ================  ================  ================
+
+The west always-on registers sit later than the target by the port stage.
+The command registers then lie 8.1 to 31.7 ps after the mean at SS and
+10.2 to 28.7 ps before it at FF, on placement parasitics.

@@ -20,15 +20,13 @@ proc net_pins {net} {
 # the repair changes can be found and routed again. The router follows
 # every edit from here, so the changed nets get guides.
 proc eco_begin {} {
-  global placed_before master_before pins_before
+  global master_before pins_before
   set block [ord::get_db_block]
   global_route -start_incremental
-  set placed_before {}
+  array unset master_before
+  array unset pins_before
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      lappend placed_before $inst
-      set master_before([$inst getName]) [[$inst getMaster] getName]
-    }
+    set master_before([$inst getName]) [[$inst getMaster] getName]
   }
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
@@ -39,16 +37,18 @@ proc eco_begin {} {
 # New and resized cells are legalized around the others, and every net
 # whose pins changed or whose cells moved loses its wires.
 proc eco_end {} {
-  global placed_before master_before pins_before
+  global master_before pins_before
   set block [ord::get_db_block]
   set held {}
   set moved {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[info exists master_before($name)] && $master_before($name) eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    } elseif {![[$inst getMaster] isBlock]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+      }
+    } else {
       lappend moved $inst
     }
   }

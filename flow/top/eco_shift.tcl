@@ -1,10 +1,11 @@
 # ==========================================================================
-# eco_shift.tcl  crevasse_hca shift-mode hold and ECO routing
+# eco_shift.tcl  crevasse_hca shift-mode hold on the routed top
 # ==========================================================================
 
 # The chains shift on sclk through the same trees. Function mode leaves the
 # FIFO's pointer synchronizers and the scan outputs untimed, so their hold
-# is repaired here.
+# is repaired here, first, on the routed wires. The function-mode session
+# then routes these changes with its own.
 set ::env(TOP_FUNC_SDC) $::env(PROJECT_ROOT)/constraints/crevasse_hca.shift.sdc
 set ::clock_tree_built 1
 source [file dirname [info script]]/load.tcl
@@ -15,8 +16,6 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set report_dir $build_dir/reports
 set block [ord::get_db_block]
 
-# Nets that the function-mode session changed have no wires yet, so they
-# are timed here without parasitics.
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/5_2_route.spef
 }
@@ -26,28 +25,11 @@ repair_timing -hold -hold_margin 5.0 -repair_tns 100
 timing_line "shift repair"
 eco_end
 
-# ------------------------------------------------------------------------
-# Routing of the changed nets
-# ------------------------------------------------------------------------
-utl::teeStringBegin
-detailed_route -output_drc $report_dir/drc_eco.rpt -drc_report_iter_step 5 -verbose 1
-set drt_messages [utl::teeStringEnd]
-set violations [lindex [regexp -all -inline {Number of violations = (\d+)} $drt_messages] end]
+write_db $build_dir/5_3_eco_shift.odb
 
-write_db $build_dir/5_3_eco.odb
-
-# ------------------------------------------------------------------------
-# Timing on extracted wires
-# ------------------------------------------------------------------------
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $build_dir/5_3_eco.spef
-foreach corner {slow fast} { read_spef -corner $corner $build_dir/5_3_eco.spef }
-
-set report [open $report_dir/eco.txt w]
-puts $report [format "drc violations        %8s" $violations]
+set report [open $report_dir/eco_shift.txt w]
 puts $report [format "shift setup wns slow  %8.1f ps" [sta::worst_slack -max -corner slow]]
 puts $report [format "shift hold wns fast   %8.1f ps" [sta::worst_slack -min -corner fast]]
 puts $report [format "shift hold wns slow   %8.1f ps" [sta::worst_slack -min -corner slow]]
 close $report
-report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $report_dir/eco_shift_hold_paths.txt
+report_checks -path_delay min -corner slow -group_path_count 10 -digits 1 > $report_dir/eco_shift_hold_paths.txt
