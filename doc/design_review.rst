@@ -39,13 +39,19 @@ R8     A lost trailer leaves clusters open and     serious   tag change or row o
        out of order                                          and flags it
 R9     A full packet buffer loses the CRC or a     serious   first and last words reserved at the        trunc_buffer
        whole event without a flag                            start, records stop before the trailer
-R10    The trunk cannot meet 230 ps on RVT         serious   LVT clock cells, ICGx4, double-width        runs/top_cts_1.rst: gates at 128 ps,
-                                                             trunks, budget 110 + 210 + 220 ps           trunks 340 to 360 ps, total 679 ps
-                                                                                                         (miss, open)
-R11    Skew leaves nothing for OCV, and registers  serious   skew budget 30 + 15 + 45 ps, every cclk     runs/top_cts_1.rst: branch means within
-       beside the root are 300 ps early                      flop balanced to one insertion              24 ps; own check on the tree database:
-                                                                                                         262.9 ps across the block (miss)
-R12    One feed point a bump gives 2.7% drop at    serious   bumps feed the M9 straps under their pads   signoff ir: lane 0.28%; top not run
+R10    The trunk cannot meet 230 ps on RVT         serious   LVT clock cells, ICGx4, double-width        runs/top_signoff_1.rst: gates at 65 ps
+                                                             trunks, budget 110 + 210 + 220 ps           behind a root buffer, branch means 588
+                                                                                                         to 622 ps; own check on the final
+                                                                                                         layout 831.3 ps late with OCV (miss,
+                                                                                                         open)
+R11    Skew leaves nothing for OCV, and registers  serious   skew budget 30 + 15 + 45 ps, every cclk     runs/top_signoff_1.rst: branch means
+       beside the root are 300 ps early                      flop balanced to one insertion              within 34 ps; own check on the final
+                                                                                                         layout: 344.2 ps across the block,
+                                                                                                         102.6 to 180.8 ps in the lanes (miss)
+R12    One feed point a bump gives 2.7% drop at    serious   bumps feed the M9 straps under their pads   signoff ir: lane 0.28%; top 1.75% VDD,
+                                                                                                         1.67% VSS from the bumps once the spine's
+                                                                                                         edge rails reached the grid (11.07% and
+                                                                                                         21.68% before, runs/top_signoff_1.rst)
        the top against its 2% share
 R13    The lane outline was sized from the scan    serious   outline sized from the routed estimate      runs/hca_lane_signoff_1.rst
        netlist                                                                                           (47.6% routed)
@@ -57,15 +63,17 @@ R16    The window update has no margin after an    minor     label read register
        unregistered SRAM read                                                                            (-15.7 ps routed, 13 endpoints,
                                                                                                          open)
 R17    Charge sum and hit count overflow           minor     both saturate                               trunc_table
-R18    Idle power counted the lclk input register  minor     only the data register and FIFO storage     idle power ratio: 9.28% on the tree
-       as gated                                              are written on a valid word                 database, final not run
+R18    Idle power counted the lclk input register  minor     only the data register and FIFO storage     idle power ratio: 9.36% on the final layout (limit 15%)
+       as gated                                              are written on a valid word
 R19    Back-to-back mask writes outrun the lane    minor     cmd_ready low while a command executes      config
        access
 R20    A merged label reused at once joins the     minor     an absorbed label is freed after two row    patterns
        wrong cluster                                         changes
-R21    Trunks matched with delay cells spread at   minor     trunks matched with wire                    flat timing at FF (not run); the first
-       FF                                                                                                trees balance with buffer stages
-                                                                                                         (plan 5.6), open
+R21    Trunks matched with delay cells spread at   minor     trunks matched with wire                    happened: command registers 31 ps (SS)
+       FF                                                                                                to 61 ps (FF) early on one branch of
+                                                                                                         buffer stages (runs/top_signoff_1.rst);
+                                                                                                         flat hold at FF -86.5 ps on the final
+                                                                                                         layout; open
 R22    The output design point was unstated        minor     stated as about 1.5 records per lane per    workload
                                                              bunch crossing
 =====  ==========================================  ========  ==========================================  ==============================

@@ -13,8 +13,11 @@ The block is delivered as the views below. Figures that rest on the kit's
 fakeram Liberty, which has a single typical view, are estimates. At present
 only the lane's views exist: ``make lane-gds lane-views`` builds its GDS and
 writes its LEF, its Liberty for SS, TT and FF (one corner a session) and its
-netlist to build/hca_lane/handoff. The top stops at detailed routing
-(runs/top_route_1.rst), so its own views are not yet built.
+netlist to build/hca_lane/handoff. ``make top-gds`` builds the top's GDS
+with the lanes merged in and its final database, DEF and netlist in
+build/crevasse_hca (runs/top_signoff_1.rst), and the top's sign-off run
+writes its extraction per corner. The top's abstract and Liberty views are
+not yet written.
 
 =====================  ============================================================
 view                   content

@@ -19,3 +19,6 @@ hca_lane_signoff_3,hca_lane,signoff,2fad1a1,-49.3,-3487.0,5.0,,0,6542.3,48772,47
 crevasse_hca_cts_1,crevasse_hca,cts,d96223d,-83.8,-322.1,5.0,,,,,,runs/top_cts_1.rst,10.368
 crevasse_hca_route_1,crevasse_hca,global route,uncommitted,-68.4,-3853.7,-35.8,0,,,,,runs/top_route_1.rst,10.368
 crevasse_hca_route_2,crevasse_hca,route,524cc1b,-161.9,-9296.1,-39.6,0,0,,,,runs/top_route_1.rst,10.368
+crevasse_hca_signoff_1,crevasse_hca,signoff,5d12339,-138.0,-6882.0,-202.5,,,4617.0,36335,75.2,runs/top_signoff_1.rst,10.368
+crevasse_hca_eco_2,crevasse_hca,eco,1a2534f,-113.5,-2952.1,2.4,0,0,,,,runs/top_signoff_1.rst,10.368
+crevasse_hca_signoff_2,crevasse_hca,signoff,1a2534f,-113.5,-2992.0,-219.7,,,4822.8,38373,75.3,runs/top_signoff_1.rst,10.368

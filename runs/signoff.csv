@@ -1,4 +1,18 @@
 name,figure,value
+crevasse_hca,bench_hits_per_cycle,1
+crevasse_hca,cell_area_um2,4822.82
+crevasse_hca,core_area_um2,204032
+crevasse_hca,die_area_um2,206458
+crevasse_hca,excepted_endpoints,2126
+crevasse_hca,exceptions,12
+crevasse_hca,hold_slack_ns,-0.219689
+crevasse_hca,max_delays_ns,5.89286
+crevasse_hca,period_ns,0.892857
+crevasse_hca,power_mw,220.668
+crevasse_hca,setup_slack_ns,-0.113519
+crevasse_hca,synth_cells,27835
+crevasse_hca,timed_endpoints,17849
+crevasse_hca,wire_length_um,639130
 hca_lane,bench_hits_per_cycle,1
 hca_lane,cell_area_um2,6542.31
 hca_lane,core_area_um2,17413.4

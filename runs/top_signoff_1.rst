@@ -108,3 +108,99 @@ frees it for its electrical repair.
 The shift-mode skew between the cclk and txclk trees is a fault of the
 clock plan, not of the repair. It stays open: sclk needs a delivery to the
 txclk and lclk multiplexers that matches the cclk tree's insertion.
+
+3. Second run, on the rebuilt top
+=================================
+
+The top was rebuilt from its power grid on (commit 1a2534f) with the grid
+halo, the free scan_en at placement, the root buffer, the port stage, the
+leaf split and the ECO stage in its final order. The stages gave the
+following figures at SS on their own parasitics.
+
+==============================  ==========  ==========  ==========
+stage                           setup WNS   setup TNS   hold FF
+==============================  ==========  ==========  ==========
+trees (4_1_cts)                 -201.2 ps   -30.0 ns    -115.6 ps
+repair on the trees (4_2)       -97.3 ps    -0.48 ns    +4.9 ps
+global route                    -115.7 ps   -5.85 ns    -53.6 ps
+detailed route (5_2)            -112.0 ps   -10.74 ns   -82.9 ps
+ECO, shift then func (5_3)      -113.5 ps   -2.95 ns    +2.4 ps
+==============================  ==========  ==========  ==========
+
+Global routing had no overflow, and both detailed routings ended with no
+violation. ``signoff run signoff/crevasse_hca.toml --record`` (``-j 6``)
+then read the final layout with every check but drc. A first attempt of
+this run was stopped by the kernel's out-of-memory killer while three flat
+timing sessions shared the machine, and it was started again alone.
+
+The verdict::
+
+    SIGNOFF FAIL crevasse_hca (not signed off): 23 passed; failed: lvs, slack,
+    clocks, electrical, levels; not applicable: frozen, antenna, rebuilt,
+    faults, record; not run: drc
+
+The run read signoff/pending as it stood at its start, before the rows for
+its own findings were written, so it shows them as failed. A run of slack,
+clocks and electrical alone with the new rows (build/signoff/pending-check)
+shows them as open.
+
+The record check wrote the run's 14 figures to runs/signoff.csv.
+
+==================  ===========================================================
+check               result
+==================  ===========================================================
+slack               setup func SS -113.5 ps (177 endpoints, TNS -2.99 ns); func
+                    TT and FF pass; func hold passes at every corner; shift hold
+                    -219.7 ps at SS (106 endpoints) and scan_out hold -54.3 ps
+                    at FF
+electrical          198 to 222 pins over the slew limit, all on one TIELOx1 net
+                    with 225 loads in merge node 2
+clocks              port_skew 48.1 ps (TT) and 63.3 ps (FF) against 44.6 ps;
+                    clock slew 64.5 ps at TT on 10 pins (was 117.6 ps on 69)
+lvs                 wells, the tool item of section 1
+ir                  VDD 1.75% (11.05 mV), VSS 1.67% (10.51 mV), limit 2% (was
+                    11.07% and 21.68%)
+crossings           pass
+==================  ===========================================================
+
+The setup miss at SS has three groups: the packet buffer's flags to
+u_region/buffer_open beside the clock root (-113.5 ps, across the die),
+report_tag to flags inside u_event/u_flags (-56.8 ps) and lane 7's
+region_req to u_region (-41.2 ps). The first and last are long wires of the
+floorplan, and a register stage in the spine is the likely cure. The port
+stage of cts.tcl judged the command registers on placement parasitics,
+which put them 10.2 to 28.7 ps before the mean at FF, while the routed
+trunks put them 63.3 ps before it, so the stage has to be judged on routed
+wires or the branch built from wire like the others.
+
+drc was not run on this layout, since the deck's 426 windows take about 18
+core-hours on the top. Its partial result on the first layout stands in
+section 1.
+
+4. Own checks on the final layout
+=================================
+
+The flat checks read this run's netlist and extraction and the lane's
+third sign-off run.
+
+============================  ============================================
+check                         result
+============================  ============================================
+flat timing, func SS          setup -133.4 ps (TNS -325 ns, inside lanes),
+                              hold -118.0 ps
+flat timing, func FF          setup +165.5 ps, hold -86.5 ps (run stopped
+                              before its crossing-hold line)
+flat timing, shift SS / FF    hold -248.7 ps / -161.3 ps
+cclk insertion, latest sink   831.3 ps late with OCV (limit 595 ps)
+cclk skew, block / lanes      344.2 ps / 102.6 to 180.8 ps
+gate arrival                  71.4 to 75.6 ps late (limit 150 ps)
+lclk, txclk                   159.7 to 160.7 ps, skew 21.3 ps; 163.6 ps,
+                              skew 23.2 ps
+n-well taps                   3,949 regions, none untied
+idle power                    9.36% (13.05 of 139.45 mW at SS), limit 15%
+============================  ============================================
+
+Flat timing inside the lanes is worse than the lane's own run, because each
+lane's cclk and cclk_aon pins arrive on separate branches of the top, so
+the top's OCV and the branch offsets enter the lane's paths between its two
+clock domains of one clock.

@@ -13,7 +13,7 @@ block is built in ASAP7 at a 1.12 GHz core clock with 28 SRAM macros.
 
 The picture shows the top's final layout (lanes 0 to 3 north, 4 to 7 south
 and mirrored, the spine between them with its M6 wiring, the packet buffer
-column at the east end, M7 straps over all) from runs/top_route_1.rst. The
+column at the east end, M7 straps over all) from runs/top_signoff_1.rst. The
 lane's final layout is in doc/pictures/hca_lane_final.png. `make pictures`
 writes both from the final databases.
 
@@ -27,33 +27,37 @@ The specification is in [doc/plan.rst](doc/plan.rst) and
 ## Status
 
 The design is not signed off. RTL is frozen at commit 3561002, the last
-commit that changed rtl/; later RTL changes need a reason from a report, a
-review or a failing test, and the clusterer change for the lane's setup miss
-below has one.
+commit that changed rtl/ on main; later RTL changes need a reason from a
+report, a review or a failing test.
 
-The lane has gone from RTL to GDS at full size: synthesis, placement, scan
-stitching, clock trees with setup and hold repair, routing with no overflow
-and no DRC violation, an ECO stage for port buffers and shift-mode hold,
-fill, a GDS and the hand-off views (LEF, Liberty written one corner a
-session, netlist). Its full sign-off run in both modes and all corners
-passes 26 checks and fails two: slack (setup -49.3 ps at SS in the
-clusterer) and record (runs/hca_lane_signoff_1.rst). The record's row in
-runs/signoff.csv was then written by `signoff run --record` on the figure
-checks (build/signoff/lane-record), so only slack is left, and it stands in
-signoff/pending.
+Both levels have gone from RTL to GDS at full size, and `signoff run` has
+run on each in both modes (func, shift) at SS, TT and FF.
 
-The top has its clock trees and repairs (runs/top_cts_1.rst), and after a
-floorplan fix it is routed with no DRC violation and has a GDS built by
-`make top-gds` (runs/top_route_1.rst). The first routings stopped at four
-pins of packet-buffer bank 1 (DRT-0255): every pin of the two mirrored banks
-lay 0.024 um between M4 tracks (DRT-0418), and the floorplan now steps
-those banks down by 0.024 um. The routed top misses setup by 161.9 ps at SS
-and hold by 39.6 ps at FF on the stage's own extraction, with no repair
-after routing yet, and `signoff run` has not run on it beyond CI's early
-groups.
+The lane has synthesis, placement, scan stitching, clock trees with setup
+and hold repair, routing with no overflow and no DRC violation, an ECO
+stage for port buffers and shift-mode hold, fill, a GDS and the hand-off
+views (LEF, Liberty written one corner a session, netlist). Its full
+sign-off run passes 26 checks and fails slack (setup -49.3 ps at SS in the
+clusterer, runs/hca_lane_signoff_1.rst). A change of the clusterer's
+truncation logic that is proven equal to the frozen RTL waits on branch
+trunc-timing; a trial lane built from it closed those paths and left the
+window update's s5 to s6 label words as the worst (-65.4 ps after routing,
+stage extraction).
 
-The figures below come from the runs named in each row, on commits
-88af856 to d63335f for the layout and on the RTL of commit 3561002.
+The top is placed, has its clock trees and repairs, and is routed with no
+DRC violation. A repair stage on the routed database (flow/top/eco.tcl,
+eco_shift.tcl) follows, then fill and the GDS (`make top-gds`). Its first
+full sign-off run, on the layout of commit 5d12339, failed eight checks,
+and the layout was rebuilt from its power grid on with the fixes listed in
+runs/top_signoff_1.rst. The second run, on the rebuilt layout, is the
+standing one (section 3 of that record). Its drc check was not run in full:
+the deck checks 426 windows of the top at about 2.6 core-minutes each, and
+a partial run of 64 windows on the first layout found markers of rules
+that stock blocks do not break, all in the spine.
+
+The figures below come from the runs named in each row. The layout rows of
+the top come from the flow of commit 1a2534f and the lane of commit
+2fad1a1, on the RTL of commit 3561002.
 
 ## Targets and measured results
 
@@ -64,26 +68,27 @@ and the run that gave it.
 |---|---|---|---|
 | bench hits per cycle (backlog) | at least 1.0 | 1.0000 | signoff bench, runs/hca_lane_signoff_1.rst |
 | setup and hold, every mode and corner, lane | no violation | setup -49.3 ps func SS (199 endpoints), +201.7 TT, +308.5 FF; hold +5.0 ps or more everywhere; shift passes | runs/hca_lane_signoff_1.rst |
-| setup and hold, top | no violation | routed, stage extraction: setup -161.9 ps at SS, hold -39.6 ps at FF, no repair after routing; not signed off | runs/top_route_1.rst |
+| setup and hold, top | no violation | sign-off on the final layout: setup func SS -113.5 ps (177 endpoints), func TT and FF pass; hold passes in func mode at every corner; shift hold -219.7 ps at SS (106 endpoints, sclk skew between the cclk and txclk trees) | runs/top_signoff_1.rst |
 | lane cells | about 24,000 placed | 48,772 placed, 47,309 synthesized | runs/hca_lane_signoff_1.rst |
-| block cells | about 209,000 placed | about 424,600 standard cells (8 lanes and the top after the tree, fill aside) | `make check-vt-share-placed` on the lane's final and the top's tree database |
+| block cells | about 209,000 placed | 428,549 placed (8 x 48,772 in the lanes and 38,373 at the top, fill, decap and taps aside) | sign-off placed_cells, runs/hca_lane_signoff_1.rst and runs/top_signoff_1.rst |
 | synthesized cells, lane / top | 48,000 / 34,000 at most | 47,309 / 27,608 | runs/hca_lane_signoff_1.rst, runs/top_place_4.rst |
 | cclk flops behind a regional gate | at least 90% | 98.08% (50,014 of 50,993) | `make check-gated-share-placed` on the lane's final and the top's tree database |
 | SLVT share of cells | at most 32% | 2.30% | `make check-vt-share-placed`, same databases |
 | lane utilization | 52% routed | 47.57% routed (fill left out) | `scripts/utilization`, lane 6_final.odb |
 | top plain channels | 12 um at most | 10.368 um | `make check-utilization` |
 | partition outline | 3:2, long side on the link edge | 163.7 x 109.1 um | runs/hca_lane_signoff_1.rst |
-| cclk insertion delay | at most 595 ps | branch means 667 to 691 ps at SS (flow); latest sink 855.8 ps late with OCV by the own check on the same tree database and estimated wires | runs/top_cts_1.rst; `make check-clock-latency` on `make check-views` of the top's 4_2_cts_repair.odb and the lane's sign-off output |
-| cclk skew, block / partition | 100 ps / 80 ps | 262.9 ps / 98.7 to 132.9 ps by the own check on the tree database with estimated wires (common tree removed, OCV); final layout not measured | `make check-clock-latency`, as above |
-| regional gate latency from the port | at most 150 ps | 127.7 to 128.9 ps mean at SS (flow report); 150.7 to 152.2 ps late with OCV by the own check | runs/top_cts_1.rst, `make check-clock-latency` as above |
-| lclk and txclk insertion / skew | 350 ps / 80 ps | lclk0 to 7 162.3 to 165.5 ps, skew about 21.4 ps; txclk 159.5 ps, skew 17.5 ps (own check, tree database) | `make check-clock-latency` as above |
-| idle power | at most 15% of full load | 9.28% (12.89 of 138.94 mW standard-cell power at SS), on the top's tree database with estimated wires and the lane's sign-off output | `make check-idle-power` on `make check-views` output |
-| static IR drop per rail | 3% (1% lane, 2% top) | lane 0.28% (1.74 mV); top not measured | runs/hca_lane_signoff_1.rst |
+| cclk insertion delay | at most 595 ps | branch means 588.0 to 622.4 ps at SS in the flow (placement parasitics); latest sink 831.3 ps late with OCV by the own check on the final layout | runs/top_signoff_1.rst, doc/plan/top_floorplan.rst 5.6; `make check-clock-latency` on the top's sign-off output |
+| cclk skew, block / partition | 100 ps / 80 ps | 344.2 ps / 102.6 to 180.8 ps by the own check on the final layout (common tree removed, OCV) | `make check-clock-latency`, as above |
+| regional gate latency from the port | at most 150 ps | 65.0 to 66.1 ps mean at SS (flow report); 71.4 to 75.6 ps late with OCV by the own check on the final layout | runs/top_signoff_1.rst, `make check-clock-latency` as above |
+| lclk and txclk insertion / skew | 350 ps / 80 ps | lclk0 to 7 159.7 to 160.7 ps, skew 21.3 ps; txclk 163.6 ps, skew 23.2 ps (own check, final layout) | `make check-clock-latency` as above |
+| idle power | at most 15% of full load | 9.36% (13.05 of 139.45 mW standard-cell power at SS, 500 to 2000 ns), on the final layout and the lane's sign-off output | `make check-idle-power` on the top's sign-off output |
+| static IR drop per rail | 3% (1% lane, 2% top) | lane 0.28% (1.74 mV); top VDD 1.75% (11.05 mV), VSS 1.67% (10.51 mV), at the bumps | runs/hca_lane_signoff_1.rst, runs/top_signoff_1.rst |
+| every n-well tied to a tap | no untied well | 3,949 n-well regions of the top's GDS (lanes included), none untied; signoff lvs wells fails, see below | `make check-well-taps` |
 | mutants caught, all / control | 85% / 70% | top 28 of 30 / 18 of 20; lane 86.7% / 85.0% | CI, runs/hca_lane_signoff_1.rst |
 | scan shift through every chain | every chain shifts | lane chains 0 to 3 pass on the final lane (with its ECO buffers); top chains 32 to 35 pass on the placed top | `make check-scan-lane SCAN_LANE_DB=build/hca_lane/6_final.odb`, `scripts/scan_shift` |
 | no control output unknown after reset | none unknown | pass, 8,467 checked edges | `make check-xprop` |
 | coverage of lines and branches | 90% | top 100% of lines, 99.2% of branches; lane 100% and 99.3% | signoff coverage (CI), doc/verification.rst section 7 |
-| flat timing across the hierarchy | no violation | on the tree database with estimated wires: func SS setup -85.4 ps, hold -70.1 ps; func FF hold -44.3 ps; shift SS hold -440.9 ps; final layout not run | `make check-flat-timing-*` on `make check-views` output |
+| flat timing across the hierarchy | no violation | final layout: func SS setup -133.4 ps, hold -118.0 ps; func FF setup +165.5 ps, hold -86.5 ps; shift SS hold -248.7 ps; shift FF hold -161.3 ps | `make check-flat-timing-*` on both levels' sign-off outputs |
 
 The lane is about twice its planned size because the plan's structures need
 6,545 flip-flops and ASAP7 has no flop with an enable, so the die is
@@ -94,11 +99,20 @@ miss follows from it and from trunks that are not yet drawn as planned
 
 Open misses stand in signoff/pending. The flat checks (scripts/flat_timing.tcl,
 scripts/clock_latency.tcl and scripts/idle_power, `make check-flat`) read
-both levels' sign-off outputs. The top has none yet, so their figures above
-come from views of the top's clock-tree database with parasitics estimated
-from placement (`make check-views`) and the lane's sign-off output; they are
-not final. The top's IR drop has not been measured. `make check-failures`
-feeds the flat checks seven broken inputs, and each case failed as it should when it was run on the checks branch.
+both levels' sign-off outputs, here the top's second run and the lane's
+third. The function-mode FF run was stopped after its setup, hold and
+crossing-setup lines, before its crossing-hold line, to give the sign-off
+run its memory. `make check-failures` feeds the flat checks seven broken
+inputs and the well-tap check one, and each case failed as it should when
+it was run.
+
+The top's lvs check fails its wells item on the n-wells of the eight
+lanes: it counts each of the 198 n-well strips of every lane (1,584) as
+reaching no tap, while it traces the lanes only to their pins, and the
+lane's own run passes wells on the same GDS. This is listed as a tool
+limitation in signoff/pending, and scripts/well_taps.py stands in for it:
+it flattens every n-well of the merged GDS and finds each one touching a
+tap cell's n-well.
 
 CI (`make -j3 ci`) took 14 minutes 47 seconds on a clean clone of commit
 77a9ef9 with the machine otherwise idle, and 29 minutes on commit 2fad1a1
@@ -118,7 +132,7 @@ Verilator, Icarus Verilog, KLayout and Python 3 with pytest, which
 | `make ci` | model tests, case check, sign-off lock, design, bench, coverage and mutants at both levels, the lane's flow through global placement with its early sign-off, and the top's synthesis with its early sign-off |
 | `make cases` | regenerates the bench cases in tests/cases from model/gen_cases.py |
 | `make lane-place`, `make top-place` | synthesis and placement of each level |
-| `make lane-gds lane-views`, `make top-gds` | each level through its clock trees, routing, ECO (lane), fill and GDS, and the lane's hand-off views |
+| `make lane-gds lane-views`, `make top-gds` | each level through its clock trees, routing, repair on the routed database, fill and GDS, and the lane's hand-off views |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the project's own checks |
-| `make checks` | the project's own checks: four-state simulation, gated-flop and SLVT shares, utilization and channels |
+| `make checks` | the project's own checks: four-state simulation, gated-flop and SLVT shares, utilization and channels, flat timing, clock latency, idle power and well taps |
 | `make pictures` | the layout pictures in doc/pictures |
