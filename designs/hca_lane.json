@@ -71,6 +71,7 @@
       "rtl/top/hca_packet_builder.v",
       "rtl/top/hca_packet_reader.v",
       "rtl/top/hca_region_ctrl.v",
+      "rtl/top/hca_region_enable.v",
       "rtl/top/hca_skid_buffer.v",
       "rtl/top/hca_trunc_flags.v",
       "rtl/top/hca_tx_output.v",

@@ -11,6 +11,15 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------
+# Tie cells
+# ------------------------------------------------------------------------
+# Synthesis leaves one tie cell for each constant, and one of them held
+# 225 inputs of a merge node. Each load gets a tie of its own beside it.
+foreach tie_port [get_lib_pins {*/TIELOx1_ASAP7_75t_L/L */TIEHIx1_ASAP7_75t_L/H}] {
+  repair_tie_fanout -separation 1.0 $tie_port
+}
+
+# ------------------------------------------------------------------------
 # Electrical repair
 # ------------------------------------------------------------------------
 # Long spine nets get a repeater at least every 150 um, which leaves timing

@@ -242,10 +242,31 @@ foreach gate $gates {
   set x [place_on_row $gate $x $y]
   foreach cell [get_fanin -to [get_pins [$gate getName]/ENA] -flat -only_cells] {
     set inst [sta::sta_to_db_inst $cell]
-    if {$inst eq "NULL" || $inst eq $gate} continue
+    if {$inst eq "NULL" || $inst eq $gate || [string match u_region/u_far_enable* [$inst getName]]} continue
     set x [place_on_row $inst $x $y]
   }
   incr index
+}
+
+# The enable registers of lanes 2, 3, 6 and 7 stand midway between their
+# gate and the lane's region_req pin. From the gate cluster, region_req
+# of lanes 3 and 7 crosses about 590 um of spine, more than its cycle
+# allows, while from midway it crosses about half in its cycle and the
+# enable the other half in the hop to the gate.
+foreach inst [$block getInsts] {
+  if {![regexp {^u_region/u_far_enable([0-7])/} [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+  regexp {^u_region/u_far_enable([0-7])/} [$inst getName] -> lane
+  set lane_inst [$block findInst u_lane$lane]
+  set gate "NULL"
+  foreach iterm [[[$lane_inst findITerm cclk] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
+  }
+  lassign [[$lane_inst findITerm region_req] getAvgXY] found pin_x pin_y
+  lassign [$gate getLocation] gate_x gate_y
+  set x [expr {($pin_x + $gate_x) / 2.0 / $dbu}]
+  set y [expr {$lane < 4 ? $spine_high - 2 * $row_height : $spine_low + $row_height}]
+  set x [place_on_row $inst $x $y]
+  utl::info FLW 205 [format "%s at %.1f %.1f um" [$inst getName] $x $y]
 }
 
 # Scan multiplexers of the lane clocks sit beside each lane's lclk pin.

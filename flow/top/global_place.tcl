@@ -21,6 +21,7 @@ set south 0
 set north [[$block getDieArea] yMax]
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
+  if {[string match u_region/u_far_enable* [$inst getName]]} continue
   if {[string match u_region/* [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
     set west [expr {max($west, [$box xMax])}]
   }
@@ -53,7 +54,8 @@ odb::dbBox_create $region [expr {$west + round(0.5 * $dbu)}] [expr {$south + 2 *
   [expr {$west + round(4.5 * $dbu)}] [expr {$north - 2 * $dbu}]
 set group [odb::dbGroup_create $region region_logic]
 foreach inst [$block getInsts] {
-  if {[string match u_region/* [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} {
+  if {[string match u_region/* [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"
+      && ![string match u_region/u_far_enable* [$inst getName]]} {
     $group addInst $inst
   }
 }

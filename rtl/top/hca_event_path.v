@@ -60,6 +60,7 @@ module hca_event_path (
     wire       finish;
     wire       flag_at_cursor;
     wire       flags_pending;
+    wire       flags_request;
 
     hca_trunc_flags u_flags (
         .clk            (clk),
@@ -69,7 +70,8 @@ module hca_event_path (
         .cursor         (cursor),
         .finish         (finish),
         .flag_at_cursor (flag_at_cursor),
-        .pending        (flags_pending)
+        .pending        (flags_pending),
+        .clock_request  (flags_request)
     );
 
     // ------------------------------------------------------------------
@@ -244,6 +246,6 @@ module hca_event_path (
         .out_ready    (out_ready)
     );
 
-    assign busy = head_valid | builder_busy | flags_pending | reader_busy | fifo_busy;
+    assign busy = head_valid | builder_busy | flags_request | reader_busy | fifo_busy;
 
 endmodule

@@ -39,48 +39,95 @@ module hca_region_ctrl (
     // Enable registers
     // ----------------------------------------------------------------------
 
-    // The merge enable covers every lane enable of the same cycle, and the
-    // buffer enable covers the merge enable, so both sides of every record
-    // handshake are clocked at the same edges.
     wire [7:0] lane_next = region_req | lane_access | {8{hold_open}};
 
-    // The requests of lanes 2, 3, 6 and 7 cross most of the spine and come
-    // last, so they meet the merge and buffer enables in the final gate. The
-    // other terms, the reset to 1 included, are gathered ahead of it, and
-    // the keep stops synthesis from folding the far requests back into one
-    // balanced tree with them.
-    (* keep *) wire far_request  = region_req[2] | region_req[3] | region_req[6] | region_req[7];
-    (* keep *) wire merge_local  = ~rst_n | region_req[0] | region_req[1] | region_req[4] | region_req[5]
-                                 | (|lane_access) | hold_open | merge_busy;
-    (* keep *) wire buffer_local = merge_local | event_busy | reply_pending;
-
-    reg [7:0] lane_enable;
-    reg       merge_enable;
-    reg       buffer_enable;
+    reg  [3:0] near_enable;
+    wire [7:0] lane_enable;
 
     always @(posedge clk) begin
         if (!rst_n)
-            lane_enable <= 8'hff;
+            near_enable <= 4'hf;
         else
-            lane_enable <= lane_next;
+            near_enable <= {lane_next[5], lane_next[4], lane_next[1], lane_next[0]};
     end
+
+    // The enable registers of lanes 2, 3, 6 and 7 are separate instances so
+    // that placement can stand them midway along the spine. A region_req
+    // from lane 3 or 7 crosses about 590 um to reach this block, which does
+    // not fit in one cycle (-41.2 ps at SS), and a register stage would make
+    // the wake six cycles.
+    hca_region_enable u_far_enable2 (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .hold_open   (hold_open),
+        .region_req  (region_req[2]),
+        .lane_access (lane_access[2]),
+        .enable      (lane_enable[2])
+    );
+
+    hca_region_enable u_far_enable3 (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .hold_open   (hold_open),
+        .region_req  (region_req[3]),
+        .lane_access (lane_access[3]),
+        .enable      (lane_enable[3])
+    );
+
+    hca_region_enable u_far_enable6 (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .hold_open   (hold_open),
+        .region_req  (region_req[6]),
+        .lane_access (lane_access[6]),
+        .enable      (lane_enable[6])
+    );
+
+    hca_region_enable u_far_enable7 (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .hold_open   (hold_open),
+        .region_req  (region_req[7]),
+        .lane_access (lane_access[7]),
+        .enable      (lane_enable[7])
+    );
+
+    assign lane_enable[0] = near_enable[0];
+    assign lane_enable[1] = near_enable[1];
+    assign lane_enable[4] = near_enable[2];
+    assign lane_enable[5] = near_enable[3];
+
+    // The far requests no longer reach the merge and buffer registers.
+    // Those gates take the far enables through an OR in the hop instead.
+    // The OR cannot glitch the gated clock, because the enable registers
+    // launch about 500 ps after the gate's clock rises, while its latch is
+    // open and its output low, and the OR settles before the next rise.
+    reg merge_enable;
+    reg buffer_enable;
+
+    (* keep *) wire merge_local  = ~rst_n | region_req[0] | region_req[1] | region_req[4] | region_req[5]
+                                 | (|lane_access) | hold_open | merge_busy;
+    (* keep *) wire buffer_local = merge_local | reply_pending;
 
     always @(posedge clk) begin
-        merge_enable  <= far_request | merge_local;
-        buffer_enable <= far_request | buffer_local;
+        merge_enable  <= merge_local;
+        buffer_enable <= buffer_local | event_busy;
     end
 
-    // The gate passes the next edge exactly when its enable register is set,
-    // so the command unit hands a reply over only while this is high.
-    assign buffer_open = buffer_enable;
+    wire far_enable  = lane_enable[2] | lane_enable[3] | lane_enable[6] | lane_enable[7];
+    wire merge_gate  = merge_enable | far_enable;
+    wire buffer_gate = buffer_enable | far_enable;
+
+    // The gate passes the next edge exactly when its enable is set, so the
+    // command unit hands a reply over only while this is high.
+    assign buffer_open = buffer_gate;
 
     // ----------------------------------------------------------------------
     // Clock gates
     // ----------------------------------------------------------------------
 
-    // Each enable register drives its gate with no logic between them. The
-    // gates sit beside the root and see the clock about 430 ps before the
-    // register does, which leaves about 367 ps for this hop.
+    // The gates sit beside the root and see the clock about 500 ps before
+    // the enable registers do, which leaves about 250 ps for this hop.
     genvar lane;
     generate
         for (lane = 0; lane < 8; lane = lane + 1) begin : g_lane
@@ -95,14 +142,14 @@ module hca_region_ctrl (
 
     hca_clock_gate u_gate_merge (
         .clk         (clk),
-        .enable      (merge_enable),
+        .enable      (merge_gate),
         .test_enable (scan_en),
         .gated_clk   (merge_clk)
     );
 
     hca_clock_gate u_gate_buffer (
         .clk         (clk),
-        .enable      (buffer_enable),
+        .enable      (buffer_gate),
         .test_enable (scan_en),
         .gated_clk   (buffer_clk)
     );
@@ -128,11 +175,21 @@ module hca_region_ctrl (
         end
     endgenerate
 
+    // The first two check the gates' own enables. The last two check that
+    // the registers cover each other without help from the far enables.
     merge_covers_lanes : assert property (
-        @(posedge clk) !checks_armed || !rst_n || !(|lane_enable) || merge_enable
+        @(posedge clk) !checks_armed || !rst_n || !(|lane_enable) || merge_gate
     );
 
     buffer_covers_merge : assert property (
+        @(posedge clk) !checks_armed || !rst_n || !merge_gate || buffer_gate
+    );
+
+    near_lanes_in_merge : assert property (
+        @(posedge clk) !checks_armed || !rst_n || !(|near_enable) || merge_enable
+    );
+
+    merge_in_buffer : assert property (
         @(posedge clk) !checks_armed || !rst_n || !merge_enable || buffer_enable
     );
 

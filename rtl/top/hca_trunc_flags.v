@@ -10,7 +10,8 @@ module hca_trunc_flags (
     input  wire [7:0]  cursor,
     input  wire        finish,
     output wire        flag_at_cursor,
-    output wire        pending
+    output wire        pending,
+    output wire        clock_request
 );
 
     // ------------------------------------------------------------------
@@ -35,8 +36,6 @@ module hca_trunc_flags (
     // Report decode
     // ------------------------------------------------------------------
 
-    // A report for a tag that the cursor has passed is dropped, so it
-    // cannot mark the event that reuses the tag 256 bunches later.
     wire [127:0] report_high;
     wire [127:0] report_low;
 
@@ -44,11 +43,39 @@ module hca_trunc_flags (
     genvar value;
     generate
         for (port = 0; port < 8; port = port + 1) begin : g_port
-            wire [7:0] offset = report_tag[8*port +: 8] - cursor;
-            wire       live   = report_valid[port] & ~offset[7];
             for (value = 0; value < 16; value = value + 1) begin : g_value
-                assign report_high[16*port + value] = live & (report_tag[8*port+4 +: 4] == value);
+                assign report_high[16*port + value] = report_valid[port] & (report_tag[8*port+4 +: 4] == value);
                 assign report_low[16*port + value]  = report_tag[8*port +: 4] == value;
+            end
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------
+    // Live window
+    // ------------------------------------------------------------------
+
+    // A report for a tag that the cursor has passed is dropped, so it
+    // cannot mark the event that reuses the tag 256 bunches later. The
+    // window of live tags is decoded once from the cursor and applied per
+    // tag, so no subtraction lies between report_tag and the flags
+    // (-56.8 ps at SS with one subtraction a port).
+    wire [127:0] at_or_above;
+    wire [255:0] live;
+
+    genvar low;
+    generate
+        for (low = 0; low < 128; low = low + 1) begin : g_above
+            assign at_or_above[low] = low >= cursor[6:0];
+        end
+    endgenerate
+
+    genvar slot;
+    generate
+        for (slot = 0; slot < 256; slot = slot + 1) begin : g_live
+            if (slot < 128) begin : g_lower
+                assign live[slot] = cursor[7] ? ~at_or_above[slot] : at_or_above[slot];
+            end else begin : g_upper
+                assign live[slot] = cursor[7] ? at_or_above[slot - 128] : ~at_or_above[slot - 128];
             end
         end
     endgenerate
@@ -96,7 +123,7 @@ module hca_trunc_flags (
             for (port = 0; port < 8; port = port + 1) begin : g_hit
                 assign hits[port] = report_high[16*port + tag/16] & report_low[16*port + tag%16];
             end
-            assign flag_set[tag]   = |hits;
+            assign flag_set[tag]   = live[tag] & |hits;
             assign flag_clear[tag] = cursor_high[tag/16] & cursor_low[tag%16];
         end
     endgenerate
@@ -110,5 +137,41 @@ module hca_trunc_flags (
 
     assign flag_at_cursor = flags[cursor];
     assign pending        = |flags | |report_valid;
+
+    // ------------------------------------------------------------------
+    // Clock request
+    // ------------------------------------------------------------------
+
+    // The OR of all 256 flags is registered before it crosses the spine
+    // to the buffer's enable register (-113.5 ps at SS). A flag is set
+    // only from a report held in report_valid one edge earlier, so the
+    // register and the live reports cover every pending flag in the same
+    // cycle, and the request ends one cycle after the last flag.
+    reg pending_last;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            pending_last <= 1'b0;
+        else
+            pending_last <= pending;
+    end
+
+    assign clock_request = pending_last | |report_valid;
+
+    // ------------------------------------------------------------------
+    // Assertions
+    // ------------------------------------------------------------------
+
+    // Flags change only on this clock's edges, so checking here covers
+    // every cycle in which the buffer gate could close on a pending flag.
+    reg checks_armed = 1'b0;
+
+    always @(posedge clk)
+        if (!rst_n)
+            checks_armed <= 1'b1;
+
+    request_covers_flags : assert property (
+        @(posedge clk) !checks_armed || !rst_n || !pending || clock_request
+    );
 
 endmodule
