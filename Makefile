@@ -46,7 +46,7 @@ bench:
 # Run as make -j3 ci: the two sign-off runs and the flow go side by side.
 CI_LANE_DB   = build/hca_lane/3_1_global_place.odb
 
-ci: model-test cases-check ci-top-signoff ci-lane-signoff ci-flow
+ci: model-test cases-check check-proofs ci-top-signoff ci-lane-signoff ci-flow
 
 ci-top-signoff:
 	signoff run signoff/crevasse_hca.toml --only lock,design,bench,coverage,mutants -j 5 --out build/signoff/ci-top

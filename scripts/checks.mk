@@ -14,9 +14,10 @@ PYTHON_EXE         ?= python3
 
 .PHONY: checks check-xprop check-gated-share check-vt-share check-utilization \
 	check-gated-share-placed check-vt-share-placed check-flat check-flat-timing \
-	check-clock-latency check-idle-power check-views check-well-taps check-failures
+	check-clock-latency check-idle-power check-views check-well-taps check-failures \
+	check-proofs
 
-checks: check-xprop check-gated-share check-vt-share check-gated-share-placed \
+checks: check-proofs check-xprop check-gated-share check-vt-share check-gated-share-placed \
 	check-vt-share-placed check-utilization check-flat check-well-taps
 
 # --------------------------------------------------------------------------
@@ -24,6 +25,23 @@ checks: check-xprop check-gated-share check-vt-share check-gated-share-placed \
 # --------------------------------------------------------------------------
 check-xprop:
 	scripts/xprop_sim --out $(CHECK_BUILD)/xprop
+
+# The flags' clock request is proved by k-induction, and a copy whose
+# request drops the live reports must fail the same proof.
+PROOF_DIR = $(CHECK_BUILD)/proofs
+
+check-proofs:
+	rm -rf $(PROOF_DIR) && mkdir -p $(PROOF_DIR)/good $(PROOF_DIR)/broken
+	cp tests/proofs/flags_request.sby tests/proofs/flags_request.sv rtl/top/hca_trunc_flags.v $(PROOF_DIR)/good/
+	cp tests/proofs/flags_request.sby tests/proofs/flags_request.sv $(PROOF_DIR)/broken/
+	sed 's/assign clock_request = pending_last | |report_valid;/assign clock_request = pending_last;/' \
+		rtl/top/hca_trunc_flags.v > $(PROOF_DIR)/broken/hca_trunc_flags.v
+	! cmp -s rtl/top/hca_trunc_flags.v $(PROOF_DIR)/broken/hca_trunc_flags.v
+	cd $(PROOF_DIR)/good && sby -f flags_request.sby > sby.log 2>&1; status=$$?; tail -1 sby.log; \
+		[ $$status -eq 0 ] && grep -q 'DONE (PASS' sby.log
+	cd $(PROOF_DIR)/broken && sby -f flags_request.sby > sby.log 2>&1; tail -1 sby.log; \
+		grep -q 'DONE (FAIL' sby.log
+	@echo "check-proofs PASS: flags request proved, broken copy refuted"
 
 # --------------------------------------------------------------------------
 # Synthesized netlists
