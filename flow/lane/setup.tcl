@@ -16,7 +16,8 @@ source $project_root/flow/common/platform.tcl
 # Floorplan
 # ------------------------------------------------------------------------
 set target_utilization  0.52
-set routed_growth       0.16
+set routed_growth       0.06
+set die_area_limit      16500
 set aspect_ratio        1.5
 set core_margin_x       0.432
 set core_margin_y       1.080
