@@ -152,3 +152,57 @@ T13    Abort completion leaves the pad word and    minor     the pad is sent, an
        an offered header open                                never withdrawn
 T14    RATE counts words taken, not hits kept      minor     the backlog run also reads LOST_HITS        backlog
 =====  ==========================================  ========  ==========================================  ==============================
+
+4 Review of the clock plan at the built geometry
+================================================
+
+The lane and the die came out about twice their planned size, so the clock
+plan was changed at the built geometry. Each lane's cclk_aon pin gets a twin
+of its gated trunk, the top's always-on registers get a trunk of their own,
+and the insertion budget is set for trunks of about 600 um. The changed
+clock plan was read once more, for its budgets in both modes at SS with OCV
+and for hold at FF, and the cases below were found. C2 and C4 are fixed in
+the constraints, the RTL and the flow, but no routed layout has been built
+with those fixes yet. C1, C3, C5 and C6 stay open while the trunks and the
+delivery of sclk are built. Figures quoted from the routed top were measured
+before any of these fixes.
+
+=====  ==========================================  ========  ==========================================  ==============================
+id     failing case                                severity  fix or reason                               covered by
+=====  ==========================================  ========  ==========================================  ==============================
+C1     In shift mode sclk reaches the lclk and     serious   sclk is carried to the lclk and txclk       shift hold in sign-off and in
+       txclk multiplexers on data repeaters, so              multiplexers on clock wire laid like the    flat timing at SS and FF, scan
+       lclk leaves arrive near 265 ps and txclk              cclk trunks and arrives at the cclk leaf    shift simulation of all 36
+       leaves near 864 ps against about 575 ps               latency less the insertion of the tree it   chains on the final top; open:
+       for cclk. FIFO pointers into the                      drives; the remainder is budgeted as        routed top -219.7 ps at SS,
+       synchronizers miss hold by about 240 to               shift-mode hold at FF                       flat -248.7 ps
+       265 ps at SS                                                                                      (runs/top_signoff_1.rst)
+C2     A lane's cclk and cclk_aon pins share only  serious   source latency of -60 / +60 ps on the       the lane's sign-off run and
+       the root, but the lane timed them as one              cclk_aon pin (50 ps when sign-off times     flat timing at SS and FF;
+       clock. OCV of 50 ps (SS) or 36 ps (FF) and            FF) in the lane's function constraints,     fixed in the constraints, not
+       10 ps between the pins turn a path                    left out of its timing views (section 8.6   yet run on a routed lane
+       repaired to +5 ps of hold at FF into about            of the plan)
+       -41 ps
+C3     With the built lane tree (224 ps with its   serious   budget 75 + 265 + 225 = 565 ps, with the    the insertion check on the
+       late derate) the insertion is 75.6 + 300 +            trunk at 0.45 ps/um or less (BUFx12f every  routed, extracted top with the
+       224 = 600 ps against 595 ps, before the               150 um on M6)                               lanes; open, trunks being
+       lane's routed wires                                                                               built: 831.3 ps late with OCV
+                                                                                                         on the routed top
+C4     region_req of lanes 3 and 7 crosses 588 um  serious   enable registers of lanes 2, 3, 6 and 7     setup at SS on region_req and
+       of spine in its cycle and misses by                   placed midway along the spine               the enables, the bench's
+       41.2 ps, a register would make the wake               (u_region/u_far_enableN), and the merge     five-cycle wake assertion;
+       six cycles, and the enable hop is about               and buffer gates take them through an OR    fixed in the RTL and the flow,
+       250 ps rather than 367 ps                             in the hop; the flags' request is           not yet run on a routed layout
+                                                             registered and their live window decoded
+                                                             once
+C5     The top's always-on registers beside the    serious   those registers are fed by a trunk built    port_skew in sign-off at TT
+       root have no branch that tracks the                   like a lane trunk in length, layers and     and FF, hold at FF in flat
+       trunks. A chain of 575 ps of cells shrinks            repeaters, routed out and back along a      timing; open, trunks being
+       to about 340 ps at FF and a lane branch to            spare corridor, with a local tree of about  built: port_skew 63.3 ps at FF
+       about 395 ps, 55 ps apart against the                 200 ps at its end                           on the routed top against
+       44.6 ps port-skew item                                                                            44.6 ps
+C6     A twin trunk cannot share its gated         minor     the twin takes the next corridor, 0.64 um   the floorplan check of the
+       trunk's 0.32 um corridor                              away, with a riser of its own (15 M6        corridors and the routed
+                                                             corridors over the north row, 18 risers)    trunks; open, trunks being
+                                                                                                         built
+=====  ==========================================  ========  ==========================================  ==============================

@@ -26,15 +26,27 @@ bunch counter reached it, so a quiet or disabled lane never holds up the
 others.
 
 The block is built in ASAP7 at a 1.12 GHz core clock. The lane partition is
-hardened once and placed eight times.
+hardened once and placed eight times. The levels are listed below with their
+measured sizes. Trial synthesis with every unit at full size and
+MASK_ENTRIES at 16, the bottom of its range, gave about twice the cells of
+the first estimate, because the clusterer's occupancy bitmaps, alias table
+and entry tags are flops and ASAP7 has no flop with an enable. Nothing is
+padded or cut to approach the first estimate.
 
-=============  ============  =========  =============================================
-level          module        instances  planned content
-=============  ============  =========  =============================================
-top            crevasse_hca  1          17,000 cells, 4 fakeram_256x128
-lane           hca_lane      8          24,000 cells, 2 fakeram_256x64,
+=============  ============  =========  =====================================  ==============
+level          module        instances  measured content                       first estimate
+=============  ============  =========  =====================================  ==============
+top            crevasse_hca  1          27,600 synthesized cells (38,400       17,000 cells
+                                        placed), 4 fakeram_256x128
+lane           hca_lane      8          47,300 synthesized cells (48,800       24,000 cells
+                                        placed), 2 fakeram_256x64,
                                         1 fakeregfile_128x64
-=============  ============  =========  =============================================
+=============  ============  =========  =====================================  ==============
+
+The sign-off limits hold the cells of each level at twice its measured
+synthesized size (95,000 in the lane, 56,000 at the top) and set a goal on
+die area of 16,500 um2 for the lane and 196,000 um2 for the top. The sizes
+are derived in sections 5.1 and 8.1.
 
 2 Clocks and modes
 ==================
@@ -121,34 +133,66 @@ delay cells, so that they track at every corner.
 
 Every cclk flop and SRAM, the always-on ones beside the root included, is
 balanced to the same insertion delay. The budget at SS with OCV is shown
-below.
+below, first for the planned outline and then for the built geometry, in
+which the farthest lane pin is about 600 um of trunk from the gates.
 
-===============================================  ========  ========
-segment                                          budget    limit
-===============================================  ========  ========
-port to gate clock pin                           110 ps    150 ps
-gate to lane pin (trunk, up to 485 um)           210 ps
-lane pin to flop or SRAM                         220 ps
-total                                            540 ps    595 ps
-===============================================  ========  ========
+===============================================  ========  ==============  ========
+segment                                          planned   built geometry  limit
+===============================================  ========  ==============  ========
+port to gate clock pin                           110 ps    75 ps           150 ps
+gate to lane pin (trunk)                         210 ps    265 ps
+lane pin to flop or SRAM                         220 ps    225 ps
+total                                            540 ps    565 ps          595 ps
+===============================================  ========  ==============  ========
+
+At the built geometry the trunk must cost at most 0.45 ps/um (about a
+BUFx12f every 150 um on M6), and the lane's part is its built tree with the
+late derate. These figures are judged on routed, extracted wires, because
+placement estimates read the routed clock wires low.
+
+Each lane's cclk_aon pin is then fed by a twin of its gated trunk, with the same length, layers and repeater positions, starting
+beside the gate cluster. The twin runs in the adjacent corridor, 0.64 um
+away, with a riser of its own, so the north row needs 15 M6 corridors and
+the risers number 18. The two pins of a lane then arrive within 10 ps of
+each other at every corner. The top's always-on registers beside the root
+get a trunk of the same length, layers and repeaters, out and back on a
+spare corridor, ending in a local tree of about 200 ps, so that their
+branch has the lanes' mix of wire and cells and tracks them at FF. In scan
+shift, sclk reaches the lclk and txclk multiplexers on clock wire that
+tracks the cclk trunks, timed to arrive at the cclk leaf latency less that
+tree's own insertion (about 415 ps at SS), and the skew left between the
+domains is a shift-mode hold figure at FF. None of these trunks is built
+yet (section 5.6).
 
 Skew is budgeted as 30 ps inside a lane tree, 15 ps between region pins and
 about 45 ps of OCV on the 430 ps that are not shared below the root, which
-keeps it under 100 ps across the block. Skew inside a partition is measured in
-context, between every pair of the lane's registers and memories, and so
-includes the pair of the lane's always-on and regional branches, which split
-at the root. That pair is budgeted at 20 ps of tree, 10 ps between the two
-pins and 43 ps of OCV, 73 ps against the 80 ps limit. lclk and
-txclk each have their own short tree from the port, with insertion under
-350 ps and skew under 80 ps.
+keeps it under 100 ps across the block. At the built geometry the unshared
+part is about 500 ps at SS and 360 ps at FF, so OCV alone takes about 50 ps
+and 36 ps. Skew inside a partition is measured in context, between every
+pair of the lane's registers and memories, and so includes the pair of the
+lane's always-on and regional branches, which split at the root. That pair
+is budgeted at 20 ps of lane tree, 10 ps between the two pins and 50 ps of
+OCV, the whole 80 ps limit. The lane's own constraints carry the offset and
+OCV between its two pins (section 8.6), so that the lane's repair and
+sign-off cover the paths between its two cclk trees. lclk and txclk each
+have their own short tree from the port, with insertion under 350 ps and
+skew under 80 ps.
 
-The region control registers are clocked at leaf latency and their gates
-about 430 ps earlier, so the hop from register to gate has about
-893 - 1.05 x 430 - 69 - 27 = 345 ps with the late derate on the early branch. The wake takes the first synchronizer edge, the
-second, the region control register and the gate's next edge, which is three
-cycles after the first capture. The first capture comes at most one cycle
-after the FIFO goes non-empty, or two when the first stage resolves late, so
-the region opens within five cycles.
+The region control's enable registers are clocked at leaf latency and the
+gates about 500 ps earlier. The hop from an enable register to its gate
+therefore has about 893 - 500 - 70 - 47 - 27 = 250 ps, where 70 and 47 ps
+cover the register's clock-to-output, the derates and the gate's setup, and
+27 ps is the setup uncertainty. A lane's region_req must reach its enable
+register in one cycle. For lanes 3 and 7 that is about 590 um of spine,
+which does not fit, so the enable registers of lanes 2, 3, 6 and 7 stand
+about midway along the spine (section 5.3). region_req then crosses about
+290 um in its cycle and the enable about 300 um in the hop.
+
+The wake takes the first synchronizer edge, the second, the enable register
+and the gate's next edge, which is three cycles after the first capture.
+The first capture comes at most one cycle after the FIFO goes non-empty, or
+two when the first stage resolves late, so the region opens within five
+cycles. No cycle is left for another register on the way.
 
 Port budgets are referenced to the mean cclk arrival at the block's port
 registers, as the sign-off tool defines them. Chip integration must clock the

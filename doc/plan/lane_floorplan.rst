@@ -11,66 +11,76 @@ spine edge is its south edge. Lanes 4 to 7 are the same block placed MX, so
 the link edge always lies on the die edge and the spine edge faces the
 spine.
 
-The core is sized from the synthesized netlist, not from the planned cell
-count. The routed cell area is taken as the scan netlist's area plus 16%,
-the growth from the scan netlist to routing, until a routed lane gives its
-own figure. Utilization counts the memories with the cells and is 52% of the
-core once routed. The height is rounded up to whole row pairs, so that the
-rails at the top and bottom edges are both VSS and the MX copy stays on the
-row grid, and the width then keeps the die at 3:2. The margin between die
-and core holds the pins clear of the M5 straps.
+The core is sized from the scan netlist, not from the planned cell count.
+The routed cell area is taken as the scan netlist's cell area plus 6%, the
+growth measured on the lane of the sign-off runs (6,224.1 um2 in the scan
+netlist, 6,598.0 um2 of cells and taps once routed). The memories are
+added, and the sum fills 52% of the core. The die is 3:2 and the core sits
+inside fixed margins mx and my, so the die height h solves
+(1.5 h - 2 mx)(h - 2 my) = core area. The core height is then rounded up to whole row pairs, so that the rails at
+the top and bottom edges are both VSS and the MX copy stays on the row grid,
+and the core width keeps the die at 3:2 on the 0.432 um site and track
+grid. The margins hold the pins clear of the M5 straps. The floorplan stops
+with an error when the die exceeds 16,500 um2, the outline goal in the
+lane's sign-off limits.
 
-The sizes derived from the synthesis with MASK_ENTRIES = 16 are shown below,
-beside the plan's estimate.
+The derivation for the current netlist (MASK_ENTRIES = 16) is shown below,
+beside the first estimate of the plan.
 
-===========================================  ==============  ==============
-item                                         plan estimate   netlist
-===========================================  ==============  ==============
-cells, synthesized                           24,000          47,312
-standard cell area, synthesized                              5,747 um2
-scan swap (6,545 flops to SDFHx1)                            +477 um2
-routed cell area (scan netlist x 1.16)       3,620 um2       7,220 um2
-memories (2 x 702.2 + 280.9)                 1,685 um2       1,685 um2
-core area at 52%                             10,200 um2      17,126 um2
-core (width x height)                        124 x 83 um     162.864 x 106.920 um
-die-to-core margin (east/west, north/south)                  0.432 um, 1.080 um
-die (width x height)                                         163.728 x 109.080 um
-rows (0.270 um)                                              396
-===========================================  ==============  ==============
+=============================================  ==============  ======================
+item                                           first estimate  current netlist
+=============================================  ==============  ======================
+cells, synthesized                             24,000          47,312
+standard cell area, synthesized                                5,747.0 um2
+scan swap (6,545 flops to SDFHx1)                              +477.1 um2
+scan netlist cell area                                         6,224.1 um2
+routed growth                                  16%             6%
+routed cell area                               3,620 um2       6,597.5 um2
+memories (2 x 702.2 + 280.9)                   1,685 um2       1,685.4 um2
+core area at 52%                               10,200 um2      15,928.8 um2
+die height from the 3:2 equation                               104.42 um
+core height (190 row pairs of 0.540 um)        83 um           102.600 um
+core width                                     124 um          156.384 um
+die-to-core margin (east/west, north/south)                    0.432 um, 1.080 um
+die (width x height)                                           157.248 x 104.760 um
+die area (goal 16,500 um2 at most)                             16,473 um2
+=============================================  ==============  ======================
 
-Note that the measured lane is 1.71 times the planned core area. At a pitch
-of 163.7 um plus a 10 um channel, four lanes need 684.9 um of die width
-against the planned 600 um, so the top floorplan and the cell budget of the
-plan do not hold for this RTL (section 8.8).
+The first outline of this netlist was sized with 16% growth and came out at
+163.728 x 109.080 um. The lane's sign-off runs were made on that outline
+(runs/hca_lane_signoff_1.rst), and it routed to 6,542.3 um2 of cells and 55.7 um2
+of taps, and the 6% growth above is taken from it. The tree, chain and
+placement figures of sections 8.6 to 8.8 were measured on that outline, and
+a lane on the new outline has not been routed yet.
 
 8.2 Memories
 ------------
 
-Every memory has its pins on one short side (M4, west side in R0), so each
-memory stands flush with a side edge of the core and is oriented with its
-pins toward the logic. The label memories take the two link-side corners,
-one on each side of the link FIFO, where the decoder and the clusterer sit
-between them. The cluster table stands in the spine-side corner under the
-east label memory, next to the output stage that reads the closed clusters.
+The memories stand flush with the core's edges, each oriented with its pins
+toward the logic. Every memory has its pins on one short side (M4, the west
+side in R0). The two label memories take the top corners on the link edge,
+one on each side of the link pins, with the decoder and the clusterer
+between them. The west one is placed MY, so that both face the logic. The
+cluster table stands in the east corner of the spine edge, below the east
+label memory and next to the output stage that reads the closed clusters.
 Each origin is moved inward onto the M4 track grid (0.048 um) and the site
 grid (0.054 um), so each memory lies within one grid step of its edges.
 
 If the core is shorter than a label memory, the table and two halos
-(79.6 um), the table moves onto the spine edge, just west of the east
+(79.6 um), the table moves along the spine edge to just west of the east
 memory's column. The memories are found by their masters, and the label
-memory with the lower instance name goes west.
-
-The placement of the current netlist is shown below.
+memory with the lower instance name goes west. The floorplan of the current
+netlist on the outline of section 8.1 places them as shown below.
 
 =========================================  ==================  ======  =========================
 instance                                   master              orient  lower left, upper right
 =========================================  ==================  ======  =========================
-u_clusterer/u_labels/u_bank0/u_macro       fakeram_256x64      MY      (0.432, 66.000),
-                                                                       (17.152, 108.000)
-u_clusterer/u_labels/u_bank1/u_macro       fakeram_256x64      R0      (146.556, 66.000),
-                                                                       (163.276, 108.000)
-u_clusterer/u_table/u_macro                fakeregfile_128x64  R0      (154.926, 1.104),
-                                                                       (163.286, 34.704)
+u_clusterer/u_labels/u_bank0/u_macro       fakeram_256x64      MY      (0.432, 61.680),
+                                                                       (17.152, 103.680)
+u_clusterer/u_labels/u_bank1/u_macro       fakeram_256x64      R0      (140.076, 61.680),
+                                                                       (156.796, 103.680)
+u_clusterer/u_table/u_macro                fakeregfile_128x64  R0      (148.446, 1.104),
+                                                                       (156.806, 34.704)
 =========================================  ==================  ======  =========================
 
 Rows are cut 2 um around every memory. The pin side of each memory faces
@@ -80,9 +90,10 @@ need (about five an input at 50 ps each).
 8.3 Pins
 --------
 
-Pins stand on M5 in the die margin, with at least
-0.288 um (six M5 tracks) between neighbours. They are grouped by interface
-as listed below.
+Pins stand on M5 in the die margin, with at least 0.288 um (six M5 tracks)
+between neighbours. They are grouped by interface as listed below. The
+spine-edge groups stop 0.864 um short of the centre and at the halo of any
+memory on that edge.
 
 =================================================  ===========  =======================================
 pins                                               edge         place
@@ -90,7 +101,8 @@ pins                                               edge         place
 lclk, lclk_rst_n, link_valid, link_data[31:0]      link         between the two label memories,
                                                                 link_data in bit order
 cclk_aon, cclk, cclk_rst_n                         spine        centre of the edge, cclk at the exact
-                                                                centre and one pin pair either side
+                                                                centre, cclk_aon 0.576 um west and
+                                                                cclk_rst_n 0.576 um east of it
 scan_mode, scan_en, scan_in, scan_out, cfg_*,      spine        west half, facing the command unit and
 region_req, close_tag                                           region control at the west end
 clu_ready, clu_valid, clu_data[63:0], done_tag,    spine        east half up to the cluster table,
@@ -192,6 +204,33 @@ nearest register leaf. The cclk_aon tree has 33 sinks and comes out about
 110 ps earlier than the regional tree, so buffers are added at its root
 until the two means meet. In shift mode sclk arrives on all three pins, and
 each chain stays on one SDC clock.
+
+The two cclk pins are fed by separate branches of the top's tree that share
+only the root. Their arrivals can therefore differ by the offset between the
+branches, 10 ps at most, and by the OCV of everything below the root, 5%
+early and late on about 500 ps at SS and 360 ps at FF. Timed as one clock
+without that window, a path from a cclk_aon flop to a cclk flop that the
+lane repaired to +5 ps of hold at FF could be about -41 ps in the block,
+and the top sees such a path only through the lane's timing views. The
+function-mode constraints therefore give the cclk_aon pin a source latency
+that spans the window, as listed below.
+
+======  =============  ===========  ===========  ==========================
+corner  unshared tree  OCV at 5%    pin offset   source latency on cclk_aon
+======  =============  ===========  ===========  ==========================
+SS      about 500 ps   50 ps        10 ps        -60 ps early, +60 ps late
+FF      about 360 ps   36 ps        10 ps        -50 ps early, +50 ps late
+======  =============  ===========  ===========  ==========================
+
+The lane's own flow uses 60 ps at every corner, and 50 ps applies when
+sign-off times the FF corner. A path between the cclk and cclk_aon trees
+sees the offset in both directions, so the lane's repair and its sign-off
+cover it. A path inside one tree has the same source latency at launch and
+capture and gets the window back as reconvergence credit. The lane's timing
+views are written without the latency (flow/top/lane_views.tcl sets
+::lane_view), because the top times the real arrivals at both pins. The skew
+budget of a partition then holds 20 ps of lane tree, 10 ps between the pins
+and 50 ps of OCV at SS, the whole 80 ps.
 
 The trees built on the placed netlist are listed below, from the lane pins
 to every register and memory clock pin, as the mean of early and late

@@ -36,23 +36,29 @@ die width                        2m + 4 (lane width + 0.432) + 4c + 2 x 16.72
 die height                       2 (m + s + lane height) + spine
 ===============================  ================================================
 
-The sizes that follow from the planned lane outline and from the lane's
-present abstract are compared below. The lane's abstract is written from
-its own pin-placed database, so the top grows with it.
+The sizes that follow from the lane's first estimate, from the lane of the
+sign-off runs and from the lane's current outline (section 8.1) are compared below.
+The lane's abstract is written from its own pin-placed database, so the top
+grows with it. The die-area goal of the top's sign-off limits is
+196,000 um2, which is the die with lanes at 52% and channels of 12 um at
+most.
 
-===============================  ==================  ==================
-item                             planned lane        present lane
-===============================  ==================  ==================
-lane outline                     124.2 x 82.89 um    163.73 x 109.08 um
-die                              600.0 x 220.0 um    758.59 x 272.16 um
+===============================  ==================  ==================  ==================
+item                             first estimate      sign-off runs       current outline
+===============================  ==================  ==================  ==================
+lane outline                     124.2 x 82.89 um    163.73 x 109.08 um  157.25 x 104.76 um
+die                              600.0 x 220.0 um    758.59 x 272.16 um  732.67 x 264.06 um
+die area                         132,000 um2         206,458 um2         193,469 um2
 spine (between spine edges)      42.9 um             42.9 um
-channels                         10.15 um            10.37 um
-east strip                       14.55 um            14.17 um
+channels                         10.15 um            10.37 um            10.37 um
+east strip                       14.55 um            14.17 um            14.17 um
 cclk port to lane 3 pin          486 um              627 um
-===============================  ==================  ==================
+===============================  ==================  ==================  ==================
 
-The regions of the present floorplan are listed below, in um from the die
-origin.
+The current outline's column follows from the rule above and has not been
+floorplanned yet. The top built so far (runs/top_signoff_1.rst) used the
+lane of the sign-off runs, and its die exceeds the area goal by 10,458 um2. The regions
+of that floorplan are listed below, in um from the die origin.
 
 =================================  ===================  ===============================
 region                             x                    y
@@ -75,7 +81,9 @@ their pins reachable from below M5.
 The command unit and the bunch counter are held in a region of 80 um of the
 spine, 5 um east of the gate cluster, next to the cmd_* ports. The region
 control's logic is held in the 4 um strip between the two, beside the
-enable registers that it feeds. The rest of the spine's logic is placed
+enable registers that it feeds. The far enable instances of lanes 2, 3, 6
+and 7 are left out of that strip. Their registers are fixed by the
+floorplan (section 5.3), and their other cells are placed freely. The rest of the spine's logic is placed
 freely, and the placer draws each merge node toward its lanes' record pins
 and the packet builder toward the banks.
 
@@ -103,41 +111,58 @@ txclk_rst_n
 
 The scan multiplexer of cclk is placed 1 um inside the cclk port, and the ten
 regional gates (ICGx4_ASAP7_75t_L) stand beside it in two columns of five,
-4 to 11 um from the west edge, each with its enable register on the same
-row. The floorplan finds them from the data flow: a gate is the driver of a
-lane's cclk pin or of a bank's clock pin, or any other ICG on the same root
-net, and its register is the start of the fan-in of its ENA pin. The lclk
+4 to 11 um from the west edge. The floorplan finds them from the data flow.
+A gate is the driver of a lane's cclk pin or of a bank's clock pin, or any
+other ICG on the same root net, and the cells of its ENA fan-in are placed
+on the gate's row beside it, except the far enable instances. The lclk
 multiplexers stand in the edge strip beside each lane's lclk pin, and the
 txclk multiplexer at the east edge beside the txclk port. These cells are
 placed FIRM before global placement.
 
 The insertion budget at SS with OCV is 110 ps from the port to a gate's
 clock pin, 210 ps along the trunk to the lane pin and 220 ps inside the
-lane, 540 ps against the limit of 595 ps. The gates lie within 12 um of the
-port, which leaves the first segment to the root buffer and its wire.
+lane, 540 ps against the limit of 595 ps (75, 265 and 225 ps at the built
+geometry, section 5). The gates lie within 12 um of the port, which leaves
+the first segment to the root buffer and its wire.
 
-A lane's region_req reaches its enable registers in the same cycle, with no
+A lane's region_req reaches its enable register in the same cycle, with no
 register of its own, because the five-cycle wake has no cycle to spare. The
-path from lanes 3 and 7 is the longest, and its budget at SS with OCV is
-compared below with the present placement.
+routed top (runs/top_signoff_1.rst) missed setup at SS on three paths of the
+region control and the flags, which were changed as listed below.
 
-=================================  ===============  ==========================
-segment                            budget           present
-=================================  ===============  ==========================
-lane register to region_req pin    466 ps           429 ps
-spine wire                         300 ps (500 um)  344 ps (588 um, 0.59 ps/um)
-region control gates               20 ps            109 ps (OR4 and OR5)
-setup                              25 ps            23 ps
-uncertainty                        27 ps            27 ps
-margin                             55 ps            -40 ps
-=================================  ===============  ==========================
+=====================================  ==========  =========================================
+path                                   routed top  change
+=====================================  ==========  =========================================
+flags to the buffer enable beside      -113.5 ps   the OR of the 256 flags registered ahead
+the root                                           of the wire (section 4.5)
+report_tag to the flags in u_flags     -56.8 ps    live window decoded once from the cursor
+region_req of lane 7 to the merge      -41.2 ps    far enable registers midway along the
+enable                                             spine
+=====================================  ==========  =========================================
 
-The budget assumed 450 to 500 um of wire. The present lane puts its
-region_req pin 61 um from the west end of its spine edge, and the path runs
-588 um, so the top's part takes 476 ps of its 400 ps. The requests of lanes 2,
-3, 6 and 7 are kept apart in synthesis to reach the merge and buffer enables
-through the last gate, and the region control's logic is placed in the strip
-beside the registers.
+The enable registers of lanes 2, 3, 6 and 7 (u_region/u_far_enable2, 3, 6
+and 7) are placed FIRM midway in x between the lane's gate and its
+region_req pin, on the second row below the spine's north edge for a north
+lane and the second row above its south edge for a south lane. The gate and
+the pin are found through the lane's cclk and region_req pins. From the gate
+cluster, region_req of lanes 3 and 7 crosses about 590 um of spine. From
+midway it crosses about 290 um in its cycle, and the enable crosses about
+300 um in the hop to the gate. The budgets of the two halves, with the wire
+model of section 8.4 (0.6 ps/um), are compared below.
+
+=====================================  ================  ===========================
+segment                                budget            estimate at 0.6 ps/um
+=====================================  ================  ===========================
+region_req pin to far enable           400 ps (the       174 ps of wire, the enable's
+register, in the cycle                 lane's output     OR and 25 ps of setup
+                                       budget)
+far enable register to gate, in the    250 ps            180 ps of wire, leaving
+hop (section 5)                                          70 ps for the OR ahead of
+                                                         the merge and buffer gates
+=====================================  ================  ===========================
+
+No placement of this arrangement has been run, so these are estimates, and
+the routed figures will decide them.
 
 5.4 Trunks
 ----------

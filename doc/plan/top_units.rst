@@ -33,8 +33,9 @@ unknown opcode or unit makes no access.
 
 The reply queue is a four-entry shift register of 56-bit replies (status, id,
 unit, address and data), so its head drives the long wires to the packet
-builder from flops. A reply is offered only while the packet buffer's enable
-register is set, because the gate passes the next edge exactly then. cmd_ready
+builder from flops. A reply is offered only while buffer_open, the combined
+enable of the packet buffer's gate, is high, because the gate passes the next
+edge exactly then. cmd_ready
 is a flop of the next state and the queue's room, ANDed with the raw cclk_rst_n
 port so that no word is taken before the synchronized reset arrives. The path
 from cclk_rst_n to cmd_ready is therefore combinational.
@@ -65,26 +66,60 @@ registers close_tag xor 0x80 as its compare bias on cclk_aon.
 4.3 Region control
 ------------------
 
-The region control drives ten ICGx4 gates (lanes 0 to 7, the merge tree and the
-packet buffer) from enable registers on cclk_aon, with no logic between a
-register and its gate. The enables are formed as below.
+The region control drives ten ICGx4 gates (lanes 0 to 7, the merge tree and
+the packet buffer) from enable registers on cclk_aon. The enable registers
+of lanes 0, 1, 4 and 5 and of the merge tree and the packet buffer stand
+beside their gates. Those of lanes 2, 3, 6 and 7 are the separate instances
+u_region/u_far_enable2, 3, 6 and 7, which the floorplan places midway along
+the spine (section 5.3), because a region_req from lane 3 or 7 cannot cross
+the whole spine in its cycle. The registers load the terms below.
 
 ::
 
-    lane_next[i] = region_req[i] | lane_access[i] | hold_open
-    merge_next   = lane_next[0] | ... | lane_next[7] | merge_busy
-    buffer_next  = merge_next | event_busy | reply_pending
+    lane_enable[i] <= region_req[i] | lane_access[i] | hold_open
+    merge_local     = ~rst_n | region_req[0] | region_req[1] | region_req[4]
+                    | region_req[5] | lane_access[0] | ... | lane_access[7]
+                    | hold_open | merge_busy
+    merge_enable   <= merge_local
+    buffer_enable  <= merge_local | reply_pending | event_busy
 
-The registers reset to 1, so every gate is open during the cclk reset.
+The far requests do not reach the merge and buffer registers. Each of those
+two gates instead takes the four far enables through an OR in the hop, as
+listed below.
+
+::
+
+    far_enable      = lane_enable[2] | lane_enable[3] | lane_enable[6] | lane_enable[7]
+    merge_gate      = merge_enable | far_enable
+    buffer_gate     = buffer_enable | far_enable
+    buffer_open     = buffer_gate
+
+The OR cannot glitch a gated clock. The enable registers launch about 500 ps
+after the gate's clock rises, when the clock is low, the gate's latch is
+transparent and its output is low, and the OR settles before the next rise.
+The lane gates have no logic between register and gate.
+
+The registers are 1 in reset, so every gate is open during the cclk reset.
 hold_open keeps them open for two cycles after the reset is released, because
 each lane synchronizes cclk_rst_n on its own up to a cycle later. The merge
-enable covers every lane enable of the same cycle and the buffer enable covers
-the merge enable, so both sides of every record handshake and every trunc_tag
-report are clocked at the same edges. merge_busy is high while any merge node
-holds a record. event_busy covers the event path's input buffer, the builder,
-pending truncation flags, the packet reader and the output FIFO's write side
-with its reset hold. The gates open through their test enable under scan_en.
-The hop from register to gate is budgeted in section 5.
+gate's enable covers every lane enable of the same cycle and the buffer
+gate's enable covers the merge gate's, so both sides of every record
+handshake and every trunc_tag report are clocked at the same edges. The
+registers also cover each other without the far enables (merge_enable
+covers lanes 0, 1, 4 and 5, and buffer_enable covers merge_enable).
+Assertions in hca_region_ctrl check all four covers and check that each
+lane's enable follows its region_req. buffer_open is the combined enable of
+the buffer gate, which passes the next edge exactly when it is high, so the
+command unit hands a reply over only then.
+
+merge_busy is high while any merge node holds a record. event_busy covers
+the event path's input buffer, the builder, the truncation flags, the packet
+reader and the output FIFO's write side with its reset hold. The flags'
+term is a request formed from nine flops (section 4.5) rather than the OR of
+the 256 flags, so that little logic lies ahead of the long wire across the
+spine to the buffer's enable register. The gates open through their test
+enable under scan_en. The hop from an enable register to its gate is
+budgeted in section 5.
 
 4.4 Merge tree
 --------------
@@ -189,7 +224,28 @@ written last, once the count is known, and the commit pointer moves to the end
 of the reservation at that edge, so the whole packet becomes readable at once.
 The truncation flags are 256 bits indexed by tag. A report is registered a
 cycle after the lane makes it and is dropped when the cursor has passed its
-tag, and the flag of a finished tag is cleared one cycle late.
+tag, so that it cannot mark the event that reuses the tag 256 bunches later.
+The window of live tags (the cursor and the 127 tags after it) is decoded
+once from the cursor, one bit a tag, and ANDed with each tag's decoded
+reports, so no subtraction lies between a report register and the flags.
+The flag of a finished tag is cleared one cycle late.
+
+The builder reads the exact pending term, any flag or any registered report.
+The region control instead gets a clock request, last cycle's pending OR the
+registered reports, as listed below.
+
+::
+
+    pending       = |flags | |report_valid
+    clock_request = pending_last | |report_valid      (pending_last <= pending)
+
+A flag is set only from a report that was held in report_valid in the cycle
+before. Whenever a flag is set, pending was therefore already high in the
+cycle before, so pending_last is high, and a report still in report_valid is
+covered directly. The request thus covers every pending flag and ends one
+cycle after the last one. This was
+proved by k-induction on the flags module alone, and the assertion
+request_covers_flags checks it in every simulation.
 
 4.6 Packet buffer and reader
 ----------------------------
@@ -269,7 +325,8 @@ A quick Yosys synthesis of each unit at the SS corner with ideal clocks gave
 the counts below. The region control's cells include its ten ICGx4 gates. The
 event path (input buffer, builder, flags, packet buffer, reader, output FIFO
 and txclk output) was measured before the builder's backward cursor follow was
-added.
+added, and both units before the far enable registers and the flags' clock
+request.
 
 ==============  ======  ======
 unit            cells   flops
