@@ -82,6 +82,10 @@ module crevasse_hca (
         .clk_out   (cclk_root)
     );
 
+    // In scan shift the lclk and txclk roots take sclk from after the cclk
+    // root, which then carries it. The layout taps the cclk trunks for them,
+    // so that shift clocks of every domain track the cclk trees. From the
+    // sclk port on data repeaters they arrived up to 300 ps apart.
     wire [7:0] lclk_port = {lclk7, lclk6, lclk5, lclk4, lclk3, lclk2, lclk1, lclk0};
 
     genvar link;
@@ -89,7 +93,7 @@ module crevasse_hca (
         for (link = 0; link < 8; link = link + 1) begin : g_lclk
             hca_clock_mux u_lclk_mux (
                 .func_clk  (lclk_port[link]),
-                .scan_clk  (sclk),
+                .scan_clk  (cclk_root),
                 .scan_mode (scan_mode),
                 .clk_out   (lclk_root[link])
             );
@@ -98,7 +102,7 @@ module crevasse_hca (
 
     hca_clock_mux u_txclk_mux (
         .func_clk  (txclk),
-        .scan_clk  (sclk),
+        .scan_clk  (cclk_root),
         .scan_mode (scan_mode),
         .clk_out   (txclk_root)
     );
