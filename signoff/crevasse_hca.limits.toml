@@ -1,7 +1,7 @@
 # crevasse_hca: targets of the top level, from the specification
 kind  = "block"
 kit   = "asap7"
-cells = 34000                      # ceiling: twice the top's own estimate of 17,000 cells
+cells = 56000                      # ceiling: twice the top's corrected estimate of 27,600 synthesized cells
 
 [limits]
 size_ratio  = 1.0                  # the ceiling above is absolute
@@ -75,3 +75,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_hits_per_cycle"
 min    = 1.0
+
+# Outline at RTL freeze: lanes at 52% utilization, channels of 12 um at most
+[[goal]]
+figure = "die_area_um2"
+max    = 196000

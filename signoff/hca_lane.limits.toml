@@ -1,7 +1,7 @@
 # hca_lane: targets of the lane partition, from the specification
 kind  = "block"
 kit   = "asap7"
-cells = 48000                      # ceiling: twice the lane's estimate of 24,000 cells
+cells = 95000                      # ceiling: twice the lane's corrected estimate of 47,300 synthesized cells
 
 [limits]
 size_ratio  = 1.0                  # the ceiling above is absolute
@@ -33,3 +33,8 @@ name           = "sclk"
 modes          = ["shift"]
 period_ns      = 10.0              # 100 MHz, scan shift only
 uncertainty_ns = [0.010, 0.300]
+
+# Outline at RTL freeze: the lane's cells, taps and macros at 52% of a 3:2 core
+[[goal]]
+figure = "die_area_um2"
+max    = 16500

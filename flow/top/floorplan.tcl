@@ -264,7 +264,7 @@ foreach inst [$block getInsts] {
   lassign [[$lane_inst findITerm region_req] getAvgXY] found pin_x pin_y
   lassign [$gate getLocation] gate_x gate_y
   set x [expr {($pin_x + $gate_x) / 2.0 / $dbu}]
-  set y [expr {$lane < 4 ? $spine_high - 2 * $row_height : $spine_low + $row_height}]
+  set y [expr {$lane < 4 ? $spine_high - 3.0 : $spine_low + 3.0}]
   set x [place_on_row $inst $x $y]
   utl::info FLW 205 [format "%s at %.1f %.1f um" [$inst getName] $x $y]
 }
