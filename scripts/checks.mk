@@ -15,10 +15,19 @@ PYTHON_EXE         ?= python3
 .PHONY: checks check-xprop check-gated-share check-vt-share check-utilization \
 	check-gated-share-placed check-vt-share-placed check-flat check-flat-timing \
 	check-clock-latency check-idle-power check-views check-well-taps check-failures \
-	check-proofs
+	check-proofs check-equiv-clusterer
 
-checks: check-proofs check-xprop check-gated-share check-vt-share check-gated-share-placed \
+checks: check-proofs check-equiv-clusterer check-xprop check-gated-share check-vt-share check-gated-share-placed \
 	check-vt-share-placed check-utilization check-flat check-well-taps
+
+# The clusterer was restructured for timing after the RTL froze, so its
+# ports and registers are proved equal to the frozen revision.
+CLUSTERER_FROZEN ?= 3561002
+
+check-equiv-clusterer:
+	scripts/equiv_module --out $(CHECK_BUILD)/equiv/hca_clusterer hca_clusterer \
+		$(CLUSTERER_FROZEN):rtl/lane rtl/lane \
+		rtl/common/hca_ram_256x64.v rtl/common/hca_regfile_128x64.v
 
 # --------------------------------------------------------------------------
 # RTL

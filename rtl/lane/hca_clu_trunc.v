@@ -6,6 +6,8 @@ module hca_clu_trunc (
     input  wire       clk,
     input  wire       rst_n,
     input  wire [7:0] scan_tag,
+    input  wire       scan_jump,
+    input  wire [7:0] jump_tag,
     input  wire       advance,
     input  wire       flag0_valid,
     input  wire [7:0] flag0_tag,
@@ -26,22 +28,84 @@ module hca_clu_trunc (
     reg [127:0] pending;
     reg [127:0] reported;
 
-    // Next report
-    wire       pick_found;
-    wire [6:0] pick_slot;
-    wire [6:0] pick_offset = pick_slot - scan_tag[6:0];
-    wire [7:0] pick_tag    = scan_tag + {1'b0, pick_offset};
+    // The scan stands at jump_tag instead of scan_tag in a cycle with
+    // scan_jump asserted. The pending check, the pass, the turn of the
+    // report tag and scan_held use scan_tag alone. That is correct as long
+    // as scan_jump is never asserted with holding or advance, and the
+    // parent ignores scan_held in a jump cycle.
 
-    hca_clu_first #(.WIDTH(128), .INDEX(7)) u_pick (
-        .request (pending),
-        .found   (pick_found),
-        .index   (pick_slot)
+    // Tag from base to base + 127
+    function ahead;
+        input [7:0] tag;
+        input [7:0] base;
+        reg   [7:0] offset;
+        begin
+            offset = tag - base;
+            ahead  = !offset[7];
+        end
+    endfunction
+
+    // Lowest pending slot, by a prefix OR over the slots below each one
+    wire [127:0] below1   = {pending[126:0], 1'b0};
+    wire [127:0] below2   = below1  | {below1[126:0], 1'b0};
+    wire [127:0] below4   = below2  | {below2[125:0], 2'b0};
+    wire [127:0] below8   = below4  | {below4[123:0], 4'b0};
+    wire [127:0] below16  = below8  | {below8[119:0], 8'b0};
+    wire [127:0] below32  = below16 | {below16[111:0], 16'b0};
+    wire [127:0] below64  = below32 | {below32[95:0], 32'b0};
+    wire [127:0] below128 = below64 | {below64[63:0], 64'b0};
+
+    wire [127:0] pick_mask  = pending & ~below128;
+    wire         pick_found = |pending;
+
+    // Next report. An empty pick keeps slot 127, as the priority tree
+    // gave it, so trunc_tag holds the same value in idle cycles. The tag
+    // is one turn of 128 past scan_tag's when its slot lies below the scan
+    // slot, and that holds for the lowest pending slot whenever it holds
+    // for any pending slot.
+    wire [6:0]   pick_slot;
+    wire [127:0] below_scan;
+    wire         tag_top;
+    wire         pick_turn = |(pending & below_scan);
+    wire [7:0]   pick_tag  = {tag_top ^ pick_turn, pick_slot};
+
+    genvar b;
+    genvar i;
+    generate
+        for (b = 0; b < 7; b = b + 1) begin : encode
+            wire [127:0] slot_bit;
+            for (i = 0; i < 128; i = i + 1) begin : slot
+                assign slot_bit[i] = ((i >> b) & 1) ? pick_mask[i] : 1'b0;
+            end
+            assign pick_slot[b] = !pick_found | (|slot_bit);
+        end
+        for (i = 0; i < 128; i = i + 1) begin : scan_slot
+            assign below_scan[i] = scan_tag[6:0] > i;
+        end
+    endgenerate
+
+    // Range compares with either scan tag. scan_jump settles late, so it
+    // selects the finished compares through an instance of its own, which
+    // hierarchical synthesis does not merge back into the compares.
+    wire [3:0] jump_compare = {jump_tag[7],
+                               ahead(flag2_tag, jump_tag),
+                               ahead(flag1_tag, jump_tag),
+                               ahead(flag0_tag, jump_tag)};
+    wire [3:0] scan_compare = {scan_tag[7],
+                               ahead(flag2_tag, scan_tag),
+                               ahead(flag1_tag, scan_tag),
+                               ahead(flag0_tag, scan_tag)};
+    wire       range0;
+    wire       range1;
+    wire       range2;
+
+    hca_clu_select #(.COUNT(2), .INDEX(1), .BITS(4)) u_jump (
+        .data  ({jump_compare, scan_compare}),
+        .index (scan_jump),
+        .field ({tag_top, range2, range1, range0})
     );
 
-    // Flags in range, not yet reported, not the one leaving now
-    wire [7:0] offset0 = flag0_tag - scan_tag;
-    wire [7:0] offset1 = flag1_tag - scan_tag;
-    wire [7:0] offset2 = flag2_tag - scan_tag;
+    // Flags in range and not yet reported
     wire       reported0;
     wire       reported1;
     wire       reported2;
@@ -71,15 +135,15 @@ module hca_clu_trunc (
         .field (pending_scan)
     );
 
-    wire take0 = flag0_valid & !offset0[7] & !reported0 & !(pick_found & (pick_slot == flag0_tag[6:0]));
-    wire take1 = flag1_valid & !offset1[7] & !reported1 & !(pick_found & (pick_slot == flag1_tag[6:0]));
-    wire take2 = flag2_valid & !offset2[7] & !reported2 & !(pick_found & (pick_slot == flag2_tag[6:0]));
+    wire take0 = flag0_valid & range0 & !reported0;
+    wire take1 = flag1_valid & range1 & !reported1;
+    wire take2 = flag2_valid & range2 & !reported2;
 
-    // Bit updates
+    // Bit updates. A flag for the slot leaving now is dropped by the
+    // pick mask, as that tag is reported at this edge.
     wire [127:0] take0_mask;
     wire [127:0] take1_mask;
     wire [127:0] take2_mask;
-    wire [127:0] pick_mask;
     wire [127:0] pass_mask;
 
     hca_clu_decode #(.WIDTH(128), .INDEX(7)) u_take0 (
@@ -100,12 +164,6 @@ module hca_clu_trunc (
         .onehot (take2_mask)
     );
 
-    hca_clu_decode #(.WIDTH(128), .INDEX(7)) u_pick_decode (
-        .valid  (pick_found),
-        .index  (pick_slot),
-        .onehot (pick_mask)
-    );
-
     hca_clu_decode #(.WIDTH(128), .INDEX(7)) u_pass (
         .valid  (advance),
         .index  (scan_tag[6:0]),
@@ -119,7 +177,7 @@ module hca_clu_trunc (
             trunc_valid <= 1'b0;
             trunc_tag   <= 8'd0;
         end else begin
-            pending     <= (pending & ~pick_mask) | take0_mask | take1_mask | take2_mask;
+            pending     <= (pending | take0_mask | take1_mask | take2_mask) & ~pick_mask;
             reported    <= (reported | pick_mask) & ~pass_mask;
             trunc_valid <= pick_found;
             trunc_tag   <= pick_tag;

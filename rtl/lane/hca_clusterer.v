@@ -575,11 +575,11 @@ module hca_clusterer (
         s6_a_valid    <= s5_a_valid;
         s6_a_memory   <= s5_a_memory;
         s6_a_distance <= s5_a_distance;
-        s6_a_label    <= fix(a_resolved);
+        s6_a_label    <= a_resolved;
         s6_b_valid    <= s5_b_valid;
         s6_b_memory   <= s5_b_memory;
         s6_b_distance <= s5_b_distance;
-        s6_b_label    <= fix(b_resolved);
+        s6_b_label    <= b_resolved;
         s6_follows    <= s5_follows;
     end
 
@@ -927,12 +927,14 @@ module hca_clusterer (
     wire       trunc_held;
     wire       trunc_holding;
     wire       scan_advance;
-    wire [7:0] scan_effective;
+    wire       nothing_held;
 
     hca_clu_trunc u_trunc (
         .clk         (clk),
         .rst_n       (rst_n),
-        .scan_tag    (scan_effective),
+        .scan_tag    (scan_tag),
+        .scan_jump   (nothing_held),
+        .jump_tag    (close_tag + 8'd1),
         .advance     (scan_advance),
         .flag0_valid (s0_flag_a),
         .flag0_tag   (s0_flag_a_tag),
@@ -967,11 +969,10 @@ module hca_clusterer (
     // close_tag as its done tag while the clusterer is idle.
     wire       scan_ahead   = !closed_by(scan_tag - 8'd1, close_tag);
     wire       scan_hold    = entries_held | trunc_held | out_active | (s2_hit & (s2_tag == scan_tag)) | (s3_drop & (s3_tag == scan_tag));
-    wire       nothing_held = !any_used & !trunc_holding & !out_active;
 
-    assign scan_due       = closed_by(scan_tag, close_tag);
-    assign scan_effective = nothing_held ? close_tag + 8'd1 : scan_tag;
-    assign scan_advance   = !nothing_held & !scan_ahead & scan_due & !scan_hold;
+    assign nothing_held = !any_used & !trunc_holding & !out_active;
+    assign scan_due     = closed_by(scan_tag, close_tag);
+    assign scan_advance = !nothing_held & !scan_ahead & scan_due & !scan_hold;
 
     reg [7:0] done_q;
 
