@@ -17,8 +17,9 @@ source $project_root/flow/common/scan_swap.tcl
 # ------------------------------------------------------------------------
 # Outline
 # ------------------------------------------------------------------------
-# The core is sized for the routed cell area, taken as the scan netlist's
-# area plus the growth to routing, together with the macros.
+# The outline is the largest 3:2 die in whole row pairs within the area
+# goal. The scan netlist, grown to its routed size, must then fit the
+# core at the target utilization.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -30,27 +31,25 @@ foreach inst [[ord::get_db_block] getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area   [expr {($cell_area * (1.0 + $routed_growth) + $macro_area) / $target_utilization}]
 
-# The die is 3:2 and the core sits inside fixed margins, so the die height
-# solves (1.5 h - 2 mx) (h - 2 my) = core area. The core height is rounded
-# up to whole row pairs, and the width then keeps the die at 3:2.
-set margin_sum  [expr {$aspect_ratio * 2 * $core_margin_y + 2 * $core_margin_x}]
-set margin_prod [expr {4 * $core_margin_x * $core_margin_y}]
-set die_height  [expr {($margin_sum + sqrt($margin_sum ** 2 - 4 * $aspect_ratio * ($margin_prod - $core_area)))
-                       / (2 * $aspect_ratio)}]
-set core_height [expr {ceil(($die_height - 2 * $core_margin_y) / $height_step - 1e-6) * $height_step}]
-set die_height  [expr {$core_height + 2 * $core_margin_y}]
-set core_width  [expr {round(($die_height * $aspect_ratio - 2 * $core_margin_x) / $width_step) * $width_step}]
-set die_width   [expr {$core_width + 2 * $core_margin_x}]
+set core_height [expr {floor((sqrt($die_area_limit / $aspect_ratio) - 2 * $core_margin_y) / $height_step) * $height_step}]
+while 1 {
+    set die_height [expr {$core_height + 2 * $core_margin_y}]
+    set core_width [expr {round(($die_height * $aspect_ratio - 2 * $core_margin_x) / $width_step) * $width_step}]
+    set die_width  [expr {$core_width + 2 * $core_margin_x}]
+    if {$die_width * $die_height <= $die_area_limit} break
+    set core_height [expr {$core_height - $height_step}]
+}
+set core_area   [expr {$core_width * $core_height}]
+set utilization [expr {($cell_area * (1.0 + $routed_growth) + $macro_area) / $core_area}]
 
-utl::info FLW 121 [format "scan netlist cells %.1f um2, macros %.1f um2, core %.1f um2" \
-    $cell_area $macro_area $core_area]
+utl::info FLW 121 [format "scan netlist cells %.1f um2, macros %.1f um2, routed estimate %.1f%% of %.1f um2" \
+    $cell_area $macro_area [expr {100 * $utilization}] $core_area]
 utl::info FLW 122 [format "core %.3f x %.3f um, die %.3f x %.3f um (%.0f um2)" \
     $core_width $core_height $die_width $die_height [expr {$die_width * $die_height}]]
-if {$die_width * $die_height > $die_area_limit} {
-    utl::error FLW 123 [format "die of %.0f um2 exceeds the outline limit of %.0f um2" \
-        [expr {$die_width * $die_height}] $die_area_limit]
+if {$utilization > $target_utilization} {
+    utl::error FLW 123 [format "routed estimate of %.1f%% exceeds the target of %.0f%%" \
+        [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
 }
 
 initialize_floorplan -site $site_name \

@@ -16,11 +16,13 @@ source $project_root/flow/common/platform.tcl
 # Floorplan
 # ------------------------------------------------------------------------
 set target_utilization  0.52
-set routed_growth       0.06
+# Growth from the scan netlist to routing: 6.0% on the lane of the first
+# sign-off runs, whose clock tree had 767 buffers against about 224 now.
+set routed_growth       0.04
 set die_area_limit      16500
 set aspect_ratio        1.5
 set core_margin_x       0.432
-set core_margin_y       1.080
+set core_margin_y       0.540
 set width_step          0.432
 set height_step         0.540
 set site_name           asap7sc7p5t
