@@ -11,47 +11,41 @@ spine edge is its south edge. Lanes 4 to 7 are the same block placed MX, so
 the link edge always lies on the die edge and the spine edge faces the
 spine.
 
-The core is sized from the scan netlist, not from the planned cell count.
-The routed cell area is taken as the scan netlist's cell area plus 6%, the
-growth measured on the lane of the sign-off runs (6,224.1 um2 in the scan
-netlist, 6,598.0 um2 of cells and taps once routed). The memories are
-added, and the sum fills 52% of the core. The die is 3:2 and the core sits
-inside fixed margins mx and my, so the die height h solves
-(1.5 h - 2 mx)(h - 2 my) = core area. The core height is then rounded up to whole row pairs, so that the rails at
-the top and bottom edges are both VSS and the MX copy stays on the row grid,
-and the core width keeps the die at 3:2 on the 0.432 um site and track
-grid. The margins hold the pins clear of the M5 straps. The floorplan stops
-with an error when the die exceeds 16,500 um2, the outline goal in the
-lane's sign-off limits.
+The outline is set by the lane's die area goal of 16,500 um2. The die is
+the largest 3:2 rectangle within it whose core height is a whole number of
+row pairs, so that the rails at the top and bottom edges are both VSS and
+the MX copy stays on the row grid. The core sits inside margins of 0.432 um
+on the east and west and 0.540 um (two rows) on the north and south, and
+its width keeps the die at 3:2 on the 0.432 um site and track grid. The
+netlist must then fit. Its scan netlist cell area grown by 4% for routing,
+plus the memories, must take at most 52% of the core, or the floorplan
+stops with an error. The lane of the first sign-off runs grew by 6.0% from
+its scan netlist to routing (6,224.1 um2 to 6,598.0 um2 of cells and taps),
+and 767 of its cells were clock buffers, where the present tree has about
+224, so 4% is an estimate that the routed lane must confirm.
 
-The derivation for the current netlist (MASK_ENTRIES = 16) is shown below,
-beside the first estimate of the plan.
+The outline and the estimate for the current netlist (MASK_ENTRIES = 16)
+are shown below, beside the first estimate of the plan.
 
 =============================================  ==============  ======================
 item                                           first estimate  current netlist
 =============================================  ==============  ======================
-cells, synthesized                             24,000          47,312
-standard cell area, synthesized                                5,747.0 um2
-scan swap (6,545 flops to SDFHx1)                              +477.1 um2
-scan netlist cell area                                         6,224.1 um2
-routed growth                                  16%             6%
-routed cell area                               3,620 um2       6,597.5 um2
+cells, synthesized                             24,000          49,199
+scan netlist cell area                                         6,456.3 um2
+routed growth                                  16%             4% (estimate)
+routed cell area                               3,620 um2       6,714.6 um2
 memories (2 x 702.2 + 280.9)                   1,685 um2       1,685.4 um2
-core area at 52%                               10,200 um2      15,928.8 um2
-die height from the 3:2 equation                               104.42 um
-core height (190 row pairs of 0.540 um)        83 um           102.600 um
-core width                                     124 um          156.384 um
-die-to-core margin (east/west, north/south)                    0.432 um, 1.080 um
-die (width x height)                                           157.248 x 104.760 um
-die area (goal 16,500 um2 at most)                             16,473 um2
+die (width x height)                           124 x 83 um     157.248 x 104.760 um
+die area (goal 16,500 um2 at most)             10,200 um2      16,473 um2
+core (192 row pairs of 0.540 um)                               156.384 x 103.680 um
+core area                                                      16,213.9 um2
+routed utilization estimate (target 52%)       52%             51.8%
 =============================================  ==============  ======================
 
 The first outline of this netlist was sized with 16% growth and came out at
-163.728 x 109.080 um. The lane's sign-off runs were made on that outline
-(runs/hca_lane_signoff_1.rst), and it routed to 6,542.3 um2 of cells and 55.7 um2
-of taps, and the 6% growth above is taken from it. The tree, chain and
-placement figures of sections 8.6 to 8.8 were measured on that outline, and
-a lane on the new outline has not been routed yet.
+163.728 x 109.080 um. The lane's first sign-off runs were made on that
+outline (runs/hca_lane_signoff_1.rst). The tree, chain and placement figures
+of sections 8.6 to 8.8 were measured on that outline.
 
 8.2 Memories
 ------------

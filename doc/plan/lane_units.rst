@@ -271,6 +271,14 @@ level. Labels in flight are checked against that last merge in S5 to S8. The
 target comparators also serve the readout's member search in every cycle
 without a merge.
 
+The two lookups at S5 return labels that already carry the last merge. A
+second bank of 128 seven-bit comparators marks every entry whose resolved
+label is the absorbed one, and each lookup selects that mark together with
+the entry's alias flag and target, so the S6 label is the survivor, the
+target or the label itself without a compare after the select. On the
+routed lane the compare after the 128-way select had taken about 190 ps of
+the S5 to S6 path.
+
 The absorbed entry stays in the table, in use but not open. Its contents are
 folded into its survivor's record at readout (bounds by minimum and maximum,
 charge and count by saturating sums), so an absorbed entry holds its place
