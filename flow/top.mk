@@ -108,6 +108,7 @@ $(TOP_BUILD)/3_3_place.odb: $(TOP_BUILD)/3_2_scan_stitch.odb $(TOP_FLOW)/detail_
 # ------------------------------------------------------------------------
 top-cts:   $(TOP_BUILD)/4_2_cts_repair.odb
 top-route: $(TOP_BUILD)/5_2_route.odb
+top-trunks-drawn: $(TOP_BUILD)/5_2_trunks.odb
 top-eco:   $(TOP_BUILD)/5_3_eco.odb
 top-final: $(TOP_BUILD)/6_final.odb
 top-gds:   $(TOP_BUILD)/6_final.gds
@@ -121,7 +122,20 @@ $(TOP_BUILD)/4_2_cts_repair.odb: $(TOP_BUILD)/4_1_cts.odb $(TOP_FLOW)/cts_repair
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/4_2_cts_repair.odb $(TOP_FLOW)/route.tcl
 	$(call top_stage,route,$<)
 
-$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_shift.tcl \
+# The regional trunks are drawn in their corridors on the routed top. The
+# router first draws the connections from the cell and lane pins to the
+# corridor ends, then the corridor wires are written as fixed wires and the
+# router checks the whole.
+$(TOP_BUILD)/5_2_trunks_route.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_FLOW)/trunk_draw.tcl \
+		$(LANE_HANDOFF_DIR)/hca_lane_slow.lib $(LANE_HANDOFF_DIR)/hca_lane_fast.lib
+	$(call top_stage,trunk_draw,$<,$(LANE_HANDOFF_DIR))
+
+$(TOP_BUILD)/5_2_trunks.odb: $(TOP_BUILD)/5_2_trunks_route.odb $(TOP_FLOW)/trunk_wires.tcl \
+		$(TOP_FLOW)/trunk_shapes.tcl $(TOP_FLOW)/trunk_report.tcl
+	$(call top_stage,trunk_wires,$<,$(LANE_HANDOFF_DIR))
+	$(call top_stage,trunk_report,$@,$(LANE_HANDOFF_DIR))
+
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_trunks.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_shift.tcl \
 		$(TOP_FLOW)/eco_common.tcl $(LANE_HANDOFF_DIR)/hca_lane_slow.lib $(LANE_HANDOFF_DIR)/hca_lane_fast.lib
 	$(call top_stage,eco_shift,$<,$(LANE_HANDOFF_DIR))
 	$(call top_stage,eco,$(TOP_BUILD)/5_3_eco_shift.odb,$(LANE_HANDOFF_DIR))

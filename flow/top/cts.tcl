@@ -97,6 +97,19 @@ foreach inst [$block getInsts] {
     break
   }
 }
+# The scan clock inputs of the lclk and txclk multiplexers leave the root
+# net before the trees are built. The routed top joins them to the ends of
+# the lanes' twin trunks (eco_shift.tcl), so that in shift mode every
+# domain's clock comes over the same trunks as cclk.
+set scan_taps 0
+foreach iterm [$root_net getITerms] {
+  if {[regexp {u_lclk_mux|u_txclk_mux} [[$iterm getInst] getName]]} {
+    $iterm disconnect
+    incr scan_taps
+  }
+}
+utl::info FLW 316 "$scan_taps scan clock inputs left for the trunk taps"
+
 # The clock mux, an AO21x2, drove the twenty branch heads itself and gave
 # them about 290 ps of slew at SS. A large buffer beside it takes them over.
 set root_driver [driver_of $root_net]

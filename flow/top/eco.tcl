@@ -12,7 +12,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Nets that the shift-mode session changed have no wires yet, so they are
 # timed here without parasitics.
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/5_2_route.spef
+  read_spef -corner $corner $build_dir/5_2_trunks.spef
 }
 timing_line "routed"
 eco_begin

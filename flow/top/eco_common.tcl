@@ -22,6 +22,9 @@ proc net_pins {net} {
 proc eco_begin {} {
   global master_before pins_before
   set block [ord::get_db_block]
+  # The drawn trunks and their repeaters stay as they are.
+  set_dont_touch [get_cells -quiet trunk_*_repeater*]
+  set_dont_touch [get_nets -quiet trunk_*]
   global_route -start_incremental
   array unset master_before
   array unset pins_before
@@ -63,6 +66,8 @@ proc eco_end {} {
     if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
     set name [$net getName]
     if {[info exists pins_before($name)] && $pins_before($name) eq [net_pins $net]} continue
+    # A tapped trunk keeps its corridor wire, and only the new branch is routed.
+    if {[info exists ::eco_keep_wires] && $name in $::eco_keep_wires} continue
     odb::dbWire_destroy [$net getWire]
     incr rerouted
   }

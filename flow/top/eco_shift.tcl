@@ -17,10 +17,57 @@ set report_dir $build_dir/reports
 set block [ord::get_db_block]
 
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/5_2_route.spef
+  read_spef -corner $corner $build_dir/5_2_trunks.spef
 }
 timing_line "shift"
 eco_begin
+
+# ------------------------------------------------------------------------
+# Scan clock taps
+# ------------------------------------------------------------------------
+# The clock-tree stage left the scan clock inputs of the lclk and txclk
+# multiplexers open. Each lane's lclk multiplexer now hangs on the end of
+# that lane's twin trunk, and the txclk multiplexer on the end of the twin
+# nearest to it. The corridor wire of a tapped net stays, and the router
+# adds the branch to the multiplexer.
+source $build_dir/trunk_routes.tcl
+set twin_ends {}
+dict for {name trunk} $trunk_routes {
+  if {[dict get $trunk kind] ne "twin"} continue
+  set net [$block findNet [lindex [dict get $trunk nets] end]]
+  lassign [[$block findInst [lindex [split [dict get $trunk end] /] 0]] getLocation] x y
+  dict set twin_ends [string range $name 3 end] [list net $net x $x y $y]
+}
+set ::eco_keep_wires {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {u_lclk_mux|u_txclk_mux} $name]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" || ![$iterm isInputSignal]} continue
+    lassign [$inst getLocation] x y
+    if {[regexp {g_lclk\\?\[([0-7])\\?\]} $name -> lane]} {
+      set end [dict get $twin_ends $lane]
+    } else {
+      set best ""
+      dict for {lane end} $twin_ends {
+        set distance [expr {abs([dict get $end x] - $x) + abs([dict get $end y] - $y)}]
+        if {$best eq "" || $distance < $best} { set best $distance; set nearest $end }
+      }
+      set end $nearest
+    }
+    $iterm connect [dict get $end net]
+    lappend ::eco_keep_wires [[dict get $end net] getName]
+    utl::info FLW 394 "$name/[[$iterm getMTerm] getName] tapped on [[dict get $end net] getName]"
+  }
+}
+if {[llength $::eco_keep_wires] != 9} {
+  utl::error FLW 395 "[llength $::eco_keep_wires] scan clock taps made, where the eight lclk and the txclk multiplexers need nine"
+}
+timing_line "taps"
+
+# ------------------------------------------------------------------------
+# Hold repair
+# ------------------------------------------------------------------------
 repair_timing -hold -hold_margin 5.0 -repair_tns 100
 timing_line "shift repair"
 eco_end
