@@ -20,20 +20,6 @@ set_clock_uncertainty -hold  10.0  [get_clocks cclk]
 set_clock_uncertainty -setup 93.75 [get_clocks lclk]
 set_clock_uncertainty -hold  10.0  [get_clocks lclk]
 
-# The top feeds cclk and cclk_aon through separate trunks that share only
-# the root, so the two pins can differ by the trunks' offset (10 ps) and
-# their OCV (5% of about 500 ps at SS, 360 ps at FF). cclk_aon carries that
-# window as source latency, so paths between the two trees see it in both
-# directions while paths inside one tree get it back as reconvergence
-# credit. The lane's timing views leave it out, because the top times the
-# real pin arrivals.
-set pin_offset 60.0
-if {[info exists ::env(SIGNOFF_CORNER)] && $::env(SIGNOFF_CORNER) eq "FF"} { set pin_offset 50.0 }
-if {![info exists ::lane_view] || !$::lane_view} {
-    set_clock_latency -source -early [expr {-$pin_offset}] [get_ports cclk_aon]
-    set_clock_latency -source -late  $pin_offset [get_ports cclk_aon]
-}
-
 # ------------------------------------------------------------------------
 # Derates
 # ------------------------------------------------------------------------

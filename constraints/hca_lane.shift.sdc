@@ -15,15 +15,6 @@ create_clock -name sclk -period $sclk_period [get_ports {cclk cclk_aon lclk}]
 set_clock_uncertainty -setup 300.0 [get_clocks sclk]
 set_clock_uncertainty -hold  10.0  [get_clocks sclk]
 
-# In shift mode too the cclk and cclk_aon pins are fed by separate trunks,
-# so cclk_aon carries the same window as in function mode.
-set pin_offset 60.0
-if {[info exists ::env(SIGNOFF_CORNER)] && $::env(SIGNOFF_CORNER) eq "FF"} { set pin_offset 50.0 }
-if {![info exists ::lane_view] || !$::lane_view} {
-    set_clock_latency -source -early [expr {-$pin_offset}] [get_ports cclk_aon]
-    set_clock_latency -source -late  $pin_offset [get_ports cclk_aon]
-}
-
 # ------------------------------------------------------------------------
 # Derates
 # ------------------------------------------------------------------------

@@ -16,6 +16,7 @@ set_wire_models
 proc load_mode {sdc} {
   global build_dir
   read_sdc $sdc
+  pin_window
   set_propagated_clock [all_clocks]
   foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/5_2_route.spef

@@ -74,9 +74,26 @@ set hold_margin          5.0
 set func_sdc $project_root/constraints/hca_lane.func.sdc
 if {[info exists ::env(LANE_FUNC_SDC)]} { set func_sdc $::env(LANE_FUNC_SDC) }
 
+# The top feeds cclk and cclk_aon through separate trunks that share only
+# the root, so the two pins can differ by the trunks' offset (10 ps) and
+# their OCV (5% of about 500 ps at SS). Every stage gives cclk_aon that
+# window as source latency after the SDC, so that the repairs see it on
+# paths between the two trees, while paths inside one tree get it back as
+# reconvergence credit. The sign-off constraints cannot carry it, because
+# sign-off takes source latency only on a clock, and a clock-wide window
+# would also land on every port path.
+set pin_offset 60.0
+
+proc pin_window {} {
+    global pin_offset
+    set_clock_latency -source -early [expr {-$pin_offset}] [get_ports cclk_aon]
+    set_clock_latency -source -late  $pin_offset [get_ports cclk_aon]
+}
+
 proc open_stage {db} {
     global func_sdc
     read_db $db
     read_sdc $func_sdc
+    pin_window
     set_wire_models
 }

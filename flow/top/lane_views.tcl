@@ -57,7 +57,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[string match clkbuf* [$inst getName]]} { set tree_built 1; break }
 }
 if {$tree_built} { set ::clock_tree_built 1 }
-set ::lane_view 1
 read_sdc $view_dir/hca_lane_view.sdc
 source $kit_dir/setRC.tcl
 
