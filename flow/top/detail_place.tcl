@@ -18,6 +18,8 @@ estimate_parasitics -placement
 foreach tie_port [get_lib_pins {*/TIELOx1_ASAP7_75t_L/L */TIEHIx1_ASAP7_75t_L/H}] {
   repair_tie_fanout -separation 1.0 $tie_port
 }
+detailed_placement
+estimate_parasitics -placement
 
 # ------------------------------------------------------------------------
 # Electrical repair
