@@ -29,13 +29,7 @@ lane-final: $(LANE_BUILD)/6_final.odb
 lane-gds:   $(LANE_BUILD)/6_final.gds
 
 # Port buffers and shift-mode hold, on the routed database
-# Function-mode repair on the extracted wires, then port buffers and
-# shift-mode hold, each in a session of its own because a session reads
-# one mode's constraints
-$(LANE_BUILD)/5_2_repair.odb: $(LANE_BUILD)/5_2_route.odb $(LANE_FLOW)/eco_setup.tcl
-	$(call lane_stage,eco_setup)
-
-$(LANE_BUILD)/5_3_eco.odb: $(LANE_BUILD)/5_2_repair.odb $(LANE_FLOW)/eco.tcl
+$(LANE_BUILD)/5_3_eco.odb: $(LANE_BUILD)/5_2_route.odb $(LANE_FLOW)/eco.tcl
 	$(call lane_stage,eco)
 
 $(LANE_BUILD)/6_final.odb: $(LANE_BUILD)/5_3_eco.odb $(LANE_FLOW)/final.tcl

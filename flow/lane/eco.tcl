@@ -6,7 +6,7 @@ source [file dirname [info script]]/setup.tcl
 
 set ::clock_tree_built 1
 set shift_sdc $project_root/constraints/hca_lane.shift.sdc
-read_db $build_dir/5_2_repair.odb
+read_db $build_dir/5_2_route.odb
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set_dont_use $dont_use_cells

@@ -68,6 +68,30 @@ if {$overflow > 0} {
 }
 
 # ------------------------------------------------------------------------
+# Repair on the global routes
+# ------------------------------------------------------------------------
+# The global routes read setup about 50 ps worse than the placement
+# estimate that the tree stage repaired to (-52.7 against -0.8 ps on the
+# first lane of this outline), so the repairs run again on them, and the
+# router follows every change.
+global_route -start_incremental
+repair_timing -setup -repair_tns 100 -max_passes 400 -skip_gate_cloning
+repair_timing -hold -hold_margin $hold_margin -repair_tns 100
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+set report [open $report_dir/grt_repair.txt w]
+puts $report [format "setup wns slow  %8.1f ps"   [sta::worst_slack -max -corner slow]]
+puts $report [format "setup tns slow  %8.1f ps"   [sta::total_negative_slack -max -corner slow]]
+puts $report [format "hold wns fast   %8.1f ps"   [sta::worst_slack -min -corner fast]]
+puts $report [format "hold wns slow   %8.1f ps"   [sta::worst_slack -min -corner slow]]
+close $report
+write_db $build_dir/5_1_grt_repair.odb
+
+# ------------------------------------------------------------------------
 # Detailed routing
 # ------------------------------------------------------------------------
 utl::teeStringBegin
