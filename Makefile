@@ -89,16 +89,101 @@ CELL_LEFS    = $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_R_1
 PICTURE_LANE = build/hca_lane/6_final.odb
 PICTURE_TOP  = build/crevasse_hca/6_final.odb
 
-pictures:
-	mkdir -p build/pictures doc/pictures
+# Top shapes in microns: every logic cell and macro, and the wires of the
+# cclk trunks. A gated trunk is followed from its ICG through the repeaters
+# while each net has one load. An always-on trunk is followed back from a
+# lane's cclk_aon pin, or from a trunk_* net that no gate reaches. Written
+# with $(value), so the Tcl keeps its own dollars.
+define picture_shapes_tcl
+read_db $::env(PICTURE_TOP)
+source flow/top/trunk_shapes.tcl
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set out   [open build/pictures/crevasse_hca_shapes.txt w]
+
+proc microns {values} {
+  lmap value $values { expr {$value / double($::dbu)} }
+}
+
+proc box_microns {box} {
+  microns [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc signal_terms {inst direction} {
+  lmap iterm [$inst getITerms] {
+    expr {[$iterm getSigType] ni {POWER GROUND} && [$iterm getIoType] eq $direction ? $iterm : [continue]}
+  }
+}
+
+proc repeater {inst} {
+  expr {[llength [signal_terms $inst INPUT]] == 1 && [llength [signal_terms $inst OUTPUT]] == 1}
+}
+
+proc write_wires {net kind} {
+  set ::written([$net getName]) 1
+  foreach shape [net_shapes $net] {
+    lassign $shape layer x1 y1 x2 y2 type
+    if {$type eq "wire"} {
+      puts $::out "wire $kind [$net getName] $layer [microns [list $x1 $y1 $x2 $y2]]"
+    }
+  }
+}
+
+puts $out "die [box_microns [$block getDieArea]]"
+
+# Cells and macros
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE BLOCK}} {
+    puts $out "inst [$master getName] [$inst getName] [box_microns [$inst getBBox]]"
+  }
+}
+
+# Gated trunks
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set net [[lindex [signal_terms $gate OUTPUT] 0] getNet]
+  while {$net ne "NULL"} {
+    write_wires $net gated
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]} }]
+    if {[llength $loads] != 1 || ![repeater [[lindex $loads 0] getInst]]} break
+    set net [[lindex [signal_terms [[lindex $loads 0] getInst] OUTPUT] 0] getNet]
+  }
+}
+
+# Always-on trunks
+set starts {}
+foreach lane [$block getInsts] {
+  if {[[$lane getMaster] getType] eq "BLOCK" && [$lane findITerm cclk_aon] ne "NULL"} {
+    lappend starts [[$lane findITerm cclk_aon] getNet]
+  }
+}
+foreach net [$block getNets] {
+  if {[string match trunk_* [$net getName]]} { lappend starts $net }
+}
+foreach net $starts {
+  while {$net ne "NULL" && ![info exists written([$net getName])] && [llength [$net getITerms]] == 2} {
+    write_wires $net always_on
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![repeater [$driver getInst]]} break
+    set net [[lindex [signal_terms [$driver getInst] INPUT] 0] getNet]
+  }
+}
+close $out
+endef
+
+pictures: | build/pictures
+	mkdir -p doc/pictures
 	echo "read_db $(PICTURE_LANE); write_def build/pictures/hca_lane.def" > build/pictures/lane.tcl
-	echo "read_db $(PICTURE_TOP); write_def build/pictures/crevasse_hca.def" > build/pictures/top.tcl
+	$(file >build/pictures/top_shapes.tcl,$(value picture_shapes_tcl))
 	openroad -no_init -no_splash -exit build/pictures/lane.tcl > build/pictures/lane.log
-	openroad -no_init -no_splash -exit build/pictures/top.tcl > build/pictures/top.log
+	PICTURE_TOP=$(PICTURE_TOP) openroad -no_init -no_splash -exit build/pictures/top_shapes.tcl > build/pictures/top.log
 	klayout -zz -r scripts/layout_picture.py -rd def=build/pictures/hca_lane.def \
 		-rd png=doc/pictures/hca_lane_final.png -rd layers="M1 M4 M5" -rd width=900 \
 		-rd lefs="$(CELL_LEFS) $(KIT_LEF)/fakeram_256x64.lef $(KIT_LEF)/fakeregfile_128x64.lef" > build/pictures/klayout_lane.log 2>&1
-	klayout -zz -r scripts/layout_picture.py -rd def=build/pictures/crevasse_hca.def \
-		-rd png=doc/pictures/crevasse_hca_final.png -rd layers="M1 M6 M7" -rd width=1200 \
-		-rd lefs="$(CELL_LEFS) $(KIT_LEF)/fakeram_256x128.lef build/hca_lane/handoff/hca_lane.lef" > build/pictures/klayout_top.log 2>&1
+	klayout -zz -r scripts/layout_picture.py -rd shapes=build/pictures/crevasse_hca_shapes.txt \
+		-rd png=doc/pictures/crevasse_hca_final.png -rd width=1000 > build/pictures/klayout_top.log 2>&1
+
+build/pictures:
+	mkdir -p $@
 -include scripts/scan.mk
