@@ -1,70 +1,434 @@
 .. ==========================================================================
-.. integration.rst  notes for chip integration
+.. integration.rst  crevasse-hca notes for chip integration
 .. ==========================================================================
 
-==========================
-crevasse-hca integration
-==========================
+===============================
+crevasse-hca integration notes
+===============================
 
-1 Views
-=======
-
-The block is delivered as the views below. Figures that rest on the kit's
-fakeram Liberty, which has a single typical view, are estimates. At present
-only the lane's views exist: ``make lane-gds lane-views`` builds its GDS and
-writes its LEF, its Liberty for SS, TT and FF (one corner a session) and its
-netlist to build/hca_lane/handoff. ``make top-gds`` builds the top's GDS
-with the lanes merged in and its final database, DEF and netlist in
-build/crevasse_hca (runs/top_signoff_1.rst), and the top's sign-off run
-writes its extraction per corner. The top's abstract and Liberty views are
-not yet written.
-
-=====================  ============================================================
-view                   content
-=====================  ============================================================
-GDS                    crevasse_hca with eight hca_lane instances
-LEF                    crevasse_hca abstract, hca_lane abstract
-Liberty                crevasse_hca and hca_lane timing views, SS and FF, written
-                       one corner per session
-netlist                crevasse_hca and hca_lane final netlists
-SPEF                   extracted parasitics of both levels, per corner
-SDC                    constraints/crevasse_hca.func.sdc, crevasse_hca.shift.sdc
-=====================  ============================================================
-
-2 Clocks
+1 Design
 ========
 
-cclk enters at the west edge midpoint. The block's insertion delay from the
-cclk port to every flop and SRAM is specified at 595 ps at most at SS with
-OCV (about 679 ps on the first clock trees, runs/top_cts_1.rst), and the
-port budgets of the command stream (0.45 ns in, 0.40 ns out) are referenced to
-the mean cclk arrival at the port registers. The chip's clock tree must
-therefore deliver cclk to the command router with the block's insertion delay,
-within the chip's own skew budget. lclk0 to lclk7 and txclk are asynchronous
-to cclk and to each other, and every crossing inside the block is
-synchronized.
+crevasse_hca is the hit-cluster readout aggregator of one eight-link sector
+of the pixel-detector back-end chip, and the chip holds four instances of it.
+Each of its eight lane partitions (hca_lane) takes one front-end uplink as
+32-bit words from the chip's deserializer, finds clusters of adjacent hits and
+passes 64-bit cluster records to the top. The top merges the records in
+bunch-tag order, packs them into events in a packet buffer of four
+fakeram_256x128 banks and sends 64-bit words to the output serializer.
+Configuration arrives as command packets from the chip's control router, and
+the replies return in the event stream. The ports, registers and packet
+formats are specified in the interface document.
 
-3 Resets
-========
+The block is a hard macro in ASAP7 with 28 SRAM macros. Its signals are
+routed on M1 to M7, and its power grid reaches M9. Two layouts are referred
+to below. Every measured figure of the top comes from the earlier layout,
+because the top has not yet been built on the current lane outline.
 
-cclk_rst_n, lclk0_rst_n to lclk7_rst_n and txclk_rst_n are asynchronous and
-active low. Each is synchronized inside the block on its own clock, which must
-run while the reset is asserted. A reset of one domain alone is allowed at any
-time, with the effects stated in the interface document, section 12.
+========  ==================  ==================  ============================================
+layout    lane outline        top die             state
+========  ==================  ==================  ============================================
+earlier   163.73 x 109.08 um  758.59 x 272.16 um  routed, merged to GDS and run through
+                                                  sign-off (runs/top_signoff_1.rst)
+current   157.25 x 104.76 um  732.67 x 264.06 um  lane outline set, top die derived from it
+                                                  in the specification, section 5.1
+========  ==================  ==================  ============================================
 
-4 Scan
+2 Pins
 ======
 
-scan_mode is static. In shift mode (scan_mode = 1, scan_en = 1) every clock
-root selects sclk and every clock gate is open. The 36 chains run from
-scan_in[i] to scan_out[i]. Chains 0 to 31 belong to the lanes, four each, in
-lane order, and chains 32 to 35 to the top. A chain with an odd number of
-flops inverts its data, because the scan flop has only an inverted output.
-Each lane's chains 0 to 2 are on cclk and chain 3 on lclk.
+The pins are grouped by interface, with one edge to each. Lanes 0 to 3
+stand on the north edge and lanes 4 to 7 on the south edge, each in column
+N mod 4 counted from the west. Links 0 and 4 therefore enter at the west end
+and links 3 and 7 at the east end. The 459 ports are listed below by edge.
 
-5 Power
-=======
+=====  ================================================  =====  ===========  =====================
+edge   ports                                             count  clock        place and layer
+=====  ================================================  =====  ===========  =====================
+west   cclk                                              1                   edge midpoint, M4
+west   cclk_rst_n                                        1      async        spine height, M4
+west   cmd_data[31:0], cmd_valid, cmd_ready              34     cclk         spine height, M4
+west   sclk                                              1                   spine height, M4
+west   scan_mode, scan_en                                2      static,      spine height, M4
+                                                                sclk
+west   scan_in[35:0], scan_out[35:0]                     72     chain clock  spine height, M4
+north  lclkN, lclkN_rst_n, linkN_data[31:0],             140    lclkN        lane N's width, M5
+       linkN_valid (N = 0 to 3)
+south  lclkN, lclkN_rst_n, linkN_data[31:0],             140    lclkN        lane N's width, M5
+       linkN_valid (N = 4 to 7)
+east   txclk                                             1                   edge midpoint, M4
+east   txclk_rst_n                                       1      async        spine height, M4
+east   out_data[63:0], out_valid, out_ready              66     txclk        spine height, M4
+=====  ================================================  =====  ===========  =====================
 
-The block has one supply, VDD and VSS. The top's straps on M8 and M9 are fed
-from bumps on a 50 um pitch. The static drop limit of 3% per rail is shared as
-1% inside the lanes and 2% in the top.
+Each lclkN stands on the die edge straight above or below its lane's own
+lclk pin. Pins are at least 0.192 um apart. The west and east groups lie
+within the height of the spine between the two lane rows, 1 um inside its
+edges. On the earlier layout the spine spans y = 114.48 to 157.41 um.
+
+In function mode scan_in is ignored. Each scan_out[i] still follows the
+last flop of its chain on that chain's clock and toggles, and the chip must
+ignore it.
+
+3 Clocks and modes
+==================
+
+The block takes four kinds of clock, listed below. The functional clocks are
+asynchronous to each other, and every crossing inside the block passes
+through Gray-coded FIFO pointers or two-flop synchronizers. The chip need not
+relate their phases. Every clock port, like every other input, is timed
+as driven by a BUFx4_ASAP7_75t_R.
+
+==========  =========  ==========  ==========================  =================  ===========
+clock       frequency  period      source                      port               setup
+                                                                                  uncertainty
+==========  =========  ==========  ==========================  =================  ===========
+cclk        1.12 GHz   892.857 ps  chip PLL                    west midpoint      26.79 ps
+lclk0 to 7  320 MHz    3,125 ps    deserializer of link N      north or south     93.75 ps
+txclk       640 MHz    1,562.5 ps  output serializer           east midpoint      46.875 ps
+sclk        100 MHz    10,000 ps   test controller             west               300 ps
+==========  =========  ==========  ==========================  =================  ===========
+
+Hold uncertainty is 10 ps on every clock, and timing uses 5% early and late
+derates.
+
+The block has two modes, set as shown below. Only these two are constrained
+and signed off. Capture (scan_mode = 1, scan_en = 0) has no constraints yet.
+
+=====  =========  =======  ==============================  ==================================
+mode   scan_mode  scan_en  clocks in use                   constraints
+=====  =========  =======  ==============================  ==================================
+func   0          0        cclk, lclk0 to lclk7, txclk     constraints/crevasse_hca.func.sdc
+shift  1          1        sclk                            constraints/crevasse_hca.shift.sdc
+=====  =========  =======  ==============================  ==================================
+
+In shift mode sclk replaces every root clock. The cclk multiplexer
+(u_cclk_mux) selects sclk from its port. The multiplexers of lclk0 to lclk7
+(g_lclk[N].u_lclk_mux) and of txclk (u_txclk_mux) take sclk from after the
+cclk root, at the output of the cclk multiplexer, instead of from the sclk
+port. The shift clock of every domain then follows the cclk tree, whose
+trunks the layout taps for them. This connection came after the layouts
+measured so far, and it is meant to remove their shift hold misses
+(section 10). scan_en holds every regional clock gate open through its test
+enable, and scan_mode bypasses every reset synchronizer. The functional clock
+ports are not used in shift.
+
+The root multiplexers are plain combinational multiplexers. scan_mode must
+therefore change only while the clocks are stopped, and every domain must be
+reset before function mode resumes.
+
+4 Port budgets and clock arrival
+================================
+
+4.1 Budgets
+-----------
+
+The budgets of every port are listed below. The functional ones are the
+specification's limits (signoff/crevasse_hca.limits.toml), and the function
+mode SDC sets them exactly. Every output is loaded with 10 fF.
+
+==============  ================================  ======  ===========  ========  ========
+interface       ports                             dir     clock        max       min
+==============  ================================  ======  ===========  ========  ========
+command         cmd_data[31:0], cmd_valid         in      cclk         450 ps    0 ps
+command         cmd_ready                         out     cclk         400 ps    0 ps
+uplink N        linkN_data[31:0], linkN_valid     in      lclkN        1,560 ps  0 ps
+output          out_data[63:0], out_valid         out     txclk        620 ps    0 ps
+output          out_ready                         in      txclk        860 ps    0 ps
+scan, func      scan_in[35:0], scan_out[35:0]     in/out  chain clock  50 ps     0 ps
+every port,     all but the clocks and resets     in/out  sclk         3,000 ps  0 ps
+shift
+==============  ================================  ======  ===========  ========  ========
+
+The 50 ps on the scan ports in function mode is a token, because they carry
+no function there. In shift mode the functional inputs are held and the
+outputs ignored, and they take the scan ports' budget only so that every path
+is timed. The resets are asynchronous and carry no budget.
+
+4.2 Clock arrival
+-----------------
+
+A budget counts from the mean arrival of its clock at the block's
+registers, not from the clock port. The SDC finds that point with
+at_mean_arrival (from the sign-off command's SDC library) and refers each
+budget to the register nearest the mean. The mean is taken over the top's
+own registers, because the lanes and the banks are macros at that level. The
+sign-off holds every register on a port path within 5% of the period of that
+mean, which is 44.6 ps for cclk and 78.1 ps for txclk.
+The chip's tree must therefore deliver cclk to the command router, and txclk
+to the output serializer's registers, with the block's insertion delay added
+to the delay at which it delivers the same clock to the block's port, at every
+corner and within the chip's own skew budget.
+
+The link inputs differ. Every lclk register lies inside a lane and the top
+has none of its own. at_mean_arrival then gives no reference register, and
+the 1,560 ps count from the lclkN edge at the block's port. The deserializer
+must present link data at most 1,560 ps after the lclkN edge that it sends
+with it, both measured at the port, and the chip's routing must keep linkN_*
+and lclkN matched to that end. The block's own lclk insertion of 159.7 to
+160.7 ps (own check on the earlier layout, runs/top_signoff_1.rst, section 4)
+is already counted inside.
+
+The insertion figures of the latest sign-off run are listed below. They come
+from the clocks check of the second run in runs/top_signoff_1.rst (section 3,
+commit 1a2534f), on the earlier layout, with its extraction. The offset is
+that of the worst port register from the mean.
+
+========================  ========  ========  ========  ==========  =========
+figure                    SS        TT        FF        registers   limit
+========================  ========  ========  ========  ==========  =========
+cclk mean arrival         634.4 ps  499.1 ps  423.3 ps
+cclk port register        29.7 ps   48.1 ps   63.3 ps   67          44.6 ps
+offset
+txclk mean arrival        143.7 ps  105.7 ps  84.8 ps
+txclk port register       7.9 ps    7.2 ps    6.9 ps    135         78.1 ps
+offset
+sclk mean arrival, shift  690.0 ps  536.0 ps  449.8 ps
+sclk port register        187.4 ps  122.1 ps  81.5 ps   202         500 ps
+offset, shift
+========================  ========  ========  ========  ==========  =========
+
+The cclk offsets at TT and FF miss their limit (section 10), because the
+command registers' branch was balanced with buffer stages and came out early.
+The cclk figures also exceed the specification's insertion limit of 595 ps
+at SS with OCV, which the block must meet before these figures can be fixed
+in the chip's tree.
+
+The trunk trial (runs/top_trunks_1.rst) drew the regional cclk trunks in
+their M6 and M7 corridors on a copy of the same earlier layout. The trunks
+reached the regional gates' clock pins at 68.0 to 72.1 ps and the lanes'
+cclk pins at 294.8 to 302.9 ps (SS, late arrival with the 5% derate) and
+168.7 to 174.3 ps (FF, early arrival). The trial did not time the registers.
+With the lane's own clock latency of 186.3 ps (runs/hca_lane_signoff_1.rst)
+the lane registers would lie at about 480 to 490 ps at SS, which is an
+estimate.
+
+The figures of the current layout, once it is built with the drawn trunks,
+will replace every figure of this section.
+
+5 Resets
+========
+
+Each clock domain has its own asynchronous, active-low reset, synchronized
+inside the block by two flops on a free-running clock of that domain. The
+synchronizers pass both edges of the reset, so the domain's clock must run
+while its reset is asserted, and every reset must be held for at least four
+cycles of its own clock. No port accepts a transfer while the logic behind it
+is in reset. A reset of one domain alone has the effects below, which the
+interface document specifies in full in section 12.
+
+==============  ==============  ===========================================================
+reset           synchronized    effect
+                on
+==============  ==============  ===========================================================
+cclk_rst_n      cclk, at the    Every cclk register, the lanes' included, is reset and every
+                top and in      regional gate is held open. Open clusters, events and
+                each lane       replies are lost, every link FIFO and the output FIFO are
+                                emptied, and cmd_ready is low. A packet partly sent on
+                                out_* is completed with zero payload and an abort trailer.
+lclkN_rst_n     lclkN, in       Link FIFO N is emptied and drops words until both sides are
+                lane N          released. The next word taken carries a loss mark. Other
+                                lanes are not affected.
+txclk_rst_n     txclk           out_valid is low and the output FIFO is emptied. Reading
+                                rewinds to the first packet not completely sent, so no
+                                packet is lost and the first word after the reset is a
+                                header.
+==============  ==============  ===========================================================
+
+A link word offered while lclkN_rst_n is low, or in the first two lclk cycles
+after it rises, is dropped. A word offered 24 or more lclk cycles after
+lclkN_rst_n rises, with cclk running and out of reset, is taken if the FIFO
+has room. After a cclk reset alone the same holds from 24 lclk cycles plus
+40 cclk cycles after cclk_rst_n rises. The resets may overlap at power-up,
+because a cclk reset clears the loss marks that are pending when it is
+asserted.
+
+In shift mode scan_mode bypasses the synchronizers, and the resets must be
+held steady while the chains shift.
+
+6 Scan
+======
+
+The block has 36 chains, from scan_in[i] to scan_out[i]. Each lane N owns
+chains 4N to 4N+3, and the top owns chains 32 to 35. A chain never leaves its
+clock domain. A synchronizer's first stage is always followed in its chain
+by its own second stage, and never ends a chain. The chains
+are listed below with their lengths on the layouts measured so far.
+
+===============  =====  ============  ===========  ==============================
+chains           owner  clock, func   flops        source
+===============  =====  ============  ===========  ==============================
+4N, 4N+1, 4N+2   lane   cclk          1,972 each   specification, section 8.7
+4N+3             lane   lclkN         629          specification, section 8.7
+32, 33           top    cclk          1,222 each   scan stitch of the earlier
+                                                   layout (runs/top_signoff_1.rst)
+34               top    cclk          1,221        as above
+35               top    txclk         156          as above
+===============  =====  ============  ===========  ==============================
+
+The chains are stitched by location after global placement, and their
+lengths change with each build. The scan shift check (make check-scan) traces
+every chain of a netlist and reports its length and whether it inverts.
+
+Every scan flop is an SDFHx1, which in ASAP7 has only an inverted output
+(QN). The data therefore inverts at every flop. A chain with an odd number of flops
+returns the complement of the pattern shifted in. On the layouts above that
+is chain 4N+3 of every lane, which the shift check reports as inverting on
+the final lane, and chain 34.
+
+Shift mode is driven as follows:
+
+* scan_mode and scan_en are held at 1, and the resets and functional inputs
+  are held steady.
+* sclk is pulsed at up to 100 MHz, and every flop shifts on its rising
+  edge.
+* The tester may take up to 3,000 ps after the reference edge to drive
+  scan_in, and needs scan_out 3,000 ps before the next one. The reference is
+  the mean sclk arrival (690.0 ps at SS on the earlier layout, section 4.2).
+
+7 Power grid and IR drop
+========================
+
+The block has one supply, VDD and VSS. Its supply pins are the top's M9
+straps, 1.6 um wide at a pitch of 8.0 um for each net, with VDD and VSS
+straps 4 um apart. The grid steps down through M8, M7 and M6, and the M6
+straps cross the lanes' M5 straps, which are the lanes' own supply pins
+(0.12 um at 5.4 um, over M3 straps and the M1 and M2 rails).
+
+The IR analysis feeds each rail from bumps on a 50 um grid, VDD at
+(25 + 50i, 25 + 50j) um and VSS at (50 + 50i, 50 + 50j) um from the die
+origin, with pads of 16 um, and the chip's bump map over the block must
+follow that pattern. Each pad covers two M9 straps of its own net. The
+analysis feeds each bump at three points (the pad's centre and 6 um either
+side) on every M9 strap of its net under the pad, and takes the bumps as
+ideal sources. The chip's drop ahead of the bumps comes on top of the figures
+below.
+
+The static drop limit of 3% of the 0.63 V supply at SS is shared between the
+levels, because their drops add. The lane keeps 1% (6.3 mV) and the top 2%
+(12.6 mV). The measured drops are listed below.
+
+=====  =================================  =========================  =====
+level  run                                static drop                limit
+=====  =================================  =========================  =====
+top    runs/top_signoff_1.rst, second     VDD 1.75% (11.05 mV),      2%
+       run, earlier layout                VSS 1.67% (10.51 mV)
+lane   runs/hca_lane_signoff_1.rst,       0.28% (1.74 mV)            1%
+       third run, 163.73 x 109.08 um
+=====  =================================  =========================  =====
+
+Added, the worst figures of the two levels give about 2.0% against 3%. That
+sum is an estimate, because the two analyses are made apart. Both count the SRAM
+macros at the powers of section 8.
+
+8 SRAM power and models
+=======================
+
+The specification counts the SRAM macros at the fixed powers below, and the
+IR analysis of each level uses them.
+
+==================  ===============  ========  ==========  ========
+macro               use              in block  per macro   total
+==================  ===============  ========  ==========  ========
+fakeram_256x64      row labels       16        3 mW        48 mW
+fakeregfile_128x64  cluster table    8         2 mW        16 mW
+fakeram_256x128     packet buffer    4         5 mW        20 mW
+==================  ===============  ========  ==========  ========
+
+The fakeram macros are the kit's placeholders. Each has a single typical
+Liberty view, an abstract LEF and a behavioural model, but no layout. Every
+figure that rests on them is an estimate:
+
+* Macro timing at SS and FF uses the typical view with a 10% derate instead
+  of 5%.
+* Power from their Liberty is typical only. The lane's power at SS on the
+  workload is 23.13 mW, of which 14.55 mW is in the memories
+  (runs/hca_lane_signoff_1.rst). The top's sign-off run reports 220.7 mW
+  for the block on its workload (second run of runs/top_signoff_1.rst,
+  runs/signoff.csv). Both are estimates.
+* The IR figures of section 7 rest on the counted powers above, not on a
+  model of the macros.
+* The GDS holds the 28 macros as empty cells, which real memories must
+  replace.
+
+9 Hand-off views
+================
+
+The views that make writes are listed below. Each comes from its level's
+final layout, and make signoff writes all of them on its way to the sign-off
+runs. The top's netlist holds the lanes and the banks as cells.
+
+========  ==========  ===============================================  ===============
+view      level       file                                             make target
+========  ==========  ===============================================  ===============
+GDS       lane        build/hca_lane/6_final.gds                       lane-gds
+LEF       lane        build/hca_lane/handoff/hca_lane.lef              lane-views
+Liberty   lane        build/hca_lane/handoff/hca_lane_slow.lib,        lane-views
+                      hca_lane_typical.lib, hca_lane_fast.lib
+                      (SS, TT, FF, one corner a session)
+netlist   lane        build/hca_lane/handoff/hca_lane.v                lane-views
+SDC       lane        build/hca_lane/handoff/hca_lane_view.sdc (the    lane-views
+                      function SDC without its driving cells)
+SPEF      lane        build/hca_lane/5_3_eco.spef, the ECO stage's     lane-final
+                      extraction, not copied to the hand-off folder
+GDS       top         build/crevasse_hca/6_final.gds, lanes merged     top-gds
+netlist   top         build/crevasse_hca/6_final.v (and 6_final.def)   top-final
+LEF       top         not yet written by make
+Liberty   top         not yet written by make
+SPEF      top         not yet written by make as a hand-off view
+SDC       top         not yet written by make as a hand-off view
+========  ==========  ===============================================  ===============
+
+The top's constraints are constraints/crevasse_hca.func.sdc and
+crevasse_hca.shift.sdc. They source the sign-off command's SDC library for
+at_mean_arrival. A chip-level tool without that library must take the
+reference arrivals of section 4.2 instead. The top's ECO stage leaves its extraction
+in build/crevasse_hca/5_3_eco.spef, and the sign-off run leaves its own of
+each level for SS, TT and FF in build/signoff/NAME/parasitics, but neither
+is a hand-off view.
+
+10 Open items
+=============
+
+The block is not signed off. The misses that stand in signoff/pending are
+summarized below, with the state of each since its run. The lane's figure
+comes from runs/hca_lane_signoff_1.rst, and the others from the second run
+of runs/top_signoff_1.rst and the own checks on its layout.
+
+===========================  ==================================  ======================================
+item                         figure                              state
+===========================  ==================================  ======================================
+lane setup, func SS          -49.3 ps, 199 endpoints, TNS        open, a clusterer change proven
+                             -3.49 ns                            equal to the frozen RTL is on trial
+top setup, func SS           -113.5 ps, 177 endpoints, TNS       three changes in the RTL and
+                             -2.99 ns                            floorplan (specification, section
+                                                                 5.3), not yet routed
+top hold, shift              -219.7 ps at SS, 106 endpoints      lclk and txclk multiplexers now take
+                                                                 sclk after the cclk root, not yet
+                                                                 routed
+top scan_out hold, shift     -54.3 ps at FF on scan_out[19]      same cause and change as above
+                             and [23]
+top slew                     198 to 222 pins over, one           tie repair added to placement, not
+                             TIELOx1 with 225 loads              yet routed
+top clock slew at TT         64.5 ps against 60 ps on 10 of      open
+                             3,821 register clock pins
+top port skew, cclk          48.1 ps (TT), 63.3 ps (FF)          open, waits on the rebuild with
+                             against 44.6 ps                     drawn trunks
+top lvs wells                1,584 lane n-well strips counted    tool limitation, the own check finds
+                             as untied                           all 3,949 n-well regions tied
+top levels                   the lane's run fails slack          follows the lane's setup miss
+cclk insertion               latest sink 831.3 ps late with OCV  trunks drawn in a trial (section
+                             against 595 ps                      4.2) and now in the flow, top not
+                                                                 yet rebuilt
+cclk skew                    344.2 ps across the block, 102.6    as above
+                             to 180.8 ps inside the lanes,
+                             against 100 and 80 ps
+flat timing                  func SS setup -133.4 ps and hold    open, the lanes' two cclk pins
+                             -118.0 ps, func FF hold -86.5 ps,   arrive on separate branches
+                             shift hold -248.7 ps (SS) and
+                             -161.3 ps (FF)
+===========================  ==================================  ======================================
+
+The top's drc has not run in full (64 of its 426 windows on the first routed
+layout, runs/top_drc_1.rst), and sign-off lvs has not run on the layout with
+the lane pins patched on M5.

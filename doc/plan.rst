@@ -197,7 +197,7 @@ cycles. No cycle is left for another register on the way.
 Port budgets are referenced to the mean cclk arrival at the block's port
 registers, as the sign-off tool defines them. Chip integration must clock the
 command router and the other cclk neighbours with the same insertion delay
-(section 9 of the integration notes).
+(section 4.2 of the integration notes).
 
 .. include:: plan/top_floorplan.rst
 
