@@ -74,8 +74,13 @@ if {$overflow > 0} {
 # estimate that the tree stage repaired to (-52.7 against -0.8 ps on the
 # first lane of this outline), so the repairs run again on them, and the
 # router follows every change.
+# The first lane of this outline also left 15 pins of the alias table's
+# select 17 ps over the slew limit after routing, and the s5 to s6 label
+# words 10.6 ps short, so slew and capacitance get their repair here too and
+# setup a margin for the detailed wires.
 global_route -start_incremental
-repair_timing -setup -repair_tns 100 -max_passes 400 -skip_gate_cloning
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -max_passes 400 -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin -repair_tns 100
 detailed_placement
 check_placement -verbose

@@ -69,6 +69,7 @@ set memory_clock_pins    {clk wclk rclk}
 set memory_clock_buffer  BUFx12f_ASAP7_75t_L
 set aon_delay_buffer     BUFx2_ASAP7_75t_L
 set hold_margin          5.0
+set route_setup_margin  15.0
 
 # Stage database with timing views
 set func_sdc $project_root/constraints/hca_lane.func.sdc
