@@ -22,3 +22,5 @@ crevasse_hca_route_2,crevasse_hca,route,524cc1b,-161.9,-9296.1,-39.6,0,0,,,,runs
 crevasse_hca_signoff_1,crevasse_hca,signoff,5d12339,-138.0,-6882.0,-202.5,,,4617.0,36335,75.2,runs/top_signoff_1.rst,10.368
 crevasse_hca_eco_2,crevasse_hca,eco,1a2534f,-113.5,-2952.1,2.4,0,0,,,,runs/top_signoff_1.rst,10.368
 crevasse_hca_signoff_2,crevasse_hca,signoff,1a2534f,-113.5,-2992.0,-219.7,,,4822.8,38373,75.3,runs/top_signoff_1.rst,10.368
+hca_lane_route_3,hca_lane,route,d8dbfdd,-10.6,-40.8,-4.1,0,0,6537.6,,51.0,runs/hca_lane_route_3.rst,
+hca_lane_signoff_4,hca_lane,signoff,d8dbfdd,-10.6,-32.7,5.0,,0,6537.6,,51.0,runs/hca_lane_route_3.rst,
