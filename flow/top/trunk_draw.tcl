@@ -596,8 +596,13 @@ if {[info exists ::env(TRUNK_PLAN_ONLY)]} {
 global_route -end_incremental
 write_db $build_dir/5_2_trunks_grt.odb
 
+# The markers that this pass cannot clear are the router's via landings
+# past a corridor end's terminal, which trunk_wires.tcl covers with the
+# corridor wire; on the trial 22 of them were left after 61 iterations.
+# The pass therefore stops after a few iterations.
 utl::teeStringBegin
-detailed_route -output_drc $report_dir/drc_trunks.rpt -drc_report_iter_step 5 -verbose 1
+detailed_route -output_drc $report_dir/drc_trunks.rpt -drc_report_iter_step 5 -verbose 1 \
+  -droute_end_iter 8
 set drt_messages [utl::teeStringEnd]
 set violations [lindex [regexp -all -inline {Number of violations = (\d+)} $drt_messages] end]
 utl::info FLW 505 "detailed routing left $violations violations"
