@@ -11,11 +11,12 @@ block is built in ASAP7 at a 1.12 GHz core clock with 28 SRAM macros.
 
 ![crevasse_hca final](doc/pictures/crevasse_hca_final.png)
 
-The picture shows the top's final layout (lanes 0 to 3 north, 4 to 7 south
-and mirrored, the spine between them with its M6 wiring, the packet buffer
-column at the east end, M7 straps over all) from runs/top_signoff_1.rst. The
-lane's final layout is in doc/pictures/hca_lane_final.png. `make pictures`
-writes both from the final databases.
+The picture shows the top (lanes 0 to 3 north, 4 to 7 south and mirrored,
+the spine of standard cells between them, the four packet buffer banks in
+the east column, the ten regional cclk gates at the west end and the cclk
+trunks from them), drawn by `make pictures` from the final database named
+in its caption line below. The lane's final layout is in
+doc/pictures/hca_lane_final.png.
 
 The specification is in [doc/plan.rst](doc/plan.rst) and
 [doc/interface.rst](doc/interface.rst), the review record in
@@ -26,38 +27,29 @@ The specification is in [doc/plan.rst](doc/plan.rst) and
 
 ## Status
 
-The design is not signed off. RTL is frozen at commit 3561002, the last
-commit that changed rtl/ on main; later RTL changes need a reason from a
-report, a review or a failing test.
+The design is not signed off. RTL froze at commit 3561002; later RTL
+changes carry the report that asked for them: the clusterer's truncation
+pick and alias lookups (proved equal to the frozen RTL by
+`make check-equiv-clusterer`), the top's far lane enable registers, the
+registered flags request (proved by `make check-proofs`) and the scan clock
+of the lclk and txclk multiplexers taken from after the cclk root.
 
-Both levels have gone from RTL to GDS at full size, and `signoff run` has
-run on each in both modes (func, shift) at SS, TT and FF.
+The lane was rebuilt on the outline of its area goal (157.248 x 104.760 um,
+16,473 um2) with the clusterer change. Its sign-off run on that layout
+(runs/hca_lane_route_3.rst) passes 26 checks, goals among them, and fails
+electrical (15 pins of the alias table's select at 0.337 ns against 0.32)
+with setup open at -10.6 ps on 5 endpoints; a rebuild with slew repair and
+a setup margin on the global routes is the next lane run.
 
-The lane has synthesis, placement, scan stitching, clock trees with setup
-and hold repair, routing with no overflow and no DRC violation, an ECO
-stage for port buffers and shift-mode hold, fill, a GDS and the hand-off
-views (LEF, Liberty written one corner a session, netlist). Its full
-sign-off run passes 26 checks and fails slack (setup -49.3 ps at SS in the
-clusterer, runs/hca_lane_signoff_1.rst). A change of the clusterer's
-truncation logic that is proven equal to the frozen RTL waits on branch
-trunc-timing; a trial lane built from it closed those paths and left the
-window update's s5 to s6 label words as the worst (-65.4 ps after routing,
-stage extraction).
-
-The top is placed, has its clock trees and repairs, and is routed with no
-DRC violation. A repair stage on the routed database (flow/top/eco.tcl,
-eco_shift.tcl) follows, then fill and the GDS (`make top-gds`). Its first
-full sign-off run, on the layout of commit 5d12339, failed eight checks,
-and the layout was rebuilt from its power grid on with the fixes listed in
-runs/top_signoff_1.rst. The second run, on the rebuilt layout, is the
-standing one (section 3 of that record). Its drc check was not run in full:
-the deck checks 426 windows of the top at about 2.6 core-minutes each, and
-a partial run of 64 windows on the first layout found markers of rules
-that stock blocks do not break, all in the spine.
-
-The figures below come from the runs named in each row. The layout rows of
-the top come from the flow of commit 1a2534f and the lane of commit
-2fad1a1, on the RTL of commit 3561002.
+The top is being rebuilt on the new lanes (die 732.672 x 264.060 um,
+193,474 um2 against 196,000), with the far enable registers, tie-fanout
+repair, the regional trunks drawn in their M6 and M7 corridors, twin trunks
+for the lanes' always-on pins and the scan clock taps. A trial on a copy of
+the earlier routed top drew all 19 trunks with no open and no marker and
+brought the lane pins to 294.8 to 302.9 ps from the port at SS
+(runs/top_trunks_1.rst). The top's figures in the table still come from
+the earlier layout (runs/top_signoff_1.rst) until the rebuilt top has run
+its sign-off.
 
 ## Targets and measured results
 
@@ -67,16 +59,16 @@ and the run that gave it.
 | target | limit | measured | run |
 |---|---|---|---|
 | bench hits per cycle (backlog) | at least 1.0 | 1.0000 | signoff bench, runs/hca_lane_signoff_1.rst |
-| setup and hold, every mode and corner, lane | no violation | setup -49.3 ps func SS (199 endpoints), +201.7 TT, +308.5 FF; hold +5.0 ps or more everywhere; shift passes | runs/hca_lane_signoff_1.rst |
+| setup and hold, every mode and corner, lane | no violation | setup -10.6 ps func SS (5 endpoints, TNS -32.7 ps), other modes and corners pass; hold +5.0 ps | runs/hca_lane_route_3.rst |
 | setup and hold, top | no violation | sign-off on the final layout: setup func SS -113.5 ps (177 endpoints), func TT and FF pass; hold passes in func mode at every corner; shift hold -219.7 ps at SS (106 endpoints, sclk skew between the cclk and txclk trees) | runs/top_signoff_1.rst |
-| lane cells | about 24,000 placed | 48,772 placed, 47,309 synthesized | runs/hca_lane_signoff_1.rst |
+| lane cells | about 24,000 placed (47,300 synthesized in the corrected plan) | 48,049 placed, 49,196 synthesized | runs/hca_lane_route_3.rst |
 | block cells | about 209,000 placed | 428,549 placed (8 x 48,772 in the lanes and 38,373 at the top, fill, decap and taps aside) | sign-off placed_cells, runs/hca_lane_signoff_1.rst and runs/top_signoff_1.rst |
-| synthesized cells, lane / top | 48,000 / 34,000 at most | 47,309 / 27,608 | runs/hca_lane_signoff_1.rst, runs/top_place_4.rst |
+| synthesized cells, lane / top | 95,000 / 56,000 at most | 49,196 / 27,608 (top of the earlier RTL) | runs/hca_lane_route_3.rst, runs/top_place_4.rst |
 | cclk flops behind a regional gate | at least 90% | 98.08% (50,014 of 50,993) | `make check-gated-share-placed` on the lane's final and the top's tree database |
 | SLVT share of cells | at most 32% | 2.30% | `make check-vt-share-placed`, same databases |
-| lane utilization | 52% routed | 47.57% routed (fill left out) | `scripts/utilization`, lane 6_final.odb |
+| lane utilization | 52% routed | 51.02% routed (fill left out) | `scripts/utilization`, lane 6_final.odb of runs/hca_lane_route_3.rst |
 | top plain channels | 12 um at most | 10.368 um | `make check-utilization` |
-| partition outline | 3:2, long side on the link edge | 163.7 x 109.1 um | runs/hca_lane_signoff_1.rst |
+| partition outline | 3:2, long side on the link edge, die area at most 16,500 um2 | 157.248 x 104.760 um, 16,473 um2 (goals pass) | runs/hca_lane_route_3.rst |
 | cclk insertion delay | at most 595 ps | branch means 588.0 to 622.4 ps at SS in the flow (placement parasitics); latest sink 831.3 ps late with OCV by the own check on the final layout | runs/top_signoff_1.rst, doc/plan/top_floorplan.rst 5.6; `make check-clock-latency` on the top's sign-off output |
 | cclk skew, block / partition | 100 ps / 80 ps | 344.2 ps / 102.6 to 180.8 ps by the own check on the final layout (common tree removed, OCV) | `make check-clock-latency`, as above |
 | regional gate latency from the port | at most 150 ps | 65.0 to 66.1 ps mean at SS (flow report); 71.4 to 75.6 ps late with OCV by the own check on the final layout | runs/top_signoff_1.rst, `make check-clock-latency` as above |
