@@ -74,12 +74,12 @@ and the run that gave it.
 | regional gate latency from the port | at most 150 ps | 65.0 to 66.1 ps mean at SS (flow report); 71.4 to 75.6 ps late with OCV by the own check on the final layout | runs/top_signoff_1.rst, `make check-clock-latency` as above |
 | lclk and txclk insertion / skew | 350 ps / 80 ps | lclk0 to 7 159.7 to 160.7 ps, skew 21.3 ps; txclk 163.6 ps, skew 23.2 ps (own check, final layout) | `make check-clock-latency` as above |
 | idle power | at most 15% of full load | 9.36% (13.05 of 139.45 mW standard-cell power at SS, 500 to 2000 ns), on the final layout and the lane's sign-off output | `make check-idle-power` on the top's sign-off output |
-| static IR drop per rail | 3% (1% lane, 2% top) | lane 0.28% (1.74 mV); top VDD 1.75% (11.05 mV), VSS 1.67% (10.51 mV), at the bumps | runs/hca_lane_signoff_1.rst, runs/top_signoff_1.rst |
+| static IR drop per rail | 3% (1% lane, 2% top) | lane 0.28% (1.77 mV, VSS; VDD 0.25%) on the goal outline; top VDD 1.75% (11.05 mV), VSS 1.67% (10.51 mV) on the earlier layout, at the bumps | runs/hca_lane_route_3.rst, runs/top_signoff_1.rst |
 | every n-well tied to a tap | no untied well | 3,949 n-well regions of the top's GDS (lanes included), none untied; signoff lvs wells fails, see below | `make check-well-taps` |
-| mutants caught, all / control | 85% / 70% | top 28 of 30 / 18 of 20; lane 86.7% / 85.0% | CI, runs/hca_lane_signoff_1.rst |
+| mutants caught, all / control | 85% / 70% | top 28 of 30 / 18 of 20; lane 26 of 30 (86.7%) / 17 of 20 (85%) | CI, runs/hca_lane_route_3.rst |
 | scan shift through every chain | every chain shifts | lane chains 0 to 3 pass on the final lane (with its ECO buffers); top chains 32 to 35 pass on the placed top | `make check-scan-lane SCAN_LANE_DB=build/hca_lane/6_final.odb`, `scripts/scan_shift` |
 | no control output unknown after reset | none unknown | pass, 8,467 checked edges | `make check-xprop` |
-| coverage of lines and branches | 90% | top 100% of lines, 99.2% of branches; lane 100% and 99.3% | signoff coverage (CI), doc/verification.rst section 7 |
+| coverage of lines and branches | 90% | top 100% of lines, 99.2% of branches; lane 100% and 98.7% (clusterer change) | signoff coverage (CI), runs/hca_lane_route_3.rst |
 | flat timing across the hierarchy | no violation | final layout: func SS setup -133.4 ps, hold -118.0 ps; func FF setup +165.5 ps, hold -86.5 ps; shift SS hold -248.7 ps; shift FF hold -161.3 ps | `make check-flat-timing-*` on both levels' sign-off outputs |
 
 The lane is about twice its planned size because the plan's structures need
