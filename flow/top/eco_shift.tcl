@@ -55,7 +55,10 @@ foreach inst [$block getInsts] {
       }
       set end $nearest
     }
+    set tap_net [get_nets [[dict get $end net] getName]]
+    unset_dont_touch $tap_net
     $iterm connect [dict get $end net]
+    set_dont_touch $tap_net
     lappend ::eco_keep_wires [[dict get $end net] getName]
     utl::info FLW 394 "$name/[[$iterm getMTerm] getName] tapped on [[dict get $end net] getName]"
   }
