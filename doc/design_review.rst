@@ -185,24 +185,33 @@ C2     A lane's cclk and cclk_aon pins share only  serious   source latency of -
        -41 ps                                                                                            pins alike
 C3     With the built lane tree (224 ps with its   serious   budget 75 + 265 + 225 = 565 ps, with the    the insertion check on the
        late derate) the insertion is 75.6 + 300 +            trunk at 0.45 ps/um or less (BUFx12f every  routed, extracted top with the
-       224 = 600 ps against 595 ps, before the               150 um on M6)                               lanes; open, trunks being
-       lane's routed wires                                                                               built: 831.3 ps late with OCV
-                                                                                                         on the routed top
+       224 = 600 ps against 595 ps, before the               150 um on M6)                               lanes; open: 831.3 ps late with
+                                                                                                         OCV on the earlier top; on the
+                                                                                                         rebuilt top the lane pins are at
+                                                                                                         271.4 to 280.0 ps (SS, late),
+                                                                                                         0.37 ps/um (runs/top_build_2.rst)
 C4     region_req of lanes 3 and 7 crosses 588 um  serious   enable registers of lanes 2, 3, 6 and 7     setup at SS on region_req and
        of spine in its cycle and misses by                   placed midway along the spine               the enables, the bench's
        41.2 ps, a register would make the wake               (u_region/u_far_enableN), and the merge     five-cycle wake assertion;
        six cycles, and the enable hop is about               and buffer gates take them through an OR    fixed in the RTL and the flow,
-       250 ps rather than 367 ps                             in the hop; the flags' request is           not yet run on a routed layout
-                                                             registered and their live window decoded
-                                                             once
+       250 ps rather than 367 ps                             in the hop; the flags' request is           open: on the rebuilt top the
+                                                             registered and their live window decoded    midway split leaves region_req
+                                                             once                                        +134 to +263 ps and the hop
+                                                                                                         -147 to -200 ps at the tree
+                                                                                                         stage (runs/top_build_2.rst)
 C5     The top's always-on registers beside the    serious   those registers are fed by a trunk built    port_skew in sign-off at TT
        root have no branch that tracks the                   like a lane trunk in length, layers and     and FF, hold at FF in flat
        trunks. A chain of 575 ps of cells shrinks            repeaters, routed out and back along a      timing; open, trunks being
        to about 340 ps at FF and a lane branch to            spare corridor, with a local tree of about  built: port_skew 63.3 ps at FF
        about 395 ps, 55 ps apart against the                 200 ps at its end                           on the routed top against
-       44.6 ps port-skew item                                                                            44.6 ps
+       44.6 ps port-skew item                                                                            44.6 ps; the trunk is drawn
+                                                                                                         on the rebuilt top, 226.0 ps at
+                                                                                                         SS to its tree (runs/top_build_2.rst)
 C6     A twin trunk cannot share its gated         minor     the twin takes the next corridor, 0.64 um   the floorplan check of the
        trunk's 0.32 um corridor                              away, with a riser of its own (15 M6        corridors and the routed
-                                                             corridors over the north row, 18 risers)    trunks; open, trunks being
-                                                                                                         built
+                                                             corridors over the north row, 18 risers)    trunks; drawn on the rebuilt
+                                                                                                         top, all 19 in their corridors,
+                                                                                                         twins within 3.9 ps at SS and
+                                                                                                         4.9 ps at FF of their gated pins
+                                                                                                         (runs/top_build_2.rst)
 =====  ==========================================  ========  ==========================================  ==============================
