@@ -91,5 +91,23 @@ before the lane pins at SS.
 
 The ECO taps the eight lclk multiplexers on their lanes' twin trunk ends
 and the txclk multiplexer on lane 3's. The shift-mode hold repair then left
--40.4 ps at FF in its own session (156 cells), and the function-mode ECO
-follows.
+-40.4 ps at FF in its own session (156 cells).
+
+5. Function-mode repair on the drawn trunks
+===========================================
+
+With the trunks in place of the balanced branches, the routed wires read
+much worse setup, and the ECO's repairs before its detailed routing gave
+the figures below (SS setup, FF hold, on the trunk stage's extraction).
+
+==================  ==========  ===========  ==========
+step                setup WNS   setup TNS    hold WNS
+==================  ==========  ===========  ==========
+routed, trunks      -155.5 ps   -22.72 ns    -99.2 ps
+electrical repair   -155.5 ps   -22.11 ns    -99.2 ps
+setup repair        -88.3 ps    -0.31 ns     -99.2 ps
+hold repair         -88.3 ps    -0.31 ns     +5.0 ps
+==================  ==========  ===========  ==========
+
+The ECO's detailed routing, the GDS and the sign-off of this layout did not
+run to the end in this session.
