@@ -8,15 +8,21 @@ source /opt/signoff/sdc.tcl
 # ------------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------------
-# cclk reaches the lane twice, gated on cclk and free running on cclk_aon,
-# and both pins carry the one clock.
+# cclk reaches the lane twice, gated on cclk and free running on cclk_aon.
+# The two pins come over separate trunks of the top, so cclk_aon is a clock
+# of its own with the same edges, and its source latency spans the window
+# in which it may arrive against cclk (60 ps either way at every corner).
 set cclk_period 892.857
 set lclk_period 3125.0
-create_clock -name cclk -period $cclk_period [get_ports {cclk cclk_aon}]
-create_clock -name lclk -period $lclk_period [get_ports lclk]
+set pin_offset  60.0
+create_clock -name cclk     -period $cclk_period [get_ports cclk]
+create_clock -name cclk_aon -period $cclk_period [get_ports cclk_aon]
+create_clock -name lclk     -period $lclk_period [get_ports lclk]
+set_clock_latency -source -early [expr {-$pin_offset}] [get_clocks cclk_aon]
+set_clock_latency -source -late  $pin_offset           [get_clocks cclk_aon]
 
-set_clock_uncertainty -setup 26.79 [get_clocks cclk]
-set_clock_uncertainty -hold  10.0  [get_clocks cclk]
+set_clock_uncertainty -setup 26.79 [get_clocks {cclk cclk_aon}]
+set_clock_uncertainty -hold  10.0  [get_clocks {cclk cclk_aon}]
 set_clock_uncertainty -setup 93.75 [get_clocks lclk]
 set_clock_uncertainty -hold  10.0  [get_clocks lclk]
 
@@ -133,9 +139,9 @@ set_max_delay $cclk_period -ignore_clock_latency -from [get_clocks lclk] -to $in
 set_false_path -hold -from [get_clocks lclk] -to $into_cclk
 
 # Read pointer, read-side handshakes and the lane enable enter lclk synchronizers.
-set_max_delay $cclk_period -ignore_clock_latency -from [get_clocks cclk] -to $into_lclk
+set_max_delay $cclk_period -ignore_clock_latency -from [get_clocks {cclk cclk_aon}] -to $into_lclk
 # Their first stage samples at any phase, so there is no hold check.
-set_false_path -hold -from [get_clocks cclk] -to $into_lclk
+set_false_path -hold -from [get_clocks {cclk cclk_aon}] -to $into_lclk
 
 # A storage word is read only two synchronizer cycles after the pointer
 # that covers it, so its bound needs no more than the pointer's.

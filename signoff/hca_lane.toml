@@ -5,6 +5,9 @@
 include = "signoff/hca_lane.limits.toml"
 design  = "designs/hca_lane.json"
 
+# cclk_aon is cclk over a second trunk of the top, with the same edges.
+related_clocks = [["cclk", "cclk_aon"]]
+
 [vars]
 lane_build = "build/hca_lane"
 
@@ -12,6 +15,13 @@ lane_build = "build/hca_lane"
 synth = "$lane_build/1_synth.v"
 odb   = "$lane_build/6_final.odb"
 gds   = "$lane_build/6_final.gds"
+
+# The always-on pin's clock takes the limits of cclk.
+[[timing.clock]]
+name           = "cclk_aon"
+modes          = ["func"]
+period_ns      = 0.892857
+uncertainty_ns = [0.010, 0.02679]
 
 # ------------------------------------------------------------------------
 # Modes

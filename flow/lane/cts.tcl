@@ -165,7 +165,6 @@ detailed_placement
 # is built, so the SDC is read again.
 set ::clock_tree_built 1
 read_sdc $func_sdc
-pin_window
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

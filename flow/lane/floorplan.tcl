@@ -8,7 +8,6 @@ read_physical_views
 read_verilog $build_dir/1_synth.v
 link_design $design_name
 read_sdc $func_sdc
-pin_window
 
 # ------------------------------------------------------------------------
 # Scan swap

@@ -12,7 +12,6 @@ read_db $build_dir/2_5_pin_place.odb
 # caught while the file is read and stop the stage.
 utl::teeStringBegin
 read_sdc $func_sdc
-pin_window
 set sdc_messages [utl::teeStringEnd]
 set unmatched [regexp -all -inline -line {^\[WARNING STA-[0-9]+\] .* not found\.$} $sdc_messages]
 if {[llength $unmatched]} {

@@ -75,14 +75,9 @@ set route_setup_margin  15.0
 set func_sdc $project_root/constraints/hca_lane.func.sdc
 if {[info exists ::env(LANE_FUNC_SDC)]} { set func_sdc $::env(LANE_FUNC_SDC) }
 
-# The top feeds cclk and cclk_aon through separate trunks that share only
-# the root, so the two pins can differ by the trunks' offset (10 ps) and
-# their OCV (5% of about 500 ps at SS). Every stage gives cclk_aon that
-# window as source latency after the SDC, so that the repairs see it on
-# paths between the two trees, while paths inside one tree get it back as
-# reconvergence credit. The sign-off constraints cannot carry it, because
-# sign-off takes source latency only on a clock, and a clock-wide window
-# would also land on every port path.
+# In shift mode sclk reaches every pin as one clock, so the ECO gives
+# cclk_aon the same -60/+60 ps window as source latency on the pin, as the
+# function-mode constraints give it on their cclk_aon clock.
 set pin_offset 60.0
 
 proc pin_window {} {
@@ -95,6 +90,5 @@ proc open_stage {db} {
     global func_sdc
     read_db $db
     read_sdc $func_sdc
-    pin_window
     set_wire_models
 }

@@ -40,13 +40,16 @@ read_db $::env(LANE_ODB)
 # Constraints
 # ------------------------------------------------------------------------
 # The lane's SDC is read without its driving cells, because the model would
-# otherwise count the clock port's driver into every arc.
+# otherwise count the clock port's driver into every arc, and without the
+# source latency of cclk_aon, whose real arrival the top supplies.
 set source [open $::env(LANE_SDC)]
 set text [read $source]
 close $source
 set copy [open $view_dir/hca_lane_view.sdc w]
 foreach line [split $text "\n"] {
-  if {![string match set_driving_cell* [string trim $line]]} { puts $copy $line }
+  set line_text [string trim $line]
+  if {[string match set_driving_cell* $line_text] || [string match "set_clock_latency -source*" $line_text]} continue
+  puts $copy $line
 }
 close $copy
 
