@@ -15,10 +15,10 @@ PYTHON_EXE         ?= python3
 .PHONY: checks check-xprop check-gated-share check-vt-share check-utilization \
 	check-gated-share-placed check-vt-share-placed check-flat check-flat-timing \
 	check-clock-latency check-idle-power check-views check-well-taps check-failures \
-	check-proofs check-equiv-clusterer
+	check-proofs check-equiv-clusterer check-lane-tree
 
 checks: check-proofs check-equiv-clusterer check-xprop check-gated-share check-vt-share check-gated-share-placed \
-	check-vt-share-placed check-utilization check-flat check-well-taps
+	check-vt-share-placed check-utilization check-flat check-well-taps check-lane-tree
 
 # The clusterer was restructured for timing after the RTL froze, so its
 # ports and registers are proved equal to the frozen revision.
@@ -134,6 +134,18 @@ check-views:
 # --------------------------------------------------------------------------
 # Final layout
 # --------------------------------------------------------------------------
+# The lane's trees are measured from each of its clock pins, at SS with the
+# derates of its function mode constraints.
+LANE_TREE_NETLIST ?= $(CHECK_LANE_OUT)/layout/final.v
+LANE_TREE_SPEF    ?= $(CHECK_LANE_OUT)/parasitics/SS.spef
+LANE_TREE_REPORTS ?= $(CHECK_BUILD)/lane_tree
+
+check-lane-tree:
+	mkdir -p $(LANE_TREE_REPORTS)
+	scripts/lane_tree.tcl $(LANE_TREE_NETLIST) $(LANE_TREE_SPEF) $(LANE_TREE_REPORTS) \
+		> $(LANE_TREE_REPORTS)/lane_tree.log 2>&1; \
+		status=$$?; grep '^lane_tree' $(LANE_TREE_REPORTS)/lane_tree.log; exit $$status
+
 # The top's GDS holds the lanes, so one run covers every n-well. The GDS is
 # read as it stands and is no prerequisite, so the check never starts a
 # rebuild of the top.
