@@ -177,12 +177,12 @@ C1     In shift mode sclk reaches the lclk and     serious   sclk is carried to 
        for cclk. FIFO pointers into the                      drives; the remainder is budgeted as        routed top -219.7 ps at SS,
        synchronizers miss hold by about 240 to               shift-mode hold at FF                       flat -248.7 ps
        265 ps at SS                                                                                      (runs/top_signoff_1.rst)
-C2     A lane's cclk and cclk_aon pins share only  serious   source latency of -60 / +60 ps on the       the lane's repairs in every
-       the root, but the lane timed them as one              cclk_aon pin in every stage of the lane's   stage, and flat timing at SS
-       clock. OCV of 50 ps (SS) or 36 ps (FF) and            flow, left out of its timing views          and FF; sign-off refuses a
-       10 ps between the pins turn a path                    (section 8.6 of the plan)                   source latency on a port, so
-       repaired to +5 ps of hold at FF into about                                                        the lane's sign-off times both
-       -41 ps                                                                                            pins alike
+C2     A lane's cclk and cclk_aon pins share only  serious   cclk_aon is a clock of its own in the       the lane's sign-off with the
+       the root, but the lane timed them as one              lane's function-mode constraints, related   window: SIGNOFF PASS, setup
+       clock. OCV of 50 ps (SS) or 36 ps (FF) and            to cclk, with a source latency of -60 /     +0.8 ps, hold +4.6 ps
+       10 ps between the pins turn a path                    +60 ps; the timing views are written        (runs/hca_lane_route_4.rst),
+       repaired to +5 ps of hold at FF into about            without it (section 8.6 of the plan)        and flat timing at SS and FF
+       -41 ps
 C3     With the built lane tree (224 ps with its   serious   budget 75 + 265 + 225 = 565 ps, with the    the insertion check on the
        late derate) the insertion is 75.6 + 300 +            trunk at 0.45 ps/um or less (BUFx12f every  routed, extracted top with the
        224 = 600 ps against 595 ps, before the               150 um on M6)                               lanes; open: 831.3 ps late with

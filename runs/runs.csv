@@ -25,3 +25,5 @@ crevasse_hca_signoff_2,crevasse_hca,signoff,1a2534f,-113.5,-2992.0,-219.7,,,4822
 hca_lane_route_3,hca_lane,route,d8dbfdd,-10.6,-40.8,-4.1,0,0,6537.6,,51.0,runs/hca_lane_route_3.rst,
 hca_lane_signoff_4,hca_lane,signoff,d8dbfdd,-10.6,-32.7,5.0,,0,6537.6,,51.0,runs/hca_lane_route_3.rst,
 crevasse_hca_route_3,crevasse_hca,route,d2de969,-90.1,-1332.8,-50.0,0,0,,,,runs/top_build_2.rst,10.368
+hca_lane_route_4,hca_lane,route,7077568,1.0,0.0,-3.7,0,0,,,,runs/hca_lane_route_4.rst,
+hca_lane_signoff_5,hca_lane,signoff,7ca0aa5,0.8,0.0,4.6,,0,6542.1,49107,51.0,runs/hca_lane_route_4.rst,

@@ -205,10 +205,10 @@ branches, 10 ps at most, and by the OCV of everything below the root, 5%
 early and late on about 500 ps at SS and 360 ps at FF. Timed as one clock
 without that window, a path from a cclk_aon flop to a cclk flop that the
 lane repaired to +5 ps of hold at FF could be about -41 ps in the block,
-and the top sees such a path only through the lane's timing views. Every
-stage of the lane's flow therefore gives the cclk_aon pin a source latency
-that spans the window after it reads the constraints (flow/lane/setup.tcl,
-pin_window), as listed below.
+and the top sees such a path only through the lane's timing views. The
+function-mode constraints therefore make cclk_aon a clock of its own, with
+the edges of cclk and a source latency that spans the window, as listed
+below. Sign-off declares the two clocks related.
 
 ======  =============  ===========  ===========  ==========================
 corner  unshared tree  OCV at 5%    pin offset   window on cclk_aon
@@ -217,19 +217,16 @@ SS      about 500 ps   50 ps        10 ps        -60 ps early, +60 ps late
 FF      about 360 ps   36 ps        10 ps        -50 ps early, +50 ps late
 ======  =============  ===========  ===========  ==========================
 
-The flow uses 60 ps at every corner. A path between the cclk and cclk_aon
-trees sees the window in both directions, so the lane's repairs cover it. A
-path inside one tree has the same source latency at launch and capture and
-gets the window back as reconvergence credit. The window is not in the
-sign-off constraints, because sign-off accepts a source latency only on a
-clock, and a window on the whole clock would also add 60 ps to every port
-path, which reconvergence credit does not remove where the port is timed
-from a reference pin. Sign-off therefore times the lane with both pins at
-the same latency, and the flat timing of the whole block, which reads the
-real arrivals at both pins, covers these paths. The lane's timing views
-carry no window either, because the top times the real arrivals. The skew
-budget of a partition then holds 20 ps of lane tree, 10 ps between the pins
-and 50 ps of OCV at SS, the whole 80 ps.
+The constraints use 60 ps at every corner. A path between the cclk and
+cclk_aon trees sees the window in both directions, so the lane's repairs
+and its sign-off cover it. A path inside one tree has the same source
+latency at launch and capture and gets the window back as reconvergence
+credit. A port path from a cclk_aon register carries the window too, since
+its budget counts from the mean arrival of cclk. Shift mode times every pin
+on sclk, so the lane's ECO gives the cclk_aon pin the same window there.
+The lane's timing views carry no window, because the top times the real
+arrivals. The skew budget of a partition then holds 20 ps of lane tree,
+10 ps between the pins and 50 ps of OCV at SS, the whole 80 ps.
 
 The trees built on the placed netlist are listed below, from the lane pins
 to every register and memory clock pin, as the mean of early and late
