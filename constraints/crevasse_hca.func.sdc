@@ -35,12 +35,8 @@ set banks [get_lib_cells */fakeram_256x128]
 set_timing_derate -cell_delay -early 0.90 $banks
 set_timing_derate -cell_delay -late  1.10 $banks
 
-# The lane's timing views are written with the lane's own derates, so each
-# arc already holds its 5%. The lanes are not derated again here, which
-# would count the lane's share twice (about 33 ps on region_req).
-set lanes [get_lib_cells */hca_lane]
-set_timing_derate -cell_delay -early 1.0 $lanes
-set_timing_derate -cell_delay -late  1.0 $lanes
+# The lanes' timing views hold no derate, since write_timing_model sets
+# the lane's derates aside, so the lanes take the 5% here like every cell.
 
 # ------------------------------------------------------------------------
 # Mode

@@ -32,13 +32,6 @@ name = "shift"
 sdc  = ["constraints/crevasse_hca.shift.sdc"]
 
 # --------------------------------------------------------------------------
-# Derates
-# --------------------------------------------------------------------------
-
-[timing]
-depth_derates = "the lanes take no derate at the top, since their views are written with the lane's own 5% derates inside every arc"
-
-# --------------------------------------------------------------------------
 # Port budgets beyond the specification's
 # --------------------------------------------------------------------------
 
