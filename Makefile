@@ -63,6 +63,7 @@ ci-flow:
 -include flow/lane.mk
 -include flow/lane_route.mk
 -include flow/top.mk
+-include flow/handoff.mk
 -include scripts/checks.mk
 
 # --------------------------------------------------------------------------

@@ -128,5 +128,36 @@ Verilator, Icarus Verilog, KLayout and Python 3 with pytest, which
 | `make lane-place`, `make top-place` | synthesis and placement of each level |
 | `make lane-gds lane-views`, `make top-gds` | each level through its clock trees, routing, repair on the routed database, fill and GDS, and the lane's hand-off views |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the project's own checks |
-| `make checks` | the project's own checks: four-state simulation, gated-flop and SLVT shares, utilization and channels, flat timing, clock latency, idle power and well taps |
+| `make checks` | the project's own checks: four-state simulation, gated-flop and SLVT shares, utilization and channels, flat timing, clock latency, idle power, well taps and the lane's trees |
 | `make pictures` | the layout pictures in doc/pictures |
+| `make handoff` | the hand-off views of both levels from their final databases |
+
+## Hand-off views
+
+`make handoff` writes the views of both levels from their final databases
+into build/hca_lane/handoff and build/crevasse_hca/handoff. LANE_BUILD and
+TOP_BUILD name the build folders and TOP_HANDOFF the top's output folder.
+The views are never committed.
+
+The files of each level are listed below.
+
+| view | lane | top |
+|---|---|---|
+| GDS | hca_lane.gds | crevasse_hca.gds, lanes merged |
+| abstract LEF with pins and obstructions | hca_lane.lef | crevasse_hca.lef |
+| Liberty at SS, TT and FF | hca_lane_slow.lib, hca_lane_typical.lib, hca_lane_fast.lib | crevasse_hca_slow.lib, crevasse_hca_typical.lib, crevasse_hca_fast.lib |
+| final netlist | hca_lane.v | crevasse_hca.v, lanes and banks as cells |
+| SPEF at SS, TT and FF | hca_lane_slow.spef, hca_lane_typical.spef, hca_lane_fast.spef | crevasse_hca_slow.spef, crevasse_hca_typical.spef, crevasse_hca_fast.spef |
+| SDC of each mode | hca_lane.func.sdc, hca_lane.shift.sdc | crevasse_hca.func.sdc, crevasse_hca.shift.sdc |
+
+Each Liberty view is written by OpenSTA's write_timing_model in a session
+of its own corner, on the extracted wires, from the function-mode SDC
+without its driving cells, and the lane's view without the window on
+cclk_aon, whose real arrival the top supplies. The top's view is written
+with the lanes' view of the same corner. write_timing_model sets the SDC's derates aside, so
+the arcs carry no OCV and a user derates them as other cells. ASAP7 has
+one set of extraction rules, so the three SPEF files of a level hold the
+same extraction. The SDC files are the committed constraints with each
+clock's reference register, found on the final layout at SS, written in,
+so they can be read without the sign-off command's SDC library.
+
