@@ -149,6 +149,53 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb build/hca_lane/6_final.gds fl
 		$(KIT_DIR)/lef/fakeram_256x128.lef $(abspath $(TOP_VIEWS)/hca_lane.lef),$(abspath build/hca_lane/6_final.gds))
 
 # ------------------------------------------------------------------------
+# Trunk plan table
+# ------------------------------------------------------------------------
+# The database and its parasitics are taken from one sign-off output, so
+# that their names match. Each corner is timed twice, on the database with
+# the lanes' timing views for the gate and region pins, and flat with the
+# lanes' netlists for the registers behind each trunk.
+TRUNK_TABLE_TOP_OUT    ?= build/signoff/crevasse_hca
+TRUNK_TABLE_ODB        ?= $(TRUNK_TABLE_TOP_OUT)/layout/final.odb
+TRUNK_TABLE_SPEF_SS    ?= $(TRUNK_TABLE_TOP_OUT)/parasitics/SS.spef
+TRUNK_TABLE_SPEF_FF    ?= $(TRUNK_TABLE_TOP_OUT)/parasitics/FF.spef
+TRUNK_TABLE_LANE_OUT   ?= build/signoff/hca_lane
+TRUNK_TABLE_LANE_VIEWS ?= $(LANE_HANDOFF_DIR)
+TRUNK_TABLE_BUILD      ?= $(TOP_BUILD)/trunk_table
+TRUNK_TABLE_DOC        ?= doc/plan/trunk_table.rst
+TRUNK_TABLE_DATA        = $(addprefix $(TRUNK_TABLE_BUILD)/,top_SS.tcl top_FF.tcl flat_SS.tcl flat_FF.tcl)
+
+# $(call trunk_table,STEP,CORNER,TOOL[,SETTINGS]): one session of
+# scripts/trunk_table.tcl
+trunk_table = mkdir -p $(TRUNK_TABLE_BUILD) && \
+	TRUNK_TABLE_STEP=$(1) TRUNK_TABLE_CORNER=$(2) TRUNK_TABLE_DIR=$(abspath $(TRUNK_TABLE_BUILD)) \
+	TRUNK_TABLE_ODB=$(TRUNK_TABLE_ODB) TRUNK_TABLE_SPEF=$(TRUNK_TABLE_SPEF_$(2)) \
+	TRUNK_TABLE_LANE_VIEWS=$(TRUNK_TABLE_LANE_VIEWS) TRUNK_TABLE_LANE_OUT=$(TRUNK_TABLE_LANE_OUT) $(4) \
+	$(3) -threads $(NUM_CORES) -no_init -no_splash -exit scripts/trunk_table.tcl \
+	> $(TRUNK_TABLE_BUILD)/$(1)_$(2).log 2>&1 || { tail -30 $(TRUNK_TABLE_BUILD)/$(1)_$(2).log; exit 1; }
+
+.PHONY: trunk-table
+trunk-table: $(TRUNK_TABLE_DOC)
+
+$(TRUNK_TABLE_BUILD)/top_SS.tcl: $(TRUNK_TABLE_ODB) $(TRUNK_TABLE_SPEF_SS) scripts/trunk_table.tcl
+	$(call trunk_table,top,SS,openroad,TRUNK_TABLE_NETLIST=$(abspath $(TRUNK_TABLE_BUILD))/crevasse_hca.v)
+
+$(TRUNK_TABLE_BUILD)/top_FF.tcl: $(TRUNK_TABLE_ODB) $(TRUNK_TABLE_SPEF_FF) scripts/trunk_table.tcl
+	$(call trunk_table,top,FF,openroad)
+
+$(TRUNK_TABLE_BUILD)/flat_SS.tcl: $(TRUNK_TABLE_BUILD)/top_SS.tcl $(TRUNK_TABLE_LANE_OUT)/layout/final.v \
+		$(TRUNK_TABLE_LANE_OUT)/parasitics/SS.spef
+	$(call trunk_table,flat,SS,sta)
+
+$(TRUNK_TABLE_BUILD)/flat_FF.tcl: $(TRUNK_TABLE_BUILD)/top_SS.tcl $(TRUNK_TABLE_BUILD)/top_FF.tcl \
+		$(TRUNK_TABLE_LANE_OUT)/layout/final.v $(TRUNK_TABLE_LANE_OUT)/parasitics/FF.spef
+	$(call trunk_table,flat,FF,sta)
+
+$(TRUNK_TABLE_DOC): $(TRUNK_TABLE_DATA) scripts/trunk_table.tcl
+	TRUNK_TABLE_STEP=write TRUNK_TABLE_DIR=$(abspath $(TRUNK_TABLE_BUILD)) TRUNK_TABLE_DOC=$@ \
+		tclsh scripts/trunk_table.tcl
+
+# ------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------
 top-early: $(TOP_EARLY_IN)
