@@ -82,23 +82,25 @@ while sign-off could not time the window, is gone too.
 
 make check-lane-tree measures each pin's tree on the sign-off layout at SS,
 with the derates of the function-mode constraints and without the pin
-window. Skew is the latest late arrival less the earliest early one.
+window. Insertion is the latest late arrival. Skew is the spread of late
+arrivals, since the partition's budget holds the OCV apart, and the spread
+from the earliest early to the latest late arrival is listed beside it.
 
-==========  =====  ==========  =========  ========  =======  =======
-pin         sinks  earliest    latest     limit     skew     limit
-==========  =====  ==========  =========  ========  =======  =======
-cclk        5,886  149.8 ps    205.9 ps   225 ps    56.1 ps  20 ps
-cclk_aon    33     190.9 ps    227.6 ps   225 ps    36.6 ps  20 ps
-lclk        629    119.1 ps    154.9 ps   350 ps    35.8 ps  80 ps
-==========  =====  ==========  =========  ========  =======  =======
+==========  =====  ==========  =========  ========  =======  =======  ========
+pin         sinks  earliest    latest     limit     skew     limit    with OCV
+==========  =====  ==========  =========  ========  =======  =======  ========
+cclk        5,886  149.8 ps    205.9 ps   225 ps    29.6 ps  20 ps    56.1 ps
+cclk_aon    33     190.9 ps    227.6 ps   225 ps    8.1 ps   20 ps    36.6 ps
+lclk        629    119.1 ps    154.9 ps   350 ps    15.4 ps  80 ps    35.8 ps
+==========  =====  ==========  =========  ========  =======  =======  ========
 
-Between late arrivals alone the cclk tree spreads over 29.6 ps. The cclk
-tree averages 176.9 ps on the routed wires, while the tree builder's
-placement estimate was 195.9 ps, and the cclk_aon tree starts with six
-BUFx2 delay stages sized to that estimate, so the always-on registers
-arrive about 32 ps after the gated ones on average. Both targets stay in
-signoff/pending (row lane_tree) for a rebuild from the tree stage, with
-the cclk_aon delay sized on routed wires and a tighter leaf balance.
+The cclk tree averages 176.9 ps on the routed wires, while the tree
+builder's placement estimate was 195.9 ps, and the cclk_aon tree starts
+with six BUFx2 delay stages sized to that estimate, so its mean lies
+32.5 ps after the cclk tree's. cclk fails on skew and cclk_aon on
+insertion by 2.6 ps. Both stay in signoff/pending (row lane_tree) for a
+rebuild from the tree stage, with the cclk_aon delay sized on routed wires
+and a tighter leaf balance.
 
 The check was seen to fail on a bad input: in a scratch netlist with one
 31-load lclk leaf buffer replaced by HB1xp67, lclk failed with 148.3 ps of

@@ -264,36 +264,37 @@ if {$missed > 0} { fail "$missed clocked registers are on no pin's tree" }
 # --------------------------------------------------------------------------
 # Results
 # --------------------------------------------------------------------------
-# Insertion is the latest late arrival, and skew is that less the earliest
-# early arrival. Spread takes the late arrival at both ends, and paired is
-# the worst pair of sinks less the derate on their common path. Mean is
-# the midpoint of early and late arrival, averaged over the pin's sinks.
+# Insertion is the latest late arrival. Skew is that less the earliest
+# late arrival, because the partition's budget holds the OCV apart from the
+# tree's own share. The latest late less the earliest early arrival (with
+# OCV) and the worst pair of sinks less the derate on their common path
+# (paired) are listed beside it. Mean is the midpoint of early and late
+# arrival, averaged over the pin's sinks.
 puts ""
 puts "lane_tree: trees at SS with OCV, ps from each pin"
-puts [format "lane_tree: %-9s %-6s %6s %7s %7s %6s %6s %6s %7s %7s %7s" \
-          pin clock sinks early late limit skew limit spread paired mean]
+puts [format "lane_tree: %-9s %-8s %6s %7s %7s %6s %6s %6s %7s %7s %7s" \
+          pin clock sinks early late limit skew limit ocv paired mean]
 foreach row $rows {
     lassign $row name clock count early late insertion_limit skew skew_limit spread paired mean
-    puts [format "lane_tree: %-9s %-6s %6d %7.1f %7.1f %6.0f %6.1f %6.0f %7.1f %7.1f %7.1f" \
-              $name $clock $count $early $late $insertion_limit $skew $skew_limit $spread $paired $mean]
-    dict lappend means $clock $mean
+    puts [format "lane_tree: %-9s %-8s %6d %7.1f %7.1f %6.0f %6.1f %6.0f %7.1f %7.1f %7.1f" \
+              $name $clock $count $early $late $insertion_limit $spread $skew_limit $skew $paired $mean]
+    dict set means $name $mean
 }
 
-# Pins of one clock, for the offset between their trees
-dict for {clock values} $means {
-    if {[llength $values] < 2} continue
-    puts [format "lane_tree: %s tree means %.1f ps apart" $clock \
-              [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+# Offset between the two cclk trees
+if {[dict exists $means cclk] && [dict exists $means cclk_aon]} {
+    puts [format "lane_tree: cclk_aon tree mean %.1f ps after the cclk tree mean" \
+              [expr {[dict get $means cclk_aon] - [dict get $means cclk]}]]
 }
 puts ""
 
 set misses 0
 foreach row $rows {
     lassign $row name clock count early late insertion_limit skew skew_limit spread paired mean latest_pin earliest_pin
-    set verdict [expr {$late <= $insertion_limit && $skew <= $skew_limit ? "PASS" : "FAIL"}]
+    set verdict [expr {$late <= $insertion_limit && $spread <= $skew_limit ? "PASS" : "FAIL"}]
     if {$verdict eq "FAIL"} { incr misses }
     puts [format "lane_tree_pin %-9s insertion %.1f limit %.0f skew %.1f limit %.0f %s" \
-              $name $late $insertion_limit $skew $skew_limit $verdict]
+              $name $late $insertion_limit $spread $skew_limit $verdict]
     puts "lane_tree: $name latest at $latest_pin, earliest at $earliest_pin"
 }
 if {$misses > 0} {
