@@ -215,3 +215,52 @@ C6     A twin trunk cannot share its gated         minor     the twin takes the 
                                                                                                          4.9 ps at FF of their gated pins
                                                                                                          (runs/top_build_2.rst)
 =====  ==========================================  ========  ==========================================  ==============================
+
+5 Review of the trunk sizing and the lane's pin window
+======================================================
+
+Two changes to the clock plan were read against the requirements by a
+fresh reviewer who had only the requirements and the plan: the trunks to
+the top's trees (merge, packet buffer, west and east always-on registers)
+sized from their trees' routed latency, with the east always-on group on a
+trunk in place of its delay stages, and the lane's cclk_aon window moved
+into its constraints as a clock of its own. The figures of the cases come
+from the plan's tables of the earlier routed top. The cases are listed
+below.
+
+=====  ==========================================  ========  ==========================================  ==============================
+id     failing case                                severity  fix or reason                               covered by
+=====  ==========================================  ========  ==========================================  ==============================
+D1     The packet buffer's own tree spreads over   serious   split the buffer region (bank column and    open; the rebuilt top draws
+       164 ps at SS (267 ps mean below its trunk             spine part) and the east always-on group    the buffer trunk direct
+       end), so no trunk length balances it: the             into sub-trees with matched trunks of       (target 451.5 um, direct 517.4
+       rule asks for a trunk shorter than its                their own, each tree's own spread at most   um)
+       direct path, and its latest register                  30 ps at SS; check latest register and
+       reaches 631.1 ps against 595                          skew, not only the mean
+D2     0.37 ps/um is the trunks' average delay     serious   size each top trunk on the fit (wire and    open; the trunk stage of this
+       per um, not the delay that added wire                 repeaters), give it the lanes' repeater     change still uses 0.37 ps/um
+       costs: a fit of the routed trunks gives               spacing, and iterate on the measured
+       0.141 ps/um and 27.1 ps per repeater at               routed trunk delay to within 5 ps of the
+       SS, so a trunk sized by 0.37 ps/um misses             lanes' mean at SS and FF
+       by up to about 50 ps
+D3     A lane's cclk_aon tree arrives 32.5 to 48   serious   size the lane's cclk_aon delay on routed    make check-lane-tree (cclk_aon
+       ps after its cclk tree on routed wires, so            wires so that the two tree means lie        mean 32.5 ps after cclk);
+       the in-context skew of a partition is                 within 10 ps at SS and FF, checked on the   open, row lane_tree
+       about 96 to 104 ps against 80 ps                      routed lane
+D4     The far enable hop has no margin in the     moderate  budget the hop against the latest enable    setup at SS on the routed top;
+       plan's budget, and a far enable register              register arrival and judge it on routed     open
+       up to 29 ps after its tree's mean leaves              wires
+       the hop at -29 ps
+D5     The -60/+60 ps window counts the OCV of     minor     size the window from the part above the     kept at 60 ps, which is
+       the lane's own tree, which the lane's                 pins per corner (about 40 ps at SS and 30   pessimistic and passes
+       sign-off derates already, about 17 ps at              ps at FF)                                   (runs/hca_lane_route_4.rst)
+       SS and 10 ps at FF
+D6     With cclk_aon a clock of its own, a scan    minor     the stitch treats cclk_aon as cclk, and     open for the next lane build;
+       stitch by clock would give the 33 always-             the sections name both clocks; the link     the signed-off lane was
+       on flops a chain of their own, and plan               FIFO bounds name cclk_aon (done in the      stitched before the change
+       sections 2, 8.4 and 8.7 still name one                constraints)
+       clock
+D7     Plan text still gives the earlier trunk     minor     update sections 5, 5.4 and 5.6 with the     section 5 updated; 5.4 and 5.6
+       lengths, corridor and riser counts and the            trunks as drawn                             open
+       delay-stage balance
+=====  ==========================================  ========  ==========================================  ==============================

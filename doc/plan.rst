@@ -154,15 +154,23 @@ Each lane's cclk_aon pin is then fed by a twin of its gated trunk, with the same
 beside the gate cluster. The twin runs in the adjacent corridor, 0.64 um
 away, with a riser of its own, so the north row needs 15 M6 corridors and
 the risers number 18. The two pins of a lane then arrive within 10 ps of
-each other at every corner. The top's always-on registers beside the root
-get a trunk of the same length, layers and repeaters, out and back on a
-spare corridor, ending in a local tree of about 200 ps, so that their
-branch has the lanes' mix of wire and cells and tracks them at FF. In scan
+each other at every corner.
+
+The other trunks end on trees of the top: the merge tree, the packet
+buffer, and the always-on registers west and east of 100 um from the root.
+Each is drawn on the same layers and rule, and its length is set so that
+its tree's registers arrive, on average, with the lanes' registers. The
+length is the lane trunks' length plus the lanes' mean tree latency less
+the top tree's mean latency, read below the trunk end on the routed wires,
+divided by the trunks' measured 0.37 ps/um. A trunk longer than its direct
+path goes out and back on two neighbouring corridors. No branch is
+balanced with delay stages, so every branch has the lanes' mix of wire and
+cells and tracks them at FF. In scan
 shift, sclk reaches the lclk and txclk multiplexers on clock wire that
 tracks the cclk trunks, timed to arrive at the cclk leaf latency less that
 tree's own insertion (about 415 ps at SS), and the skew left between the
-domains is a shift-mode hold figure at FF. None of these trunks is built
-yet (section 5.6).
+domains is a shift-mode hold figure at FF. The trunks as built are listed
+in section 5.7.
 
 Skew is budgeted as 30 ps inside a lane tree, 15 ps between region pins and
 about 45 ps of OCV on the 430 ps that are not shared below the root, which

@@ -188,11 +188,75 @@ foreach lane [lsort [dict keys $lanes]] {
   lassign [branch_cells [$inst findITerm cclk_aon] is_root_split] head cells
   dict set branches aon$lane [list head $head cells $cells end [$inst findITerm cclk_aon] kind twin lane $lane]
 }
-foreach {name end_name} {merge merge_trunk_end buffer buffer_trunk_end aon_top aon_top_tree} {
-  set end [[$block findInst $end_name] findITerm A]
-  set stop [expr {$name eq "aon_top" ? "is_root_split" : "is_gate"}]
+foreach {name end_name} {merge merge_trunk_end buffer buffer_trunk_end aon_top aon_top_tree aon_east aon_east_tree} {
+  set end_inst [$block findInst $end_name]
+  if {$end_inst eq "NULL"} { utl::error FLW 506 "no trunk end $end_name" }
+  set end [$end_inst findITerm A]
+  set stop [expr {$name in {aon_top aon_east} ? "is_root_split" : "is_gate"}]
   lassign [branch_cells $end $stop] head cells
   dict set branches $name [list head $head cells $cells end $end kind $name]
+}
+
+# --------------------------------------------------------------------------
+# Region trees
+# --------------------------------------------------------------------------
+
+# A trunk that ends on a tree of the top is as long as it takes for the
+# tree's registers to arrive, on average, with the lanes' registers. The
+# lanes' share comes from their clock-tree report, and the top's trees are
+# read on the routed wires below each trunk end. The wire delay per um is
+# that of the lane trunks on the last routed top (0.364 to 0.381 ps/um).
+set trunk_slope 0.37
+set lane_inside ""
+set report [open $::env(LANE_CLOCK_REPORT)]
+foreach line [split [read $report] "\n"] {
+  regexp {^cclk\s+slow\s+\d+\s+[-0-9.]+\s+([-0-9.]+)} $line -> lane_inside
+}
+close $report
+if {$lane_inside eq ""} { utl::error FLW 507 "no slow cclk mean in $::env(LANE_CLOCK_REPORT)" }
+
+proc tree_sinks {inst} {
+  set sinks {}
+  set queue [list $inst]
+  while {[llength $queue]} {
+    set cell  [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set output [$cell findITerm [expr {[is_gate $cell] ? "GCLK" : "Y"}]]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set load [$iterm getInst]
+      set pin  [[$iterm getMTerm] getName]
+      if {$pin eq "A" || ($pin eq "CLK" && [is_gate $load])} {
+        lappend queue $load
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+proc slow_arrival {iterm} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times cclk slow]} { utl::error FLW 508 "no cclk arrival at [get_full_name $pin]" }
+  return [expr {[dict get $times cclk slow] * 1e12}]
+}
+
+read_spef -corner slow $build_dir/5_2_route.spef
+sta::worst_slack -max
+foreach name {merge buffer aon_top aon_east} {
+  set end [dict get $branches $name end]
+  set sinks [tree_sinks [$end getInst]]
+  if {[llength $sinks] == 0} { utl::error FLW 509 "$name: no registers below the trunk end" }
+  set start [slow_arrival $end]
+  set sum 0.0
+  foreach sink $sinks { set sum [expr {$sum + [slow_arrival $sink] - $start}] }
+  set inside [expr {$sum / [llength $sinks]}]
+  dict set branches $name inside $inside
+  utl::info FLW 510 [format "%-8s %5d registers, %.1f ps below the trunk end, lanes %.1f ps" \
+    $name [llength $sinks] $inside $lane_inside]
 }
 
 # --------------------------------------------------------------------------
@@ -236,10 +300,10 @@ foreach lane [lsort -decreasing -command {apply {{a b} {
   if {![info exists farthest($north)]} { set farthest($north) $lane }
   lappend [expr {$north ? "order_north" : "order_south"}] lane$lane aon$lane
 }
-lappend order_north buffer
+lappend order_north buffer aon_east
 lappend order_south merge aon_top
-set north_tracks [free_tracks $m6_spans [expr {$spine_north + 1.0}] 1 15]
-set south_tracks [free_tracks $m6_spans [expr {$spine_south - 1.0}] -1 17]
+set north_tracks [free_tracks $m6_spans [expr {$spine_north + 1.0}] 1 19]
+set south_tracks [free_tracks $m6_spans [expr {$spine_south - 1.0}] -1 19]
 
 set gate_east 0.0
 dict for {name branch} $branches {
@@ -290,25 +354,27 @@ foreach name [concat $order_north $order_south] {
   dict set branches $name end_y $end_y
   dict set branches $name start $start
   # A gated trunk and its twin take the corridors out, out, back, back.
-  # The lane farthest from the gates in each row runs direct, and the top's
-  # always-on trunk goes out and back on two neighbouring corridors.
+  # The lane farthest from the gates in each row runs direct, and each
+  # trunk to a tree of the top may go out and back on two neighbouring
+  # corridors.
   set back_offset 0
   if {$kind in {gated twin} && [dict get $branch lane] != $farthest($north)} { set back_offset 2 }
-  if {$kind eq "aon_top"} { set back_offset 1 }
+  if {$kind in {merge buffer aon_top aon_east}} { set back_offset 1 }
   if {$back_offset} {
     dict set branches $name back [lindex $tracks [expr {$corridor_index($north) + $back_offset}]]
   }
   switch $kind {
+    gated   { incr corridor_index($north) }
     twin    { incr corridor_index($north) [expr {$back_offset ? 3 : 1}] }
-    aon_top { incr corridor_index($north) 2 }
-    default { incr corridor_index($north) }
+    default { incr corridor_index($north) 2 }
   }
 }
 
 # Lane trunks are as long as the longest direct one. Shorter ones go out
 # past their lane and come back on a second corridor, so the extra length
 # is wire that tracks the others at every corner. A twin matches its gated
-# trunk, and the always-on trunk of the top matches them all.
+# trunk, and a trunk to a tree of the top is longer or shorter by its
+# tree's difference from the lanes' trees.
 set longest 0.0
 dict for {name branch} $branches {
   if {[dict get $branch kind] ne "gated" || [dict exists $branch back]} continue
@@ -346,8 +412,17 @@ foreach name [concat $order_north $order_south] {
   set out   [dict get $branch out]
   set drop  [dict get $branch drop]
   set end_y [dict get $branch end_y]
+  set target $longest
+  if {[dict exists $branch inside]} {
+    set target [expr {$longest + ($lane_inside - [dict get $branch inside]) / $trunk_slope}]
+    set direct [path_length [list $start [list $riser $out] [list $drop $out] [list $drop $end_y]]]
+    if {$target < $direct + 2 * $step} {
+      dict unset branch back
+      dict unset branches $name back
+    }
+    utl::info FLW 511 [format "%-8s target %.1f um, direct %.1f um" $name $target $direct]
+  }
   if {[dict exists $branch back]} {
-    set target $longest
     if {$kind eq "twin"} { set target [dict get $branches lane[dict get $branch lane] length] }
     set wanted [turn_for $branch $target]
     set turn ""
