@@ -354,38 +354,37 @@ figure that rests on them is an estimate:
 9 Hand-off views
 ================
 
-The views that make writes are listed below. Each comes from its level's
-final layout, and make signoff writes all of them on its way to the sign-off
-runs. The top's netlist holds the lanes and the banks as cells.
+make handoff writes the views of both levels from their final layouts into
+each level's handoff folder (build/hca_lane/handoff and
+build/crevasse_hca/handoff; TOP_BUILD and TOP_HANDOFF name others). The top's
+netlist holds the lanes and the banks as cells. The views are listed below.
 
-========  ==========  ===============================================  ===============
-view      level       file                                             make target
-========  ==========  ===============================================  ===============
-GDS       lane        build/hca_lane/6_final.gds                       lane-gds
-LEF       lane        build/hca_lane/handoff/hca_lane.lef              lane-views
-Liberty   lane        build/hca_lane/handoff/hca_lane_slow.lib,        lane-views
-                      hca_lane_typical.lib, hca_lane_fast.lib
-                      (SS, TT, FF, one corner a session)
-netlist   lane        build/hca_lane/handoff/hca_lane.v                lane-views
-SDC       lane        build/hca_lane/handoff/hca_lane_view.sdc (the    lane-views
-                      function SDC without its driving cells)
-SPEF      lane        build/hca_lane/5_3_eco.spef, the ECO stage's     lane-final
-                      extraction, not copied to the hand-off folder
-GDS       top         build/crevasse_hca/6_final.gds, lanes merged     top-gds
-netlist   top         build/crevasse_hca/6_final.v (and 6_final.def)   top-final
-LEF       top         not yet written by make
-Liberty   top         not yet written by make
-SPEF      top         not yet written by make as a hand-off view
-SDC       top         not yet written by make as a hand-off view
-========  ==========  ===============================================  ===============
+========  ==========================================================  =============================
+view      lane (build/hca_lane/handoff)                               top (TOP_BUILD/handoff)
+========  ==========================================================  =============================
+GDS       hca_lane.gds                                                crevasse_hca.gds, lanes merged
+LEF       hca_lane.lef                                                crevasse_hca.lef
+Liberty   hca_lane_slow.lib, hca_lane_typical.lib, hca_lane_fast.lib  crevasse_hca_slow.lib,
+                                                                      crevasse_hca_typical.lib,
+                                                                      crevasse_hca_fast.lib
+netlist   hca_lane.v                                                  crevasse_hca.v
+SPEF      hca_lane_slow.spef, hca_lane_typical.spef,                  crevasse_hca_slow.spef,
+          hca_lane_fast.spef                                          crevasse_hca_typical.spef,
+                                                                      crevasse_hca_fast.spef
+SDC       hca_lane.func.sdc, hca_lane.shift.sdc                       crevasse_hca.func.sdc,
+                                                                      crevasse_hca.shift.sdc
+========  ==========================================================  =============================
 
-The top's constraints are constraints/crevasse_hca.func.sdc and
-crevasse_hca.shift.sdc. They source the sign-off command's SDC library for
-at_mean_arrival. A chip-level tool without that library must take the
-reference arrivals of section 4.2 instead. The top's ECO stage leaves its extraction
-in build/crevasse_hca/5_3_eco.spef, and the sign-off run leaves its own of
-each level for SS, TT and FF in build/signoff/NAME/parasitics, but neither
-is a hand-off view.
+Each Liberty view is written by write_timing_model in a session of its own
+corner, on the extracted wires, from the function-mode constraints without
+their driving cells, and the lane's without the window of its cclk_aon
+clock. write_timing_model sets the constraints' derates aside, so the views
+carry no OCV, and a user derates their arcs like other cells (the top's own
+constraints derate the lanes by 5%). ASAP7 has one set of extraction rules,
+so the three SPEF files of a level hold one extraction. The hand-off SDC
+files are the committed constraints with each clock's reference register,
+found on the final layout at SS, written in place of at_mean_arrival, so a
+chip-level tool can read them without the sign-off command's SDC library.
 
 10 Open items
 =============
