@@ -194,9 +194,11 @@ packet buffer   u_region/u_gate_buffer        729.4 um      M7, M6 over the nort
 The 485 um of the budget's trunk segment follow from the planned lane. The
 present lane makes the lane trunks 613 um long, which at the budget's rate
 of 0.43 ps/um costs about 265 ps instead of 210 ps and brings the total
-insertion to about 595 ps, the whole of the limit. The two trees that
-start in the top (merge tree and packet buffer) have no lane tree below
-them, so their longer or shorter trunks are balanced by their own trees.
+insertion to about 595 ps, the whole of the limit. The trunks that end on
+trees of the top (merge tree, packet buffer and the two always-on groups)
+are drawn after routing with the length that brings their trees' registers
+to the lanes' mean arrival (section 5), and the lengths above are those of
+the floorplan's reservation only.
 
 The floorplan writes the plan to build/crevasse_hca/trunk_plan.tcl, with
 each trunk's gate, net, length and segments. The clock-tree stage lifts the
@@ -302,3 +304,11 @@ top always-on, east     (no gate)                           596.3
 The west always-on registers sit later than the target by the port stage.
 The command registers then lie 8.1 to 31.7 ps after the mean at SS and
 10.2 to 28.7 ps before it at FF, on placement parasitics.
+
+The third build (runs/top_build_2.rst) keeps these trees up to routing and
+then replaces every branch from its gate or root buffer to its region pin
+or tree with a drawn trunk (flow/top/trunk_draw.tcl), so the buffer stages
+go. The lane trunks and their twins are matched to the longest direct one,
+and the trunks to the top's trees are sized from those trees' latency on
+the routed wires (runs/top_trunks_2.rst). The trunks as built are listed in
+5.7.
