@@ -260,7 +260,7 @@ D6     With cclk_aon a clock of its own, a scan    minor     the stitch treats c
        on flops a chain of their own, and plan               FIFO bounds name cclk_aon (done in the      stitched before the change
        sections 2, 8.4 and 8.7 still name one                constraints)
        clock
-D7     Plan text still gives the earlier trunk     minor     update sections 5, 5.4 and 5.6 with the     section 5 updated; 5.4 and 5.6
-       lengths, corridor and riser counts and the            trunks as drawn                             open
-       delay-stage balance
+D7     Plan text still gives the earlier trunk     minor     update sections 5, 5.4 and 5.6 with the     sections 5, 5.4 and 5.6
+       lengths, corridor and riser counts and the            trunks as drawn                             updated; the corridor and
+       delay-stage balance                                                                               riser counts in section 5 open
 =====  ==========================================  ========  ==========================================  ==============================
