@@ -3,16 +3,21 @@
 # ==========================================================================
 
 # Set scan_in_ports, scan_out_ports (one chain each) and scan_sync_first
-# (patterns of synchronizer first stages), and read the function SDC.
+# (patterns of synchronizer first stages), and read the function SDC. A
+# level may set scan_clock_domain, a dict from clock to the domain whose
+# chains it joins.
 
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 
 # Clock of each port
+if {![info exists scan_clock_domain]} { set scan_clock_domain {} }
 set port_clock {}
 foreach clock [all_clocks] {
+    set domain [get_name $clock]
+    if {[dict exists $scan_clock_domain $domain]} { set domain [dict get $scan_clock_domain $domain] }
     foreach source [get_property $clock sources] {
-        dict lappend port_clock [get_full_name $source] [get_name $clock]
+        dict lappend port_clock [get_full_name $source] $domain
     }
 }
 

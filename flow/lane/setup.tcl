@@ -53,6 +53,8 @@ set scan_enable_port scan_en
 set scan_in_ports    {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}
 set scan_out_ports   {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
 set scan_sync_first  {*sync_meta* *rst_meta_n*}
+# cclk_aon is cclk on a second pin, so its flops share the cclk chains.
+set scan_clock_domain {cclk_aon cclk}
 
 # ------------------------------------------------------------------------
 # Placement
