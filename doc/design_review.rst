@@ -255,10 +255,10 @@ D5     The -60/+60 ps window counts the OCV of     minor     size the window fro
        the lane's own tree, which the lane's                 pins per corner (about 40 ps at SS and 30   pessimistic and passes
        sign-off derates already, about 17 ps at              ps at FF)                                   (runs/hca_lane_route_4.rst)
        SS and 10 ps at FF
-D6     With cclk_aon a clock of its own, a scan    minor     the stitch treats cclk_aon as cclk, and     open for the next lane build;
-       stitch by clock would give the 33 always-             the sections name both clocks; the link     the signed-off lane was
-       on flops a chain of their own, and plan               FIFO bounds name cclk_aon (done in the      stitched before the change
-       sections 2, 8.4 and 8.7 still name one                constraints)
+D6     With cclk_aon a clock of its own, a scan    minor     the stitch treats cclk_aon as cclk, and     the stitch stage on the built
+       stitch by clock would give the 33 always-             the sections name both clocks; the link     lane's placement: 3 x 1,972
+       on flops a chain of their own, and plan               FIFO bounds name cclk_aon (done in the      cclk and 629 lclk flops, as
+       sections 2, 8.4 and 8.7 still name one                constraints)                                built; the plan's text open
        clock
 D7     Plan text still gives the earlier trunk     minor     update sections 5, 5.4 and 5.6 with the     sections 5, 5.4 and 5.6
        lengths, corridor and riser counts and the            trunks as drawn                             updated; the corridor and
