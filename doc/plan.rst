@@ -64,8 +64,8 @@ txclk          1.5625 ns    output serializer, east    read side of the output F
 sclk           10 ns        test controller            every flop, in scan shift only
 =============  ===========  =========================  ======================================
 
-Inside hca_lane the SDC clock names are cclk (defined on both pins cclk and
-cclk_aon), lclk and sclk.
+Inside hca_lane the SDC clock names are cclk, cclk_aon (the same clock on
+the always-on pin, with the window of section 8.6), lclk and sclk.
 
 The block has two modes. In func the block runs. In shift, scan_mode and
 scan_en are 1, every clock root multiplexer selects sclk, and every clock

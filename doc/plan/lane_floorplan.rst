@@ -252,8 +252,8 @@ two tree means are 3.6 ps apart.
 Every DFFHQN flop is replaced by the SDFHx1 of its own Vt at the floorplan
 stage, keeping its name, and the four chains are stitched by location after
 global placement. Each clock takes at least one chain and the rest go by
-flop count. cclk_aon flops count with cclk, since both pins carry one SDC
-clock. Each synchronizer's first stage is followed in its chain by its own
+flop count. cclk_aon flops count with cclk, since both pins carry the same
+clock (scan_clock_domain in flow/lane/setup.tcl). Each synchronizer's first stage is followed in its chain by its own
 second stage, so it drives no new load and never ends a chain. SDFHx1 has
 only QN, so the data inverts at every stage of a chain. The chains of the
 current netlist are listed below. Chains go to the ports by clock name, so
