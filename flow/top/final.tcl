@@ -19,6 +19,10 @@ foreach flavor {L R SL} {
 }
 filler_placement $fill_cells
 check_placement
+
+# The ECO holds the trunk repeaters with dont_touch, which global_connect
+# honours, so their supply pins would stay on no net.
+unset_dont_touch [get_cells -quiet trunk_*_repeater*]
 global_connect
 
 # ------------------------------------------------------------------------
