@@ -568,37 +568,7 @@ sources.VDD = [
   ["M9", 671.080, 231.000],
   ["M9", 679.080, 219.000],
   ["M9", 679.080, 225.000],
-  ["M9", 679.080, 231.000],
-  ["M9", 719.080, 19.000],
-  ["M9", 719.080, 25.000],
-  ["M9", 719.080, 31.000],
-  ["M9", 727.080, 19.000],
-  ["M9", 727.080, 25.000],
-  ["M9", 727.080, 31.000],
-  ["M9", 719.080, 69.000],
-  ["M9", 719.080, 75.000],
-  ["M9", 719.080, 81.000],
-  ["M9", 727.080, 69.000],
-  ["M9", 727.080, 75.000],
-  ["M9", 727.080, 81.000],
-  ["M9", 719.080, 119.000],
-  ["M9", 719.080, 125.000],
-  ["M9", 719.080, 131.000],
-  ["M9", 727.080, 119.000],
-  ["M9", 727.080, 125.000],
-  ["M9", 727.080, 131.000],
-  ["M9", 719.080, 169.000],
-  ["M9", 719.080, 175.000],
-  ["M9", 719.080, 181.000],
-  ["M9", 727.080, 169.000],
-  ["M9", 727.080, 175.000],
-  ["M9", 727.080, 181.000],
-  ["M9", 719.080, 219.000],
-  ["M9", 719.080, 225.000],
-  ["M9", 719.080, 231.000],
-  ["M9", 727.080, 219.000],
-  ["M9", 727.080, 225.000],
-  ["M9", 727.080, 231.000]
+  ["M9", 679.080, 231.000]
 ]
 sources.VSS = [
   ["M9", 43.080, 44.000],
@@ -1020,35 +990,6 @@ sources.VSS = [
   ["M9", 699.080, 256.000],
   ["M9", 707.080, 244.000],
   ["M9", 707.080, 250.000],
-  ["M9", 707.080, 256.000],
-  ["M9", 747.080, 44.000],
-  ["M9", 747.080, 50.000],
-  ["M9", 747.080, 56.000],
-  ["M9", 755.080, 44.000],
-  ["M9", 755.080, 50.000],
-  ["M9", 755.080, 56.000],
-  ["M9", 747.080, 94.000],
-  ["M9", 747.080, 100.000],
-  ["M9", 747.080, 106.000],
-  ["M9", 755.080, 94.000],
-  ["M9", 755.080, 100.000],
-  ["M9", 755.080, 106.000],
-  ["M9", 747.080, 144.000],
-  ["M9", 747.080, 150.000],
-  ["M9", 747.080, 156.000],
-  ["M9", 755.080, 144.000],
-  ["M9", 755.080, 150.000],
-  ["M9", 755.080, 156.000],
-  ["M9", 747.080, 194.000],
-  ["M9", 747.080, 200.000],
-  ["M9", 747.080, 206.000],
-  ["M9", 755.080, 194.000],
-  ["M9", 755.080, 200.000],
-  ["M9", 755.080, 206.000],
-  ["M9", 747.080, 244.000],
-  ["M9", 747.080, 250.000],
-  ["M9", 747.080, 256.000],
-  ["M9", 755.080, 244.000],
-  ["M9", 755.080, 250.000],
-  ["M9", 755.080, 256.000]
+  ["M9", 707.080, 256.000]
 ]
+
