@@ -49,7 +49,7 @@ LANE_HANDOFF_VIEWS = $(LANE_HANDOFF)/hca_lane.lef $(LANE_HANDOFF)/hca_lane_slow.
 	$(LANE_HANDOFF)/hca_lane_typical.lib $(LANE_HANDOFF)/hca_lane_fast.lib
 
 .PHONY: lane-views
-lane-views: $(LANE_HANDOFF_VIEWS) $(LANE_HANDOFF)/hca_lane.v
+lane-views: $(LANE_HANDOFF_VIEWS) $(LANE_HANDOFF)/hca_lane.v $(LANE_HANDOFF)/lane_tree.log
 
 handoff_view = mkdir -p $(LANE_BUILD)/logs && \
 	LANE_VIEW_CORNER=$(1) LANE_ODB=$(abspath $(LANE_BUILD)/6_final.odb) \
@@ -70,3 +70,13 @@ $(LANE_HANDOFF)/hca_lane_fast.lib: $(LANE_BUILD)/6_final.odb flow/top/lane_views
 $(LANE_HANDOFF)/hca_lane.v: $(LANE_BUILD)/6_final.odb
 	mkdir -p $(LANE_HANDOFF)
 	cp $(LANE_BUILD)/6_final.v $@
+
+# The lane's trees on its extracted routed wires, from which the top sizes
+# its trunks. The check's verdict on the tree limits does not matter here,
+# but a log without the cclk row does, and fails.
+$(LANE_HANDOFF)/lane_tree.log: $(LANE_BUILD)/6_final.odb scripts/lane_tree.tcl
+	mkdir -p $(LANE_HANDOFF)/lane_tree
+	-scripts/lane_tree.tcl $(abspath $(LANE_BUILD)/6_final.v) $(abspath $(LANE_BUILD)/5_3_eco.spef) \
+		$(abspath $(LANE_HANDOFF)/lane_tree) > $@.tmp 2>&1
+	grep -q '^lane_tree: cclk ' $@.tmp || { tail -20 $@.tmp; exit 1; }
+	mv $@.tmp $@

@@ -109,7 +109,7 @@ $(TOP_BUILD)/3_3_place.odb: $(TOP_BUILD)/3_2_scan_stitch.odb $(TOP_FLOW)/detail_
 top-cts:   $(TOP_BUILD)/4_2_cts_repair.odb
 top-route: $(TOP_BUILD)/5_2_route.odb
 top-trunks-drawn: $(TOP_BUILD)/5_2_trunks.odb
-top-eco:   $(TOP_BUILD)/5_3_eco.odb
+top-eco:   $(TOP_BUILD)/5_4_eco.odb
 top-final: $(TOP_BUILD)/6_final.odb
 top-gds:   $(TOP_BUILD)/6_final.gds
 
@@ -126,8 +126,9 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/4_2_cts_repair.odb $(TOP_FLOW)/route.tc
 # router first draws the connections from the cell and lane pins to the
 # corridor ends, then the corridor wires are written as fixed wires and the
 # router checks the whole.
+$(TOP_BUILD)/5_2_trunks_route.odb: export LANE_TREE_REPORT = $(abspath $(LANE_HANDOFF_DIR)/lane_tree.log)
 $(TOP_BUILD)/5_2_trunks_route.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_FLOW)/trunk_draw.tcl \
-		$(LANE_HANDOFF_DIR)/hca_lane_slow.lib $(LANE_HANDOFF_DIR)/hca_lane_fast.lib
+		$(LANE_HANDOFF_DIR)/hca_lane_slow.lib $(LANE_HANDOFF_DIR)/hca_lane_fast.lib $(LANE_HANDOFF_DIR)/lane_tree.log
 	$(call top_stage,trunk_draw,$<,$(LANE_HANDOFF_DIR))
 
 $(TOP_BUILD)/5_2_trunks.odb: $(TOP_BUILD)/5_2_trunks_route.odb $(TOP_FLOW)/trunk_wires.tcl \
@@ -140,7 +141,10 @@ $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_trunks.odb $(TOP_FLOW)/eco.tcl $(TOP_
 	$(call top_stage,eco_shift,$<,$(LANE_HANDOFF_DIR))
 	$(call top_stage,eco,$(TOP_BUILD)/5_3_eco_shift.odb,$(LANE_HANDOFF_DIR))
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_FLOW)/final.tcl
+$(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_FLOW)/eco_route.tcl $(TOP_FLOW)/eco_common.tcl
+	$(call top_stage,eco_route,$<,$(LANE_HANDOFF_DIR))
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_4_eco.odb $(TOP_FLOW)/final.tcl
 	$(call top_stage,final,$<)
 
 # The lanes' layout is the lane's own final GDS.
@@ -152,7 +156,9 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb build/hca_lane/6_final.gds fl
 # Trunk plan table
 # ------------------------------------------------------------------------
 # The database and its parasitics are taken from one sign-off output, so
-# that their names match. Each corner is timed twice, on the database with
+# that their names match. They are read as they stand and are no
+# prerequisites, so the table never starts a rebuild of either level; a
+# missing file fails the script. Each corner is timed twice, on the database with
 # the lanes' timing views for the gate and region pins, and flat with the
 # lanes' netlists for the registers behind each trunk.
 TRUNK_TABLE_TOP_OUT    ?= build/signoff/crevasse_hca
@@ -174,21 +180,22 @@ trunk_table = mkdir -p $(TRUNK_TABLE_BUILD) && \
 	$(3) -threads $(NUM_CORES) -no_init -no_splash -exit scripts/trunk_table.tcl \
 	> $(TRUNK_TABLE_BUILD)/$(1)_$(2).log 2>&1 || { tail -30 $(TRUNK_TABLE_BUILD)/$(1)_$(2).log; exit 1; }
 
-.PHONY: trunk-table
+.PHONY: trunk-table trunk-table-inputs
 trunk-table: $(TRUNK_TABLE_DOC)
 
-$(TRUNK_TABLE_BUILD)/top_SS.tcl: $(TRUNK_TABLE_ODB) $(TRUNK_TABLE_SPEF_SS) scripts/trunk_table.tcl
+# Every run reads the databases anew, whatever their dates.
+trunk-table-inputs:
+
+$(TRUNK_TABLE_BUILD)/top_SS.tcl: scripts/trunk_table.tcl trunk-table-inputs
 	$(call trunk_table,top,SS,openroad,TRUNK_TABLE_NETLIST=$(abspath $(TRUNK_TABLE_BUILD))/crevasse_hca.v)
 
-$(TRUNK_TABLE_BUILD)/top_FF.tcl: $(TRUNK_TABLE_ODB) $(TRUNK_TABLE_SPEF_FF) scripts/trunk_table.tcl
+$(TRUNK_TABLE_BUILD)/top_FF.tcl: scripts/trunk_table.tcl trunk-table-inputs
 	$(call trunk_table,top,FF,openroad)
 
-$(TRUNK_TABLE_BUILD)/flat_SS.tcl: $(TRUNK_TABLE_BUILD)/top_SS.tcl $(TRUNK_TABLE_LANE_OUT)/layout/final.v \
-		$(TRUNK_TABLE_LANE_OUT)/parasitics/SS.spef
+$(TRUNK_TABLE_BUILD)/flat_SS.tcl: $(TRUNK_TABLE_BUILD)/top_SS.tcl
 	$(call trunk_table,flat,SS,sta)
 
-$(TRUNK_TABLE_BUILD)/flat_FF.tcl: $(TRUNK_TABLE_BUILD)/top_SS.tcl $(TRUNK_TABLE_BUILD)/top_FF.tcl \
-		$(TRUNK_TABLE_LANE_OUT)/layout/final.v $(TRUNK_TABLE_LANE_OUT)/parasitics/FF.spef
+$(TRUNK_TABLE_BUILD)/flat_FF.tcl: $(TRUNK_TABLE_BUILD)/top_SS.tcl $(TRUNK_TABLE_BUILD)/top_FF.tcl
 	$(call trunk_table,flat,FF,sta)
 
 $(TRUNK_TABLE_DOC): $(TRUNK_TABLE_DATA) scripts/trunk_table.tcl

@@ -203,17 +203,20 @@ foreach {name end_name} {merge merge_trunk_end buffer buffer_trunk_end aon_top a
 
 # A trunk that ends on a tree of the top is as long as it takes for the
 # tree's registers to arrive, on average, with the lanes' registers. The
-# lanes' share comes from their clock-tree report, and the top's trees are
-# read on the routed wires below each trunk end. The wire delay per um is
-# that of the lane trunks on the last routed top (0.364 to 0.381 ps/um).
-set trunk_slope 0.37
+# lanes' share is the mean of the lane's cclk tree on its own extracted
+# routed wires (scripts/lane_tree.tcl on the lane's final layout, at SS
+# with the derates of its constraints), and the top's trees are read on the
+# routed wires below each trunk end. The placement estimate of the lane's
+# clock-tree report read the routed tree about 19 ps high (review D2).
 set lane_inside ""
-set report [open $::env(LANE_CLOCK_REPORT)]
+set report [open $::env(LANE_TREE_REPORT)]
 foreach line [split [read $report] "\n"] {
-  regexp {^cclk\s+slow\s+\d+\s+[-0-9.]+\s+([-0-9.]+)} $line -> lane_inside
+  # lane_tree: PIN CLOCK SINKS EARLY LATE LIMIT SKEW LIMIT OCV PAIRED MEAN
+  regexp {^lane_tree: cclk\s+cclk\s+\d+(?:\s+[-0-9.]+){8}\s+([-0-9.]+)\s*$} $line -> lane_inside
 }
 close $report
-if {$lane_inside eq ""} { utl::error FLW 507 "no slow cclk mean in $::env(LANE_CLOCK_REPORT)" }
+if {$lane_inside eq ""} { utl::error FLW 507 "no cclk tree mean in $::env(LANE_TREE_REPORT)" }
+utl::info FLW 512 [format "lanes' cclk tree mean %.1f ps on their routed wires" $lane_inside]
 
 proc tree_sinks {inst} {
   set sinks {}
@@ -403,51 +406,6 @@ proc clear_of {x columns} {
   return 1
 }
 
-set turns {}
-foreach name [concat $order_north $order_south] {
-  set branch [dict get $branches $name]
-  set kind [dict get $branch kind]
-  set start [dict get $branch start]
-  set riser [dict get $branch riser]
-  set out   [dict get $branch out]
-  set drop  [dict get $branch drop]
-  set end_y [dict get $branch end_y]
-  set target $longest
-  if {[dict exists $branch inside]} {
-    set target [expr {$longest + ($lane_inside - [dict get $branch inside]) / $trunk_slope}]
-    set direct [path_length [list $start [list $riser $out] [list $drop $out] [list $drop $end_y]]]
-    if {$target < $direct + 2 * $step} {
-      dict unset branch back
-      dict unset branches $name back
-    }
-    utl::info FLW 511 [format "%-8s target %.1f um, direct %.1f um" $name $target $direct]
-  }
-  if {[dict exists $branch back]} {
-    if {$kind eq "twin"} { set target [dict get $branches lane[dict get $branch lane] length] }
-    set wanted [turn_for $branch $target]
-    set turn ""
-    for {set distance 0} {$turn eq ""} {incr distance} {
-      foreach sign {1 -1} {
-        set candidate [snap [expr {$wanted + $sign * $distance * 0.064}]]
-        if {$turn eq "" && [is_free $m7_spans $candidate] && [clear_of $candidate [concat $turns $drops $risers]]} {
-          set turn $candidate
-        }
-      }
-    }
-    lappend turns $turn
-    set back [dict get $branch back]
-    set points [list $start [list $riser $out] [list $turn $out] [list $turn $back] [list $drop $back] [list $drop $end_y]]
-  } else {
-    set points [list $start [list $riser $out] [list $drop $out] [list $drop $end_y]]
-  }
-  dict set branches $name points $points
-  dict set branches $name length [path_length $points]
-}
-
-# --------------------------------------------------------------------------
-# Repeaters
-# --------------------------------------------------------------------------
-
 # A repeater stands wherever a path crosses a channel, at the middle of
 # the crossing, when it is at least repeat_min from the last one and from
 # the end. A turn inside a channel, or within turn_reach of one, takes the
@@ -492,6 +450,113 @@ proc cuts_of {points} {
   }
   return $cuts
 }
+
+set turns {}
+proc find_turn {branch target} {
+  # free M7 column nearest the one that makes the path as long as the
+  # target, or "" when none lies inside the die
+  set wanted [turn_for $branch $target]
+  for {set distance 0} {$distance < 2000} {incr distance} {
+    foreach sign {1 -1} {
+      set candidate [snap [expr {$wanted + $sign * $distance * 0.064}]]
+      if {$candidate < $::die_west + 2.0 || $candidate > $::die_east - 2.0} continue
+      if {[is_free $::m7_spans $candidate] && [clear_of $candidate [concat $::turns $::drops $::risers]]} {
+        return $candidate
+      }
+    }
+  }
+  return ""
+}
+
+proc branch_points {branch turn} {
+  set start [dict get $branch start]
+  set riser [dict get $branch riser]
+  set out   [dict get $branch out]
+  set drop  [dict get $branch drop]
+  set end_y [dict get $branch end_y]
+  if {$turn eq ""} {
+    return [list $start [list $riser $out] [list $drop $out] [list $drop $end_y]]
+  }
+  set back [dict get $branch back]
+  return [list $start [list $riser $out] [list $turn $out] [list $turn $back] [list $drop $back] [list $drop $end_y]]
+}
+
+set die_west [to_um [[$block getDieArea] xMin]]
+set die_east [to_um [[$block getDieArea] xMax]]
+
+# Lane trunks and their twins first; the trunks to the top's trees are
+# sized afterwards against the lane trunks as drawn.
+foreach name [concat $order_north $order_south] {
+  set branch [dict get $branches $name]
+  if {[dict exists $branch inside]} continue
+  set turn ""
+  if {[dict exists $branch back]} {
+    set target $longest
+    if {[dict get $branch kind] eq "twin"} { set target [dict get $branches lane[dict get $branch lane] length] }
+    set turn [find_turn $branch $target]
+    if {$turn eq ""} { utl::error FLW 513 "$name: no free M7 column for its turn" }
+    lappend turns $turn
+  }
+  set points [branch_points $branch $turn]
+  dict set branches $name points $points
+  dict set branches $name length [path_length $points]
+}
+
+# A trunk's delay at SS is taken as 0.141 ps/um of wire and 27.1 ps a
+# repeater, the fit of the routed trunks of the top with its trunks sized
+# by tree latency (runs/top_trunks_2.rst, review D2). The average of
+# 0.37 ps/um used before counted the repeaters into the wire and missed the
+# wanted delay by up to about 50 ps. Each trunk to a tree of the top is
+# drawn at the length, from the direct path up, whose delay on the fit
+# comes nearest the lane trunks' mean delay on the fit plus the lanes' tree
+# mean less its own tree's.
+set wire_slope     0.141
+set repeater_delay 27.1
+proc trunk_delay {points} {
+  return [expr {$::wire_slope * [path_length $points] + $::repeater_delay * [llength [cuts_of $points]]}]
+}
+set lane_delays {}
+dict for {name branch} $branches {
+  if {[dict get $branch kind] eq "gated"} { lappend lane_delays [trunk_delay [dict get $branch points]] }
+}
+set lane_delay [expr {[tcl::mathop::+ {*}$lane_delays] / double([llength $lane_delays])}]
+utl::info FLW 514 [format "lane trunks %.1f ps on the fit" $lane_delay]
+
+foreach name [concat $order_north $order_south] {
+  set branch [dict get $branches $name]
+  if {![dict exists $branch inside]} continue
+  set want [expr {$lane_delay + $lane_inside - [dict get $branch inside]}]
+  set best_points [branch_points $branch ""]
+  set best_turn ""
+  set best_error [expr {abs($want - [trunk_delay $best_points])}]
+  set direct [path_length $best_points]
+  if {[dict exists $branch back]} {
+    for {set target [expr {$direct + 2 * $step}]} {$target < $direct + 2000.0} {set target [expr {$target + 1.0}]} {
+      set turn [find_turn $branch $target]
+      if {$turn eq ""} continue
+      set points [branch_points $branch $turn]
+      set error [expr {abs($want - [trunk_delay $points])}]
+      if {$error < $best_error - 1e-9} {
+        set best_error  $error
+        set best_points $points
+        set best_turn   $turn
+      }
+    }
+  }
+  if {$best_turn eq ""} {
+    dict unset branches $name back
+  } else {
+    lappend turns $best_turn
+  }
+  dict set branches $name points $best_points
+  dict set branches $name length [path_length $best_points]
+  utl::info FLW 511 [format "%-8s want %.1f ps, drawn %.1f ps on the fit, %.1f um (direct %.1f um), %d repeaters" \
+    $name $want [trunk_delay $best_points] [path_length $best_points] $direct [llength [cuts_of $best_points]]]
+}
+
+# --------------------------------------------------------------------------
+# Repeaters
+# --------------------------------------------------------------------------
 
 proc split_path {points cuts} {
   # pieces between the cuts, and the repeater site of each cut
