@@ -33,9 +33,9 @@ timing_line "electrical repair"
 # ------------------------------------------------------------------------
 # The lanes' views are now the ones written from their extracted layout,
 # in place of the tree database's views that placement and the trees used.
-# Hold buffers that an earlier repair left on setup paths may go, the
-# shift-mode ones among them.
-repair_timing -setup -repair_tns 100 -max_passes 400 -skip_gate_cloning
+# Buffers are not removed, since function mode cannot see the shift-mode
+# hold buffers that the session before added.
+repair_timing -setup -repair_tns 100 -max_passes 400 -skip_gate_cloning -skip_buffer_removal
 timing_line "setup repair"
 repair_timing -hold -hold_margin 5.0 -repair_tns 100
 timing_line "hold repair"

@@ -71,7 +71,10 @@ timing_line "taps"
 # ------------------------------------------------------------------------
 # Hold repair
 # ------------------------------------------------------------------------
-repair_timing -hold -hold_margin 5.0 -repair_tns 100
+# The function-mode ECO's detailed routes took back 16 ps of hold, and the
+# shift paths have nanoseconds of setup, so shift hold is repaired with a
+# wide margin.
+repair_timing -hold -hold_margin 25.0 -repair_tns 100
 timing_line "shift repair"
 eco_end
 
