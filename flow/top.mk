@@ -137,7 +137,7 @@ $(TOP_BUILD)/5_2_trunks.odb: $(TOP_BUILD)/5_2_trunks_route.odb $(TOP_FLOW)/trunk
 	$(call top_stage,trunk_report,$@,$(LANE_HANDOFF_DIR))
 
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_trunks.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_shift.tcl \
-		$(TOP_FLOW)/eco_common.tcl $(LANE_HANDOFF_DIR)/hca_lane_slow.lib $(LANE_HANDOFF_DIR)/hca_lane_fast.lib
+		$(TOP_FLOW)/clock_leaves.tcl $(TOP_FLOW)/eco_common.tcl $(LANE_HANDOFF_DIR)/hca_lane_slow.lib $(LANE_HANDOFF_DIR)/hca_lane_fast.lib
 	$(call top_stage,eco_shift,$<,$(LANE_HANDOFF_DIR))
 	$(call top_stage,eco,$(TOP_BUILD)/5_3_eco_shift.odb,$(LANE_HANDOFF_DIR))
 

@@ -23,6 +23,12 @@ timing_line "shift"
 eco_begin
 
 # ------------------------------------------------------------------------
+# Clock leaves
+# ------------------------------------------------------------------------
+source [file dirname [info script]]/clock_leaves.tcl
+timing_line "clock leaves"
+
+# ------------------------------------------------------------------------
 # Scan clock taps
 # ------------------------------------------------------------------------
 # The clock-tree stage left the scan clock inputs of the lclk and txclk

@@ -212,7 +212,7 @@ set lane_inside ""
 set report [open $::env(LANE_TREE_REPORT)]
 foreach line [split [read $report] "\n"] {
   # lane_tree: PIN CLOCK SINKS EARLY LATE LIMIT SKEW LIMIT OCV PAIRED MEAN
-  regexp {^lane_tree: cclk\s+cclk\s+\d+(?:\s+[-0-9.]+){8}\s+([-0-9.]+)\s*$} $line -> lane_inside
+  regexp {^lane_tree: cclk\s+cclk\s+\d+(?:\s+[-0-9.]+){7}\s+([-0-9.]+)\s*$} $line -> lane_inside
 }
 close $report
 if {$lane_inside eq ""} { utl::error FLW 507 "no cclk tree mean in $::env(LANE_TREE_REPORT)" }
