@@ -27,3 +27,5 @@ hca_lane_signoff_4,hca_lane,signoff,d8dbfdd,-10.6,-32.7,5.0,,0,6537.6,,51.0,runs
 crevasse_hca_route_3,crevasse_hca,route,d2de969,-90.1,-1332.8,-50.0,0,0,,,,runs/top_build_2.rst,10.368
 hca_lane_route_4,hca_lane,route,7077568,1.0,0.0,-3.7,0,0,,,,runs/hca_lane_route_4.rst,
 hca_lane_signoff_5,hca_lane,signoff,7ca0aa5,0.8,0.0,4.6,,0,6542.1,49107,51.0,runs/hca_lane_route_4.rst,
+hca_lane_route_5,hca_lane,route,9561e17,1.9,0.0,-3.7,0,0,,,,runs/hca_lane_route_5.rst,
+hca_lane_signoff_6,hca_lane,signoff,9561e17,1.7,0.0,5.0,,0,6540.9,48049,51.0,runs/hca_lane_route_5.rst,
