@@ -2,9 +2,9 @@
 .. hca_lane_route_5.rst  lane rebuilt from the committed flow
 .. ==========================================================================
 
-=====================================
+========================================
 hca_lane rebuilt from the committed flow
-=====================================
+========================================
 
 1. What changed
 ===============
