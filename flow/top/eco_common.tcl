@@ -82,3 +82,32 @@ proc eco_end {} {
   utl::info FLW 392 "$rerouted wires taken up"
   global_route -end_incremental
 }
+
+# An ECO's detailed route can stop with DRT-1231 on a pin that has no
+# access point, often on a net that the ECO never touched. The nets of that
+# pin's cell lose their wires and the route runs again. The router's
+# messages are returned.
+proc eco_detailed_route {drc_report} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1} error]
+    set messages [utl::teeStringEnd]
+    if {!$failed} { return $messages }
+    if {$attempt == 3 || ![regexp {Pin (\S+)/(\w+) does not have access point} $messages -> inst_name pin_name]} {
+      error "detailed routing failed: $error"
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { error "detailed routing failed on $inst_name/$pin_name, which is not in the block" }
+    set cleared {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+      # The cell's clock leaf keeps its wires unless its own pin failed.
+      if {[$net getSigType] eq "CLOCK" && [[$iterm getMTerm] getName] ne $pin_name} continue
+      odb::dbWire_destroy [$net getWire]
+      lappend cleared [$net getName]
+    }
+    utl::warn FLW 396 "detailed routing stopped on $inst_name/$pin_name without an access point; [llength $cleared] nets of the cell lose their wires: $cleared"
+  }
+}

@@ -36,9 +36,7 @@ eco_end
 # Routing of the changed nets
 # ------------------------------------------------------------------------
 set report_dir $build_dir/reports
-utl::teeStringBegin
-detailed_route -output_drc $report_dir/drc_eco_route.rpt -drc_report_iter_step 5 -verbose 1
-set drt_messages [utl::teeStringEnd]
+set drt_messages [eco_detailed_route $report_dir/drc_eco_route.rpt]
 set violations [lindex [regexp -all -inline {Number of violations = (\d+)} $drt_messages] end]
 
 write_db $build_dir/5_4_eco.odb
