@@ -29,3 +29,7 @@ hca_lane_route_4,hca_lane,route,7077568,1.0,0.0,-3.7,0,0,,,,runs/hca_lane_route_
 hca_lane_signoff_5,hca_lane,signoff,7ca0aa5,0.8,0.0,4.6,,0,6542.1,49107,51.0,runs/hca_lane_route_4.rst,
 hca_lane_route_5,hca_lane,route,9561e17,1.9,0.0,-3.7,0,0,,,,runs/hca_lane_route_5.rst,
 hca_lane_signoff_6,hca_lane,signoff,9561e17,1.7,0.0,5.0,,0,6540.9,48049,51.0,runs/hca_lane_route_5.rst,
+top_build_3_cts,crevasse_hca,cts,9561e17,-174.4,-4629.6,5.0,,,4349.3,29894,74.2,runs/top_build_3.rst,10.368
+top_build_3_route,crevasse_hca,route,9561e17,-171.4,-6407.7,-60.1,0,0,,,,runs/top_build_3.rst,10.368
+top_build_3_trunks,crevasse_hca,trunks,3bc3219,-71.6,-3175.0,-79.9,0,0,,,,runs/top_build_3.rst,10.368
+top_build_3_eco,crevasse_hca,eco,18d8c49,,,,,,,,,runs/top_build_3.rst,
