@@ -231,18 +231,19 @@ below.
 =====  ==========================================  ========  ==========================================  ==============================
 id     failing case                                severity  fix or reason                               covered by
 =====  ==========================================  ========  ==========================================  ==============================
-D1     The packet buffer's own tree spreads over   serious   split the buffer region (bank column and    open; the rebuilt top draws
-       164 ps at SS (267 ps mean below its trunk             spine part) and the east always-on group    the buffer trunk direct
-       end), so no trunk length balances it: the             into sub-trees with matched trunks of       (target 451.5 um, direct 517.4
-       rule asks for a trunk shorter than its                their own, each tree's own spread at most   um)
+D1     The packet buffer's own tree spreads over   serious   split the buffer region (bank column and    open; runs/top_build_3.rst
+       164 ps at SS (267 ps mean below its trunk             spine part) and the east always-on group    draws the buffer trunk direct
+       end), so no trunk length balances it: the             into sub-trees with matched trunks of       (252.5 ps below its end, 88.9
+       rule asks for a trunk shorter than its                their own, each tree's own spread at most   ps wanted, 129.6 ps direct)
        direct path, and its latest register                  30 ps at SS; check latest register and
        reaches 631.1 ps against 595                          skew, not only the mean
-D2     0.37 ps/um is the trunks' average delay     serious   size each top trunk on the fit (wire and    open; the trunk stage of this
-       per um, not the delay that added wire                 repeaters), give it the lanes' repeater     change still uses 0.37 ps/um
-       costs: a fit of the routed trunks gives               spacing, and iterate on the measured
-       0.141 ps/um and 27.1 ps per repeater at               routed trunk delay to within 5 ps of the
-       SS, so a trunk sized by 0.37 ps/um misses             lanes' mean at SS and FF
-       by up to about 50 ps
+D2     0.37 ps/um is the trunks' average delay     serious   size each top trunk on the fit (wire and    partly fixed: the trunk stage
+       per um, not the delay that added wire                 repeaters), give it the lanes' repeater     sizes on the fit and the
+       costs: a fit of the routed trunks gives               spacing, and iterate on the measured        lanes' routed tree mean; the
+       0.141 ps/um and 27.1 ps per repeater at               routed trunk delay to within 5 ps of the    west always-on trunk still
+       SS, so a trunk sized by 0.37 ps/um misses             lanes' mean at SS and FF                    misses by about 25 ps, merge
+       by up to about 50 ps                                                                              by 18 ps (runs/top_build_3.rst);
+                                                                                                         the iteration is open
 D3     A lane's cclk_aon tree arrives 32.5 to 48   serious   size the lane's cclk_aon delay on routed    make check-lane-tree (cclk_aon
        ps after its cclk tree on routed wires, so            wires so that the two tree means lie        mean 32.5 ps after cclk);
        the in-context skew of a partition is                 within 10 ps at SS and FF, checked on the   open, row lane_tree

@@ -37,21 +37,27 @@ of the lclk and txclk multiplexers taken from after the cclk root.
 
 The lane is signed off: SIGNOFF PASS on signoff/hca_lane.toml, all 28
 checks, on its goal outline (157.248 x 104.760 um, 16,473 um2), routed with
-slew repair and a 15 ps setup margin on the global routes
-(runs/hca_lane_route_4.rst). Its function-mode constraints carry the
--60/+60 ps window of cclk_aon against cclk, so sign-off times the paths
-between its two trees with it. Its own tree targets (20 ps between the
-sinks of one pin's tree, 225 ps from a pin) are not met and stay pending.
+slew repair and a 15 ps setup margin on the global routes. The build
+machine was replaced on 2026-12-21 and the lane was rebuilt from the
+committed flow with the same result (runs/hca_lane_route_5.rst). Its
+function-mode constraints carry the -60/+60 ps window of cclk_aon against
+cclk, so sign-off times the paths between its two trees with it. Its own
+tree targets are not all met: the cclk tree's late arrivals spread over
+29.5 ps against 20 ps, and stay pending.
 
-The top is being rebuilt on the new lanes (die 732.672 x 264.060 um,
-193,474 um2 against 196,000), with the far enable registers, tie-fanout
-repair, the regional trunks drawn in their M6 and M7 corridors, twin trunks
-for the lanes' always-on pins and the scan clock taps. A trial on a copy of
-the earlier routed top drew all 19 trunks with no open and no marker and
-brought the lane pins to 294.8 to 302.9 ps from the port at SS
-(runs/top_trunks_1.rst). The top's figures in the table still come from
-the earlier layout (runs/top_signoff_1.rst) until the rebuilt top has run
-its sign-off.
+The top is not signed off. Its last sign-off, on the top with its trunks
+sized by tree latency (runs/top_trunks_2.rst), failed with setup -38.5 ps
+at SS, hold -10.5 ps at FF in function mode and -48.5 to -56.3 ps in shift
+mode, the command registers 49.3 ps from the mean register arrival
+against 44.6 ps and a clock slew of 97.7 ps at TT against 60 ps. That
+layout was lost with the old machine. The rebuild of runs/top_build_3.rst
+sizes the trunks to the top's own trees on the routed-trunk fit, splits
+the long clock leaves on their routed wires, repairs shift hold with a
+25 ps margin and repairs once more on the routed ECO database. It reached
+its ECO, and its sign-off had not run when these figures were written.
+The top's figures in the table below come from runs/top_trunks_2.rst
+where that run measured them and from the earlier layout
+(runs/top_signoff_1.rst) otherwise.
 
 ## Targets and measured results
 
@@ -61,14 +67,14 @@ and the run that gave it.
 | target | limit | measured | run |
 |---|---|---|---|
 | bench hits per cycle (backlog) | at least 1.0 | 1.0000 | signoff bench, runs/hca_lane_signoff_1.rst |
-| setup and hold, every mode and corner, lane | no violation | setup +0.8 ps func SS, hold +4.6 ps func FF, every mode and corner passes | runs/hca_lane_route_4.rst |
-| setup and hold, top | no violation | sign-off on the final layout: setup func SS -113.5 ps (177 endpoints), func TT and FF pass; hold passes in func mode at every corner; shift hold -219.7 ps at SS (106 endpoints, sclk skew between the cclk and txclk trees) | runs/top_signoff_1.rst |
+| setup and hold, every mode and corner, lane | no violation | setup +1.7 ps func SS, hold +5.0 ps func FF, every mode and corner passes | runs/hca_lane_route_5.rst |
+| setup and hold, top | no violation | setup func SS -38.5 ps (95 endpoints); hold func FF -10.5 ps (6 endpoints); shift hold -48.5 ps SS, -55.2 ps TT, -56.3 ps FF; shift output hold passes | runs/top_trunks_2.rst |
 | lane cells | about 24,000 placed (47,300 synthesized in the corrected plan) | 48,049 placed, 49,196 synthesized | runs/hca_lane_route_3.rst |
 | block cells | about 209,000 placed | 428,549 placed (8 x 48,772 in the lanes and 38,373 at the top, fill, decap and taps aside) | sign-off placed_cells, runs/hca_lane_signoff_1.rst and runs/top_signoff_1.rst |
 | synthesized cells, lane / top | 95,000 / 56,000 at most | 49,196 / 27,608 (top of the earlier RTL) | runs/hca_lane_route_3.rst, runs/top_place_4.rst |
 | cclk flops behind a regional gate | at least 90% | 98.08% (50,014 of 50,993) | `make check-gated-share-placed` on the lane's final and the top's tree database |
 | SLVT share of cells | at most 32% | 2.30% | `make check-vt-share-placed`, same databases |
-| lane utilization | 52% routed | 51.05% routed | sign-off utilisation_pct, runs/hca_lane_route_4.rst |
+| lane utilization | 52% routed | 51.04% routed | sign-off utilisation_pct, runs/hca_lane_route_5.rst |
 | top plain channels | 12 um at most | 10.368 um | `make check-utilization` |
 | partition outline | 3:2, long side on the link edge, die area at most 16,500 um2 | 157.248 x 104.760 um, 16,473 um2 (goals pass) | runs/hca_lane_route_3.rst |
 | cclk insertion delay | at most 595 ps | branch means 588.0 to 622.4 ps at SS in the flow (placement parasitics); latest sink 831.3 ps late with OCV by the own check on the final layout | runs/top_signoff_1.rst, doc/plan/top_floorplan.rst 5.6; `make check-clock-latency` on the top's sign-off output |
@@ -76,12 +82,12 @@ and the run that gave it.
 | regional gate latency from the port | at most 150 ps | 65.0 to 66.1 ps mean at SS (flow report); 71.4 to 75.6 ps late with OCV by the own check on the final layout | runs/top_signoff_1.rst, `make check-clock-latency` as above |
 | lclk and txclk insertion / skew | 350 ps / 80 ps | lclk0 to 7 159.7 to 160.7 ps, skew 21.3 ps; txclk 163.6 ps, skew 23.2 ps (own check, final layout) | `make check-clock-latency` as above |
 | idle power | at most 15% of full load | 9.36% (13.05 of 139.45 mW standard-cell power at SS, 500 to 2000 ns), on the final layout and the lane's sign-off output | `make check-idle-power` on the top's sign-off output |
-| static IR drop per rail | 3% (1% lane, 2% top) | lane 0.28% (1.77 mV) on the goal outline; top VDD 1.75% (11.05 mV), VSS 1.67% (10.51 mV) on the earlier layout, at the bumps | runs/hca_lane_route_4.rst, runs/top_signoff_1.rst |
+| static IR drop per rail | 3% (1% lane, 2% top) | lane 0.28% (1.77 mV) on the goal outline; top VDD 1.75% (11.05 mV), VSS 1.67% (10.51 mV) on the earlier layout, at the bumps | runs/hca_lane_route_5.rst, runs/top_signoff_1.rst |
 | every n-well tied to a tap | no untied well | 3,949 n-well regions of the top's GDS (lanes included), none untied; signoff lvs wells fails, see below | `make check-well-taps` |
-| mutants caught, all / control | 85% / 70% | top 28 of 30 / 18 of 20; lane 86.7% / 85.0% | CI, runs/hca_lane_route_4.rst |
+| mutants caught, all / control | 85% / 70% | top 28 of 30 / 18 of 20; lane 86.7% / 85.0% | CI, runs/hca_lane_route_5.rst |
 | scan shift through every chain | every chain shifts | lane chains 0 to 3 pass on the final lane (with its ECO buffers); top chains 32 to 35 pass on the placed top | `make check-scan-lane SCAN_LANE_DB=build/hca_lane/6_final.odb`, `scripts/scan_shift` |
 | no control output unknown after reset | none unknown | pass, 8,467 checked edges | `make check-xprop` |
-| coverage of lines and branches | 90% | top 100% of lines, 99.2% of branches; lane 100% and 98.7% (clusterer change) | signoff coverage (CI), runs/hca_lane_route_4.rst |
+| coverage of lines and branches | 90% | top 100% of lines, 99.2% of branches; lane 100% and 98.7% (clusterer change) | signoff coverage (CI), runs/hca_lane_route_5.rst |
 | flat timing across the hierarchy | no violation | final layout: func SS setup -133.4 ps, hold -118.0 ps; func FF setup +165.5 ps, hold -86.5 ps; shift SS hold -248.7 ps; shift FF hold -161.3 ps | `make check-flat-timing-*` on both levels' sign-off outputs |
 
 The lane is about twice its planned size because the plan's structures need
