@@ -86,8 +86,10 @@ module scan_shift_tb;
             for (int chain = 0; chain < CHAINS; chain++)
                 bits[chain] = pattern[chain][cycle];
             shift(bits, seen);
-            if (cycle % 1000 == 0)
+            if (cycle % 1000 == 0) begin
                 $display("shift cycle %0d of %0d", cycle, TOTAL);
+                $fflush;
+            end
             for (int chain = 0; chain < CHAINS; chain++) begin
                 if (length[chain] < 0) begin
                     if (seen[chain] !== flushed[chain])
