@@ -390,42 +390,41 @@ chip-level tool can read them without the sign-off command's SDC library.
 =============
 
 The block is not signed off. The misses that stand in signoff/pending are
-summarized below, with the state of each since its run. The lane's figure
-comes from runs/hca_lane_signoff_1.rst, and the others from the second run
-of runs/top_signoff_1.rst and the own checks on its layout.
+summarized below, with the state of each since its run. The lane is
+signed off (runs/hca_lane_route_5.rst). The top's figures come from the
+sign-off of runs/top_trunks_2.rst, whose layout was lost with its build
+machine, and the flat figures from the own checks on the earlier layout of
+runs/top_signoff_1.rst. The rebuild of runs/top_build_3.rst had not been
+signed off when this table was written.
 
 ===========================  ==================================  ======================================
 item                         figure                              state
 ===========================  ==================================  ======================================
-lane setup, func SS          -49.3 ps, 199 endpoints, TNS        open, a clusterer change proven
-                             -3.49 ns                            equal to the frozen RTL is on trial
-top setup, func SS           -113.5 ps, 177 endpoints, TNS       three changes in the RTL and
-                             -2.99 ns                            floorplan (specification, section
-                                                                 5.3), not yet routed
-top hold, shift              -219.7 ps at SS, 106 endpoints      lclk and txclk multiplexers now take
-                                                                 sclk after the cclk root, not yet
-                                                                 routed
-top scan_out hold, shift     -54.3 ps at FF on scan_out[19]      same cause and change as above
-                             and [23]
-top slew                     198 to 222 pins over, one           tie repair added to placement, not
-                             TIELOx1 with 225 loads              yet routed
-top clock slew at TT         64.5 ps against 60 ps on 10 of      open
-                             3,821 register clock pins
-top port skew, cclk          48.1 ps (TT), 63.3 ps (FF)          open, waits on the rebuild with
-                             against 44.6 ps                     drawn trunks
-top lvs wells                1,584 lane n-well strips counted    tool limitation, the own check finds
-                             as untied                           all 3,949 n-well regions tied
-top levels                   the lane's run fails slack          follows the lane's setup miss
-cclk insertion               latest sink 831.3 ps late with OCV  trunks drawn in a trial (section
-                             against 595 ps                      4.2) and now in the flow, top not
-                                                                 yet rebuilt
+top setup, func SS           -38.5 ps, 95 endpoints, TNS         rebuild with the trunks sized on the
+                             -1.66 ns                            routed fit and a second repair on the
+                                                                 routed ECO database
+top hold, func FF            -10.5 ps, 6 endpoints (u_bunch      as above (hold margin 15 ps on the
+                             close_tag copies)                   routed database)
+top hold, shift              -48.5 ps (SS) to -56.3 ps (FF)      rebuild repairs shift hold with a
+                                                                 25 ps margin, +25.0 ps before routing
+top clock slew at TT         97.7 ps against 60 ps on 23         the rebuild's ECO splits the long
+                             register clock pins                 leaves on their routed wires
+top port skew, cclk          49.3 ps at SS against 44.6 ps       always-on trunk still about 25 ps
+                                                                 short in the rebuild (review D2)
+lane tree skew               29.5 ps between late arrivals of    open (review D3)
+                             the cclk tree against 20 ps
+top lvs wells                1,536 lane n-wells counted as       tool limitation, the own check finds
+                             untied                              every n-well region tied
+cclk insertion               latest sink 831.3 ps late with OCV  trunks now drawn in the flow, not yet
+                             against 595 ps (earlier layout)     measured on a signed-off rebuild
 cclk skew                    344.2 ps across the block, 102.6    as above
                              to 180.8 ps inside the lanes,
-                             against 100 and 80 ps
-flat timing                  func SS setup -133.4 ps and hold    open, the lanes' two cclk pins
-                             -118.0 ps, func FF hold -86.5 ps,   arrive on separate branches
+                             against 100 and 80 ps (earlier
+                             layout)
+flat timing                  func SS setup -133.4 ps and hold    as above
+                             -118.0 ps, func FF hold -86.5 ps,
                              shift hold -248.7 ps (SS) and
-                             -161.3 ps (FF)
+                             -161.3 ps (FF) (earlier layout)
 ===========================  ==================================  ======================================
 
 The top's drc has not run in full (64 of its 426 windows on the first routed
