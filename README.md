@@ -115,8 +115,8 @@ it flattens every n-well of the merged GDS and finds each one touching a
 tap cell's n-well.
 
 CI (`make -j3 ci`) took 14 minutes 47 seconds on a clean clone of commit
-77a9ef9 with the machine otherwise idle, and 29 minutes on commit 2fad1a1
-while layout runs shared the machine. The lane's flow in CI stops at global
+77a9ef9 with the machine otherwise idle, and 28 minutes 12 seconds on
+commit bdc1b8d while the top's ECO route shared the machine. The lane's flow in CI stops at global
 placement.
 
 ## Running
