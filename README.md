@@ -85,7 +85,7 @@ and the run that gave it.
 | static IR drop per rail | 3% (1% lane, 2% top) | lane 0.28% (1.77 mV) on the goal outline; top VDD 1.75% (11.05 mV), VSS 1.67% (10.51 mV) on the earlier layout, at the bumps | runs/hca_lane_route_5.rst, runs/top_signoff_1.rst |
 | every n-well tied to a tap | no untied well | 3,949 n-well regions of the top's GDS (lanes included), none untied; signoff lvs wells fails, see below | `make check-well-taps` |
 | mutants caught, all / control | 85% / 70% | top 28 of 30 / 18 of 20; lane 86.7% / 85.0% | CI, runs/hca_lane_route_5.rst |
-| scan shift through every chain | every chain shifts | all 36 chains (56,182 flops) shift on the placed top with the final lane netlist in every lane's place (2 h 05 min in Icarus, 6.3 GB); not yet run on the final top; a copy with lane 5's chain 22 opened and one with scan enable held low each fail | `make check-scan-full SCAN_FULL_DB=build/crevasse_hca/3_3_place.odb`, tests/scan/scan_faults.py |
+| scan shift through every chain | every chain shifts | all 36 chains (56,182 flops) shift on the placed top with the final lane netlist in every lane's place (2 h 05 min in Icarus, 6.3 GB); not yet run on the final top; a copy with u_lane5/scan_out[2] left open (top chain 22) and a lane netlist with one flop's scan enable tied low each fail | `make check-scan-full SCAN_FULL_DB=build/crevasse_hca/3_3_place.odb`, tests/scan/scan_faults.py |
 | no control output unknown after reset | none unknown | pass, 8,467 checked edges | `make check-xprop` |
 | coverage of lines and branches | 90% | top 100% of lines, 99.2% of branches; lane 100% and 98.7% (clusterer change) | signoff coverage (CI), runs/hca_lane_route_5.rst |
 | flat timing across the hierarchy | no violation | final layout: func SS setup -133.4 ps, hold -118.0 ps; func FF setup +165.5 ps, hold -86.5 ps; shift SS hold -248.7 ps; shift FF hold -161.3 ps | `make check-flat-timing-*` on both levels' sign-off outputs |
