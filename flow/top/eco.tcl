@@ -46,7 +46,7 @@ eco_end
 # Routing of the changed nets
 # ------------------------------------------------------------------------
 set report_dir $build_dir/reports
-set drt_messages [eco_detailed_route $report_dir/drc_eco.rpt]
+set drt_messages [eco_detailed_route $report_dir/drc_eco.rpt 1]
 set violations [lindex [regexp -all -inline {Number of violations = (\d+)} $drt_messages] end]
 
 write_db $build_dir/5_3_eco.odb

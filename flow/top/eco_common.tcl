@@ -83,12 +83,46 @@ proc eco_end {} {
   global_route -end_incremental
 }
 
+# Every net but the drawn trunks loses its wires and keeps its guides, so
+# that the router routes the whole die afresh around the corridor wires.
+# On the rebuilt top the incremental route after the shift and function
+# ECOs (about 2,000 new cells) took 22 and 20 minutes for its first two
+# passes, where the first full route took 41 minutes in all, and it stopped
+# twice in its third pass with DRT-1231 on scan pins that the ECO had not
+# moved (runs/top_build_3.rst, runs/top_eco_4.rst). A full route of the die
+# had not met that error in any run.
+proc eco_clear_wires {} {
+  global build_dir
+  set block [ord::get_db_block]
+  set trunk_routes [dict create]
+  source $build_dir/trunk_routes.tcl
+  set kept {}
+  dict for {name trunk} $trunk_routes {
+    foreach net_name [dict get $trunk nets] { lappend kept $net_name }
+  }
+  set cleared 0
+  set unguided 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    if {[$net getName] in $kept} continue
+    if {[llength [$net getGuides]] == 0} { incr unguided }
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  if {$unguided > 0} {
+    utl::error FLW 397 "$unguided nets lost their wires without a global route guide"
+  }
+  utl::info FLW 398 "$cleared nets lose their wires for a full route, [llength $kept] trunk nets keep theirs"
+}
+
 # An ECO's detailed route can stop with DRT-1231 on a pin that has no
 # access point, often on a net that the ECO never touched. The nets of that
-# pin's cell lose their wires and the route runs again. The router's
+# pin's cell lose their wires and the route runs again. With full set, the
+# first attempt routes the die afresh (eco_clear_wires). The router's
 # messages are returned.
-proc eco_detailed_route {drc_report} {
+proc eco_detailed_route {drc_report {full 0}} {
   set block [ord::get_db_block]
+  if {$full} { eco_clear_wires }
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1} error]
