@@ -392,25 +392,28 @@ chip-level tool can read them without the sign-off command's SDC library.
 The block is not signed off. The misses that stand in signoff/pending are
 summarized below, with the state of each since its run. The lane is
 signed off (runs/hca_lane_route_5.rst). The top's figures come from the
-sign-off of runs/top_trunks_2.rst, whose layout was lost with its build
-machine, and the flat figures from the own checks on the earlier layout of
-runs/top_signoff_1.rst. The rebuild of runs/top_build_3.rst had not been
-signed off when this table was written.
+sign-off of the rebuilt top after its second function-mode repair
+(build/top4a, runs/top_eco_4.rst), and the flat figures from the own
+checks on the earlier layout of runs/top_signoff_1.rst unless the row
+names build/top4a.
 
 ===========================  ==================================  ======================================
 item                         figure                              state
 ===========================  ==================================  ======================================
-top setup, func SS           -38.5 ps, 95 endpoints, TNS         rebuild with the trunks sized on the
-                             -1.66 ns                            routed fit and a second repair on the
-                                                                 routed ECO database
-top hold, func FF            -10.5 ps, 6 endpoints (u_bunch      as above (hold margin 15 ps on the
-                             close_tag copies)                   routed database)
-top hold, shift              -48.5 ps (SS) to -56.3 ps (FF)      rebuild repairs shift hold with a
-                                                                 25 ps margin, +25.0 ps before routing
-top clock slew at TT         97.7 ps against 60 ps on 23         the rebuild's ECO splits the long
-                             register clock pins                 leaves on their routed wires
-top port skew, cclk          49.3 ps at SS against 44.6 ps       always-on trunk still about 25 ps
-                                                                 short in the rebuild (review D2)
+top setup, func SS           -22.8 ps, 7 endpoints, TNS -65.7    command inputs behind the shift-mode
+                             ps                                  hold buffers, and the packet buffer's
+                                                                 commit pointer to buffer_enable
+                                                                 (reviews D1, D2)
+top hold, shift              -59.3 ps (SS) to -71.2 ps (FF)      repaired on the routed database by
+                                                                 the stage eco_shift_hold.tcl
+top port skew, cclk          52.4 ps at SS against 44.6 ps       always-on trunk still short (review D2)
+top data slew                342.7 ps at SS on 7 pins, 331.4 ps  no electrical repair after the ECO's
+                             at TT on the txclk scan tap,        placement; the scan tap branch is long
+                             against 320 ps
+top routing                  82 rule markers beside and at the   the router does not hold its
+                             heads of the drawn trunks; 1 short  neighbours to the wide corridor
+                             VDD to trunk_lane7_3 on M6          wires; lane 7's trunk ends on the
+                                                                 edge of an M6 VDD strap
 lane tree skew               29.5 ps between late arrivals of    open (review D3)
                              the cclk tree against 20 ps
 top lvs wells                1,536 lane n-wells counted as       tool limitation, the own check finds
@@ -428,5 +431,6 @@ flat timing                  func SS setup -133.4 ps and hold    as above
 ===========================  ==================================  ======================================
 
 The top's drc has not run in full (64 of its 426 windows on the first routed
-layout, runs/top_drc_1.rst), and sign-off lvs has not run on the layout with
-the lane pins patched on M5.
+layout, runs/top_drc_1.rst). Sign-off lvs ran on the layout with the lane
+pins patched on M5 (build/top4a): it passes but for the short above and
+the wells tool row.

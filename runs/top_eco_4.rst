@@ -103,3 +103,97 @@ without wires too.
   the die afresh. Tried on 5_3_eco.odb before the repair, the first
   session found 2,670 of 12,794 timed endpoints below 200 ps, and the
   second 202 endpoints short in shift mode, none of them among those.
+
+4. Second function-mode repair (eco_route.tcl)
+==============================================
+
+==========================  ==========  ============  ==========  ==========
+eco_route.tcl timing line   setup SS    TNS SS        hold FF     hold SS
+==========================  ==========  ============  ==========  ==========
+routed (5_3_eco.spef)       -222.2 ps   -4.46 ns      -53.7 ps    +13.8 ps
+after setup repair          -21.4 ps    -75.1 ps      -53.7 ps    +13.8 ps
+after hold repair           -21.4 ps    -75.1 ps      +15.0 ps    +32.3 ps
+routed and extracted        -22.2 ps    -39.4 ps      +3.9 ps     +31.6 ps
+==========================  ==========  ============  ==========  ==========
+
+The setup repair resized 379 instances (277 to a faster flavor); the hold
+repair put 1,942 hold buffers on 1,863 endpoints; the full route of 34,986
+nets ended with 0 violations. The three setup misses left in the flow are
+u_event/u_builder/commit_pointer[1] to u_region/buffer_enable (-22.2 ps:
+launched at 523.6 ps on the packet buffer's tree, captured at 383.3 ps on
+the west always-on tree, reviews D1 and D2) and cmd_valid to
+u_cmd/write_data[25] and [0] (-16.0 and -1.2 ps, the shift session's
+buffers).
+
+5. Sign-off of the layout after eco_route (build/top4a)
+=======================================================
+
+The final stage and GDS ran on 5_4_eco.odb, and a copy of 6_final.odb,
+6_final.gds and 1_synth.v in build/top4a was signed off (-D
+top_build=build/top4a, -j 6, every check but bench, coverage, mutants and
+drc) while the next stage ran::
+
+    SIGNOFF FAIL crevasse_hca (not signed off): 18 passed; failed: routing, lvs, slack, clocks, electrical, levels, goals, record; not applicable: frozen, antenna, rebuilt, faults; not run: bench, coverage, mutants, drc
+
+=============================  ===========================  ===========================
+item                           runs/top_trunks_2.rst        build/top4a
+=============================  ===========================  ===========================
+setup func SS                  -38.5 ps, 95 endpoints       -22.8 ps, 7 endpoints
+hold func FF                   -10.5 ps                     +3.9 ps (pass)
+hold shift SS / TT / FF        -48.5 / -55.2 / -56.3 ps     -59.3 / -67.5 / -71.2 ps
+port_skew func SS cclk         49.3 ps (limit 44.6)         52.4 ps
+clock slew                     97.7 ps at TT (limit 60)     51.1 ps (pass)
+data slew                      pass                         342.7 ps at SS on 7 pins,
+                                                            331.4 ps at TT on 1 (limit 320)
+IR drop                        not run on the new bumps     1.63%, 10.3 mV (pass)
+routing                        not read                     82 rule markers, 1 short
+lvs                            wells (tool row)             wells (tool row), 1 short
+levels                         lane failed                  pass (row now stale)
+=============================  ===========================  ===========================
+
+The sign-off's own lines for the new failures::
+
+    fail slew/func/SS: 7 pins over; worst u_event/u_buffer/_1366_/A2 0.3427 ns (at most 0.32), u_merge/g_half[1].u_node/place7985/A 0.3419 ns (at most 0.32)
+    fail slew/func/TT: 1 pins over; worst u_txclk_mux/_3_/A 0.3314 ns (at most 0.32)
+    fail rules/Metal_Spacing/M6: 74 in .../routing/violations.txt: clu_data[35] and trunk_aon0_3 at 101.419 153.008 um, ...
+    fail rules/Short/M6: 1 in .../routing/violations.txt: VDD and trunk_lane7_3 at 583.388 111.108 um
+    fail shorts: 1 shorts: VDD to trunk_lane7_3 on M6 at 583.390 111.108 um
+    fail hold/shift/FF: -0.071199 ns (at least 0), u_event/u_fifo/write_gray[1]$_SDFFE_PP0P_/QN to u_event/u_fifo/u_write_ptr_sync/sync_meta[1]$_SDFF_PP0_/D; 75 of 8802 endpoints miss
+    fail port_skew/func/SS/cclk: 0.052404 ns (at most 0.044643), u_bunch/g_copy[4].close_tag_copy[0]$_SDFFE_PN0P_/CLK at 0.3995, mean 0.452; 12 of 67 port registers over
+
+Diagnosis of the new failures, read from the database:
+
+* The short: lane 7's trunk ends at (583.44, 111.16) um, 48 nm above the
+  M6 VDD strap at y 110.824 to 111.112 um. The drop from the M7 corridor
+  wire to the lane's pin lands on M6 at y 111.104 to 111.136 um, which
+  overlaps the strap by 8 nm. The same shapes are in 5_2_trunks.odb, so
+  the trunk stage made them; the router's check after the trunk stage
+  reported 0 violations.
+* The 74 M6 spacing markers lie along the twin trunks' corridor wires
+  (trunk_aon0_3 to trunk_aon7_3, most at y 153.2 um beside trunk_aon0_3),
+  against signal wires on the next M6 track. The sign-off notes that nets
+  with a non-default rule were held to the LEF's spacing, so the signal
+  wires are too close even for the LEF's own width-dependent spacing of
+  the wide corridor wire. The router reports 0 violations with the
+  corridor wires in place, so it does not hold its neighbours to them.
+  The 4 Rect Only and 2 Lef58Enclosure markers on M7 sit at the heads of
+  lane_clk[1] and aon_east_head_clk, where the corridor wire starts with a
+  via.
+* Data slew: no session after the ECO's placement repairs slew on the
+  routed wires, and the hold buffers (BUFx2) and resized cells drive
+  routed nets. u_txclk_mux/_3_/A is the scan clock input that eco_shift.tcl
+  tapped on the end of twin trunk aon3, 331.4 ps at TT at the end of its
+  branch.
+
+The project's trunk plan table (make trunk-table on this sign-off's
+output) stopped on its own check::
+
+    trunk_table: aon3: 69.4% of 889.3 um on M6 and M7
+    trunk_table: aon5: 83.5% of 739.2 um on M6 and M7
+    trunk_table: aon7: 85.5% of 725.8 um on M6 and M7
+    trunk_table FAIL: 3 trunk problems in build/signoff/crevasse_hca_top4a/layout/final.odb
+
+The three twin trunks carry the scan clock taps of the lclk and txclk
+multiplexers (aon3 also the txclk tap), whose branches are routed on the
+lower layers; the check's 90% share was set before the taps existed. The
+table was not written from this run.

@@ -45,19 +45,21 @@ cclk, so sign-off times the paths between its two trees with it. Its own
 tree targets are not all met: the cclk tree's late arrivals spread over
 29.5 ps against 20 ps, and stay pending.
 
-The top is not signed off. Its last sign-off, on the top with its trunks
-sized by tree latency (runs/top_trunks_2.rst), failed with setup -38.5 ps
-at SS, hold -10.5 ps at FF in function mode and -48.5 to -56.3 ps in shift
-mode, the command registers 49.3 ps from the mean register arrival
-against 44.6 ps and a clock slew of 97.7 ps at TT against 60 ps. That
-layout was lost with the old machine. The rebuild of runs/top_build_3.rst
-sizes the trunks to the top's own trees on the routed-trunk fit, splits
-the long clock leaves on their routed wires, repairs shift hold with a
-25 ps margin and repairs once more on the routed ECO database. It reached
-its ECO, and its sign-off had not run when these figures were written.
-The top's figures in the table below come from runs/top_trunks_2.rst
-where that run measured them and from the earlier layout
-(runs/top_signoff_1.rst) otherwise.
+The top is not signed off. The rebuild of runs/top_build_3.rst sizes the
+trunks to the top's own trees on the routed-trunk fit and splits the long
+clock leaves on their routed wires; its ECO (runs/top_eco_4.rst) routes
+the die afresh after each repair, since the incremental route stopped
+twice with DRT-1231. Its sign-off on the layout after the second
+function-mode repair (build/top4a, flow of commit d99d4bd) failed with setup
+-22.8 ps at SS on 7 endpoints, shift-mode hold -59.3 ps (SS) to -71.2 ps
+(FF), the port registers 52.4 ps from the mean register arrival against
+44.6 ps, data slew up to 342.7 ps against 320 ps on 8 pins, 82 router
+rule markers and one short (VDD to trunk_lane7_3 on M6) on the drawn
+trunks, and the lvs wells item that stays a tool row. Function-mode hold
+(+3.9 ps at FF), clock slew (51.1 ps), IR drop (1.63%, 10.3 mV, on the
+regenerated bump points) and the lane level now pass. The top's figures
+in the table below come from that run where it measured them, and from
+the earlier layout (runs/top_signoff_1.rst) otherwise.
 
 ## Targets and measured results
 
@@ -68,7 +70,7 @@ and the run that gave it.
 |---|---|---|---|
 | bench hits per cycle (backlog) | at least 1.0 | 1.0000 | signoff bench, runs/hca_lane_signoff_1.rst |
 | setup and hold, every mode and corner, lane | no violation | setup +1.7 ps func SS, hold +5.0 ps func FF, every mode and corner passes | runs/hca_lane_route_5.rst |
-| setup and hold, top | no violation | setup func SS -38.5 ps (95 endpoints); hold func FF -10.5 ps (6 endpoints); shift hold -48.5 ps SS, -55.2 ps TT, -56.3 ps FF; shift output hold passes | runs/top_trunks_2.rst |
+| setup and hold, top | no violation | setup func SS -22.8 ps (7 endpoints, TNS -65.7 ps); hold func FF +3.9 ps, func SS +31.6 ps; shift hold -59.3 ps SS, -67.5 ps TT, -71.2 ps FF | sign-off of build/top4a, runs/top_eco_4.rst |
 | lane cells | about 24,000 placed (47,300 synthesized in the corrected plan) | 48,049 placed, 49,196 synthesized | runs/hca_lane_route_3.rst |
 | block cells | about 209,000 placed | 428,549 placed (8 x 48,772 in the lanes and 38,373 at the top, fill, decap and taps aside) | sign-off placed_cells, runs/hca_lane_signoff_1.rst and runs/top_signoff_1.rst |
 | synthesized cells, lane / top | 95,000 / 56,000 at most | 49,196 / 27,608 (top of the earlier RTL) | runs/hca_lane_route_3.rst, runs/top_place_4.rst |
@@ -82,7 +84,7 @@ and the run that gave it.
 | regional gate latency from the port | at most 150 ps | 65.0 to 66.1 ps mean at SS (flow report); 71.4 to 75.6 ps late with OCV by the own check on the final layout | runs/top_signoff_1.rst, `make check-clock-latency` as above |
 | lclk and txclk insertion / skew | 350 ps / 80 ps | lclk0 to 7 159.7 to 160.7 ps, skew 21.3 ps; txclk 163.6 ps, skew 23.2 ps (own check, final layout) | `make check-clock-latency` as above |
 | idle power | at most 15% of full load | 9.36% (13.05 of 139.45 mW standard-cell power at SS, 500 to 2000 ns), on the final layout and the lane's sign-off output | `make check-idle-power` on the top's sign-off output |
-| static IR drop per rail | 3% (1% lane, 2% top) | lane 0.28% (1.77 mV) on the goal outline; top VDD 1.75% (11.05 mV), VSS 1.67% (10.51 mV) on the earlier layout, at the bumps | runs/hca_lane_route_5.rst, runs/top_signoff_1.rst |
+| static IR drop per rail | 3% (1% lane, 2% top) | lane 0.28% (1.77 mV) on the goal outline; top 1.63% (10.3 mV) at the 420 bump points of each rail | runs/hca_lane_route_5.rst, sign-off of build/top4a (runs/top_eco_4.rst) |
 | every n-well tied to a tap | no untied well | 3,949 n-well regions of the top's GDS (lanes included), none untied; signoff lvs wells fails, see below | `make check-well-taps` |
 | mutants caught, all / control | 85% / 70% | top 28 of 30 / 18 of 20; lane 86.7% / 85.0% | CI, runs/hca_lane_route_5.rst |
 | scan shift through every chain | every chain shifts | all 36 chains (56,182 flops) shift on the placed top with the final lane netlist in every lane's place (2 h 05 min in Icarus, 6.3 GB); not yet run on the final top; a copy with u_lane5/scan_out[2] left open (top chain 22) and a lane netlist with one flop's scan enable tied low each fail | `make check-scan-full SCAN_FULL_DB=build/crevasse_hca/3_3_place.odb`, tests/scan/scan_faults.py |
