@@ -15,9 +15,9 @@ The picture shows the top (lanes 0 to 3 north, 4 to 7 south and mirrored,
 the spine of standard cells between them, the four packet buffer banks in
 the east column, the ten regional cclk gates at the west end and the cclk
 trunks from them), drawn by `make pictures` from the final database of
-the top with its trunks sized by tree latency (build folder top3b,
-6_final.odb, of runs/top_trunks_2.rst). The signed-off lane's final layout
-(runs/hca_lane_route_4.rst) is in doc/pictures/hca_lane_final.png.
+the rebuilt top after its second function-mode repair (build/top4a,
+6_final.odb, of runs/top_eco_4.rst). The signed-off lane's final layout
+(runs/hca_lane_route_5.rst) is in doc/pictures/hca_lane_final.png.
 
 The specification is in [doc/plan.rst](doc/plan.rst) and
 [doc/interface.rst](doc/interface.rst), the review record in
