@@ -109,7 +109,7 @@ $(TOP_BUILD)/3_3_place.odb: $(TOP_BUILD)/3_2_scan_stitch.odb $(TOP_FLOW)/detail_
 top-cts:   $(TOP_BUILD)/4_2_cts_repair.odb
 top-route: $(TOP_BUILD)/5_2_route.odb
 top-trunks-drawn: $(TOP_BUILD)/5_2_trunks.odb
-top-eco:   $(TOP_BUILD)/5_5_eco_shift.odb
+top-eco:   $(TOP_BUILD)/5_4_eco.odb
 top-final: $(TOP_BUILD)/6_final.odb
 top-gds:   $(TOP_BUILD)/6_final.gds
 
@@ -145,13 +145,21 @@ $(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_FLOW)/eco_route.tcl $(T
 	$(call top_stage,eco_route,$<,$(LANE_HANDOFF_DIR))
 
 # Shift-mode hold on the routed database, with the function-mode setup
-# slack of each endpoint written first from the same database.
+# slack of each endpoint written first from the same database. The stage
+# is outside the chain to the final database (make top-eco-shift-hold
+# runs it): on the rebuilt top it took shift hold from -73.4 to +15.2 ps
+# at FF in the flow, but sign-off still read -70.0 ps on the FIFO pointer
+# synchronizers, and its buffers on endpoints that it did not protect
+# took function-mode setup from -22.8 to -133.3 ps (runs/top_eco_4.rst).
+.PHONY: top-eco-shift-hold
+top-eco-shift-hold: $(TOP_BUILD)/5_5_eco_shift.odb
+
 $(TOP_BUILD)/5_5_eco_shift.odb: $(TOP_BUILD)/5_4_eco.odb $(TOP_FLOW)/eco_func_slack.tcl $(TOP_FLOW)/eco_shift_hold.tcl \
 		$(TOP_FLOW)/eco_common.tcl
 	$(call top_stage,eco_func_slack,$<,$(LANE_HANDOFF_DIR))
 	$(call top_stage,eco_shift_hold,$<,$(LANE_HANDOFF_DIR))
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_5_eco_shift.odb $(TOP_FLOW)/final.tcl
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_4_eco.odb $(TOP_FLOW)/final.tcl
 	$(call top_stage,final,$<)
 
 # The lanes' layout is the lane's own final GDS.
