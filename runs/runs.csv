@@ -32,4 +32,6 @@ hca_lane_signoff_6,hca_lane,signoff,9561e17,1.7,0.0,5.0,,0,6540.9,48049,51.0,run
 top_build_3_cts,crevasse_hca,cts,9561e17,-174.4,-4629.6,5.0,,,4349.3,29894,74.2,runs/top_build_3.rst,10.368
 top_build_3_route,crevasse_hca,route,9561e17,-171.4,-6407.7,-60.1,0,0,,,,runs/top_build_3.rst,10.368
 top_build_3_trunks,crevasse_hca,trunks,3bc3219,-71.6,-3175.0,-79.9,0,0,,,,runs/top_build_3.rst,10.368
-top_build_3_eco,crevasse_hca,eco,18d8c49,,,,,,,,,runs/top_build_3.rst,
+top_build_3_eco,crevasse_hca,eco (full route),d99d4bd,-222.2,-4463.3,-53.7,,0,,,,runs/top_eco_4.rst,
+top_build_3_eco_route,crevasse_hca,eco_route (full route),d99d4bd,-22.2,-39.4,3.9,,0,,,,runs/top_eco_4.rst,
+top4a_signoff,crevasse_hca,signoff,d99d4bd,-22.8,-65.7,-71.2,,82,4678.6,,,runs/top_eco_4.rst,10.368

@@ -197,3 +197,69 @@ The three twin trunks carry the scan clock taps of the lclk and txclk
 multiplexers (aon3 also the txclk tap), whose branches are routed on the
 lower layers; the check's 90% share was set before the taps existed. The
 table was not written from this run.
+
+6. Shift-mode hold on the routed database (5_5_eco_shift.odb)
+=============================================================
+
+The stage of commit 033f6a3 ran on 5_4_eco.odb and its extraction::
+
+    [INFO FLW-0521] 2484 of 12794 timed endpoints below 200.0 ps of function-mode setup slack (setup slow -22.2 ps)
+    [INFO FLW-0391] routed shift     setup slow  1787.3 ps  tns       0.0 ps  hold fast  -73.4 ps  hold slow  -56.3 ps
+    [INFO FLW-0522] 201 endpoints under the 15.0 ps shift hold margin, 0 left to function-mode setup
+    [INFO RSZ-0032] Inserted 73 hold buffers.
+    [INFO FLW-0391] shift repair     setup slow  1787.3 ps  tns       0.0 ps  hold fast   15.2 ps  hold slow   43.8 ps
+
+No short endpoint was among the function-mode endpoints below 200 ps, so
+none was left alone. The full route of the die took 57 minutes to 0
+violations (10,492, 1,193, 513, 14, 0). On the extracted wires the stage
+reads shift hold +15.2 ps at FF and +44.0 ps at SS
+(reports/eco_shift_hold.txt). The final stage and GDS followed
+(build/crevasse_hca, called build/top4b here).
+
+7. Sign-off of the layout after the shift-hold stage (build/top4b)
+==================================================================
+
+Signed off from build/crevasse_hca (every check but drc, -j 12)::
+
+    SIGNOFF PARTIAL crevasse_hca (not signed off): 23 passed; open: routing, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record; not run: drc
+
+=========================  ===========================  ===========================
+item                       build/top4a                  build/top4b
+=========================  ===========================  ===========================
+setup func SS              -22.8 ps, 7 endpoints,       -133.3 ps, 121 endpoints,
+                           TNS -65.7 ps                 TNS -10.1 ns
+hold shift SS / TT / FF    -59.3 / -67.5 / -71.2 ps,    -58.1 / -66.5 / -70.0 ps,
+                           18 to 75 endpoints           5 endpoints
+port_skew func SS cclk     52.4 ps                      53.2 ps
+data slew                  8 pins                       7 pins
+bench, coverage, mutants   not run                      pass
+levels, goals              levels pass, goals not run   pass
+=========================  ===========================  ===========================
+
+The worst setup path of build/top4b runs from out_ready to
+u_event/u_tx/remain[2]: the stage's hold buffers sit on endpoints that
+were not on its list, since the list held only endpoints below 200 ps and
+the cost rule (2.5 times the shortfall plus 15 ps) allowed up to 235 ps;
+the routed buffers cost more than 2.5 times their hold gain. The worst
+shift hold path is the same in both layouts, and the flow does not see
+it::
+
+    sign-off, build/top4a, shift FF:
+    u_event/u_fifo/write_gray[1] (clock 298.5 ps, buffer tree)
+      -> u_event/u_fifo/u_write_ptr_sync/sync_meta[1]/D
+         (clock 409.9 ps through u_txclk_mux/_3_, 122.2 ps behind the
+         tapped end of twin trunk aon3 with 50.0 fF on it)       -71.2 ps
+
+The flow's shift session on 5_4_eco.odb and its own extraction reports the
+same clock path to sync_meta[1] (409.9 ps at FF, the same 122.2 ps in
+u_txclk_mux/_3_), but its worst path to that pin starts at
+u_event/u_fifo/read_req on the txclk tree with +89 ps; the write_gray
+path is not among its worst, so the stage never repaired it. Why the two
+tools differ on this path was not found this session.
+
+Decision: build/top4a is the better layout (setup is the function mode's,
+and the worst shift hold is the same), so the stage was taken out of the
+chain to the final database (commit 969d66e, make top-eco-shift-hold runs
+it), build/crevasse_hca was set back to build/top4a's final database and
+GDS, and the record of figures (signoff run --record) was made on
+build/top4a.

@@ -63,7 +63,10 @@ proc build {clock driver edge} {
         while {[$arcs has_next]} {
             set arc [$arcs next]
             set output [$arc to_pin]
-            if {[$arc role] ne "combinational" || ![sta::is_clock $output]} continue
+            # An arc that the mode's case analysis holds constant passes no
+            # edge: the scan clock input of a lane's lclk multiplexer, tapped
+            # on a cclk_aon trunk, leads to the lclk tree, not to this clock's.
+            if {[$arc role] ne "combinational" || ![sta::is_clock $output] || [$arc is_disabled_constant]} continue
             set timing_arc [lindex [$arc timing_arcs] 0]
             set next_edge [expr {[$timing_arc from_edge_name] eq [$timing_arc to_edge_name] ? $edge
                                  : ($edge eq "rise" ? "fall" : "rise")}]

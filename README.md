@@ -79,10 +79,10 @@ and the run that gave it.
 | lane utilization | 52% routed | 51.04% routed | sign-off utilisation_pct, runs/hca_lane_route_5.rst |
 | top plain channels | 12 um at most | 10.368 um | `make check-utilization` |
 | partition outline | 3:2, long side on the link edge, die area at most 16,500 um2 | 157.248 x 104.760 um, 16,473 um2 (goals pass) | runs/hca_lane_route_3.rst |
-| cclk insertion delay | at most 595 ps | branch means 588.0 to 622.4 ps at SS in the flow (placement parasitics); latest sink 831.3 ps late with OCV by the own check on the final layout | runs/top_signoff_1.rst, doc/plan/top_floorplan.rst 5.6; `make check-clock-latency` on the top's sign-off output |
-| cclk skew, block / partition | 100 ps / 80 ps | 344.2 ps / 102.6 to 180.8 ps by the own check on the final layout (common tree removed, OCV) | `make check-clock-latency`, as above |
-| regional gate latency from the port | at most 150 ps | 65.0 to 66.1 ps mean at SS (flow report); 71.4 to 75.6 ps late with OCV by the own check on the final layout | runs/top_signoff_1.rst, `make check-clock-latency` as above |
-| lclk and txclk insertion / skew | 350 ps / 80 ps | lclk0 to 7 159.7 to 160.7 ps, skew 21.3 ps; txclk 163.6 ps, skew 23.2 ps (own check, final layout) | `make check-clock-latency` as above |
+| cclk insertion delay | at most 595 ps | latest sink 655.7 ps late with OCV (u_event/u_flags/report_tag[37]) by the own check on the final layout of build/top4a | `make check-clock-latency` on build/top4a's sign-off output, runs/top_eco_4.rst |
+| cclk skew, block / partition | 100 ps / 80 ps | 292.6 ps / 148.6 to 202.4 ps by the own check on the final layout of build/top4a (common tree removed, OCV) | `make check-clock-latency`, as above |
+| regional gate latency from the port | at most 150 ps | 55.2 to 57.3 ps late with OCV by the own check on the final layout of build/top4a | `make check-clock-latency` as above |
+| lclk and txclk insertion / skew | 350 ps / 80 ps | lclk0 to 7 191.8 to 193.3 ps, skew 28.0 ps; txclk 157.7 ps, skew 19.0 ps (own check, final layout of build/top4a) | `make check-clock-latency` as above |
 | idle power | at most 15% of full load | 9.36% (13.05 of 139.45 mW standard-cell power at SS, 500 to 2000 ns), on the final layout and the lane's sign-off output | `make check-idle-power` on the top's sign-off output |
 | static IR drop per rail | 3% (1% lane, 2% top) | lane 0.28% (1.77 mV) on the goal outline; top 1.63% (10.3 mV) at the 420 bump points of each rail | runs/hca_lane_route_5.rst, sign-off of build/top4a (runs/top_eco_4.rst) |
 | every n-well tied to a tap | no untied well | 3,949 n-well regions of the top's GDS (lanes included), none untied; signoff lvs wells fails, see below | `make check-well-taps` |
@@ -90,7 +90,7 @@ and the run that gave it.
 | scan shift through every chain | every chain shifts | all 36 chains (56,182 flops) shift on the placed top with the final lane netlist in every lane's place (2 h 05 min in Icarus, 6.3 GB); not yet run on the final top; a copy with u_lane5/scan_out[2] left open (top chain 22) and a lane netlist with one flop's scan enable tied low each fail | `make check-scan-full SCAN_FULL_DB=build/crevasse_hca/3_3_place.odb`, tests/scan/scan_faults.py |
 | no control output unknown after reset | none unknown | pass, 8,467 checked edges | `make check-xprop` |
 | coverage of lines and branches | 90% | top 100% of lines, 99.2% of branches; lane 100% and 98.7% (clusterer change) | signoff coverage (CI), runs/hca_lane_route_5.rst |
-| flat timing across the hierarchy | no violation | final layout: func SS setup -133.4 ps, hold -118.0 ps; func FF setup +165.5 ps, hold -86.5 ps; shift SS hold -248.7 ps; shift FF hold -161.3 ps | `make check-flat-timing-*` on both levels' sign-off outputs |
+| flat timing across the hierarchy | no violation | final layout of build/top4a: func SS setup -65.3 ps (inside lane 3's clusterer), crossing setup -11.8 ps, hold +2.3 ps; func FF setup +150.7 ps, hold -27.4 ps; shift SS hold +20.4 ps; shift FF hold -28.0 ps | `make check-flat-timing-*` on both levels' sign-off outputs, runs/top_eco_4.rst |
 
 The lane is about twice its planned size because the plan's structures need
 6,545 flip-flops and ASAP7 has no flop with an enable, so the die is
@@ -101,12 +101,18 @@ miss follows from it and from trunks that are not yet drawn as planned
 
 Open misses stand in signoff/pending. The flat checks (scripts/flat_timing.tcl,
 scripts/clock_latency.tcl and scripts/idle_power, `make check-flat`) read
-both levels' sign-off outputs, here the top's second run and the lane's
-third. The function-mode FF run was stopped after its setup, hold and
-crossing-setup lines, before its crossing-hold line, to give the sign-off
-run its memory. `make check-failures` feeds the flat checks seven broken
-inputs and the well-tap check one, and each case failed as it should when
-it was run.
+both levels' sign-off outputs. The flat timing figures above come from
+the sign-off output of build/top4a and the rebuilt lane's
+(runs/hca_lane_route_5.rst); the function-mode FF run has no crossing-hold
+line, and the idle power row still comes from the earlier layout
+(runs/top_signoff_1.rst). On build/top4a the clock latency check first
+stopped on a lane's link FIFO register that its tree walk reached
+through the scan clock tap of the lane's lclk multiplexer, which
+function mode holds off; the walk now skips arcs that the mode's case
+analysis holds constant, and its second run gave the clock rows above.
+`make check-failures` feeds the flat checks seven
+broken inputs and the well-tap check one, and each case failed as it
+should when it was run.
 
 The top's lvs check fails its wells item on the n-wells of the eight
 lanes: it counts each of the 198 n-well strips of every lane (1,584) as
