@@ -394,8 +394,7 @@ summarized below, with the state of each since its run. The lane is
 signed off (runs/hca_lane_route_5.rst). The top's figures come from the
 sign-off of the rebuilt top after its second function-mode repair
 (build/top4a, runs/top_eco_4.rst), and the flat figures from the own
-checks on the earlier layout of runs/top_signoff_1.rst unless the row
-names build/top4a.
+checks on the final layout of build/top4a.
 
 ===========================  ==================================  ======================================
 item                         figure                              state
@@ -404,8 +403,9 @@ top setup, func SS           -22.8 ps, 7 endpoints, TNS -65.7    command inputs 
                              ps                                  hold buffers, and the packet buffer's
                                                                  commit pointer to buffer_enable
                                                                  (reviews D1, D2)
-top hold, shift              -59.3 ps (SS) to -71.2 ps (FF)      repaired on the routed database by
-                                                                 the stage eco_shift_hold.tcl
+top hold, shift              -59.3 ps (SS) to -71.2 ps (FF)      a repair on the routed database
+                                                                 (build/top4b) fixed all but the FIFO
+                                                                 pointer synchronizers and cost setup
 top port skew, cclk          52.4 ps at SS against 44.6 ps       always-on trunk still short (review D2)
 top data slew                342.7 ps at SS on 7 pins, 331.4 ps  no electrical repair after the ECO's
                              at TT on the txclk scan tap,        placement; the scan tap branch is long
@@ -418,16 +418,20 @@ lane tree skew               29.5 ps between late arrivals of    open (review D3
                              the cclk tree against 20 ps
 top lvs wells                1,536 lane n-wells counted as       tool limitation, the own check finds
                              untied                              every n-well region tied
-cclk insertion               latest sink 831.3 ps late with OCV  trunks now drawn in the flow, not yet
-                             against 595 ps (earlier layout)     measured on a signed-off rebuild
-cclk skew                    344.2 ps across the block, 102.6    as above
-                             to 180.8 ps inside the lanes,
-                             against 100 and 80 ps (earlier
-                             layout)
-flat timing                  func SS setup -133.4 ps and hold    as above
-                             -118.0 ps, func FF hold -86.5 ps,
-                             shift hold -248.7 ps (SS) and
-                             -161.3 ps (FF) (earlier layout)
+cclk insertion               latest sink 655.7 ps late with OCV  the packet buffer's tree is about
+                             against 595 ps (build/top4a)        250 ps deep below its trunk end
+                                                                 (review D1)
+cclk skew                    292.6 ps across the block, 148.6    as above, with the lanes' two pin
+                             to 202.4 ps inside the lanes,       trees on separate trunks
+                             against 100 and 80 ps
+                             (build/top4a)
+flat timing                  func SS setup -65.3 ps (inside      open; the lane alone meets these
+                             lane 3's clusterer) and crossing    paths
+                             setup -11.8 ps, func FF hold
+                             -27.4 ps, shift FF hold -28.0 ps
+                             (build/top4a)
+shift hold, FIFO pointers    -70.0 ps at FF after a repair on    the flow's timing does not report the
+                             the routed database (build/top4b)   path; cause not found
 ===========================  ==================================  ======================================
 
 The top's drc has not run in full (64 of its 426 windows on the first routed
