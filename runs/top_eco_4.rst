@@ -2,9 +2,9 @@
 .. top_eco_4.rst  the rebuilt top's ECO: routing and the shift-mode buffers
 .. ==========================================================================
 
-===========================================================
+==============================================================
 The rebuilt top's ECO: full routes and shift-mode hold buffers
-===========================================================
+==============================================================
 
 The build is the top of runs/top_build_3.rst (build/crevasse_hca,
 NUM_CORES=8, lanes of runs/hca_lane_route_5.rst).

@@ -50,16 +50,19 @@ trunks to the top's own trees on the routed-trunk fit and splits the long
 clock leaves on their routed wires; its ECO (runs/top_eco_4.rst) routes
 the die afresh after each repair, since the incremental route stopped
 twice with DRT-1231. Its sign-off on the layout after the second
-function-mode repair (build/top4a, flow of commit d99d4bd) failed with setup
--22.8 ps at SS on 7 endpoints, shift-mode hold -59.3 ps (SS) to -71.2 ps
-(FF), the port registers 52.4 ps from the mean register arrival against
-44.6 ps, data slew up to 342.7 ps against 320 ps on 8 pins, 82 router
-rule markers and one short (VDD to trunk_lane7_3 on M6) on the drawn
-trunks, and the lvs wells item that stays a tool row. Function-mode hold
-(+3.9 ps at FF), clock slew (51.1 ps), IR drop (1.63%, 10.3 mV, on the
-regenerated bump points) and the lane level now pass. The top's figures
-in the table below come from that run where it measured them, and from
-the earlier layout (runs/top_signoff_1.rst) otherwise.
+function-mode repair (build/top4a, flow of commit d99d4bd, which make
+rebuilds) failed with setup -22.8 ps at SS on 7 endpoints, shift-mode
+hold -59.3 ps (SS) to -71.2 ps (FF), the port registers 52.4 ps from the
+mean register arrival against 44.6 ps, data slew up to 342.7 ps against
+320 ps on 8 pins, 82 router rule markers and one short (VDD to
+trunk_lane7_3 on M6) on the drawn trunks, and the lvs wells item that
+stays a tool row. Function-mode hold (+3.9 ps at FF), clock slew
+(51.1 ps), IR drop (1.63%, 10.3 mV, on the regenerated bump points) and
+the lane level now pass. A further shift-mode hold repair on the routed
+database (build/top4b) cost 110 ps of setup and left the worst shift hold
+path, so it is kept outside the chain to the final database. The top's
+figures in the table below come from build/top4a where it was measured,
+and from the earlier layout (runs/top_signoff_1.rst) otherwise.
 
 ## Targets and measured results
 
@@ -125,7 +128,9 @@ tap cell's n-well.
 CI (`make -j3 ci`) took 14 minutes 47 seconds on a clean clone of commit
 77a9ef9 with the machine otherwise idle, and 28 minutes 12 seconds on
 commit bdc1b8d while the top's ECO route shared the machine. The lane's flow in CI stops at global
-placement.
+placement. The top's mutants check is the longest part (1,566 s at -j 6
+beside a routing run), so since commit a981838 the top's CI sign-off runs
+with 8 jobs; CI has not been timed on a clean clone since.
 
 ## Running
 
