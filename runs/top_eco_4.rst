@@ -263,3 +263,22 @@ chain to the final database (commit 969d66e, make top-eco-shift-hold runs
 it), build/crevasse_hca was set back to build/top4a's final database and
 GDS, and the record of figures (signoff run --record) was made on
 build/top4a.
+
+8. Record run and scan shift on build/top4a
+===========================================
+
+The figures were recorded from a full run on build/top4a (every check
+but drc, -j 14, --record; runs/signoff.csv)::
+
+    SIGNOFF PARTIAL crevasse_hca (not signed off): 23 passed; open: routing, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record; not run: drc
+
+Every failing item stands under a pending row. bench (1.0 hits per
+cycle), coverage (100% of lines, 98.9% of branches), mutants (86.7% all,
+90.0% control), levels and goals pass; drc was not run (426 windows,
+about 18 core-hours).
+
+The full-level scan shift (make check-scan-full
+SCAN_FULL_DB=build/top4a/6_final.odb) traced 56,182 of 56,182 flops onto
+the chains and shifted all 36 chains (scan PASS: 36 of 36 chains shift,
+7,722 s in Icarus). The layout of build/top4b differs from it by the 73
+hold buffers of the shift-hold stage and was not simulated.

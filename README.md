@@ -89,10 +89,10 @@ and the run that gave it.
 | idle power | at most 15% of full load | 9.36% (13.05 of 139.45 mW standard-cell power at SS, 500 to 2000 ns), on the final layout and the lane's sign-off output | `make check-idle-power` on the top's sign-off output |
 | static IR drop per rail | 3% (1% lane, 2% top) | lane 0.28% (1.77 mV) on the goal outline; top 1.63% (10.3 mV) at the 420 bump points of each rail | runs/hca_lane_route_5.rst, sign-off of build/top4a (runs/top_eco_4.rst) |
 | every n-well tied to a tap | no untied well | 3,949 n-well regions of the top's GDS (lanes included), none untied; signoff lvs wells fails, see below | `make check-well-taps` |
-| mutants caught, all / control | 85% / 70% | top 28 of 30 / 18 of 20; lane 86.7% / 85.0% | CI, runs/hca_lane_route_5.rst |
-| scan shift through every chain | every chain shifts | all 36 chains (56,182 flops) shift on the placed top with the final lane netlist in every lane's place (2 h 05 min in Icarus, 6.3 GB); not yet run on the final top; a copy with u_lane5/scan_out[2] left open (top chain 22) and a lane netlist with one flop's scan enable tied low each fail | `make check-scan-full SCAN_FULL_DB=build/crevasse_hca/3_3_place.odb`, tests/scan/scan_faults.py |
+| mutants caught, all / control | 85% / 70% | top 86.7% / 90.0%; lane 86.7% / 85.0% | sign-off of build/top4a (--record), runs/hca_lane_route_5.rst |
+| scan shift through every chain | every chain shifts | all 36 chains (56,182 flops) shift on the final top of build/top4a with the lane's final netlist in every lane's place (7,722 s in Icarus); a copy with u_lane5/scan_out[2] left open (top chain 22) and a lane netlist with one flop's scan enable tied low each fail | `make check-scan-full SCAN_FULL_DB=build/top4a/6_final.odb`, tests/scan/scan_faults.py, runs/top_eco_4.rst |
 | no control output unknown after reset | none unknown | pass, 8,467 checked edges | `make check-xprop` |
-| coverage of lines and branches | 90% | top 100% of lines, 99.2% of branches; lane 100% and 98.7% (clusterer change) | signoff coverage (CI), runs/hca_lane_route_5.rst |
+| coverage of lines and branches | 90% | top 100% of lines, 98.9% of branches; lane 100% and 98.7% | sign-off of build/top4a, runs/hca_lane_route_5.rst |
 | flat timing across the hierarchy | no violation | final layout of build/top4a: func SS setup -65.3 ps (inside lane 3's clusterer), crossing setup -11.8 ps, hold +2.3 ps; func FF setup +150.7 ps, hold -27.4 ps; shift SS hold +20.4 ps; shift FF hold -28.0 ps | `make check-flat-timing-*` on both levels' sign-off outputs, runs/top_eco_4.rst |
 
 The lane is about twice its planned size because the plan's structures need
