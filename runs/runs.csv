@@ -35,4 +35,4 @@ top_build_3_trunks,crevasse_hca,trunks,3bc3219,-71.6,-3175.0,-79.9,0,0,,,,runs/t
 top_build_3_eco,crevasse_hca,eco (full route),d99d4bd,-222.2,-4463.3,-53.7,,0,,,,runs/top_eco_4.rst,
 top_build_3_eco_route,crevasse_hca,eco_route (full route),d99d4bd,-22.2,-39.4,3.9,,0,,,,runs/top_eco_4.rst,
 top4a_signoff,crevasse_hca,signoff,d99d4bd,-22.8,-65.7,-71.2,,82,4678.6,,,runs/top_eco_4.rst,10.368
-top4b_signoff,crevasse_hca,signoff (shift-hold stage),033f6a3,-133.3,-10100.0,-70.0,,83,4684.0,,,runs/top_eco_4.rst,10.368
+top4b_signoff,crevasse_hca,signoff (shift-hold stage),033f6a3,-133.3,-10100.0,-70.0,,84,4684.0,,,runs/top_eco_4.rst,10.368
