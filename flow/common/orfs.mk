@@ -2,7 +2,9 @@
 # orfs.mk  calling ORFS synthesis from the project Makefile
 # ==========================================================================
 
+# The flow's Tcl reads the platform from FLOW_HOME, so make passes it on.
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 
 # The platform overwrites DONT_USE_CELLS, so the full list goes on the
 # command line. DFFHQx4 has no scan twin and must never be mapped.
