@@ -130,7 +130,9 @@ CI (`make -j3 ci`) took 14 minutes 47 seconds on a clean clone of commit
 commit bdc1b8d while the top's ECO route shared the machine. The lane's flow in CI stops at global
 placement. The top's mutants check is the longest part (1,566 s at -j 6
 beside a routing run), so since commit a981838 the top's CI sign-off runs
-with 8 jobs; CI has not been timed on a clean clone since.
+with 8 jobs. CI (.ci/run with an empty HOME) then passed on a clean clone
+of commit 180ba13 in 21 minutes 11 seconds, with the machine otherwise
+idle.
 
 ## Running
 
