@@ -144,9 +144,129 @@ if {$step eq "top"} {
     return -code error "no head within 60 cells of [[$end getInst] getName]"
   }
 
+  # ------------------------------------------------------------------------
+  # Wire on the trunk path
+  # ------------------------------------------------------------------------
+  proc add_layers {sum layers} {
+    dict for {layer length} $layers {
+      dict set sum $layer [expr {[dict exists $sum $layer] ? [dict get $sum $layer] + $length : $length}]
+    }
+    return $sum
+  }
+
+  proc wire_total {layers} {
+    set total 0.0
+    dict for {layer length} $layers { set total [expr {$total + $length}] }
+    return $total
+  }
+
+  # The path of a net runs from its driver to the load that carries the
+  # trunk on. It is found on the routed boxes, because the router joins
+  # other loads (the scan clock taps of the always-on twins) anywhere along
+  # the wire. Wire boxes, vias and the two pins are conductors, joined where
+  # their boxes touch on one layer, and the path is the shortest chain of
+  # wire between the pins. It returns the wire on the path and the wire
+  # off it, each in um by layer.
+  proc path_wire {net driver load} {
+    set conductors {}
+    set vias {}
+    foreach shape [net_shapes $net] {
+      lassign $shape layer x1 y1 x2 y2 kind number
+      if {$kind eq "wire"} {
+        set length [expr {max($x2 - $x1, $y2 - $y1) / double($::dbu)}]
+        lappend conductors [list $layer $length [list [list $layer $x1 $y1 $x2 $y2]]]
+      } else {
+        dict lappend vias $number [list $layer $x1 $y1 $x2 $y2]
+      }
+    }
+    dict for {number boxes} $vias { lappend conductors [list via 0.0 $boxes] }
+    foreach iterm [list $driver $load] {
+      set boxes {}
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry layer rect
+        lappend boxes [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      }
+      if {[llength $boxes] == 0} {
+        return -code error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no pin shape"
+      }
+      lappend conductors [list pin 0.0 $boxes]
+    }
+    set count  [llength $conductors]
+    set source [expr {$count - 2}]
+    set target [expr {$count - 1}]
+
+    # touching boxes, swept along x on each layer
+    set layer_boxes {}
+    for {set index 0} {$index < $count} {incr index} {
+      set neighbours($index) {}
+      foreach box [lindex $conductors $index 2] {
+        dict lappend layer_boxes [lindex $box 0] [list $index {*}[lrange $box 1 4]]
+      }
+    }
+    dict for {layer boxes} $layer_boxes {
+      set boxes [lsort -integer -index 1 $boxes]
+      set total [llength $boxes]
+      for {set i 0} {$i < $total} {incr i} {
+        lassign [lindex $boxes $i] a ax1 ay1 ax2 ay2
+        for {set j [expr {$i + 1}]} {$j < $total} {incr j} {
+          lassign [lindex $boxes $j] b bx1 by1 bx2 by2
+          if {$bx1 > $ax2} break
+          if {$a != $b && $by1 <= $ay2 && $ay1 <= $by2} {
+            lappend neighbours($a) $b
+            lappend neighbours($b) $a
+          }
+        }
+      }
+    }
+
+    # shortest wire from driver to load
+    set distance($source) 0.0
+    set open [dict create $source 0.0]
+    while {[dict size $open] > 0} {
+      set node ""
+      dict for {candidate value} $open {
+        if {$node eq "" || $value < $nearest} {
+          set node $candidate
+          set nearest $value
+        }
+      }
+      dict unset open $node
+      set settled($node) 1
+      if {$node == $target} break
+      foreach next $neighbours($node) {
+        if {[info exists settled($next)]} continue
+        set value [expr {$nearest + [lindex $conductors $next 1]}]
+        if {![info exists distance($next)] || $value < $distance($next)} {
+          set distance($next) $value
+          set previous($next) $node
+          dict set open $next $value
+        }
+      }
+    }
+    if {![info exists settled($target)]} {
+      return -code error "no routed path from [[$driver getInst] getName] to\
+        [[$load getInst] getName]/[[$load getMTerm] getName] on [$net getName]"
+    }
+
+    for {set node $previous($target)} {$node != $source} {set node $previous($node)} { set path($node) 1 }
+    set on_path {}
+    set off_path {}
+    for {set index 0} {$index < $count} {incr index} {
+      lassign [lindex $conductors $index] layer length
+      if {$layer in {via pin}} continue
+      if {[info exists path($index)]} {
+        set on_path [add_layers $on_path [list $layer $length]]
+      } else {
+        set off_path [add_layers $off_path [list $layer $length]]
+      }
+    }
+    return [list $on_path $off_path]
+  }
+
   # A drawn trunk has every net routed on the trunk_wide rule, with at
-  # least min_share of its wire on M6 and M7. The rest are the connections
-  # to the cell pins, 0.3% to 3.9% on the first drawn top.
+  # least min_share of its path on M6 and M7. The rest of the path is the
+  # connections to the cell pins, 0.3% to 3.9% on the first drawn top.
+  # Branch wire to other loads is listed in the table and held to no share.
   set min_share 0.90
   set problems {}
   set trunks {}
@@ -161,8 +281,11 @@ if {$step eq "top"} {
       lappend problems "$name: the trunk starts at [$head getName], [expr {$gated ? "a gate" : "no gate"}]"
       continue
     }
+    set carriers [concat [lmap repeater $repeaters { $repeater findITerm A }] [list [dict get $ends $name]]]
     set layers {}
-    foreach net $nets {
+    set branch 0.0
+    set branches {}
+    foreach net $nets carrier $carriers {
       if {[$net getWire] eq "NULL"} {
         lappend problems "$name: net [$net getName] has no routed wire"
         continue
@@ -171,25 +294,44 @@ if {$step eq "top"} {
       if {$rule eq "NULL" || [$rule getName] ne "trunk_wide"} {
         lappend problems "$name: net [$net getName] is not on the trunk_wide rule"
       }
-      foreach shape [net_shapes $net] {
-        lassign $shape layer x1 y1 x2 y2 kind
-        if {$kind ne "wire"} continue
-        set length [expr {max($x2 - $x1, $y2 - $y1) / double($dbu)}]
-        if {[dict exists $layers $layer]} { set length [expr {$length + [dict get $layers $layer]}] }
-        dict set layers $layer $length
+      set driver "NULL"
+      set others {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        } elseif {$iterm ne $carrier} {
+          lappend others [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+      }
+      foreach bterm [$net getBTerms] { lappend others [$bterm getName] }
+      if {[catch {path_wire $net $driver $carrier} wire]} {
+        lappend problems "$name: $wire"
+        continue
+      }
+      lassign $wire on_path off_path
+      set layers [add_layers $layers $on_path]
+      set off_path [wire_total $off_path]
+      set branch [expr {$branch + $off_path}]
+      if {[llength $others] > 0} {
+        lappend branches [list [$net getName] [lsort $others] $off_path]
       }
     }
-    set routed 0.0
-    dict for {layer length} $layers { set routed [expr {$routed + $length}] }
+    set length [wire_total $layers]
     set upper 0.0
     foreach layer {M6 M7} {
       if {[dict exists $layers $layer]} { set upper [expr {$upper + [dict get $layers $layer]}] }
     }
-    if {$routed > 0 && $upper < $min_share * $routed} {
-      lappend problems [format "%s: %.1f%% of %.1f um on M6 and M7" $name [expr {100 * $upper / $routed}] $routed]
+    puts [format "trunk_table: %-8s path %7.1f um, %5.1f%% on M6 and M7, branch %6.1f um" \
+      $name $length [expr {100 * $upper / max($length, 1e-9)}] $branch]
+    foreach item $branches {
+      lassign $item net_name others off_path
+      puts [format "trunk_table: %-8s   %.1f um off the path on %s to %s" $name $off_path $net_name [join $others ", "]]
+    }
+    if {$length > 0 && $upper < $min_share * $length} {
+      lappend problems [format "%s: %.1f%% of %.1f um on M6 and M7" $name [expr {100 * $upper / $length}] $length]
     }
     dict set trunks $name [list head $head repeaters $repeaters nets $nets layers $layers \
-      routed $routed end [dict get $ends $name]]
+      length $length branch $branch branches $branches end [dict get $ends $name]]
   }
   if {[llength $problems] > 0} {
     foreach problem $problems { puts "trunk_table: $problem" }
@@ -218,7 +360,7 @@ if {$step eq "top"} {
   read_spef $spef
   sta::worst_slack -max
 
-  set reading [dict create corner $corner odb $odb spef $spef lane_view $views/$lane_view]
+  set reading [dict create corner $corner odb $odb spef $spef lane_view $views/$lane_view min_share $min_share]
   foreach name $trunk_names {
     set trunk [dict get $trunks $name]
     set head  [dict get $trunk head]
@@ -246,7 +388,8 @@ if {$step eq "top"} {
       output [get_full_name [lindex $output 0]] end [get_full_name [lindex $end_pin 0]] \
       head_latency $head_latency end_latency $end_latency enables $enables \
       repeaters [llength $masters] repeater_cells [lsort -unique $masters] \
-      layers [dict get $trunk layers] routed [dict get $trunk routed]]
+      layers [dict get $trunk layers] length [dict get $trunk length] \
+      branch [dict get $trunk branch] branches [dict get $trunk branches]]
   }
   save top_$corner.tcl $reading
 }
@@ -299,6 +442,18 @@ if {$step eq "flat"} {
     dict set head_inputs [dict get $top_reading $name head] $name
   }
 
+  proc carries_cclk {pin} {
+    foreach transition {rise fall} {
+      dict for {key seconds} [::clock_arrival::edges [lindex [$pin vertices] 0] $transition $::side] {
+        if {[lindex $key 0] eq "cclk"} { return 1 }
+      }
+    }
+    return 0
+  }
+
+  # The walk stops where cclk does. The scan clock taps on the always-on
+  # twins lead into the lclk and txclk multiplexers, which pass no cclk in
+  # function mode, and the registers behind them belong to no region.
   proc walk {driver region} {
     global heads head_inputs sinks drivers gate_pins visited
     set driver_name [get_full_name $driver]
@@ -331,7 +486,7 @@ if {$step eq "flat"} {
       while {[$arcs has_next]} {
         set arc [$arcs next]
         set output [$arc to_pin]
-        if {[$arc role] ne "combinational" || ![sta::is_clock $output]} continue
+        if {[$arc role] ne "combinational" || ![sta::is_clock $output] || ![carries_cclk $output]} continue
         if {[info exists visited($output)]} continue
         set visited($output) 1
         walk $output $branch
@@ -471,10 +626,20 @@ if {$step eq "write"} {
     set layers [dict get $trunk layers]
     set m6 [expr {[dict exists $layers M6] ? [dict get $layers M6] : 0.0}]
     set m7 [expr {[dict exists $layers M7] ? [dict get $layers M7] : 0.0}]
-    set routed [dict get $trunk routed]
+    set length [dict get $trunk length]
     lappend trunk_rows [list $name [dict get $kinds $name] [file dirname [dict get $trunk head]] \
-      [dict get $trunk end] [cell $m6] [cell $m7] [cell [expr {$routed - $m6 - $m7}]] [cell $routed] \
-      [dict get $trunk repeaters] [join [dict get $trunk repeater_cells] ", "]]
+      [dict get $trunk end] [cell $m6] [cell $m7] [cell [expr {$length - $m6 - $m7}]] [cell $length] \
+      [cell [dict get $trunk branch]] [dict get $trunk repeaters] [join [dict get $trunk repeater_cells] ", "]]
+  }
+
+  # Branches to other loads
+  set branch_rows {}
+  foreach name $trunk_names {
+    foreach item [dict get $top_SS $name branches] {
+      lassign $item net loads length
+      set loads [lmap load $loads { string map {\\ ""} $load }]
+      lappend branch_rows [list $name [string map {\\ ""} $net] [join $loads ", "] [cell $length]]
+    }
   }
 
   # Enable registers
@@ -581,11 +746,26 @@ if {$step eq "write"} {
     "of each corner), with the scripts at commit $commit."]
   lappend text ""
   lappend text [paragraph \
-    "The trunks are listed below. A trunk runs from its head to its region pin," \
-    "its length is the routed wire of all its nets in um, and its repeaters are" \
-    "the cells between the head and the region pin."]
+    "The trunks are listed below. A trunk runs from its head to its region pin" \
+    "through its repeaters, which are the cells between the two. Its length in um" \
+    "is the routed wire on that path, found from the touching wire, via and pin" \
+    "shapes of each net and including the connections to the cell pins. The" \
+    "branch column holds the rest of the wire of the trunk's nets, which is the" \
+    "router's short pieces at the pins and any branch to another load. At least" \
+    "[format %.0f%% [expr {100 * [dict get $top_SS min_share]}]] of the path must lie on M6 and M7."]
   lappend text ""
-  lappend text [table {trunk kind head "region pin" "M6 um" "M7 um" "other um" "routed um" repeaters cell} $trunk_rows]
+  lappend text [table {trunk kind head "region pin" "M6 um" "M7 um" "other um" "path um" "branch um" repeaters cell} \
+    $trunk_rows]
+  lappend text ""
+  if {[llength $branch_rows] > 0} {
+    lappend text [paragraph \
+      "The trunk nets below also feed other loads, through branches that the router" \
+      "drew off the trunk path. Their wire is the net's wire off the path, in um."]
+    lappend text ""
+    lappend text [table {trunk net "other loads" "branch um"} $branch_rows]
+  } else {
+    lappend text [paragraph "No trunk net feeds a load other than the next repeater or the region pin."]
+  }
   lappend text ""
   lappend text [paragraph "The registers that drive each gate's enable input are listed below by their RTL names."]
   lappend text ""
