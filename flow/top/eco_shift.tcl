@@ -8,6 +8,9 @@
 # then routes these changes with its own.
 set ::env(TOP_FUNC_SDC) $::env(PROJECT_ROOT)/constraints/crevasse_hca.shift.sdc
 set ::clock_tree_built 1
+# Registers behind the regional gates are timed in shift mode as sign-off
+# times them (platform.tcl, sequential_view).
+set ::icg_arcs_unconditional 1
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/eco_common.tcl
 set_propagated_clock [all_clocks]
