@@ -39,6 +39,7 @@ close_tag reaching a tag to its event readable    2 to 200 + 3 per    cclk cycle
                                                   record
 open window after an lclk reset is released       2 to 24             lclk cycles
 open window after a cclk reset alone is released  24 + 40             lclk + cclk cycles
+out_ready falling to the last buffer word freed   up to 60            ns
 ================================================  ==================  ==================
 
 The cluster table is full for a hit when its 128 entries are certainly in
@@ -91,11 +92,12 @@ reset_txclk   output reset while a 320-record event is frozen on out_*     R7, S
               for ten bunches before it so that no earlier event stands
               in front, a read executed during the reset, an output reset
               of the idle block
-trunc_table   200 isolated hits of one tag, a tag whose only hit meets a   R4, R5,     1,252   6,000   exact
+trunc_table   200 isolated hits of one tag, a tag whose only hit meets a   R4, R5,     1,270   6,000   exact
               full table and the same tag number 256 bunches later, a      R17, S4
               64-cluster tag beside two lanes at moderate load, a
               trailer closing 100 clusters before 16 short tags, a
               300-hit cluster, a late hit while its lane still sends
+              a tag that holds an alias pair (section 6)
 trunc_buffer  out_ready held low while nine events of 400 records arrive,  R9          3,700   13,100  buffer
               so five fill the 1,024 buffer words, the sixth is cut
               (buffer_trunc) and three are lost, then two small events
@@ -182,9 +184,9 @@ mode    what may differ from the expected packets
 exact   nothing. Every event is present with its lane_trunc, buffer_trunc 0, lost count 0
         and its records as a multiset.
 buffer  an event may be missing, when the headers' lost counts and LOST_EVENTS read at
-        the end add up to the number missing. An event with buffer_trunc set may hold a
-        subset of its records. Every other event is checked as in exact, apart from its
-        lost count.
+        the end add up to the number missing. An event listed as lost must be missing.
+        An event with buffer_trunc set may hold a subset of its records. Every other
+        event is checked as in exact, apart from its lost count.
 reset   an event marked optional may be missing, aborted or flagged. Lost counts are not
         checked.
 ======  ==================================================================================
@@ -193,6 +195,16 @@ An event is marked optional when it may be on its way out, or not yet built,
 at a core reset, or when it may be in the output FIFO at an output reset. A
 reply payload of ``*`` is not predicted (RATE and a read of BUNCH). Replies
 with status 1, 2 or 3 carry payload zero.
+
+An event is listed as lost (``lost TAG`` in ``expect.txt``) when the packet
+buffer was certainly full as it started. No packet is sent while out_ready is
+low, so no buffer word is freed from 60 ns after its fall until it rises.
+Once an event that started in that time cannot have all its words, the buffer
+is full or one word short of full. Every later event with records whose
+readable interval ends before out_ready rises then cannot reserve its first
+and last words (sections 10 and 11 of the interface specification). In the
+trunc_buffer run this holds for the first of the three lost events. The model
+does not predict the other two, because out_ready may rise before they start.
 
 4 Case files
 ============
@@ -288,8 +300,8 @@ Mutant 12 makes a lookup of label 66 return the target of label 67. The
 arch units read label 66 while it is aliased, but the target left in
 entry 67 by the earlier unit run names a fill cluster that is already
 closed. That record leaves first and frees its entry, so the wrong merge
-changes no record. A case whose stale targets name free entries is still
-to be written.
+changes no record. The alias pair of the trunc_table run, described below,
+now catches it.
 
 Mutant 95 lets one more word into a full packet buffer. The word that it
 overwrites is the head of the oldest packet, which the output FIFO already
@@ -299,21 +311,102 @@ full.
 The check was run again at both levels on the RTL of commit 46e5282, once
 with the cases of section 7 and once with the cases before them. Both case
 sets give the results below, with the same survivors. The draw is not the
-one of the tables above, so its numbers differ from theirs.
+one of the tables above, so its numbers differ from theirs. The top was
+then run on the RTL of commit 61b9f1f, whose draw differs again, before and
+after the case changes described below. The last row is the run of
+``signoff run signoff/crevasse_hca.toml --only lock,design,bench,coverage,mutants -j 4``
+on that commit with the changed model, bench and cases. Its bench and
+coverage checks passed (lines 100%, branches 98.87%), and the mutant check
+took 907 s.
 
-=====  ========  ========  ===========================
-level  all       control   survivors
-=====  ========  ========  ===========================
-top    28 of 30  18 of 20  3, 12, 92, 97
-lane   26 of 30  17 of 20  4, 5, 13, 15, 90, 98, 103
-=====  ========  ========  ===========================
+=====  =======  ==============  ========  ========  ===========================
+level  RTL      cases           all       control   survivors
+=====  =======  ==============  ========  ========  ===========================
+top    46e5282  section 7       28 of 30  18 of 20  3, 12, 92, 97
+lane   46e5282  section 7       26 of 30  17 of 20  4, 5, 13, 15, 90, 98, 103
+top    61b9f1f  section 7       26 of 30  18 of 20  3, 12, 17, 28, 92, 97
+top    61b9f1f  changed below   28 of 30  19 of 20  3, 28, 92
+=====  =======  ==============  ========  ========  ===========================
 
-Top survivors 3 and 12 are the region request and alias lookup faults
-described above, and 92 inverts the same region request. Lane survivor 103
-inverts the read side's arm decision during a core reset. It adds a second
-handshake round after the reset, which ends inside the open window of
-section 9 of the interface specification, where a word's fate is left
-open. The other survivors have not been analysed yet.
+The top survivors of commit 61b9f1f, and what was found for each, are listed
+below. Every one was also applied by hand to a copy of the RTL, and the
+twelve runs were made on that copy. The changed run failed on each copy with
+a mutant that the table marks as caught, and every run passed on the RTL
+as it is.
+
+======  =============================================  ==================  ============
+number  mutant                                         finding             caught by
+======  =============================================  ==================  ============
+3       lane 4, region request of the reset stretch    equivalent at the   none
+        stuck at 0                                     ports
+12      lane 6, lookup of label 66 as the second       record changed      trunc_table
+        upper run returns the alias of entry 67
+17      lane 1, report slot 3 judged against the scan  report tag changed  trunc_table
+        the wrong way
+28      packet reader's term of the buffer region's    packet delayed      none
+        request inverted
+92      lane 4, region request of the reset stretch    clock runs longer   none
+        inverted
+97      buffer room flag of 1,022 words held at 1      event not lost      trunc_buffer
+======  =============================================  ==================  ============
+
+Mutant 12 is caught by an alias pair in lane 6 of trunc_table. The lane's
+late-hit tag now opens with 66 isolated fill clusters, so the arch K of the
+pair takes entry 66 and a cluster M beside it entry 67 when free entries are
+taken in order. In the row of K's feet, M is absorbed into a separate open
+cluster Z, and the hit below N and K's right foot then reads K's label as
+its second upper run while K is aliased. The mutant resolves that label to
+Z and joins the pair's two clusters, so the event misses a record.
+
+Mutant 17 is caught in lane 1 of trunc_table, whose full table and dropped
+hit now flag tags 2 and 3 while the lane's scan stands at tag 2 or below.
+The mutant reports slot 3 as one turn of 128 past the scan, so tag 0x83 is
+reported instead of tag 3, and the zero-record event of tag 3 is missing.
+
+Mutant 97 lets an event or a reply start with fewer than two free buffer
+words. In trunc_buffer the three events after the cut one started in a
+full buffer and were written with two records and buffer_trunc set, over
+the first words of the oldest packet, which the output FIFO already held.
+The buffer check allowed both outcomes. The model now lists an event as
+lost when the buffer was certainly full as it started (section 3), which
+holds for event 0x6a, and the run fails when that event arrives.
+
+Mutant 3 cannot be seen at the ports, as explained above. The interface
+specification (section 12, cclk_rst_n) holds every regional clock gate open
+during a core reset, and the stretch requests the region only from the
+lane's synchronized reset until a regional edge has taken its release.
+
+Mutant 92 makes lane 4 request its region in every cycle outside a core
+reset, so lane 4, and with it the merge and buffer regions, never stop. The
+interface specification bounds only the opening of a stopped region
+(section 9, "A region that was stopped opens within five cclk cycles after
+its FIFO goes non-empty") and never requires a region to stop. RATE counts
+only while the regional clock runs (section 7), and on a running clock a
+waiting word is taken in the same cycle, so lane 4 reads 2,400 words taken
+in 2,400 waiting cycles in the backlog run with and without the mutant. The
+mutant shows only in idle power, which scripts/idle_power measures on the
+netlist and not in the bench.
+
+Mutant 28 holds the buffer region open while the packet reader is idle and
+lets it stop while the reader alone has work. A packet committed on an
+otherwise idle block with an empty output FIFO then waits until a command,
+a link word or the builder's next cursor step opens the region. In the
+workload run the last event left at 3,916 ns instead of 2,301 ns. Sections
+10 and 11 of the interface specification fix the order of packets and the
+earliest point at which an event becomes readable ("An event becomes
+readable only when its header is written, after the root's done tag has
+reached its tag"), but they set no time by which a packet must leave. No
+check that follows them can fail the delay, and every run passes with the
+mutant because a later command, word or cursor step ends the wait before
+the run's end. A bound on the time from the root's done tag reaching a tag
+to its header on out_*, while out_ready is high and no earlier packet
+waits, would make it observable, and that bound would belong in the
+specification.
+
+Lane survivor 103 inverts the read side's arm decision during a core reset.
+It adds a second handshake round after the reset, which ends inside the
+open window of section 9 of the interface specification, where a word's fate
+is left open. The other lane survivors have not been analysed yet.
 
 7 Coverage
 ==========

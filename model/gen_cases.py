@@ -538,8 +538,10 @@ def run_trunc_table():
     hits = [(c, 100, 1 + (c % 31)) for c in range(0, 400, 2)]
     case.send(0, t0, words_of(hits, tag_a & 0xff))
 
-    # lane 1: a full table, then a tag whose only hit is dropped
-    tag_b = case.bunch_at(t0) - 6
+    # lane 1: a full table, then a tag whose only hit is dropped. The two
+    # flagged tags are 2 and 3, so their reports sit in slots 2 and 3 with
+    # the scan at or below them.
+    tag_b = case.bunch_at(t0) - 5
     hits = [(c, 50, 3) for c in range(0, 256, 2)]
     end = case.send(1, t0, words_of(hits, tag_b & 0xff, trailer=False))
     tag_u = tag_b + 1
@@ -572,12 +574,15 @@ def run_trunc_table():
     hits = [(c, r, 31) for r in range(200, 220) for c in range(300, 315)]
     case.send(5, t0, words_of(hits, tag_e & 0xff))
 
-    # lane 6: a late hit while the lane still sends its tag
+    # lane 6: a late hit while the lane still sends its tag, whose clusters
+    # include an alias pair in entries 66 and 67 after 66 fill clusters
     tag_f = case.bunch_at(t0) - 40
-    hits = [(c, 70, 6) for c in range(0, 240, 2)]
+    hits = [(c, 70, 6) for c in range(0, 132, 2)]
+    hits += alias_pair(200, 72)
+    hits += [(c, 77, 6) for c in range(0, 112, 2)]
     case.send(6, t0, words_of(hits, tag_f & 0xff, trailer=False))
     close_f = case.close_time(tag_f)
-    case.send(6, close_f + 35 * CCLK_NS, [hit_word(500, 500, 1, tag_f)])
+    case.send(6, close_f + 20 * CCLK_NS, [hit_word(500, 500, 1, tag_f)])
 
     # counters, then the same tag number 256 bunches after the dropped hit
     settle = case.close_time(tag_a) + 3000.0
@@ -1034,6 +1039,22 @@ def alias_units(case, lane, time, fill, units):
     rows = [(filler, 2), (arch, 2), (legs, 2), (feet, 2), (below, 4), (chain, 2)]
     send_rows(case, lane, time, rows, tag & 0xff)
     return after_close(case, tag, fill + 3 * units)
+
+
+def alias_pair(col, row):
+    """An arch K read as a second upper run while absorbed, beside a cluster
+    M that was absorbed before it into a separate open cluster Z.
+
+    K and M are the first new clusters of the unit and are taken one after
+    the other, so a lookup of K that returned the alias of the entry beside
+    it would join the unit's two clusters.
+    """
+    arch = [(col - 2, row, 2), (col - 1, row, 2), (col, row, 2), (col + 5, row, 3)]
+    legs = [(col - 3, row + 1, 3), (col + 1, row + 1, 3), (col + 3, row + 1, 4), (col + 5, row + 1, 3)]
+    feet = [(col - 5, row + 2, 4), (col - 3, row + 2, 5), (col - 1, row + 2, 6), (col + 1, row + 2, 7),
+            (col + 4, row + 2, 4)]
+    below = [(col - 4, row + 3, 5), (col - 2, row + 3, 5), (col, row + 3, 5)]
+    return arch + legs + feet + below
 
 
 def run_backpressure():

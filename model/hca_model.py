@@ -45,6 +45,7 @@ ASSERT_GUARD_LCLK = 3
 ENABLE_SYNC_NS = 15.0
 OUT_SLOWDOWN = 1.5
 BUFFER_MARGIN = 64
+RELEASE_NS = 60.0
 TX_RESET_REACH_NS = 15.0
 
 
@@ -750,6 +751,7 @@ class Event:
         self.records = []
         self.lane_trunc = 0
         self.optional = 0
+        self.lost = 0
         self.start_lo = float('inf')
         self.commit_lo = self.commit_hi = None
         self.out_lo = self.out_hi = None
@@ -1245,6 +1247,8 @@ class Model:
                                     % reply.command.ident)
         if self.stimulus.check == 'exact':
             self.check_buffer()
+        if self.stimulus.check == 'buffer':
+            self.mark_lost()
 
     def check_buffer(self):
         limit = BUFFER_WORDS - BUFFER_MARGIN
@@ -1255,11 +1259,51 @@ class Model:
             if used > limit:
                 raise Ambiguous('packet buffer may fill near %.0f ns (%d words)' % (time, used))
 
+    def ready_low(self):
+        """Intervals in which out_ready is low, each cut short at a core reset."""
+        changes = sorted(self.stimulus.ready)
+        intervals = []
+        level, since = 1, 0.0
+        for time, value in changes + [(float('inf'), 1)]:
+            if value != level:
+                if not level:
+                    intervals.append((since, time))
+                level, since = value, time
+        result = []
+        for low, high in intervals:
+            for start, _ in self.core_resets:
+                if low < start < high:
+                    high = start
+            result.append((low, high))
+        return result
+
+    def mark_lost(self):
+        # While out_ready is low no packet is sent, so no buffer word is
+        # freed. Once an event that started in such an interval cannot get
+        # all its words, the buffer is full or one word short of full, and
+        # every later event with records that starts before out_ready rises
+        # cannot reserve its first and last words.
+        for low, high in self.ready_low():
+            held = 0
+            full = False
+            for event in self.events:
+                if event.start_lo < low + RELEASE_NS or event.commit_hi >= high:
+                    continue
+                if full and event.records:
+                    event.lost = 1
+                elif held + event.words() > BUFFER_WORDS:
+                    full = True
+                else:
+                    held += event.words()
+
     # results
 
     def expect_lines(self):
         lines = [reply.line() for reply in self.replies]
         for event in self.events:
+            if event.lost:
+                lines.append('lost %02x' % (event.tag & 0xff))
+                continue
             lines.append('event %02x %d %d %d' % (event.tag & 0xff, event.lane_trunc,
                                                   event.optional, len(event.records)))
             lines.extend('%016x' % record for record in sorted(event.records))

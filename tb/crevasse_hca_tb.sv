@@ -425,6 +425,7 @@ module crevasse_hca_tb;
     logic [7:0]  expected_event_tag      [$];
     bit          expected_event_trunc    [$];
     bit          expected_event_optional [$];
+    bit          expected_event_lost     [$];
     int          expected_event_first    [$];
     int          expected_event_count    [$];
     logic [63:0] expected_record         [$];
@@ -483,9 +484,19 @@ module crevasse_hca_tb;
                 expected_event_tag.push_back(value[7:0]);
                 expected_event_trunc.push_back(tokens[2] == "1");
                 expected_event_optional.push_back(tokens.size() == 5 && tokens[3] == "1");
+                expected_event_lost.push_back(1'b0);
                 expected_event_first.push_back(expected_record.size());
                 expected_event_count.push_back(int'(count_read));
                 records_left = int'(count_read);
+            end else if (tokens[0] == "lost" && tokens.size() == 2) begin
+                // An event that started while the buffer was certainly full
+                good = parse_hex(tokens[1], value) && value <= 64'hff;
+                expected_event_tag.push_back(value[7:0]);
+                expected_event_trunc.push_back(1'b0);
+                expected_event_optional.push_back(1'b0);
+                expected_event_lost.push_back(1'b1);
+                expected_event_first.push_back(expected_record.size());
+                expected_event_count.push_back(0);
             end
 
             if (!good)
@@ -850,7 +861,8 @@ module crevasse_hca_tb;
     int lost_in_headers = 0;
 
     function automatic bit may_be_missing(input int index);
-        return check_mode == "buffer" || (check_mode == "reset" && expected_event_optional[index]);
+        return expected_event_lost[index] || check_mode == "buffer"
+               || (check_mode == "reset" && expected_event_optional[index]);
     endfunction
 
     task automatic check_event(input bit aborted);
@@ -885,6 +897,10 @@ module crevasse_hca_tb;
             else
                 fail($sformatf("event %02h (header %016h) not expected, all events already received",
                                tag, header));
+            return;
+        end
+        if (expected_event_lost[match]) begin
+            fail($sformatf("event %02h (header %016h) sent, but it started in a full buffer", tag, header));
             return;
         end
         for (int i = event_next; i < match; i++)

@@ -251,6 +251,39 @@ def test_closed_records_hold_the_table_until_their_tag_closes():
 
 
 # --------------------------------------------------------------------------
+# Packet buffer
+# --------------------------------------------------------------------------
+
+def stopped_output(tags, ready_high=None):
+    # Each tag has 100 isolated hits in every lane, an event of 800 records
+    # in 401 buffer words, and out_ready is low from 100 ns on.
+    stim = stimulus({}, commands=[(30, 0x18000001), (30, 20)])
+    stim.check = 'buffer'
+    stim.ready = [(100.0, 0)] + ([(ready_high, 1)] if ready_high else [])
+    for lane in range(8):
+        stim.links[lane] = [(8, trailer_word(0xff)), (40, trailer_word(0xff))]
+        for tag in tags:
+            first = int((40.0 + 25.0 * tag) / 3.125)
+            words = hits(*[(2 * k, 10 + lane, 1) for k in range(100)], tag=tag)
+            stim.links[lane] += [(first + index, word) for index, word in enumerate(words)]
+    return Model(stim).run()
+
+
+def test_event_after_a_cut_in_a_stopped_output_is_lost():
+    # two events take 802 words, the third is cut and fills the buffer
+    model = stopped_output([8, 68, 128, 188])
+    assert [(event.tag, event.lost) for event in model.events] == [(8, 0), (68, 0), (128, 0), (188, 1)]
+    assert model.expect_lines()[-1] == 'lost bc'
+
+
+def test_event_is_not_lost_once_output_may_resume():
+    # out_ready rises after the third event has certainly been cut, but
+    # before the fourth has certainly started
+    model = stopped_output([8, 68, 128, 188], ready_high=7000.0)
+    assert [event.lost for event in model.events] == [0, 0, 0, 0]
+
+
+# --------------------------------------------------------------------------
 # Framing and CRC
 # --------------------------------------------------------------------------
 
