@@ -75,11 +75,13 @@ backlog       every lclk at 800 ps, one word offered per cclk period for   R3   
               2,400 words a lane, RATE and LOST_HITS of every lane read
               before and after, R3 row pattern in every lane
 idle          resets released, no word and no command                      R2, R18     0       2,000   exact
-reset_cclk    core reset while a 180-record event is frozen on out_*       R7, S3      2,009   5,600   reset
+reset_cclk    core reset while a 180-record event is frozen on out_*       R7, S3      1,970   5,600   reset
               after a few words (completed with an abort trailer),
-              trailers offered across the reset, a loss mark pending in
-              lane 3 from a word dropped while disabled, a command in
-              the first cycle after the reset, registers read back at
+              trailers offered across the reset, in lanes 0, 4 and 6
+              only inside it, so that their restarted traffic carries
+              the loss mark (section 6), a loss mark pending in lane 3
+              from a word dropped while disabled, a command in the
+              first cycle after the reset, registers read back at
               their reset values, traffic from the restarted counter,
               then a second core reset two cycles after a release, with
               a command in the first cycle after it and traffic again
@@ -92,26 +94,28 @@ reset_txclk   output reset while a 320-record event is frozen on out_*     R7, S
               for ten bunches before it so that no earlier event stands
               in front, a read executed during the reset, an output reset
               of the idle block
-trunc_table   200 isolated hits of one tag, a tag whose only hit meets a   R4, R5,     1,270   6,000   exact
+trunc_table   200 isolated hits of one tag, a tag whose only hit meets a   R4, R5,     1,330   6,000   exact
               full table and the same tag number 256 bunches later, a      R17, S4
               64-cluster tag beside two lanes at moderate load, a
               trailer closing 100 clusters before 16 short tags, a
               300-hit cluster, a late hit while its lane still sends
-              a tag that holds an alias pair (section 6)
+              a tag that holds an alias pair, a late hit in report
+              slot 124 after slot 126 was reported (section 6)
 trunc_buffer  out_ready held low while nine events of 400 records arrive,  R9          3,700   13,100  buffer
               so five fill the 1,024 buffer words, the sixth is cut
               (buffer_trunc) and three are lost, then two small events
               carry the lost count and LOST_EVENTS is read
-config        back-to-back mask writes with readback, masked pixels,       R2, R19     3,498   12,700  exact
+config        back-to-back mask writes with readback, masked pixels,       R2, R19     3,498   13,000  exact
               column and row limits, a mask entry and lane enable
               changed in traffic, a disabled lane and a silent lane,
               every register, writes to read-only registers, unknown
               opcode, unit and address, and their order of checking,
               writes whose data word comes 3 to 9 cycles after the
               header,
-              then in every lane all 16 mask entries, COLS and ROWS
-              written back at their reset values, and hits on each
-              masked pixel and on every pixel one bit away from it
+              then in every lane COLS, ROWS and all 16 mask entries
+              written back at their reset values, ROWS read back, and
+              hits on each masked pixel and on every pixel one bit away
+              from it
 tags          counter wrap-around, lanes starting at different tags,       R2, R8,     777     5,900   exact
               broken row and column order, a tag jump, a trailer lost to   R14, S1
               a link reset, all lanes in one tag at the same pixels, open
@@ -120,7 +124,7 @@ tags          counter wrap-around, lanes starting at different tags,       R2, R
               block by CLOSE_LATENCY and by BUNCH over tags that the
               builder has finished, then CLOSE_LATENCY at 127 with
               truncation reports about 124 tags ahead of each lane's scan
-patterns      hits in consecutive cycles (lclk at 850 ps): every field     R1, R6,     11,093  9,300   exact
+patterns      hits in consecutive cycles (lclk at 850 ps): every field     R1, R6,     11,109  9,300   exact
               at its maximum, row ends of the label words, merged label    R20, S6
               reuse, four hits each touching a cluster above, V, U,
               diagonal and staircase merges, then in every lane a new
@@ -134,11 +138,11 @@ because a fault can sit in one lane copy alone. The patterns run sends
 the following to every lane, at 850 ps per lclk and one word every two
 cycles unless stated.
 
-* Comb merge. A row of 127 isolated hits fills the cluster table up to
-  label 126, and the next row merges them all into one cluster, so every
-  label from 1 to 126 is absorbed and folded at readout. The eight hits
-  on each side of the row change are sent in consecutive cycles, which
-  leaves six label words in the tail of the label memories.
+* Comb merge. A row of 128 isolated hits fills the cluster table, and
+  the next row merges them all into one cluster, so every label from 1
+  to 127 is absorbed and folded at readout. The eight hits on each side
+  of the row change are sent in consecutive cycles, which leaves six
+  label words in the tail of the label memories.
 * Arch units. Each unit holds an arch K, a cluster L left of its left
   foot and a cluster N between its feet. A hit below L and the left foot
   absorbs K, and a later hit below N and the right foot reads K's label
@@ -319,6 +323,18 @@ on that commit with the changed model, bench and cases. Its bench and
 coverage checks passed (lines 100%, branches 98.87%), and the mutant check
 took 907 s.
 
+The last two rows are the lane level on the RTL of commit 4bce647, first
+with that commit's cases
+(``signoff run signoff/hca_lane.toml --only lock,design,bench,coverage,mutants,gatesim -j 4``)
+and then with the lane changes described at the end of this section
+(``signoff run signoff/hca_lane.toml --only lock,design,bench,coverage,mutants -j 4``).
+Both runs drew the same mutants. In the second run the bench and coverage
+checks passed (lines 100% of 692, branches 98.71% of 310), and the mutant
+check took 426 s. With the same changes,
+``signoff run signoff/crevasse_hca.toml --only lock,design,bench,coverage -j 4``
+passed its bench and coverage checks at the top (lines 100% of 1,203,
+branches 98.87% of 622). The top's mutants were not run again.
+
 =====  =======  ==============  ========  ========  ===========================
 level  RTL      cases           all       control   survivors
 =====  =======  ==============  ========  ========  ===========================
@@ -326,6 +342,8 @@ top    46e5282  section 7       28 of 30  18 of 20  3, 12, 92, 97
 lane   46e5282  section 7       26 of 30  17 of 20  4, 5, 13, 15, 90, 98, 103
 top    61b9f1f  section 7       26 of 30  18 of 20  3, 12, 17, 28, 92, 97
 top    61b9f1f  changed below   28 of 30  19 of 20  3, 28, 92
+lane   4bce647  of 4bce647      26 of 30  17 of 20  3, 6, 13, 15, 90, 98, 103
+lane   4bce647  lane changes    28 of 30  19 of 20  13, 15, 98
 =====  =======  ==============  ========  ========  ===========================
 
 The top survivors of commit 61b9f1f, and what was found for each, are listed
@@ -403,10 +421,112 @@ to its header on out_*, while out_ready is high and no earlier packet
 waits, would make it observable, and that bound would belong in the
 specification.
 
-Lane survivor 103 inverts the read side's arm decision during a core reset.
-It adds a second handshake round after the reset, which ends inside the
-open window of section 9 of the interface specification, where a word's fate
-is left open. The other lane survivors have not been analysed yet.
+The lane survivors of commit 4bce647, and what was found for each, are
+listed below. Each was applied by hand to a copy of the RTL, in every lane
+as the lane level applies it, and the twelve runs were made on that copy
+with the changed cases. Only the run that the table names failed, that run
+passed on the same copy with the cases of 4bce647, and every run passed on
+the RTL as it is.
+
+======  =============================================  ==================  ============
+number  mutant                                         finding             caught by
+======  =============================================  ==================  ============
+3       report check of a drop in slot 124 or 125      flag lost           trunc_table
+        reads the reported bit two slots above
+6       target compare of alias entry 127 inverted     member never        patterns
+                                                       folded
+13      clusterer's term of region_req stuck at 1      clock runs longer   none
+15      region request of the reset stretch stuck at   equivalent at the   none
+        0                                              ports
+90      highest row of ROWS loaded in every cycle      register changed    config
+        without a write                                by a read
+98      a hit whose upper run is that of the hit       records delayed     none
+        ahead reads the cluster table
+103     read side's arm state set in every core reset  loss mark lost      reset_cclk
+======  =============================================  ==================  ============
+
+Lane mutant 3 is caught in lane 2 of trunc_table. A drop, of a late hit or
+for a full table, becomes a flag only while the reported bit of its tag is
+clear, and for tags in slots 124 and 125 the mutant reads the bit of the
+slot two above. The drop is then lost while the tag two later has been
+reported and is still live. After its 64-cluster tag, lane 2 now receives 56
+isolated hits of tag 0xfc (slot 124) without a trailer. Once close_tag has
+reached 0xfc, two hits of tag 0xfe follow in falling row order, which flag
+0xfe (section 4, step 3, of the interface specification), and then a late
+hit of 0xfc while the lane still sends that tag's records. Step 6 flags
+0xfc, and with the mutant the event of 0xfc arrived with lane_trunc 0.
+
+Lane mutant 6 inverts the target compare of alias entry 127, which the
+readout also uses to find the members of a survivor. The comb merge of the
+patterns run now fills the cluster table with 128 clusters, so entry 127 is
+absorbed in every lane when free entries are taken in order. With the mutant
+the absorbed entry is never found, folded or freed, and the lane holds the
+comb's tag. The comb's event arrived at 7,979 ns instead of 1,707 ns, with a
+lost count of 8 in its header.
+
+Lane mutant 90 loads the highest row of ROWS from the access register in
+every cycle in which that register holds address 0x02 without a write. A
+write then lands one cycle late, and a read of ROWS copies bits 24:16 of the
+data word that came with the read, which is the data of the command unit's
+last write. A read must leave a register as it is, and a write applies to
+every word taken after its cfg_done cycle (section 7). In the config run
+every lane now reads ROWS back after the mask writes that end its
+write-back, so the mutant sets the highest row to 417, the row of the last
+mask entry written, and the hits that follow in higher rows were dropped.
+The first mismatch was event 0xd3, with 17 of its 30 records.
+
+Lane mutant 103 sets the read side's arm state at every regional edge of a
+core reset. After the release the read side then drops its request, waits
+for the write side's acknowledgement to fall and requests again. The second
+request holds the write side once more and withdraws the pending drop mark,
+as a new core reset would. The earlier analysis looked only at words in the
+open window after the release. But section 9 marks "the first word taken
+after an lclk reset, or after a word dropped while lclk_rst_n was high", and
+a core reset clears only "the marks that are pending when it is asserted".
+In reset_cclk, lanes 0, 4 and 6 now offer their trailers only inside the
+first core reset, so the last of them is dropped and nothing follows until
+the restarted traffic, whose first hit must carry the mark and flag its tag.
+LINK_LOSS of lane 0 is read after that traffic and must be 1. With the
+mutant, event 0x08 arrived with lane_trunc 0.
+
+Lane mutant 13 holds region_req of every lane high in every cycle, as top
+mutant 92 does in lane 4, so no lane region stops, and neither do the
+merge and buffer regions. Section 9 bounds only the opening of a stopped
+region ("A region that was stopped opens within five cclk cycles after its
+FIFO goes non-empty"), and no section requires a region to stop. RATE counts
+only while the regional clock runs (section 7), and a word that waits on a
+running clock is taken in the same cycle, so the 18 RATE reads of the twelve
+runs returned the same values with and without the mutant. Over the twelve
+runs 31 packets left up to 6.3 ns earlier, one reply left 31 ns later behind
+an event that overtook it, and 29 events of backlog held their records in
+another order. Sections 5, 6 and 10 leave these orders free and set no time
+by which a packet must leave. The mutant shows only in idle power.
+
+Lane mutant 15 is top mutant 3 in every lane, and it cannot be seen at the
+ports for the reason given above. The top's region control holds every
+lane gate open from the core reset until two cycles after its release
+(section 12, "every regional clock gate is held open"), which covers the
+stretch's request. The read side's own reset request, a term of region_req
+as well, is high from the first regional edge of the reset until the edge
+after the release. All 916 packets of the twelve runs left at the same
+times with the same contents with and without the mutant.
+
+Lane mutant 98 lets a hit whose upper run is the one of the hit just ahead
+read the cluster table. S7 takes that cluster from the window register and
+never uses the data, but the read takes the cycle from the readout, which
+uses only read cycles that hits leave free. Records then leave later and in
+another order within their tag. In backlog 72 packets left up to 20 ns later
+and 4 up to 23 ns earlier, and 54 events held their records in another
+order. The other eleven runs were unchanged. Section 5 sets only the
+earliest time at which a record may leave ("A closed cluster's record is
+sent once, and not before close_tag has reached its tag") and leaves the
+order within a tag free. No section bounds the time by which a record must
+leave or its entry be freed, so whether a later hit finds the table full, or
+a late hit is flagged, depends on that open time, and the model refuses
+every case whose outcome does. The throughput of section 13 counts only
+words taken from the link FIFO, and hits_per_cycle stays 1.0000. A bound on
+the readout time in the specification would be needed to make the mutant
+observable.
 
 7 Coverage
 ==========

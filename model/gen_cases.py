@@ -390,10 +390,15 @@ def run_reset_cclk():
     case.pulse('cclk_rst_n', assert_ns, release_ns)
     case.ready.append((release_ns + 30, 1))
 
-    # words offered across the reset are trailers of no tag in progress
+    # Words offered across the reset are trailers of no tag in progress.
+    # Lanes 0, 4 and 6 offer them only inside the reset, so the mark of the
+    # last drop stays pending until the first word of the restarted traffic.
     for lane in (0, 1, 2, 4, 5, 6, 7):
         time = assert_ns + 10.0
-        while time < release_ns + 24 * case.period(lane) + 40 * CCLK_NS + 40.0:
+        stop = release_ns + 24 * case.period(lane) + 40 * CCLK_NS + 40.0
+        if lane in (0, 4, 6):
+            stop = release_ns - 10.0
+        while time < stop:
             case.send(lane, time, [trailer_word(0xee)])
             time += 4 * case.period(lane)
 
@@ -410,6 +415,7 @@ def run_reset_cclk():
                          clusters=[0, 1, 1, 2], sizes=[2, 3, 4, 6, 8])
     case.read(end + 300.0, 2, 0x03)
     case.read(end + 300.0, 3, 0x03)
+    case.read(end + 300.0, 0, 0x03)
 
     # A second reset falls two cycles after a release, while every link
     # FIFO still holds the acknowledgement of the first, and ends before
@@ -553,7 +559,18 @@ def run_trunc_table():
     for index in range(64):
         pixels |= {(8 * (index % 32) + 2, 10 + 4 * (index // 32)),
                    (8 * (index % 32) + 3, 11 + 4 * (index // 32))}
-    case.send(2, t0, words_of(tag_hits(rng, pixels), tag_c & 0xff))
+    end = case.send(2, t0, words_of(tag_hits(rng, pixels), tag_c & 0xff))
+
+    # lane 2: a late hit of a tag in report slot 124 while the lane still
+    # sends it, after the tag two later (slot 126) has been reported
+    tag_g = tag_c - 9
+    assert tag_g & 0x7f == 124
+    hits = [(c, 300, 5) for c in range(0, 112, 2)]
+    case.send(2, end + 20.0, words_of(hits, tag_g & 0xff, trailer=False))
+    later = tag_g + 2
+    case.send(2, case.close_time(tag_g) + 12 * CCLK_NS,
+              [hit_word(10, 5, 1, later), hit_word(10, 3, 2, later), trailer_word(later),
+               hit_word(500, 500, 1, tag_g)])
     for lane in (3, 7):
         time = t0
         for tag in range(tag_c + 1, tag_c + 28):
@@ -735,18 +752,21 @@ def run_config():
     case.write(done, TOP, 0x01, 0xffffff88)
     case.write(done, TOP, 0x01, 0)
 
-    # every lane: all mask entries and the limits written back at their
+    # every lane: the limits and all mask entries written back at their
     # reset values, then hits on each masked pixel and on every pixel one
-    # bit away from it, once the lane's writes have certainly landed
+    # bit away from it, once the lane's writes have certainly landed.
+    # ROWS is read back last, after writes of other values, so that a read
+    # that changed the register would drop the hits of the higher rows.
     quiet = done + 1500.0
     case.set_latency(quiet, 8)
     pixels = mask_pixels()
-    writes = len(pixels) + 2
+    writes = len(pixels) + 3
     for lane in range(8):
-        for index, (col, row) in enumerate(pixels):
-            case.write(quiet, lane, 0x40 + index, 0x80000000 | (row << 16) | col)
         case.write(quiet, lane, 0x01, 0x01ff0000)
         case.write(quiet, lane, 0x02, 0x01ff0000)
+        for index, (col, row) in enumerate(pixels):
+            case.write(quiet, lane, 0x40 + index, 0x80000000 | (row << 16) | col)
+        case.read(quiet, lane, 0x02)
         start = quiet + 100.0 + (lane + 1) * writes * (LANE_EXEC[1] + 8) * CCLK_NS
         for group in range(8):
             tag = case.bunch_at(start) + 2
@@ -1006,14 +1026,14 @@ def after_close(case, tag, clusters):
 
 
 def comb_merge(case, lane, time):
-    """127 clusters in one row, merged by the next row into one.
+    """A full table of 128 clusters in one row, merged by the next row into one.
 
     The row change is sent in consecutive cycles, so the last six label
     words of the first row wait in the tail and are read from it.
     """
     tag = case.bunch_at(time) + 14
-    top = [(c, 100, 1 + (c // 2) % 31) for c in range(0, 254, 2)]
-    bottom = [(c, 101, 2) for c in range(1, 252, 2)]
+    top = [(c, 100, 1 + (c // 2) % 31) for c in range(0, 256, 2)]
+    bottom = [(c, 101, 2) for c in range(1, 254, 2)]
     rows = [(top[:-8], 2), (top[-8:], 1), (bottom[:8], 1), (bottom[8:], 2)]
     send_rows(case, lane, time, rows, tag & 0xff)
     return after_close(case, tag, len(top))
