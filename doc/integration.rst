@@ -106,10 +106,11 @@ In shift mode sclk replaces every root clock. The cclk multiplexer
 (u_cclk_mux) selects sclk from its port. The multiplexers of lclk0 to lclk7
 (g_lclk[N].u_lclk_mux) and of txclk (u_txclk_mux) take sclk from after the
 cclk root, at the output of the cclk multiplexer, instead of from the sclk
-port. The shift clock of every domain then follows the cclk tree, whose
-trunks the layout taps for them. This connection came after the layouts
-measured so far, and it is meant to remove their shift hold misses
-(section 10). scan_en holds every regional clock gate open through its test
+port. The shift clock of every domain then follows the cclk tree. Each
+lane's lclk multiplexer is tapped at the far end of that lane's twin trunk
+through two BUFx8 repeaters (114 to 118 um of branch), and the txclk
+multiplexer at the end of lane 3's twin through three (165 um). Shift hold
+on the final layout is given in section 10. scan_en holds every regional clock gate open through its test
 enable, and scan_mode bypasses every reset synchronizer. The functional clock
 ports are not used in shift.
 
@@ -392,28 +393,26 @@ chip-level tool can read them without the sign-off command's SDC library.
 The block is not signed off. The misses that stand in signoff/pending are
 summarized below, with the state of each since its run. The lane is
 signed off (runs/hca_lane_route_5.rst). The top's figures come from the
-sign-off of the rebuilt top after its second function-mode repair
-(build/top4a, runs/top_eco_4.rst), and the flat figures from the own
-checks on the final layout of build/top4a.
+sign-off of the first layout of runs/top_eco_5.rst, and the flat figures
+from the own checks on the final layout of build/top4a
+(runs/top_eco_4.rst).
 
 ===========================  ==================================  ======================================
 item                         figure                              state
 ===========================  ==================================  ======================================
-top setup, func SS           -22.8 ps, 7 endpoints, TNS -65.7    command inputs behind the shift-mode
-                             ps                                  hold buffers, and the packet buffer's
-                                                                 commit pointer to buffer_enable
-                                                                 (reviews D1, D2)
-top hold, shift              -59.3 ps (SS) to -71.2 ps (FF)      a repair on the routed database
-                                                                 (build/top4b) fixed all but the FIFO
-                                                                 pointer synchronizers and cost setup
-top port skew, cclk          52.4 ps at SS against 44.6 ps       always-on trunk still short (review D2)
-top data slew                342.7 ps at SS on 7 pins, 331.4 ps  no electrical repair after the ECO's
-                             at TT on the txclk scan tap,        placement; the scan tap branch is long
-                             against 320 ps
-top routing                  82 rule markers beside and at the   the router does not hold its
-                             heads of the drawn trunks; 1 short  neighbours to the wide corridor
-                             VDD to trunk_lane7_3 on M6          wires; lane 7's trunk ends on the
-                                                                 edge of an M6 VDD strap
+top trunk nets               9 open (the eight twin trunks and   the routing check took up the
+                             lane 7's trunk), their extraction   corridor wires that the last stage
+                             and LVS with them                   drew; the stage now checks first
+top supply of the delay      48 pins on no net, IR not run       dont_touch cells are skipped by
+buffers                                                          global_connect; now left unmarked
+top hold, func               -9.3 ps at FF, -0.6 ps at TT        routed clocks of the delayed command
+                                                                 registers came 25 ps late; repaired
+                                                                 with that allowance in the new stage
+top hold, shift              -29.9 ps (SS) to -24.3 ps (FF)      the shift repair ran before the scan
+                                                                 taps were buffered and before the
+                                                                 function-mode repairs
+top data slew                335.5 ps at FF, 322.5 ps at SS,     repair runs before the last route,
+                             against 320 ps                      with a 10% margin
 lane tree skew               29.5 ps between late arrivals of    open (review D3)
                              the cclk tree against 20 ps
 top lvs wells                1,536 lane n-wells counted as       tool limitation, the own check finds
@@ -430,11 +429,12 @@ flat timing                  func SS setup -65.3 ps (inside      open; the lane 
                              setup -11.8 ps, func FF hold
                              -27.4 ps, shift FF hold -28.0 ps
                              (build/top4a)
-shift hold, FIFO pointers    -70.0 ps at FF after a repair on    the flow's timing does not report the
-                             the routed database (build/top4b)   path; cause not found
 ===========================  ==================================  ======================================
 
 The top's drc has not run in full (64 of its 426 windows on the first routed
-layout, runs/top_drc_1.rst). Sign-off lvs ran on the layout with the lane
-pins patched on M5 (build/top4a): it passes but for the short above and
-the wells tool row.
+layout, runs/top_drc_1.rst). Sign-off lvs ran on the first layout of
+runs/top_eco_5.rst and passes but for the nine open trunks and the wells
+tool row. The shift-mode hold of the FIFO pointer synchronizers, which the
+flow did not report before, is now timed by the flow: the kit's clock gate
+passes no clock in OpenSTA with its test enable held at 1, and the flow's
+shift sessions now read the gate without that condition, as sign-off does.

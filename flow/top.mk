@@ -160,8 +160,9 @@ $(TOP_BUILD)/5_5_eco_shift.odb: $(TOP_BUILD)/5_4_eco.odb $(TOP_FLOW)/eco_func_sl
 	$(call top_stage,eco_shift_hold,$<,$(LANE_HANDOFF_DIR))
 
 # The last fixes on the routed database: scan-tap buffers, electrical
-# repair, keep-out beside the corridor wires and covered corridor ends,
-# with the die routed afresh (eco_fix.tcl gives the causes).
+# repair, clock offsets at early port and capture registers, keep-out
+# beside the corridor wires and covered corridor ends, with the die routed
+# afresh (eco_fix.tcl gives the causes).
 .PHONY: top-eco-fix
 top-eco-fix: $(TOP_BUILD)/5_5_eco_fix.odb
 
@@ -169,7 +170,7 @@ $(TOP_BUILD)/trunk_corridors.tcl: $(TOP_BUILD)/5_2_trunks.odb $(TOP_FLOW)/trunk_
 	$(call top_stage,trunk_corridors,$<)
 
 $(TOP_BUILD)/5_5_eco_fix.odb: $(TOP_BUILD)/5_4_eco.odb $(TOP_BUILD)/trunk_corridors.tcl $(TOP_FLOW)/eco_fix.tcl \
-		$(TOP_FLOW)/eco_common.tcl $(TOP_FLOW)/trunk_shapes.tcl
+		$(TOP_FLOW)/eco_common.tcl $(TOP_FLOW)/trunk_shapes.tcl $(TOP_FLOW)/clock_offsets.tcl
 	$(call top_stage,eco_fix,$<,$(LANE_HANDOFF_DIR))
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_5_eco_fix.odb $(TOP_FLOW)/final.tcl

@@ -36,3 +36,9 @@ top_build_3_eco,crevasse_hca,eco (full route),d99d4bd,-222.2,-4463.3,-53.7,,0,,,
 top_build_3_eco_route,crevasse_hca,eco_route (full route),d99d4bd,-22.2,-39.4,3.9,,0,,,,runs/top_eco_4.rst,
 top4a_signoff,crevasse_hca,signoff,d99d4bd,-22.8,-65.7,-71.2,,82,4678.6,,,runs/top_eco_4.rst,10.368
 top4b_signoff,crevasse_hca,signoff (shift-hold stage),033f6a3,-133.3,-10100.0,-70.0,,84,4684.0,,,runs/top_eco_4.rst,10.368
+top5_eco_shift,crevasse_hca,eco_shift (shift sessions time gated registers),eec63e2,1792.9,0.0,25.0,,,,,,runs/top_eco_5.rst,
+top5_eco,crevasse_hca,eco (full route),eec63e2,-96.8,-1502.6,-45.8,,0,,,,runs/top_eco_5.rst,
+top5_eco_route,crevasse_hca,eco_route (full route),eec63e2,-67.2,-71.6,13.4,,0,,,,runs/top_eco_5.rst,
+top5_eco_fix,crevasse_hca,eco_fix (clock offsets; corridors lost in the routing check),uncommitted,16.8,0.0,-9.3,,0,,,,runs/top_eco_5.rst,
+top5_signoff,crevasse_hca,signoff (first layout),uncommitted,16.8,0.0,-29.9,,9,4862.1,,,runs/top_eco_5.rst,10.368
+top6_eco_fix_2,crevasse_hca,eco_fix (corridors drawn again after the check; stopped),uncommitted,-313.5,-937.9,4.1,,0,,,,runs/top_eco_5.rst,

@@ -19,6 +19,11 @@
 #   flow's own check of the same database reports none, so the tracks
 #   beside each corridor wire are held as obstructions while the die is
 #   routed.
+# - Port registers on the first leaves of the west always-on tree came 52.4
+#   ps before the mean cclk arrival at SS, against 44.6 ps, and the packet
+#   buffer's commit pointer reached u_region/buffer_enable, clocked 140 ps
+#   before it, 22 ps late. Both get buffers in front of their clock pins
+#   (clock_offsets.tcl).
 # - The router's landing on lane 7's trunk end overlaps the M6 VDD strap
 #   below it, and its landings at two trunk heads reach 0.011 um past the
 #   corridor wire's end (Rect Only on M7).
@@ -257,6 +262,27 @@ repair_design -slew_margin 10 -cap_margin 10
 timing_line "electrical repair"
 
 # --------------------------------------------------------------------------
+# Clock offsets
+# --------------------------------------------------------------------------
+source [file dirname [info script]]/clock_offsets.tcl
+timing_line "clock offsets"
+
+# A delayed clock takes hold from the register's scan input, which only
+# shift mode uses, and the route takes back up to 16 ps. Legalizing moved
+# the first delay buffers up to 25 um from their registers, whose clocks
+# then came about 25 ps later at FF once routed than timed here, so the
+# registers behind them are repaired with that allowance.
+set delayed_clock_pins [lsort -unique $delayed_clock_pins]
+if {[llength $delayed_clock_pins]} {
+  set_clock_uncertainty -hold 35.0 [get_pins $delayed_clock_pins]
+}
+repair_timing -hold -hold_margin 15.0 -repair_tns 100
+if {[llength $delayed_clock_pins]} {
+  unset_clock_uncertainty -hold [get_pins $delayed_clock_pins]
+}
+timing_line "hold repair"
+
+# --------------------------------------------------------------------------
 # Trunk connections on a strap
 # --------------------------------------------------------------------------
 # A router-drawn shape of a trunk net on M6 within 0.072 um of an M6 supply
@@ -482,6 +508,25 @@ if {[info exists ::env(ECO_FIX_DRY)]} {
 }
 set violations [lindex [regexp -all -inline {Number of violations = (\d+)} $drt_messages] end]
 say "detailed routing left $violations violations"
+
+# --------------------------------------------------------------------------
+# Routing check
+# --------------------------------------------------------------------------
+# The router checks the die while the reconnected trunks still end on their
+# terminals and their corridors and the tracks beside them are held. Run
+# with their corridor wires drawn, the check took those wires up, since
+# they lie outside the nets' guides, and left nine trunks open (runs/
+# top_eco_5.rst).
+if {![info exists ::env(ECO_FIX_DRY)]} {
+  utl::teeStringBegin
+  detailed_route -output_drc $report_dir/drc_eco_fix_check.rpt -drc_report_iter_step 5 -verbose 1
+  set check_messages [utl::teeStringEnd]
+  set check_violations [lindex [regexp -all -inline {Number of violations = (\d+)} $check_messages] end]
+  if {$check_violations eq ""} { set check_violations 0 }
+} else {
+  set check_violations 0
+}
+say "routing check left $check_violations violations"
 foreach obstruction [concat $keepouts $corridor_keepouts] { odb::dbObstruction_destroy $obstruction }
 
 # Each reconnected trunk gets its corridor wire, then the wires and loads of
@@ -507,8 +552,6 @@ dict for {net_name part} $parts {
   $net setWireOrdered 0
   $net setNonDefaultRule $rule
 }
-set_dont_touch [get_nets -quiet trunk_*]
-set_dont_touch [get_cells -quiet trunk_*_repeater*]
 
 # --------------------------------------------------------------------------
 # Corridor ends
@@ -582,19 +625,8 @@ if {[info exists ::env(ECO_FIX_DRY)]} {
   write_db $::env(ECO_FIX_DRY)
   exit
 }
-write_db $build_dir/5_5_eco_fix_route.odb
-
-# --------------------------------------------------------------------------
-# Routing check
-# --------------------------------------------------------------------------
-# The router checks the die with the corridor wires and the covered ends in
-# place, as the trunk stage did, and repairs what it finds.
-utl::teeStringBegin
-detailed_route -output_drc $report_dir/drc_eco_fix_check.rpt -drc_report_iter_step 5 -verbose 1
-set check_messages [utl::teeStringEnd]
-set check_violations [lindex [regexp -all -inline {Number of violations = (\d+)} $check_messages] end]
-if {$check_violations eq ""} { set check_violations 0 }
-say "routing check with the corridor wires left $check_violations violations"
+set_dont_touch [get_nets -quiet trunk_*]
+set_dont_touch [get_cells -quiet trunk_*_repeater*]
 write_db $build_dir/5_5_eco_fix.odb
 
 # --------------------------------------------------------------------------
@@ -605,6 +637,14 @@ extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $build_dir/5_5_eco_fix.spef
 foreach corner {slow fast} { read_spef -corner $corner $build_dir/5_5_eco_fix.spef }
 timing_line "extracted"
+
+# A trunk net whose extraction misses a load is timed without its wire.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+foreach line [split $annotation \n] {
+  if {[regexp {trunk_} $line]} { say "parasitics: [string trim $line]" }
+}
 
 # The kit's Liberty sets the session's time unit to ps.
 set_max_transition 288.0 [current_design]

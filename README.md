@@ -45,24 +45,28 @@ cclk, so sign-off times the paths between its two trees with it. Its own
 tree targets are not all met: the cclk tree's late arrivals spread over
 29.5 ps against 20 ps, and stay pending.
 
-The top is not signed off. The rebuild of runs/top_build_3.rst sizes the
-trunks to the top's own trees on the routed-trunk fit and splits the long
-clock leaves on their routed wires; its ECO (runs/top_eco_4.rst) routes
-the die afresh after each repair, since the incremental route stopped
-twice with DRT-1231. Its sign-off on the layout after the second
-function-mode repair (build/top4a, flow of commit d99d4bd, which make
-rebuilds) failed with setup -22.8 ps at SS on 7 endpoints, shift-mode
-hold -59.3 ps (SS) to -71.2 ps (FF), the port registers 52.4 ps from the
-mean register arrival against 44.6 ps, data slew up to 342.7 ps against
-320 ps on 8 pins, 82 router rule markers and one short (VDD to
-trunk_lane7_3 on M6) on the drawn trunks, and the lvs wells item that
-stays a tool row. Function-mode hold (+3.9 ps at FF), clock slew
-(51.1 ps), IR drop (1.63%, 10.3 mV, on the regenerated bump points) and
-the lane level now pass. A further shift-mode hold repair on the routed
-database (build/top4b) cost 110 ps of setup and left the worst shift hold
-path, so it is kept outside the chain to the final database. The top's
-figures in the table below come from build/top4a where it was measured,
-and from the earlier layout (runs/top_signoff_1.rst) otherwise.
+The top is not signed off. The build machine was replaced again on
+2026-12-22 and both levels were rebuilt from the committed flow; the lane
+came out with the same figures. The top's last stage (eco_fix.tcl,
+runs/top_eco_5.rst) now draws the twin trunks again, buffers the scan
+clock taps, sets clock offsets at early port and capture registers and
+holds the tracks beside the corridor wires, and the flow's shift-mode
+sessions time the registers behind the regional gates as sign-off does.
+The sign-off of its first layout (build/crevasse_hca, every check but
+drc) passes setup at every corner (+16.8 ps at SS), port skew (39.4 ps
+against 44.6 ps), clock slew (53.4 ps) and the router's rules beside the
+corridors, where build/top4a had 82 markers and a short. It fails on nine
+trunk nets left open from their last repeater to the lane's pin (the
+routing check took up the corridor wires that the stage had drawn), on
+the supplies of the 24 clock delay buffers, which stopped the IR check,
+on function hold (-9.3 ps at FF), shift hold (-29.9 ps at SS) and data
+slew (335.5 ps at FF against 320 ps), and on the lvs wells item that
+stays a tool row. A third try of the stage, which checks the routes
+before it draws the corridors, was running when this was written
+(build/top6). The top's figures in the table below come from the first
+layout where it was measured, from build/top4a (runs/top_eco_4.rst) for
+the own checks, and from the earlier layout (runs/top_signoff_1.rst)
+otherwise.
 
 ## Targets and measured results
 
@@ -73,10 +77,10 @@ and the run that gave it.
 |---|---|---|---|
 | bench hits per cycle (backlog) | at least 1.0 | 1.0000 | signoff bench, runs/hca_lane_signoff_1.rst |
 | setup and hold, every mode and corner, lane | no violation | setup +1.7 ps func SS, hold +5.0 ps func FF, every mode and corner passes | runs/hca_lane_route_5.rst |
-| setup and hold, top | no violation | setup func SS -22.8 ps (7 endpoints, TNS -65.7 ps); hold func FF +3.9 ps, func SS +31.6 ps; shift hold -59.3 ps SS, -67.5 ps TT, -71.2 ps FF | sign-off of build/top4a, runs/top_eco_4.rst |
+| setup and hold, top | no violation | setup func SS +16.8 ps, every corner passes; hold func FF -9.3 ps (2 endpoints), func TT -0.6 ps, func SS passes; shift hold -29.9 ps SS, -26.3 ps TT, -24.3 ps FF | sign-off of the first layout of runs/top_eco_5.rst |
 | lane cells | about 24,000 placed (47,300 synthesized in the corrected plan) | 48,049 placed, 49,196 synthesized | runs/hca_lane_route_3.rst |
 | block cells | about 209,000 placed | 428,549 placed (8 x 48,772 in the lanes and 38,373 at the top, fill, decap and taps aside) | sign-off placed_cells, runs/hca_lane_signoff_1.rst and runs/top_signoff_1.rst |
-| synthesized cells, lane / top | 95,000 / 56,000 at most | 49,196 / 27,608 (top of the earlier RTL) | runs/hca_lane_route_3.rst, runs/top_place_4.rst |
+| synthesized cells, lane / top | 95,000 / 56,000 at most | 49,196 / 27,950 | sign-off size check, runs/signoff.csv |
 | cclk flops behind a regional gate | at least 90% | 98.08% (50,014 of 50,993) | `make check-gated-share-placed` on the lane's final and the top's tree database |
 | SLVT share of cells | at most 32% | 2.30% | `make check-vt-share-placed`, same databases |
 | lane utilization | 52% routed | 51.04% routed | sign-off utilisation_pct, runs/hca_lane_route_5.rst |
@@ -86,13 +90,13 @@ and the run that gave it.
 | cclk skew, block / partition | 100 ps / 80 ps | 292.6 ps / 148.6 to 202.4 ps by the own check on the final layout of build/top4a (common tree removed, OCV) | `make check-clock-latency`, as above |
 | regional gate latency from the port | at most 150 ps | 55.2 to 57.3 ps late with OCV by the own check on the final layout of build/top4a | `make check-clock-latency` as above |
 | lclk and txclk insertion / skew | 350 ps / 80 ps | lclk0 to 7 191.8 to 193.3 ps, skew 28.0 ps; txclk 157.7 ps, skew 19.0 ps (own check, final layout of build/top4a) | `make check-clock-latency` as above |
-| idle power | at most 15% of full load | 9.36% (13.05 of 139.45 mW standard-cell power at SS, 500 to 2000 ns), on the final layout and the lane's sign-off output | `make check-idle-power` on the top's sign-off output |
+| idle power | at most 15% of full load | 10.76% (11.53 of 107.12 mW standard-cell power at SS, 500 to 2000 ns), on the final layout of build/top4a and the lane's sign-off output | `make check-idle-power` on build/top4a's sign-off output, runs/top_eco_5.rst section 4 |
 | static IR drop per rail | 3% (1% lane, 2% top) | lane 0.28% (1.77 mV) on the goal outline; top 1.63% (10.3 mV) at the 420 bump points of each rail | runs/hca_lane_route_5.rst, sign-off of build/top4a (runs/top_eco_4.rst) |
 | every n-well tied to a tap | no untied well | 3,949 n-well regions of the top's GDS (lanes included), none untied; signoff lvs wells fails, see below | `make check-well-taps` |
-| mutants caught, all / control | 85% / 70% | top 86.7% / 90.0%; lane 86.7% / 85.0% | sign-off of build/top4a (--record), runs/hca_lane_route_5.rst |
+| mutants caught, all / control | 85% / 70% | top 93.3% / 90.0% (survivors 3, 28, 92, 105); lane 93.3% / 95.0% | sign-off of the first layout of runs/top_eco_5.rst; lane: doc/verification.rst section 6 |
 | scan shift through every chain | every chain shifts | all 36 chains (56,182 flops) shift on the final top of build/top4a with the lane's final netlist in every lane's place (7,722 s in Icarus); a copy with u_lane5/scan_out[2] left open (top chain 22) and a lane netlist with one flop's scan enable tied low each fail | `make check-scan-full SCAN_FULL_DB=build/top4a/6_final.odb`, tests/scan/scan_faults.py, runs/top_eco_4.rst |
 | no control output unknown after reset | none unknown | pass, 8,467 checked edges | `make check-xprop` |
-| coverage of lines and branches | 90% | top 100% of lines, 98.9% of branches; lane 100% and 98.7% | sign-off of build/top4a, runs/hca_lane_route_5.rst |
+| coverage of lines and branches | 90% | top 100% of lines, 98.9% of branches; lane 100% and 98.7% | sign-off of the first layout of runs/top_eco_5.rst, lane run of doc/verification.rst section 6 |
 | flat timing across the hierarchy | no violation | final layout of build/top4a: func SS setup -65.3 ps (inside lane 3's clusterer), crossing setup -11.8 ps, hold +2.3 ps; func FF setup +150.7 ps, hold -27.4 ps; shift SS hold +20.4 ps; shift FF hold -28.0 ps | `make check-flat-timing-*` on both levels' sign-off outputs, runs/top_eco_4.rst |
 
 The lane is about twice its planned size because the plan's structures need
