@@ -105,7 +105,7 @@ trunc_buffer  out_ready held low while nine events of 400 records arrive,  R9   
               so five fill the 1,024 buffer words, the sixth is cut
               (buffer_trunc) and three are lost, then two small events
               carry the lost count and LOST_EVENTS is read
-config        back-to-back mask writes with readback, masked pixels,       R2, R19     3,498   13,000  exact
+config        back-to-back mask writes with readback, masked pixels,       R2, R19     3,498   13,300  exact
               column and row limits, a mask entry and lane enable
               changed in traffic, a disabled lane and a silent lane,
               every register, writes to read-only registers, unknown
@@ -113,9 +113,9 @@ config        back-to-back mask writes with readback, masked pixels,       R2, R
               writes whose data word comes 3 to 9 cycles after the
               header,
               then in every lane COLS, ROWS and all 16 mask entries
-              written back at their reset values, ROWS read back, and
-              hits on each masked pixel and on every pixel one bit away
-              from it
+              written back at their reset values, ROWS read back, COLS
+              written again, and hits on each masked pixel and on every
+              pixel one bit away from it
 tags          counter wrap-around, lanes starting at different tags,       R2, R8,     777     5,900   exact
               broken row and column order, a tag jump, a trailer lost to   R14, S1
               a link reset, all lanes in one tag at the same pixels, open
@@ -474,6 +474,13 @@ every lane now reads ROWS back after the mask writes that end its
 write-back, so the mutant sets the highest row to 417, the row of the last
 mask entry written, and the hits that follow in higher rows were dropped.
 The first mismatch was event 0xd3, with 17 of its 30 records.
+
+Top mutant 105, drawn by the top's next run, lets every write to lane 2
+also write the mask entry named by the low six bits of its address, and the
+mask writes that followed COLS and ROWS hid it. Every lane now writes COLS
+again after the ROWS read, which with the mutant unmasks pixel 1 of lane 2,
+so the config run failed at event 0x19, and lane mutant 90 still failed it
+at event 0xd5.
 
 Lane mutant 103 sets the read side's arm state at every regional edge of a
 core reset. After the release the read side then drops its request, waits

@@ -755,18 +755,21 @@ def run_config():
     # every lane: the limits and all mask entries written back at their
     # reset values, then hits on each masked pixel and on every pixel one
     # bit away from it, once the lane's writes have certainly landed.
-    # ROWS is read back last, after writes of other values, so that a read
-    # that changed the register would drop the hits of the higher rows.
+    # ROWS is read back after writes of other values, so that a read that
+    # changed the register would drop the hits of the higher rows. COLS is
+    # written again last, so that a write that also reached a mask entry
+    # would unmask a pixel.
     quiet = done + 1500.0
     case.set_latency(quiet, 8)
     pixels = mask_pixels()
-    writes = len(pixels) + 3
+    writes = len(pixels) + 4
     for lane in range(8):
         case.write(quiet, lane, 0x01, 0x01ff0000)
         case.write(quiet, lane, 0x02, 0x01ff0000)
         for index, (col, row) in enumerate(pixels):
             case.write(quiet, lane, 0x40 + index, 0x80000000 | (row << 16) | col)
         case.read(quiet, lane, 0x02)
+        case.write(quiet, lane, 0x01, 0x01ff0000)
         start = quiet + 100.0 + (lane + 1) * writes * (LANE_EXEC[1] + 8) * CCLK_NS
         for group in range(8):
             tag = case.bunch_at(start) + 2
