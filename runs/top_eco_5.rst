@@ -251,12 +251,12 @@ What it found:
 * Data slew up to 322.5 ps at SS (8 pins), 321.0 ps at TT (4) and 335.5 ps
   at FF (21), against 320 ps, on one net of u_merge/g_half[1].u_node.
 
-8. Second try (build/top6, stopped after its extraction)
-========================================================
+8. Second and third tries (build/top6)
+======================================
 
 build/top6 holds a copy of build/crevasse_hca up to 5_4_eco.odb, so that
 the stage could run again beside the first layout's sign-off (``make
-top-gds TOP_BUILD=build/top6 NUM_CORES=8``). Its changes:
+top-gds TOP_BUILD=build/top6 NUM_CORES=8``). The second try changed:
 
 * The delay buffers are no longer marked dont_touch, so global_connect
   ties their supplies.
@@ -269,22 +269,35 @@ top-gds TOP_BUILD=build/top6 NUM_CORES=8``). Its changes:
   gone got it drawn again. All nine had lost it (0.6 to 1.0 um left of 85
   to 94 um).
 
-The drawn corridors did not join the router's wires in the extraction.
-The stage's new annotation report named all nine drivers as partly
-annotated, and its timing line read::
-
-    [INFO FLW-0391] extracted        setup slow  -313.5 ps  tns    -937.9 ps  hold fast    4.1 ps  hold slow   25.8 ps
-
-An extraction of the first layout's database from before its routing
-check (5_5_eco_fix_route.odb, same script) annotated every driver but the
-287 tree dummy loads, which drive nothing. The corridor and the router's
-wires written before the check therefore extract as one net, and the
+The drawn corridors did not join the router's wires in the extraction:
+the stage's new annotation report named all nine drivers as partly
+annotated. An extraction of the first layout's database from before its
+routing check (5_5_eco_fix_route.odb, same script) annotated every driver
+but the 287 tree dummy loads, which drive nothing, so the corridor and
+the router's wires written before the check extract as one net, and the
 check's rewrite of the net is what breaks it. The run was stopped.
 
-9. Third try (build/top6)
-=========================
+The third try runs the routing check before the reconnected trunks get
+their corridor wires, with their terminals in place and their corridors
+and the tracks beside them still held, and draws the corridors after it.
+Its router and check left 0 violations, and every driver was annotated.
+Its timing line read::
 
-The routing check now runs before the reconnected trunks get their
-corridor wires, with their terminals in place and their corridors and the
-tracks beside them still held, and the corridors are drawn after it. This
-run started at 17:22 from the same copy.
+    [INFO FLW-0391] extracted        setup slow  -313.5 ps  tns    -937.5 ps  hold fast   14.1 ps  hold slow   25.8 ps
+
+The worst path runs from cmd_valid through five hold buffers that the
+repair with the 35 ps allowance had put on the command inputs
+(hold21549 to hold21556, 45.6 to 85.2 ps each at SS) to u_cmd/state[4].
+The second try's line was the same, so its setup miss came from these
+buffers too and not from the broken extraction. The third layout was
+given to sign-off (build/signoff/top6) to judge the trunk, supply and
+extraction fixes.
+
+9. Fourth try (build/top7)
+==========================
+
+The allowance stays, but the repair that uses it leaves the command
+inputs alone (a hold false path from cmd_data and cmd_valid for the repair
+only): their hold passed on the first layout with the delayed clocks, and
+their setup cannot pay for the buffers. This run started at 18:19 from
+another copy of build/crevasse_hca up to 5_4_eco.odb.

@@ -272,13 +272,19 @@ timing_line "clock offsets"
 # the first delay buffers up to 25 um from their registers, whose clocks
 # then came about 25 ps later at FF once routed than timed here, so the
 # registers behind them are repaired with that allowance.
+# The allowance stays off the command inputs, whose hold passed on that
+# layout and whose setup cannot pay for it: with it, the repair put five
+# buffers between cmd_valid and u_cmd/state[4] (setup -313.5 ps at SS once
+# routed, runs/top_eco_5.rst).
 set delayed_clock_pins [lsort -unique $delayed_clock_pins]
 if {[llength $delayed_clock_pins]} {
   set_clock_uncertainty -hold 35.0 [get_pins $delayed_clock_pins]
+  set_false_path -hold -from [get_ports {cmd_data* cmd_valid}]
 }
 repair_timing -hold -hold_margin 15.0 -repair_tns 100
 if {[llength $delayed_clock_pins]} {
   unset_clock_uncertainty -hold [get_pins $delayed_clock_pins]
+  reset_path -hold -from [get_ports {cmd_data* cmd_valid}]
 }
 timing_line "hold repair"
 

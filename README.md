@@ -93,7 +93,7 @@ and the run that gave it.
 | idle power | at most 15% of full load | 10.76% (11.53 of 107.12 mW standard-cell power at SS, 500 to 2000 ns), on the final layout of build/top4a and the lane's sign-off output | `make check-idle-power` on build/top4a's sign-off output, runs/top_eco_5.rst section 4 |
 | static IR drop per rail | 3% (1% lane, 2% top) | lane 0.28% (1.77 mV) on the goal outline; top 1.63% (10.3 mV) at the 420 bump points of each rail | runs/hca_lane_route_5.rst, sign-off of build/top4a (runs/top_eco_4.rst) |
 | every n-well tied to a tap | no untied well | 3,949 n-well regions of the top's GDS (lanes included), none untied; signoff lvs wells fails, see below | `make check-well-taps` |
-| mutants caught, all / control | 85% / 70% | top 93.3% / 90.0% (survivors 3, 28, 92, 105); lane 93.3% / 95.0% | sign-off of the first layout of runs/top_eco_5.rst; lane: doc/verification.rst section 6 |
+| mutants caught, all / control | 85% / 70% | top 93.3% / 95.0% (survivors 3, 28, 92); lane 93.3% / 95.0% (13, 15, 98); each survivor is shown unobservable at the ports in doc/verification.rst section 6 | `signoff run ... --only lock,design,bench,coverage,mutants` at both levels on commit 0b6f4d1 |
 | scan shift through every chain | every chain shifts | all 36 chains (56,182 flops) shift on the final top of build/top4a with the lane's final netlist in every lane's place (7,722 s in Icarus); a copy with u_lane5/scan_out[2] left open (top chain 22) and a lane netlist with one flop's scan enable tied low each fail | `make check-scan-full SCAN_FULL_DB=build/top4a/6_final.odb`, tests/scan/scan_faults.py, runs/top_eco_4.rst |
 | no control output unknown after reset | none unknown | pass, 8,467 checked edges | `make check-xprop` |
 | coverage of lines and branches | 90% | top 100% of lines, 98.9% of branches; lane 100% and 98.7% | sign-off of the first layout of runs/top_eco_5.rst, lane run of doc/verification.rst section 6 |
