@@ -393,48 +393,39 @@ chip-level tool can read them without the sign-off command's SDC library.
 The block is not signed off. The misses that stand in signoff/pending are
 summarized below, with the state of each since its run. The lane is
 signed off (runs/hca_lane_route_5.rst). The top's figures come from the
-sign-off of the first layout of runs/top_eco_5.rst, and the flat figures
-from the own checks on the final layout of build/top4a
-(runs/top_eco_4.rst).
+sign-off of the third layout of runs/top_eco_5.rst (build/top6) and from
+the own checks on its sign-off output.
 
 ===========================  ==================================  ======================================
 item                         figure                              state
 ===========================  ==================================  ======================================
-top trunk nets               9 open (the eight twin trunks and   the routing check took up the
-                             lane 7's trunk), their extraction   corridor wires that the last stage
-                             and LVS with them                   drew; the stage now checks first
-top supply of the delay      48 pins on no net, IR not run       dont_touch cells are skipped by
-buffers                                                          global_connect; now left unmarked
-top hold, func               -9.3 ps at FF, -0.6 ps at TT        routed clocks of the delayed command
-                                                                 registers came 25 ps late; repaired
-                                                                 with that allowance in the new stage
-top hold, shift              -29.9 ps (SS) to -24.3 ps (FF)      the shift repair ran before the scan
-                                                                 taps were buffered and before the
-                                                                 function-mode repairs
-top data slew                335.5 ps at FF, 322.5 ps at SS,     repair runs before the last route,
-                             against 320 ps                      with a 10% margin
+top setup, func              -319.8 ps at SS, -84.9 ps at TT,    hold buffers on the command inputs
+                             cmd_valid to u_cmd/state[4]         from the last repair; the fourth try
+                                                                 leaves those inputs out of it
+top hold, shift              -49.1 ps (SS) to -39.6 ps (FF),     the shift repair runs before the scan
+                             output FIFO write pointer to its    taps are buffered and before the
+                             synchronizer                        function-mode repairs
+top data slew                341.2 ps at SS on 3 pins, against   repair runs before the last route,
+                             320 ps                              with a 10% margin
 lane tree skew               29.5 ps between late arrivals of    open (review D3)
                              the cclk tree against 20 ps
 top lvs wells                1,536 lane n-wells counted as       tool limitation, the own check finds
                              untied                              every n-well region tied
-cclk insertion               latest sink 655.7 ps late with OCV  the packet buffer's tree is about
-                             against 595 ps (build/top4a)        250 ps deep below its trunk end
+cclk insertion               latest sink 654.3 ps late with OCV  the packet buffer's tree is about
+                             against 595 ps                      250 ps deep below its trunk end
                                                                  (review D1)
-cclk skew                    292.6 ps across the block, 148.6    as above, with the lanes' two pin
-                             to 202.4 ps inside the lanes,       trees on separate trunks
+cclk skew                    291.3 ps across the block, 117.6    as above, with the lanes' two pin
+                             to 122.4 ps inside the lanes,       trees on separate trunks
                              against 100 and 80 ps
-                             (build/top4a)
-flat timing                  func SS setup -65.3 ps (inside      open; the lane alone meets these
-                             lane 3's clusterer) and crossing    paths
-                             setup -11.8 ps, func FF hold
-                             -27.4 ps, shift FF hold -28.0 ps
-                             (build/top4a)
+flat timing                  func SS setup -289.4 ps (command    the setup row above, the reset bound
+                             inputs), crossing setup -26.7 ps    of lane 7, and the shift row above
+                             (cclk_rst_n to lane 7), shift FF
+                             hold -19.8 ps
 ===========================  ==================================  ======================================
 
 The top's drc has not run in full (64 of its 426 windows on the first routed
-layout, runs/top_drc_1.rst). Sign-off lvs ran on the first layout of
-runs/top_eco_5.rst and passes but for the nine open trunks and the wells
-tool row. The shift-mode hold of the FIFO pointer synchronizers, which the
+layout, runs/top_drc_1.rst). Sign-off lvs ran on the third layout of
+runs/top_eco_5.rst and passes but for the wells tool row. The shift-mode hold of the FIFO pointer synchronizers, which the
 flow did not report before, is now timed by the flow: the kit's clock gate
 passes no clock in OpenSTA with its test enable held at 1, and the flow's
 shift sessions now read the gate without that condition, as sign-off does.

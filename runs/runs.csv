@@ -42,3 +42,5 @@ top5_eco_route,crevasse_hca,eco_route (full route),eec63e2,-67.2,-71.6,13.4,,0,,
 top5_eco_fix,crevasse_hca,eco_fix (clock offsets; corridors lost in the routing check),uncommitted,16.8,0.0,-9.3,,0,,,,runs/top_eco_5.rst,
 top5_signoff,crevasse_hca,signoff (first layout),uncommitted,16.8,0.0,-29.9,,9,4862.1,,,runs/top_eco_5.rst,10.368
 top6_eco_fix_2,crevasse_hca,eco_fix (corridors drawn again after the check; stopped),uncommitted,-313.5,-937.9,4.1,,0,,,,runs/top_eco_5.rst,
+top6_eco_fix_3,crevasse_hca,eco_fix (routing check before the corridor draw),uncommitted,-313.5,-937.5,14.1,,0,,,,runs/top_eco_5.rst,
+top6_signoff,crevasse_hca,signoff (third layout),82b98e4,-319.8,-1125.0,-49.1,,0,4866.7,40445,74.6,runs/top_eco_5.rst,10.368

@@ -299,5 +299,75 @@ extraction fixes.
 The allowance stays, but the repair that uses it leaves the command
 inputs alone (a hold false path from cmd_data and cmd_valid for the repair
 only): their hold passed on the first layout with the delayed clocks, and
-their setup cannot pay for the buffers. This run started at 18:19 from
-another copy of build/crevasse_hca up to 5_4_eco.odb.
+their setup cannot pay for the buffers. Its first run (18:19, NUM_CORES=8, from
+another copy of build/crevasse_hca up to 5_4_eco.odb) stopped after the
+repair, which had added 35 hold buffers::
+
+    Error: eco_fix.tcl, 288 invalid command name "reset_path"
+
+OpenROAD names that command unset_path_exceptions (eco_shift_hold.tcl
+had the same slip, corrected with it). The run was started again at
+19:07 with NUM_CORES=10, so that it could end within the session; its
+routes therefore differ from a run at 8 threads.
+
+10. Sign-off of the third layout (build/top6)
+=============================================
+
+Every check but drc, mutants and record, -j 8, on build/top6 (``signoff
+run signoff/crevasse_hca.toml -D top_build=build/top6 --out
+build/signoff/top6``).
+
+=======================  ======================  ======================
+item                     first layout            third layout
+=======================  ======================  ======================
+setup, func SS           +16.8 ps                -319.8 ps (32
+                                                 endpoints), cmd_valid
+                                                 to u_cmd/state[4]
+setup, func TT           passes                  -84.9 ps (1)
+hold, func FF / TT       -9.3 ps / -0.6 ps       +14.1 ps / +25.2 ps
+hold, shift SS           -29.9 ps (31)           -49.1 ps (42)
+hold, shift FF           -24.3 ps                -39.6 ps (46)
+open nets                9                       0
+router rule markers      9 (Min_Area, M6)        0
+parasitics               9 nets partial          complete
+delay buffer supplies    48 pins on no net       connected
+IR drop VDD / VSS        not run                 1.63% / 1.37%
+data slew, SS            322.5 ps (8 pins)       341.2 ps (3 pins)
+data slew, FF            335.5 ps (21 pins)      passes
+port skew, cclk SS       39.4 ps                 passes
+clock slew, TT           53.4 ps                 57.7 ps
+lvs wells (tool row)     1,536 n-wells           1,536 n-wells
+=======================  ======================  ======================
+
+The trunk, supply and extraction fixes hold. The setup miss is the hold
+buffers of section 8, which the fourth try leaves out. The worst shift
+hold is again the output FIFO's write pointer into its synchronizer on
+the txclk tree, whose shift clock comes through the buffered scan tap
+after the flow's last shift-mode repair; no stage repairs shift hold on
+the wires of the final route yet.
+
+Own checks on the third layout's sign-off output (``make
+check-clock-latency check-flat-timing-func-SS check-flat-timing-func-FF
+check-flat-timing-shift-FF CHECK_TOP_OUT=build/signoff/top6``)::
+
+    clock_insertion_ps cclk max 654.3 limit 595 FAIL
+    clock_skew_ps cclk block 291.3 limit 100 FAIL
+    clock_skew_ps cclk u_lane0 122.4 limit 80 FAIL
+    flat_timing setup func SS wns_ps -289.4 tns_ps -701.5 limit 0 FAIL
+    flat_timing crossing_setup func SS slack_ps -26.7 limit 0 FAIL from cclk_rst_n to u_lane7/u_cclk_reset_sync/rst_meta_n$_DFF_P_/D
+    flat_timing hold func FF wns_ps 2.2 tns_ps 0.0 limit 0 PASS
+    flat_timing hold shift FF wns_ps -19.8 tns_ps -216.8 limit 0 FAIL
+
+The lanes' cclk skew fell from 148.6 to 202.4 ps (build/top4a) to 117.6
+to 122.4 ps, and function hold across the hierarchy from -27.4 ps to
++2.2 ps at FF, with the twins on their corridors. The gates arrive 55.2
+to 57.6 ps after the port, the lclk trees 191.8 to 192.7 ps (skew 28.0 ps)
+and txclk 157.8 ps (18.5 ps). The shift SS flat run was not made.
+
+11. Not done
+============
+
+The full drc of the top, the scan shift simulation through all 36 chains
+and CI on a clean clone were not run on these layouts. No stage yet
+repairs shift-mode hold on the final routes, and the last stage's
+electrical repair still runs before its own route.

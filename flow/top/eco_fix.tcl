@@ -284,7 +284,7 @@ if {[llength $delayed_clock_pins]} {
 repair_timing -hold -hold_margin 15.0 -repair_tns 100
 if {[llength $delayed_clock_pins]} {
   unset_clock_uncertainty -hold [get_pins $delayed_clock_pins]
-  reset_path -hold -from [get_ports {cmd_data* cmd_valid}]
+  unset_path_exceptions -hold -from [get_ports {cmd_data* cmd_valid}]
 }
 timing_line "hold repair"
 

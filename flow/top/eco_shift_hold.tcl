@@ -77,7 +77,7 @@ write_db $build_dir/5_5_eco_shift.odb
 # ------------------------------------------------------------------------
 # Timing on extracted wires, every endpoint timed again
 # ------------------------------------------------------------------------
-if {[llength $left] > 0} { reset_path -hold -to $left_pins }
+if {[llength $left] > 0} { unset_path_exceptions -hold -to $left_pins }
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $build_dir/5_5_eco_shift.spef

@@ -52,21 +52,20 @@ runs/top_eco_5.rst) now draws the twin trunks again, buffers the scan
 clock taps, sets clock offsets at early port and capture registers and
 holds the tracks beside the corridor wires, and the flow's shift-mode
 sessions time the registers behind the regional gates as sign-off does.
-The sign-off of its first layout (build/crevasse_hca, every check but
-drc) passes setup at every corner (+16.8 ps at SS), port skew (39.4 ps
-against 44.6 ps), clock slew (53.4 ps) and the router's rules beside the
-corridors, where build/top4a had 82 markers and a short. It fails on nine
-trunk nets left open from their last repeater to the lane's pin (the
-routing check took up the corridor wires that the stage had drawn), on
-the supplies of the 24 clock delay buffers, which stopped the IR check,
-on function hold (-9.3 ps at FF), shift hold (-29.9 ps at SS) and data
-slew (335.5 ps at FF against 320 ps), and on the lvs wells item that
-stays a tool row. A third try of the stage, which checks the routes
-before it draws the corridors, was running when this was written
-(build/top6). The top's figures in the table below come from the first
-layout where it was measured, from build/top4a (runs/top_eco_4.rst) for
-the own checks, and from the earlier layout (runs/top_signoff_1.rst)
-otherwise.
+Four tries of that stage were made from one rebuilt database. The first
+layout (build/crevasse_hca) passed setup at every corner (+16.8 ps at SS)
+and port skew (39.4 ps against 44.6 ps), and lost the 82 router markers
+and the short of build/top4a, but its routing check left nine trunks open.
+The third (build/top6), which checks the routes before it draws the
+corridors, passes routing, parasitics, grid, IR (1.63%), function hold
+(+14.1 ps at FF), clock slew and port skew in sign-off, and fails setup
+(-319.8 ps at SS) on hold buffers that its repair put on the command
+inputs, shift hold (-49.1 ps at SS) and data slew (341.2 ps on 3 pins
+against 320 ps), besides the lvs wells item that stays a tool row. The
+fourth try, which leaves the command inputs out of that repair, was
+running when this was written (build/top7). The top's figures in the
+table below come from the third layout where it was measured, and from
+earlier layouts otherwise, as each row says.
 
 ## Targets and measured results
 
@@ -77,7 +76,7 @@ and the run that gave it.
 |---|---|---|---|
 | bench hits per cycle (backlog) | at least 1.0 | 1.0000 | signoff bench, runs/hca_lane_signoff_1.rst |
 | setup and hold, every mode and corner, lane | no violation | setup +1.7 ps func SS, hold +5.0 ps func FF, every mode and corner passes | runs/hca_lane_route_5.rst |
-| setup and hold, top | no violation | setup func SS +16.8 ps, every corner passes; hold func FF -9.3 ps (2 endpoints), func TT -0.6 ps, func SS passes; shift hold -29.9 ps SS, -26.3 ps TT, -24.3 ps FF | sign-off of the first layout of runs/top_eco_5.rst |
+| setup and hold, top | no violation | setup func SS -319.8 ps (32 endpoints, command inputs), func TT -84.9 ps, func FF passes; hold func passes (+14.1 ps at FF); shift hold -49.1 ps SS, -43.1 ps TT, -39.6 ps FF | sign-off of the third layout of runs/top_eco_5.rst (build/top6) |
 | lane cells | about 24,000 placed (47,300 synthesized in the corrected plan) | 48,049 placed, 49,196 synthesized | runs/hca_lane_route_3.rst |
 | block cells | about 209,000 placed | 428,549 placed (8 x 48,772 in the lanes and 38,373 at the top, fill, decap and taps aside) | sign-off placed_cells, runs/hca_lane_signoff_1.rst and runs/top_signoff_1.rst |
 | synthesized cells, lane / top | 95,000 / 56,000 at most | 49,196 / 27,950 | sign-off size check, runs/signoff.csv |
@@ -86,18 +85,18 @@ and the run that gave it.
 | lane utilization | 52% routed | 51.04% routed | sign-off utilisation_pct, runs/hca_lane_route_5.rst |
 | top plain channels | 12 um at most | 10.368 um | `make check-utilization` |
 | partition outline | 3:2, long side on the link edge, die area at most 16,500 um2 | 157.248 x 104.760 um, 16,473 um2 (goals pass) | runs/hca_lane_route_3.rst |
-| cclk insertion delay | at most 595 ps | latest sink 655.7 ps late with OCV (u_event/u_flags/report_tag[37]) by the own check on the final layout of build/top4a | `make check-clock-latency` on build/top4a's sign-off output, runs/top_eco_4.rst |
-| cclk skew, block / partition | 100 ps / 80 ps | 292.6 ps / 148.6 to 202.4 ps by the own check on the final layout of build/top4a (common tree removed, OCV) | `make check-clock-latency`, as above |
-| regional gate latency from the port | at most 150 ps | 55.2 to 57.3 ps late with OCV by the own check on the final layout of build/top4a | `make check-clock-latency` as above |
-| lclk and txclk insertion / skew | 350 ps / 80 ps | lclk0 to 7 191.8 to 193.3 ps, skew 28.0 ps; txclk 157.7 ps, skew 19.0 ps (own check, final layout of build/top4a) | `make check-clock-latency` as above |
+| cclk insertion delay | at most 595 ps | latest sink 654.3 ps late with OCV (u_event/u_flags/report_tag[37]) | `make check-clock-latency` on the third layout's sign-off output, runs/top_eco_5.rst |
+| cclk skew, block / partition | 100 ps / 80 ps | 291.3 ps / 117.6 to 122.4 ps (common tree removed, OCV) | `make check-clock-latency`, as above |
+| regional gate latency from the port | at most 150 ps | 55.2 to 57.6 ps late with OCV | `make check-clock-latency`, as above |
+| lclk and txclk insertion / skew | 350 ps / 80 ps | lclk0 to 7 191.8 to 192.7 ps, skew 28.0 ps; txclk 157.8 ps, skew 18.5 ps | `make check-clock-latency` on the third layout's sign-off output, runs/top_eco_5.rst |
 | idle power | at most 15% of full load | 10.76% (11.53 of 107.12 mW standard-cell power at SS, 500 to 2000 ns), on the final layout of build/top4a and the lane's sign-off output | `make check-idle-power` on build/top4a's sign-off output, runs/top_eco_5.rst section 4 |
-| static IR drop per rail | 3% (1% lane, 2% top) | lane 0.28% (1.77 mV) on the goal outline; top 1.63% (10.3 mV) at the 420 bump points of each rail | runs/hca_lane_route_5.rst, sign-off of build/top4a (runs/top_eco_4.rst) |
+| static IR drop per rail | 3% (1% lane, 2% top) | lane 0.28% (1.77 mV) on the goal outline; top 1.63% (10.3 mV) on VDD and 1.37% on VSS at the 420 bump points of each rail | runs/hca_lane_route_5.rst, sign-off of the third layout of runs/top_eco_5.rst |
 | every n-well tied to a tap | no untied well | 3,949 n-well regions of the top's GDS (lanes included), none untied; signoff lvs wells fails, see below | `make check-well-taps` |
 | mutants caught, all / control | 85% / 70% | top 93.3% / 95.0% (survivors 3, 28, 92); lane 93.3% / 95.0% (13, 15, 98); each survivor is shown unobservable at the ports in doc/verification.rst section 6 | `signoff run ... --only lock,design,bench,coverage,mutants` at both levels on commit 0b6f4d1 |
 | scan shift through every chain | every chain shifts | all 36 chains (56,182 flops) shift on the final top of build/top4a with the lane's final netlist in every lane's place (7,722 s in Icarus); a copy with u_lane5/scan_out[2] left open (top chain 22) and a lane netlist with one flop's scan enable tied low each fail | `make check-scan-full SCAN_FULL_DB=build/top4a/6_final.odb`, tests/scan/scan_faults.py, runs/top_eco_4.rst |
 | no control output unknown after reset | none unknown | pass, 8,467 checked edges | `make check-xprop` |
 | coverage of lines and branches | 90% | top 100% of lines, 98.9% of branches; lane 100% and 98.7% | sign-off of the first layout of runs/top_eco_5.rst, lane run of doc/verification.rst section 6 |
-| flat timing across the hierarchy | no violation | final layout of build/top4a: func SS setup -65.3 ps (inside lane 3's clusterer), crossing setup -11.8 ps, hold +2.3 ps; func FF setup +150.7 ps, hold -27.4 ps; shift SS hold +20.4 ps; shift FF hold -28.0 ps | `make check-flat-timing-*` on both levels' sign-off outputs, runs/top_eco_4.rst |
+| flat timing across the hierarchy | no violation | third layout: func SS setup -289.4 ps (command inputs), crossing setup -26.7 ps (cclk_rst_n to lane 7's reset synchronizer), hold +22.0 ps; func FF setup +74.1 ps, hold +2.2 ps; shift FF hold -19.8 ps; shift SS not run | `make check-flat-timing-*` on the third layout's sign-off output, runs/top_eco_5.rst |
 
 The lane is about twice its planned size because the plan's structures need
 6,545 flip-flops and ASAP7 has no flop with an enable, so the die is
