@@ -362,7 +362,9 @@ The lanes' cclk skew fell from 148.6 to 202.4 ps (build/top4a) to 117.6
 to 122.4 ps, and function hold across the hierarchy from -27.4 ps to
 +2.2 ps at FF, with the twins on their corridors. The gates arrive 55.2
 to 57.6 ps after the port, the lclk trees 191.8 to 192.7 ps (skew 28.0 ps)
-and txclk 157.8 ps (18.5 ps). The shift SS flat run was not made.
+and txclk 157.8 ps (18.5 ps). Idle power is 10.88% of the workload's
+standard-cell power (11.6745 of 107.3261 mW, limit 15%). The shift SS flat
+run was not made.
 
 11. Not done
 ============

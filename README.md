@@ -89,7 +89,7 @@ and the run that gave it.
 | cclk skew, block / partition | 100 ps / 80 ps | 291.3 ps / 117.6 to 122.4 ps (common tree removed, OCV) | `make check-clock-latency`, as above |
 | regional gate latency from the port | at most 150 ps | 55.2 to 57.6 ps late with OCV | `make check-clock-latency`, as above |
 | lclk and txclk insertion / skew | 350 ps / 80 ps | lclk0 to 7 191.8 to 192.7 ps, skew 28.0 ps; txclk 157.8 ps, skew 18.5 ps | `make check-clock-latency` on the third layout's sign-off output, runs/top_eco_5.rst |
-| idle power | at most 15% of full load | 10.76% (11.53 of 107.12 mW standard-cell power at SS, 500 to 2000 ns), on the final layout of build/top4a and the lane's sign-off output | `make check-idle-power` on build/top4a's sign-off output, runs/top_eco_5.rst section 4 |
+| idle power | at most 15% of full load | 10.88% (11.67 of 107.33 mW standard-cell power at SS, 500 to 2000 ns), on the third layout of runs/top_eco_5.rst and the lane's sign-off output | `make check-idle-power` on the third layout's sign-off output |
 | static IR drop per rail | 3% (1% lane, 2% top) | lane 0.28% (1.77 mV) on the goal outline; top 1.63% (10.3 mV) on VDD and 1.37% on VSS at the 420 bump points of each rail | runs/hca_lane_route_5.rst, sign-off of the third layout of runs/top_eco_5.rst |
 | every n-well tied to a tap | no untied well | 3,949 n-well regions of the top's GDS (lanes included), none untied; signoff lvs wells fails, see below | `make check-well-taps` |
 | mutants caught, all / control | 85% / 70% | top 93.3% / 95.0% (survivors 3, 28, 92); lane 93.3% / 95.0% (13, 15, 98); each survivor is shown unobservable at the ports in doc/verification.rst section 6 | `signoff run ... --only lock,design,bench,coverage,mutants` at both levels on commit 0b6f4d1 |
