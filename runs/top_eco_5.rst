@@ -369,7 +369,11 @@ run was not made.
 11. Not done
 ============
 
-The full drc of the top, the scan shift simulation through all 36 chains
-and CI on a clean clone were not run on these layouts. No stage yet
+The fourth try (build/top7) passed its hold repair (setup +5.0 ps,
+hold +15.1 ps at FF and +44.0 ps at SS on the unrouted changes) and was
+still in its detailed route at 19:50, so its layout was not judged in
+this session. The full drc of the top and the scan shift simulation
+through all 36 chains were not run on these layouts. CI passed on a clean
+clone of commit c227f64 in 15 minutes 5 seconds. No stage yet
 repairs shift-mode hold on the final routes, and the last stage's
 electrical repair still runs before its own route.

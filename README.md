@@ -62,8 +62,9 @@ corridors, passes routing, parasitics, grid, IR (1.63%), function hold
 (-319.8 ps at SS) on hold buffers that its repair put on the command
 inputs, shift hold (-49.1 ps at SS) and data slew (341.2 ps on 3 pins
 against 320 ps), besides the lvs wells item that stays a tool row. The
-fourth try, which leaves the command inputs out of that repair, was
-running when this was written (build/top7). The top's figures in the
+fourth try, which leaves the command inputs out of that repair
+(build/top7, the committed flow), was still routing when the session
+ended, so its layout has not been judged. The top's figures in the
 table below come from the third layout where it was measured, and from
 earlier layouts otherwise, as each row says.
 
@@ -135,7 +136,8 @@ placement. The top's mutants check is the longest part (1,566 s at -j 6
 beside a routing run), so since commit a981838 the top's CI sign-off runs
 with 8 jobs. CI (.ci/run with an empty HOME) then passed on a clean clone
 of commit 180ba13 in 21 minutes 11 seconds, with the machine otherwise
-idle.
+idle, and on a clean clone of commit c227f64 in 15 minutes 5 seconds
+while a 10-thread routing run shared the machine.
 
 ## Running
 
