@@ -137,7 +137,7 @@ $(TOP_BUILD)/5_2_trunks.odb: $(TOP_BUILD)/5_2_trunks_route.odb $(TOP_FLOW)/trunk
 	$(call top_stage,trunk_report,$@,$(LANE_HANDOFF_DIR))
 
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_trunks.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_shift.tcl \
-		$(TOP_FLOW)/clock_leaves.tcl $(TOP_FLOW)/eco_common.tcl $(LANE_HANDOFF_DIR)/hca_lane_slow.lib $(LANE_HANDOFF_DIR)/hca_lane_fast.lib
+		$(TOP_FLOW)/scan_taps.tcl $(TOP_BUILD)/trunk_corridors.tcl $(TOP_FLOW)/clock_leaves.tcl $(TOP_FLOW)/eco_common.tcl $(LANE_HANDOFF_DIR)/hca_lane_slow.lib $(LANE_HANDOFF_DIR)/hca_lane_fast.lib
 	$(call top_stage,eco_shift,$<,$(LANE_HANDOFF_DIR))
 	$(call top_stage,eco,$(TOP_BUILD)/5_3_eco_shift.odb,$(LANE_HANDOFF_DIR))
 
@@ -159,7 +159,7 @@ $(TOP_BUILD)/5_5_eco_shift.odb: $(TOP_BUILD)/5_4_eco.odb $(TOP_FLOW)/eco_func_sl
 	$(call top_stage,eco_func_slack,$<,$(LANE_HANDOFF_DIR))
 	$(call top_stage,eco_shift_hold,$<,$(LANE_HANDOFF_DIR))
 
-# The last fixes on the routed database: scan-tap buffers, electrical
+# The last fixes on the routed database: trunks connected again, electrical
 # repair, clock offsets at early port and capture registers, keep-out
 # beside the corridor wires and covered corridor ends, with the die routed
 # afresh (eco_fix.tcl gives the causes).

@@ -1,5 +1,5 @@
 # ==========================================================================
-# eco_fix.tcl  trunks redrawn, scan taps buffered, wide-wire keep-out
+# eco_fix.tcl  trunks redrawn, clock offsets, wide-wire keep-out
 # ==========================================================================
 
 # Causes, as the sign-off of the routed top and the trunk table found them
@@ -10,8 +10,9 @@
 #   3 then arrived 64.5 ps after its cclk pin at SS, and the txclk tap ran
 #   about 145 um on M2 (input slew 340 ps at SS, 122 ps of delay at FF).
 #   Every trunk net whose corridor wire differs from the trunk stage's
-#   record is drawn again from that record, and each scan tap becomes a
-#   chain of buffers from its twin's end.
+#   record is drawn again from that record. Each scan tap became a chain
+#   of buffers from its twin's end here at first; the shift-mode session
+#   builds those chains now (scan_taps.tcl).
 # - The ECO sessions resized and added cells without an electrical repair
 #   on the routed wires (data slew up to 342.7 ps at SS).
 # - The router holds a signal wire 0.032 um from a corridor wire, which is
@@ -179,86 +180,25 @@ eco_begin
 # --------------------------------------------------------------------------
 # Scan clock taps
 # --------------------------------------------------------------------------
-# A tap leaves its twin at the corridor's far end, beside the lane's pin.
-# One farther than tap_reach from that end gets a chain of buffers, one
-# every tap_span at most, the first 2 um out and the last 5 um short of
-# the multiplexer. A buffer that would fall on a lane moves to the lane's
-# edge nearest the multiplexer, since the tap's wire crosses the lanes on
-# M6 and M7 but its cells cannot stand there.
-set tap_reach  40.0
-set tap_span   70.0
-set tap_buffer BUFx8_ASAP7_75t_L
+# The shift-mode session buffered each scan tap (scan_taps.tcl), so that
+# its hold repair saw the taps' delay. A trunk net that feeds a tap chain
+# is connected again below, as its corridor wire was taken up when the
+# tap's branch was routed.
 set tapped {}
-set tap_count 0
-set lane_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "hca_lane"} continue
-  set box [$inst getBBox]
-  lappend lane_boxes [list [to_um [$box xMin]] [to_um [$box yMin]] [to_um [$box xMax]] [to_um [$box yMax]]]
-}
-
-proc off_lanes {x y px py} {
-  foreach box $::lane_boxes {
-    lassign $box x1 y1 x2 y2
-    if {$x <= $x1 || $x >= $x2 || $y <= $y1 || $y >= $y2} continue
-    set best ""
-    foreach candidate [list [list [expr {$x1 - 1.0}] $y] [list [expr {$x2 + 1.0}] $y] \
-                            [list $x [expr {$y1 - 1.0}]] [list $x [expr {$y2 + 1.0}]]] {
-      lassign $candidate cx cy
-      set cost [expr {abs($cx - $px) + abs($cy - $py)}]
-      if {$best eq "" || $cost < $best} { set best $cost; set moved $candidate }
-    }
-    return $moved
-  }
-  return [list $x $y]
-}
 foreach net_name $trunk_nets {
-  set net [$block findNet $net_name]
-  set driver [$net getFirstOutput]
-  set ends [free_ends [dict get $trunk_corridors $net_name]]
-  lassign [lsort -integer -index 0 [lmap end $ends { list [distance [lindex $end 0] [pin_point $driver]] [lindex $end 0] }]] near far
-  set far_end [lindex $far 1]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![regexp {u_lclk_mux|u_txclk_mux} [$inst getName]]} continue
-    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
-    lassign $far_end cx cy
-    lassign [pin_point $iterm] px py
-    set reach [to_um [distance $far_end [list $px $py]]]
-    if {$reach <= $tap_reach} {
-      say [format "tap %s on %s: %.1f um from its twin's end, no buffer" $pin_name $net_name $reach]
-      continue
-    }
-    set count [expr {int(ceil($reach / $tap_span))}]
-    set dx [to_um [expr {$px - $cx}]]
-    set dy [to_um [expr {$py - $cy}]]
-    unset_dont_touch [get_nets $net_name]
-    for {set k 0} {$k < $count} {incr k} {
-      set along [expr {$k == 0 ? 2.0 : $k * $reach / $count}]
-      if {$count > 1 && $k == $count - 1} { set along [expr {$reach - 5.0}] }
-      set run_x [expr {min($along, abs($dx))}]
-      set run_y [expr {max(0.0, $along - abs($dx))}]
-      set bx [expr {[to_um $cx] + ($dx < 0 ? -$run_x : $run_x)}]
-      set by [expr {[to_um $cy] + ($dy < 0 ? -$run_y : $run_y)}]
-      lassign [off_lanes $bx $by [to_um $px] [to_um $py]] bx by
-      # Each buffer goes in just before the multiplexer's pin, so the
-      # chain grows from the twin outward.
-      set buffer_name "scan_tap_[incr tap_count]"
-      insert_buffer -buffer_cell $tap_buffer -load_pins [get_pins $pin_name] \
-        -location [list $bx $by] -buffer_name $buffer_name -net_name ${buffer_name}_clk
-      [$iterm getNet] setSigType CLOCK
-    }
-    set_dont_touch [get_nets $net_name]
-    if {$net_name ni $tapped} { lappend tapped $net_name }
-    say [format "tap %s on %s: %.1f um from its twin's end, %d buffers (%s)" $pin_name $net_name $reach $count $tap_buffer]
+  foreach iterm [[$block findNet $net_name] getITerms] {
+    if {[regexp {^scan_tap_} [[$iterm getInst] getName]] && $net_name ni $tapped} { lappend tapped $net_name }
   }
 }
-timing_line "scan taps"
+say "[llength $tapped] trunk nets feed a scan tap chain: $tapped"
 
 # --------------------------------------------------------------------------
 # Electrical repair
 # --------------------------------------------------------------------------
-repair_design -slew_margin 10 -cap_margin 10
+# The route that follows this repair took data slew from under its 10%
+# margin to 341.2 ps at SS on three pins of one merge-node net, against
+# 320 ps (runs/top_eco_5.rst, third layout), so the margin is 20%.
+repair_design -slew_margin 20 -cap_margin 20
 timing_line "electrical repair"
 
 # --------------------------------------------------------------------------

@@ -76,6 +76,8 @@ if {[llength $::eco_keep_wires] != 9} {
   utl::error FLW 395 "[llength $::eco_keep_wires] scan clock taps made, where the eight lclk and the txclk multiplexers need nine"
 }
 timing_line "taps"
+source [file dirname [info script]]/scan_taps.tcl
+timing_line "tap buffers"
 
 # ------------------------------------------------------------------------
 # Hold repair
