@@ -79,6 +79,7 @@ signoff:
 	$(MAKE) lane-gds lane-views NUM_CORES=$(SIGNOFF_THREADS)
 	-signoff run signoff/hca_lane.toml -j $(SIGNOFF_THREADS)
 	$(MAKE) top-gds NUM_CORES=$(SIGNOFF_THREADS)
+	$(MAKE) handoff NUM_CORES=$(SIGNOFF_THREADS)
 	-signoff run signoff/crevasse_hca.toml -j $(SIGNOFF_THREADS)
 	-$(MAKE) -k checks
 

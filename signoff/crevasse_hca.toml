@@ -19,6 +19,12 @@ synth = "$top_build/1_synth.v"
 odb   = "$top_build/6_final.odb"
 gds   = "$top_build/6_final.gds"
 
+# The top's Liberty views for the chip (make handoff) are committed in
+# views/ (make views); each fresh build must give the same figures.
+[[rebuilt]]
+committed = "views/crevasse_hca_*.lib"
+built     = "$top_build/handoff/crevasse_hca_*.lib"
+
 # --------------------------------------------------------------------------
 # Modes
 # --------------------------------------------------------------------------

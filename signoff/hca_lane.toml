@@ -16,6 +16,12 @@ synth = "$lane_build/1_synth.v"
 odb   = "$lane_build/6_final.odb"
 gds   = "$lane_build/6_final.gds"
 
+# The Liberty views that the top is built and signed off with are committed
+# in views/ (make views); each fresh build must give the same figures.
+[[rebuilt]]
+committed = "views/hca_lane_*.lib"
+built     = "$lane_build/handoff/hca_lane_*.lib"
+
 # The always-on pin's clock takes the limits of cclk.
 [[timing.clock]]
 name           = "cclk_aon"
