@@ -173,7 +173,17 @@ $(TOP_BUILD)/5_5_eco_fix.odb: $(TOP_BUILD)/5_4_eco.odb $(TOP_BUILD)/trunk_corrid
 		$(TOP_FLOW)/eco_common.tcl $(TOP_FLOW)/trunk_shapes.tcl $(TOP_FLOW)/clock_offsets.tcl
 	$(call top_stage,eco_fix,$<,$(LANE_HANDOFF_DIR))
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_5_eco_fix.odb $(TOP_FLOW)/final.tcl
+# Flavor swaps on the final routes for the misses that the last route made
+# (eco_vt.tcl): no cell moves and no wire changes.
+.PHONY: top-eco-vt
+top-eco-vt: $(TOP_BUILD)/5_6_eco_vt.odb
+
+$(TOP_BUILD)/5_6_eco_vt.odb: $(TOP_BUILD)/5_5_eco_fix.odb $(TOP_FLOW)/eco_vt.tcl $(TOP_FLOW)/eco_vt_shift.tcl \
+		$(TOP_FLOW)/eco_common.tcl
+	$(call top_stage,eco_vt,$<,$(LANE_HANDOFF_DIR))
+	$(call top_stage,eco_vt_shift,$(TOP_BUILD)/5_6_eco_vt_func.odb,$(LANE_HANDOFF_DIR))
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_6_eco_vt.odb $(TOP_FLOW)/final.tcl
 	$(call top_stage,final,$<)
 
 # The lanes' layout is the lane's own final GDS.

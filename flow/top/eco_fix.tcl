@@ -187,7 +187,9 @@ eco_begin
 set tapped {}
 foreach net_name $trunk_nets {
   foreach iterm [[$block findNet $net_name] getITerms] {
-    if {[regexp {^scan_tap_} [[$iterm getInst] getName]] && $net_name ni $tapped} { lappend tapped $net_name }
+    # insert_buffer puts the multiplexer's hierarchy before the buffer's
+    # name and a number after it (g_lclk\[0\].u_lclk_mux/scan_tap_115304).
+    if {[regexp {(^|/)scan_tap_\d+$} [[$iterm getInst] getName]] && $net_name ni $tapped} { lappend tapped $net_name }
   }
 }
 say "[llength $tapped] trunk nets feed a scan tap chain: $tapped"
