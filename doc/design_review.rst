@@ -39,15 +39,15 @@ R8     A lost trailer leaves clusters open and     serious   tag change or row o
        out of order                                          and flags it
 R9     A full packet buffer loses the CRC or a     serious   first and last words reserved at the        trunc_buffer
        whole event without a flag                            start, records stop before the trailer
-R10    The trunk cannot meet 230 ps on RVT         serious   LVT clock cells, ICGx4, double-width        runs/top_signoff_1.rst: gates at 65 ps
-                                                             trunks, budget 110 + 210 + 220 ps           behind a root buffer, branch means 588
-                                                                                                         to 622 ps; own check on the final
-                                                                                                         layout 831.3 ps late with OCV (miss,
-                                                                                                         open)
-R11    Skew leaves nothing for OCV, and registers  serious   skew budget 30 + 15 + 45 ps, every cclk     runs/top_signoff_1.rst: branch means
-       beside the root are 300 ps early                      flop balanced to one insertion              within 34 ps; own check on the final
-                                                                                                         layout: 344.2 ps across the block,
-                                                                                                         102.6 to 180.8 ps in the lanes (miss)
+R10    The trunk cannot meet 230 ps on RVT         serious   LVT clock cells, ICGx4, double-width        release layout (runs/top_eco_6.rst):
+                                                             trunks, budget 110 + 210 + 220 ps           gates at 55.1 to 57.5 ps, region means
+                                                                                                         450.8 to 506.9 ps at SS (specification,
+                                                                                                         section 5.7); own check 653.8 ps late
+                                                                                                         with OCV (miss, open)
+R11    Skew leaves nothing for OCV, and registers  serious   skew budget 30 + 15 + 45 ps, every cclk     own check on the release layout
+       beside the root are 300 ps early                      flop balanced to one insertion              (runs/top_eco_6.rst): 290.9 ps across
+                                                                                                         the block, 117.3 to 120.3 ps in the
+                                                                                                         lanes (miss)
 R12    One feed point a bump gives 2.7% drop at    serious   bumps feed the M9 straps under their pads   signoff ir: lane 0.28%; top 1.75% VDD,
                                                                                                          1.67% VSS from the bumps once the spine's
                                                                                                          edge rails reached the grid (11.07% and
@@ -59,9 +59,9 @@ R14    Records carry no lane number                serious   lane bit added per 
                                                              number replaces the tag byte
 R15    Wake latency has no margin with two         minor     region_req leaves the lane unregistered     RTL assertions in every run
        registers
-R16    The window update has no margin after an    minor     label read registered                       runs/hca_lane_signoff_1.rst
-       unregistered SRAM read                                                                            (-15.7 ps routed, 13 endpoints,
-                                                                                                         open)
+R16    The window update has no margin after an    minor     label read registered                       the lane's sign-off: SIGNOFF PASS on the
+       unregistered SRAM read                                                                            rebuilt lane, setup +1.7 ps at SS
+                                                                                                         (runs/top_eco_6.rst)
 R17    Charge sum and hit count overflow           minor     both saturate                               trunc_table
 R18    Idle power counted the lclk input register  minor     only the data register and FIFO storage     idle power ratio: 9.36% on the final layout (limit 15%)
        as gated                                              are written on a valid word
@@ -69,11 +69,13 @@ R19    Back-to-back mask writes outrun the lane    minor     cmd_ready low while
        access
 R20    A merged label reused at once joins the     minor     an absorbed label is freed after two row    patterns
        wrong cluster                                         changes
-R21    Trunks matched with delay cells spread at   minor     trunks matched with wire                    happened: command registers 31 ps (SS)
-       FF                                                                                                to 61 ps (FF) early on one branch of
-                                                                                                         buffer stages (runs/top_signoff_1.rst);
-                                                                                                         flat hold at FF -86.5 ps on the final
-                                                                                                         layout; open
+R21    Trunks matched with delay cells spread at   minor     trunks matched with wire                    happened on the earlier top
+       FF                                                                                                (runs/top_signoff_1.rst); release layout
+                                                                                                         (runs/top_eco_6.rst): command registers
+                                                                                                         within 31.0 ps (SS) and 23.5 ps (FF) of
+                                                                                                         the mean, flat FF hold on the command
+                                                                                                         inputs -20.3 ps, referred to the mean
+                                                                                                         over every cclk register (open)
 R22    The output design point was unstated        minor     stated as about 1.5 records per lane per    workload
                                                              bunch crossing
 =====  ==========================================  ========  ==========================================  ==============================
@@ -145,9 +147,10 @@ T10    Loss mark after an lclk reset with nothing  minor     the mark follows ev
        dropped is stated two ways                            once
 T11    "128 clusters" against entries held by      minor     capacity is counted in entries              trunc_table
        absorbed clusters
-T12    The always-on and regional branches of a    minor     that pair budgeted at 20 + 10 + 43 = 73 ps  runs/top_cts_1.rst: pin pairs within
-       lane skew by 88 ps in context                                                                     22 ps; own check on the tree database:
-                                                                                                         98.7 to 132.9 ps in the lanes (miss)
+T12    The always-on and regional branches of a    minor     that pair budgeted at 20 + 10 + 43 = 73 ps  release layout (runs/top_eco_6.rst): pin
+       lane skew by 88 ps in context                                                                     pairs within 3.4 ps (SS) and 2.7 ps
+                                                                                                         (FF); own check 117.3 to 120.3 ps in the
+                                                                                                         lanes (miss)
 T13    Abort completion leaves the pad word and    minor     the pad is sent, and an offered word is     reset_cclk
        an offered header open                                never withdrawn
 T14    RATE counts words taken, not hits kept      minor     the backlog run also reads LOST_HITS        backlog
@@ -161,59 +164,57 @@ plan was changed at the built geometry. Each lane's cclk_aon pin gets a twin
 of its gated trunk, the top's always-on registers get a trunk of their own,
 and the insertion budget is set for trunks of about 600 um. The changed
 clock plan was read once more, for its budgets in both modes at SS with OCV
-and for hold at FF, and the cases below were found. C2 and C4 are fixed in
-the constraints, the RTL and the flow, but no routed layout has been built
-with those fixes yet. C1, C3, C5 and C6 stay open while the trunks and the
-delivery of sclk are built. Figures quoted from the routed top were measured
-before any of these fixes.
+and for hold at FF, and the cases below were found. Every fix is built into
+the release layout of runs/top_eco_6.rst, whose figures are given in the
+last column. C3 stays open on the packet buffer's tree (D1), and the flat
+hold check of C5 stays open. Figures quoted in the failing cases were
+measured before any of these fixes.
 
 =====  ==========================================  ========  ==========================================  ==============================
 id     failing case                                severity  fix or reason                               covered by
 =====  ==========================================  ========  ==========================================  ==============================
-C1     In shift mode sclk reaches the lclk and     serious   sclk is carried to the lclk and txclk       shift hold in sign-off and in
-       txclk multiplexers on data repeaters, so              multiplexers on clock wire laid like the    flat timing at SS and FF, scan
-       lclk leaves arrive near 265 ps and txclk              cclk trunks and arrives at the cclk leaf    shift simulation of all 36
-       leaves near 864 ps against about 575 ps               latency less the insertion of the tree it   chains on the final top; open:
-       for cclk. FIFO pointers into the                      drives; the remainder is budgeted as        routed top -219.7 ps at SS,
-       synchronizers miss hold by about 240 to               shift-mode hold at FF                       flat -248.7 ps
-       265 ps at SS                                                                                      (runs/top_signoff_1.rst)
-C2     A lane's cclk and cclk_aon pins share only  serious   cclk_aon is a clock of its own in the       the lane's sign-off with the
-       the root, but the lane timed them as one              lane's function-mode constraints, related   window: SIGNOFF PASS, setup
-       clock. OCV of 50 ps (SS) or 36 ps (FF) and            to cclk, with a source latency of -60 /     +0.8 ps, hold +4.6 ps
-       10 ps between the pins turn a path                    +60 ps; the timing views are written        (runs/hca_lane_route_4.rst),
-       repaired to +5 ps of hold at FF into about            without it (section 8.6 of the plan)        and flat timing at SS and FF
+C1     In shift mode sclk reaches the lclk and     serious   sclk is carried to the lclk and txclk       shift hold in sign-off and in flat
+       txclk multiplexers on data repeaters, so              multiplexers on clock wire laid like the    timing at SS and FF, scan shift
+       lclk leaves arrive near 265 ps and txclk              cclk trunks and arrives at the cclk leaf    simulation of all 36 chains on the final
+       leaves near 864 ps against about 575 ps               latency less the insertion of the tree it   top; the release layout passes shift
+       for cclk. FIFO pointers into the                      drives; the remainder is budgeted as        hold in sign-off and in flat timing
+       synchronizers miss hold by about 240 to               shift-mode hold at FF                       (+25.2 ps at SS, +7.4 ps at FF,
+       265 ps at SS                                                                                      runs/top_eco_6.rst)
+C2     A lane's cclk and cclk_aon pins share only  serious   cclk_aon is a clock of its own in the       the lane's sign-off with the window:
+       the root, but the lane timed them as one              lane's function-mode constraints, related   SIGNOFF PASS on the rebuilt lane, setup
+       clock. OCV of 50 ps (SS) or 36 ps (FF) and            to cclk, with a source latency of -60 /     +1.7 ps, hold +5.0 ps
+       10 ps between the pins turn a path                    +60 ps; the timing views are written        (runs/top_eco_6.rst), and flat timing at
+       repaired to +5 ps of hold at FF into about            without it (section 8.6 of the plan)        SS and FF
        -41 ps
-C3     With the built lane tree (224 ps with its   serious   budget 75 + 265 + 225 = 565 ps, with the    the insertion check on the
-       late derate) the insertion is 75.6 + 300 +            trunk at 0.45 ps/um or less (BUFx12f every  routed, extracted top with the
-       224 = 600 ps against 595 ps, before the               150 um on M6)                               lanes; open: 831.3 ps late with
-                                                                                                         OCV on the earlier top; on the
-                                                                                                         rebuilt top the lane pins are at
-                                                                                                         271.4 to 280.0 ps (SS, late),
-                                                                                                         0.37 ps/um (runs/top_build_2.rst)
-C4     region_req of lanes 3 and 7 crosses 588 um  serious   enable registers of lanes 2, 3, 6 and 7     setup at SS on region_req and
-       of spine in its cycle and misses by                   placed midway along the spine               the enables, the bench's
-       41.2 ps, a register would make the wake               (u_region/u_far_enableN), and the merge     five-cycle wake assertion;
-       six cycles, and the enable hop is about               and buffer gates take them through an OR    fixed in the RTL and the flow,
-       250 ps rather than 367 ps                             in the hop; the flags' request is           open: on the rebuilt top the
-                                                             registered and their live window decoded    midway split leaves region_req
-                                                             once                                        +134 to +263 ps and the hop
-                                                                                                         -147 to -200 ps at the tree
-                                                                                                         stage (runs/top_build_2.rst)
-C5     The top's always-on registers beside the    serious   those registers are fed by a trunk built    port_skew in sign-off at TT
-       root have no branch that tracks the                   like a lane trunk in length, layers and     and FF, hold at FF in flat
-       trunks. A chain of 575 ps of cells shrinks            repeaters, routed out and back along a      timing; open, trunks being
-       to about 340 ps at FF and a lane branch to            spare corridor, with a local tree of about  built: port_skew 63.3 ps at FF
-       about 395 ps, 55 ps apart against the                 200 ps at its end                           on the routed top against
-       44.6 ps port-skew item                                                                            44.6 ps; the trunk is drawn
-                                                                                                         on the rebuilt top, 226.0 ps at
-                                                                                                         SS to its tree (runs/top_build_2.rst)
-C6     A twin trunk cannot share its gated         minor     the twin takes the next corridor, 0.64 um   the floorplan check of the
-       trunk's 0.32 um corridor                              away, with a riser of its own (15 M6        corridors and the routed
-                                                             corridors over the north row, 18 risers)    trunks; drawn on the rebuilt
-                                                                                                         top, all 19 in their corridors,
-                                                                                                         twins within 3.9 ps at SS and
-                                                                                                         4.9 ps at FF of their gated pins
-                                                                                                         (runs/top_build_2.rst)
+C3     With the built lane tree (224 ps with its   serious   budget 75 + 265 + 225 = 565 ps, with the    the insertion check on the routed,
+       late derate) the insertion is 75.6 + 300 +            trunk at 0.45 ps/um or less (BUFx12f every  extracted top with the lanes; open:
+       224 = 600 ps against 595 ps, before the               150 um on M6)                               653.8 ps late with OCV on the release
+                                                                                                         layout, lane pins at 271.6 to 280.7 ps
+                                                                                                         and lane registers at 435.6 to 509.9 ps
+                                                                                                         (SS, late), the latest sinks in the
+                                                                                                         packet buffer's tree (D1,
+                                                                                                         runs/top_eco_6.rst)
+C4     region_req of lanes 3 and 7 crosses 588 um  serious   enable registers of lanes 2, 3, 6 and 7     setup at SS on region_req and the
+       of spine in its cycle and misses by                   placed midway along the spine               enables, the bench's five-cycle wake
+       41.2 ps, a register would make the wake               (u_region/u_far_enableN), and the merge     assertion; closed: sign-off setup passes
+       six cycles, and the enable hop is about               and buffer gates take them through an OR    on the release layout, +2.4 ps worst at
+       250 ps rather than 367 ps                             in the hop; the flags' request is           SS (runs/top_eco_6.rst)
+                                                             registered and their live window decoded
+                                                             once
+C5     The top's always-on registers beside the    serious   those registers are fed by a trunk built    port_skew in sign-off at TT and FF, hold
+       root have no branch that tracks the                   like a lane trunk in length, layers and     at FF in flat timing; port_skew passes
+       trunks. A chain of 575 ps of cells shrinks            repeaters, routed out and back along a      on the release layout, 25.9 ps (TT) and
+       to about 340 ps at FF and a lane branch to            spare corridor, with a local tree of about  23.5 ps (FF) against 44.6 ps; flat FF
+       about 395 ps, 55 ps apart against the                 200 ps at its end                           hold -20.3 ps on the command inputs,
+       44.6 ps port-skew item                                                                            from the flat design's reference (open,
+                                                                                                         runs/top_eco_6.rst)
+C6     A twin trunk cannot share its gated         minor     the twin takes the next corridor, 0.64 um   the floorplan check of the corridors and
+       trunk's 0.32 um corridor                              away, with a riser of its own (15 M6        the routed trunks; on the release layout
+                                                             corridors over the north row, 18 risers)    all 19 trunks run over 95% of their path
+                                                                                                         on M6 and M7, twins within 3.4 ps at SS
+                                                                                                         and 2.7 ps at FF of their gated pins
+                                                                                                         (runs/top_eco_6.rst, specification
+                                                                                                         section 5.7)
 =====  ==========================================  ========  ==========================================  ==============================
 
 5 Review of the trunk sizing and the lane's pin window
@@ -231,26 +232,28 @@ below.
 =====  ==========================================  ========  ==========================================  ==============================
 id     failing case                                severity  fix or reason                               covered by
 =====  ==========================================  ========  ==========================================  ==============================
-D1     The packet buffer's own tree spreads over   serious   split the buffer region (bank column and    open; runs/top_build_3.rst
-       164 ps at SS (267 ps mean below its trunk             spine part) and the east always-on group    draws the buffer trunk direct
-       end), so no trunk length balances it: the             into sub-trees with matched trunks of       (252.5 ps below its end, 88.9
-       rule asks for a trunk shorter than its                their own, each tree's own spread at most   ps wanted, 129.6 ps direct)
-       direct path, and its latest register                  30 ps at SS; check latest register and
+D1     The packet buffer's own tree spreads over   serious   split the buffer region (bank column and    open; on the release layout the buffer's
+       164 ps at SS (267 ps mean below its trunk             spine part) and the east always-on group    2,009 registers lie at 471.2 to 653.8 ps
+       end), so no trunk length balances it: the             into sub-trees with matched trunks of       at SS below a trunk end at 239.3 ps
+       rule asks for a trunk shorter than its                their own, each tree's own spread at most   (runs/top_eco_6.rst, specification
+       direct path, and its latest register                  30 ps at SS; check latest register and      section 5.7)
        reaches 631.1 ps against 595                          skew, not only the mean
-D2     0.37 ps/um is the trunks' average delay     serious   size each top trunk on the fit (wire and    partly fixed: the trunk stage
-       per um, not the delay that added wire                 repeaters), give it the lanes' repeater     sizes on the fit and the
-       costs: a fit of the routed trunks gives               spacing, and iterate on the measured        lanes' routed tree mean; the
-       0.141 ps/um and 27.1 ps per repeater at               routed trunk delay to within 5 ps of the    west always-on trunk still
-       SS, so a trunk sized by 0.37 ps/um misses             lanes' mean at SS and FF                    misses by about 25 ps, merge
-       by up to about 50 ps                                                                              by 18 ps (runs/top_build_3.rst);
-                                                                                                         the iteration is open
-D3     A lane's cclk_aon tree arrives 32.5 to 48   serious   size the lane's cclk_aon delay on routed    make check-lane-tree (cclk_aon
-       ps after its cclk tree on routed wires, so            wires so that the two tree means lie        mean 32.5 ps after cclk);
+D2     0.37 ps/um is the trunks' average delay     serious   size each top trunk on the fit (wire and    partly fixed: the trunk stage sizes on
+       per um, not the delay that added wire                 repeaters), give it the lanes' repeater     the fit and the lanes' routed tree mean;
+       costs: a fit of the routed trunks gives               spacing, and iterate on the measured        on the release layout the region means
+       0.141 ps/um and 27.1 ps per repeater at               routed trunk delay to within 5 ps of the    are 450.8 to 460.5 ps for the lanes,
+       SS, so a trunk sized by 0.37 ps/um misses             lanes' mean at SS and FF                    479.0 ps for merge and 455.2 ps for the
+       by up to about 50 ps                                                                              top's always-on tree at SS (252.3 to
+                                                                                                         258.7, 276.4 and 268.7 ps at FF,
+                                                                                                         specification section 5.7); the
+                                                                                                         iteration is open
+D3     A lane's cclk_aon tree arrives 32.5 to 48   serious   size the lane's cclk_aon delay on routed    make check-lane-tree (cclk_aon mean 30.2
+       ps after its cclk tree on routed wires, so            wires so that the two tree means lie        ps after cclk on the rebuilt lane);
        the in-context skew of a partition is                 within 10 ps at SS and FF, checked on the   open, row lane_tree
        about 96 to 104 ps against 80 ps                      routed lane
-D4     The far enable hop has no margin in the     moderate  budget the hop against the latest enable    setup at SS on the routed top;
-       plan's budget, and a far enable register              register arrival and judge it on routed     open
-       up to 29 ps after its tree's mean leaves              wires
+D4     The far enable hop has no margin in the     moderate  budget the hop against the latest enable    setup at SS on the routed top; closed:
+       plan's budget, and a far enable register              register arrival and judge it on routed     passes on the release layout, +2.4 ps
+       up to 29 ps after its tree's mean leaves              wires                                       worst (runs/top_eco_6.rst)
        the hop at -29 ps
 D5     The -60/+60 ps window counts the OCV of     minor     size the window from the part above the     kept at 60 ps, which is
        the lane's own tree, which the lane's                 pins per corner (about 40 ps at SS and 30   pessimistic and passes

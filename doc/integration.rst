@@ -21,17 +21,15 @@ the replies return in the event stream. The ports, registers and packet
 formats are specified in the interface document.
 
 The block is a hard macro in ASAP7 with 28 SRAM macros. Its signals are
-routed on M1 to M7, and its power grid reaches M9. Two layouts are referred
-to below. Every measured figure of the top comes from the earlier layout,
-because the top has not yet been built on the current lane outline.
+routed on M1 to M7, and its power grid reaches M9. Every figure in these
+notes is of the release layout below, unless a section names another run.
 
 ========  ==================  ==================  ============================================
 layout    lane outline        top die             state
 ========  ==================  ==================  ============================================
-earlier   163.73 x 109.08 um  758.59 x 272.16 um  routed, merged to GDS and run through
-                                                  sign-off (runs/top_signoff_1.rst)
-current   157.25 x 104.76 um  732.67 x 264.06 um  lane outline set, top die derived from it
-                                                  in the specification, section 5.1
+release   157.25 x 104.76 um  732.67 x 264.06 um  both levels built by the flow of commit
+                                                  c075f53, routed and merged to GDS
+                                                  (runs/top_eco_6.rst)
 ========  ==================  ==================  ============================================
 
 2 Pins
@@ -64,7 +62,7 @@ east   out_data[63:0], out_valid, out_ready              66     txclk        spi
 Each lclkN stands on the die edge straight above or below its lane's own
 lclk pin. Pins are at least 0.192 um apart. The west and east groups lie
 within the height of the spine between the two lane rows, 1 um inside its
-edges. On the earlier layout the spine spans y = 114.48 to 157.41 um.
+edges. On the release layout the spine spans y = 110.16 to 153.36 um.
 
 In function mode scan_in is ignored. Each scan_out[i] still follows the
 last flop of its chain on that chain's clock and toggles, and the chip must
@@ -109,10 +107,15 @@ cclk root, at the output of the cclk multiplexer, instead of from the sclk
 port. The shift clock of every domain then follows the cclk tree. Each
 lane's lclk multiplexer is tapped at the far end of that lane's twin trunk
 through two BUFx8 repeaters (114 to 118 um of branch), and the txclk
-multiplexer at the end of lane 3's twin through three (165 um). Shift hold
-on the final layout is given in section 10. scan_en holds every regional clock gate open through its test
-enable, and scan_mode bypasses every reset synchronizer. The functional clock
-ports are not used in shift.
+multiplexer at the end of lane 3's twin through three (165 um). The flow
+builds these buffers in its shift-mode session ahead of that session's hold
+repair, so the repair times the delay they add. scan_en holds every regional
+clock gate open through its test enable, and scan_mode bypasses every reset
+synchronizer. The functional clock ports are not used in shift.
+
+Note that in OpenSTA the kit's clock gate passes no clock with its test
+enable held at 1, so the flow's shift-mode sessions read the gate without
+that condition, as sign-off does.
 
 The root multiplexers are plain combinational multiplexers. scan_mode must
 therefore change only while the clocks are stopped, and every domain must be
@@ -166,46 +169,59 @@ has none of its own. at_mean_arrival then gives no reference register, and
 the 1,560 ps count from the lclkN edge at the block's port. The deserializer
 must present link data at most 1,560 ps after the lclkN edge that it sends
 with it, both measured at the port, and the chip's routing must keep linkN_*
-and lclkN matched to that end. The block's own lclk insertion of 159.7 to
-160.7 ps (own check on the earlier layout, runs/top_signoff_1.rst, section 4)
-is already counted inside.
+and lclkN matched to that end. The block's own lclk insertion of 191.8 to
+192.8 ps (below) is already counted inside.
 
-The insertion figures of the latest sign-off run are listed below. They come
-from the clocks check of the second run in runs/top_signoff_1.rst (section 3,
-commit 1a2534f), on the earlier layout, with its extraction. The offset is
-that of the worst port register from the mean.
+The arrival figures of the release layout are listed below. They come from
+the clocks check of its sign-off on the final database (runs/top_eco_6.rst),
+in function mode unless noted. The offset is that of the worst port
+register from the mean, which is u_event/u_fifo/storage[0][64] for cclk and
+u_event/u_fifo/read_gray[2] for txclk and sclk. Every offset is within its
+limit at every corner.
 
 ========================  ========  ========  ========  ==========  =========
 figure                    SS        TT        FF        registers   limit
 ========================  ========  ========  ========  ==========  =========
-cclk mean arrival         634.4 ps  499.1 ps  423.3 ps
-cclk port register        29.7 ps   48.1 ps   63.3 ps   67          44.6 ps
+cclk mean arrival         453.6 ps  357.5 ps  303.9 ps
+cclk port register        31.0 ps   25.9 ps   23.5 ps   67          44.6 ps
 offset
-txclk mean arrival        143.7 ps  105.7 ps  84.8 ps
-txclk port register       7.9 ps    7.2 ps    6.9 ps    135         78.1 ps
+txclk mean arrival        141.1 ps  104.5 ps  84.3 ps
+txclk port register       4.4 ps    4.5 ps    4.7 ps    135         78.1 ps
 offset
-sclk mean arrival, shift  690.0 ps  536.0 ps  449.8 ps
-sclk port register        187.4 ps  122.1 ps  81.5 ps   202         500 ps
+sclk mean arrival, shift  491.7 ps  384.5 ps  324.2 ps
+sclk port register        66.8 ps   43.6 ps   30.1 ps   202         500 ps
 offset, shift
 ========================  ========  ========  ========  ==========  =========
 
-The cclk offsets at TT and FF miss their limit (section 10), because the
-command registers' branch was balanced with buffer stages and came out early.
-The cclk figures also exceed the specification's insertion limit of 595 ps
-at SS with OCV, which the block must meet before these figures can be fixed
-in the chip's tree.
+Over the 3,822 clock pins the worst slew is 51.0 ps at TT (u_cmd/state[4]),
+against a limit of 60 ps.
 
-The trunk trial (runs/top_trunks_1.rst) drew the regional cclk trunks in
-their M6 and M7 corridors on a copy of the same earlier layout. The trunks
-reached the regional gates' clock pins at 68.0 to 72.1 ps and the lanes'
-cclk pins at 294.8 to 302.9 ps (SS, late arrival with the 5% derate) and
-168.7 to 174.3 ps (FF, early arrival). The trial did not time the registers.
-With the lane's own clock latency of 186.3 ps (runs/hca_lane_signoff_1.rst)
-the lane registers would lie at about 480 to 490 ps at SS, which is an
-estimate.
+The project's own clock checks on the sign-off output of the same layout,
+with the lanes in place, give the figures below at SS with OCV. Skew is
+taken with the common tree removed.
 
-The figures of the current layout, once it is built with the drawn trunks,
-will replace every figure of this section.
+==============  ====================  =====================  ===========================
+clock           insertion             skew                   limits (insertion, skew)
+==============  ====================  =====================  ===========================
+cclk            653.8 ps              290.9 ps across the    595 ps, 100 ps (80 ps inside
+                                      block, 117.3 to        a lane)
+                                      120.3 ps inside the
+                                      lanes
+lclk0 to lclk7  191.8 to 192.8 ps     28.0 ps                350 ps, 80 ps
+txclk           157.2 ps              18.3 ps                350 ps, 80 ps
+==============  ====================  =====================  ===========================
+
+The latest cclk register (u_event/u_flags/report_tag[37]) is in the packet
+buffer's region, and the cclk insertion and skew miss the specification's
+limits (section 10). The block must meet the insertion limit before the
+figures above can be fixed in the chip's tree.
+
+The regional cclk trunks are drawn in their M6 and M7 corridors, as listed
+in the specification, section 5.7. At SS, late with the 5% derate, the ten
+regional gates' clock pins lie 55.1 to 57.5 ps after the port, against
+150 ps, and the lanes' cclk pins 271.6 to 280.7 ps after it. The two clock
+pins of a lane (cclk and cclk_aon) arrive within 3.4 ps of each other at SS
+and 2.7 ps at FF.
 
 5 Resets
 ========
@@ -253,29 +269,29 @@ held steady while the chains shift.
 The block has 36 chains, from scan_in[i] to scan_out[i]. Each lane N owns
 chains 4N to 4N+3, and the top owns chains 32 to 35. A chain never leaves its
 clock domain. A synchronizer's first stage is always followed in its chain
-by its own second stage, and never ends a chain. The chains
-are listed below with their lengths on the layouts measured so far.
+by its own second stage, and never ends a chain. The chains are listed
+below with their lengths on the release layout.
 
 ===============  =====  ============  ===========  ==============================
 chains           owner  clock, func   flops        source
 ===============  =====  ============  ===========  ==============================
 4N, 4N+1, 4N+2   lane   cclk          1,972 each   specification, section 8.7
 4N+3             lane   lclkN         629          specification, section 8.7
-32, 33           top    cclk          1,222 each   scan stitch of the earlier
-                                                   layout (runs/top_signoff_1.rst)
-34               top    cclk          1,221        as above
+32, 33, 34       top    cclk          1,222 each   scan stitch of the release
+                                                   layout (runs/top_eco_6.rst)
 35               top    txclk         156          as above
 ===============  =====  ============  ===========  ==============================
 
 The chains are stitched by location after global placement, and their
 lengths change with each build. The scan shift check (make check-scan) traces
-every chain of a netlist and reports its length and whether it inverts.
+every chain of a netlist and reports its length and whether it inverts. On
+the final top, with the lane netlists in place, it finds 56,182 of 56,182
+flops on the chains.
 
 Every scan flop is an SDFHx1, which in ASAP7 has only an inverted output
 (QN). The data therefore inverts at every flop. A chain with an odd number of flops
-returns the complement of the pattern shifted in. On the layouts above that
-is chain 4N+3 of every lane, which the shift check reports as inverting on
-the final lane, and chain 34.
+returns the complement of the pattern shifted in. On the release layout that
+is chain 4N+3 of every lane, which the shift check reports as inverting.
 
 Shift mode is driven as follows:
 
@@ -285,7 +301,7 @@ Shift mode is driven as follows:
   edge.
 * The tester may take up to 3,000 ps after the reference edge to drive
   scan_in, and needs scan_out 3,000 ps before the next one. The reference is
-  the mean sclk arrival (690.0 ps at SS on the earlier layout, section 4.2).
+  the mean sclk arrival (491.7 ps at SS, section 4.2).
 
 7 Power grid and IR drop
 ========================
@@ -342,11 +358,10 @@ figure that rests on them is an estimate:
 
 * Macro timing at SS and FF uses the typical view with a 10% derate instead
   of 5%.
-* Power from their Liberty is typical only. The lane's power at SS on the
-  workload is 23.13 mW, of which 14.55 mW is in the memories
-  (runs/hca_lane_signoff_1.rst). The top's sign-off run reports 220.7 mW
-  for the block on its workload (second run of runs/top_signoff_1.rst,
-  runs/signoff.csv). Both are estimates.
+* Power from their Liberty is typical only. The lane's sign-off reports
+  21.05 mW at SS on the workload (runs/hca_lane_route_5.rst), and the top's
+  reports 203.7 mW for the block on its workload on the release layout
+  (runs/signoff.csv). Both are estimates.
 * The IR figures of section 7 rest on the counted powers above, not on a
   model of the macros.
 * The GDS holds the 28 macros as empty cells, which real memories must
@@ -387,45 +402,48 @@ files are the committed constraints with each clock's reference register,
 found on the final layout at SS, written in place of at_mean_arrival, so a
 chip-level tool can read them without the sign-off command's SDC library.
 
+The Liberty views of both levels are also committed in views/, as the
+release layout gave them. make views copies them in from a build whose
+figures are meant to change. The [[rebuilt]] entries of both sign-off
+configurations hold every fresh build's views to the committed ones, and
+make signoff runs make handoff before the top's sign-off so that the top's
+views exist when it is judged.
+
 10 Open items
 =============
 
 The block is not signed off. The misses that stand in signoff/pending are
-summarized below, with the state of each since its run. The lane is
-signed off (runs/hca_lane_route_5.rst). The top's figures come from the
-sign-off of the third layout of runs/top_eco_5.rst (build/top6) and from
-the own checks on its sign-off output.
+summarized below. The lane is signed off on its rebuilt layout (SIGNOFF
+PASS with 29 checks, and with 30 under --release). The top's figures come
+from the sign-off of slack, electrical and clocks on the final database of
+the release layout and from the own checks on its sign-off output
+(runs/top_eco_6.rst). Setup (+2.4 ps at SS), hold (+2.5 ps worst, shift mode
+included) and data slew (under 320 ps) pass there, and their items are
+closed.
 
 ===========================  ==================================  ======================================
 item                         figure                              state
 ===========================  ==================================  ======================================
-top setup, func              -319.8 ps at SS, -84.9 ps at TT,    hold buffers on the command inputs
-                             cmd_valid to u_cmd/state[4]         from the last repair; the fourth try
-                                                                 leaves those inputs out of it
-top hold, shift              -49.1 ps (SS) to -39.6 ps (FF),     the shift repair runs before the scan
-                             output FIFO write pointer to its    taps are buffered and before the
-                             synchronizer                        function-mode repairs
-top data slew                341.2 ps at SS on 3 pins, against   repair runs before the last route,
-                             320 ps                              with a 10% margin
 lane tree skew               29.5 ps between late arrivals of    open (review D3)
                              the cclk tree against 20 ps
-top lvs wells                1,536 lane n-wells counted as       tool limitation, the own check finds
-                             untied                              every n-well region tied
-cclk insertion               latest sink 654.3 ps late with OCV  the packet buffer's tree is about
-                             against 595 ps                      250 ps deep below its trunk end
+cclk insertion               latest sink 653.8 ps late with OCV  the packet buffer's tree spreads its
+                             against 595 ps                      2,009 registers from 471.2 to 653.8 ps
+                             (u_event/u_flags/report_tag[37])    below a trunk end at 239.3 ps
                                                                  (review D1)
-cclk skew                    291.3 ps across the block, 117.6    as above, with the lanes' two pin
-                             to 122.4 ps inside the lanes,       trees on separate trunks
-                             against 100 and 80 ps
-flat timing                  func SS setup -289.4 ps (command    the setup row above, the reset bound
-                             inputs), crossing setup -26.7 ps    of lane 7, and the shift row above
-                             (cclk_rst_n to lane 7), shift FF
-                             hold -19.8 ps
+cclk skew                    290.9 ps across the block, 117.3    the packet buffer's sinks, as above,
+                             to 120.3 ps inside the lanes,       and inside a lane the cclk_aon tree,
+                             against 100 and 80 ps               whose mean lies 30.2 ps after the cclk
+                                                                 tree's (review D3)
+flat timing                  func SS setup -6.9 ps               The setup path runs through the
+                             (u_lane7/u_regs/cfg_rdata[27] to    lane's pin, which sign-off times with
+                             u_cmd/read_data[27]), func hold     the lane's view and passes. The flat
+                             -20.3 ps at FF and -7.4 ps at SS    design refers the command budget to
+                             on ten command input paths          the mean over every cclk register,
+                             (cmd_data to u_cmd)                 the lanes' included, while sign-off
+                                                                 and the flow refer it to the top's
+                                                                 own (section 4.2), and sign-off
+                                                                 passes function hold.
 ===========================  ==================================  ======================================
 
-The top's drc has not run in full (64 of its 426 windows on the first routed
-layout, runs/top_drc_1.rst). Sign-off lvs ran on the third layout of
-runs/top_eco_5.rst and passes but for the wells tool row. The shift-mode hold of the FIFO pointer synchronizers, which the
-flow did not report before, is now timed by the flow: the kit's clock gate
-passes no clock in OpenSTA with its test enable held at 1, and the flow's
-shift sessions now read the gate without that condition, as sign-off does.
+Flat timing passes in function mode at FF for setup (+218.6 ps) and in
+shift mode at SS and FF (hold +25.2 and +7.4 ps).

@@ -209,6 +209,11 @@ command router and the other cclk neighbours with the same insertion delay
 
 .. include:: plan/top_floorplan.rst
 
+The table of 5.7 is written by ``make trunk-table`` (scripts/trunk_table.tcl)
+from the sign-off output of the release layout of runs/top_eco_6.rst.
+
+.. include:: plan/trunk_table.rst
+
 6 Resets
 ========
 

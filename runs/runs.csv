@@ -44,3 +44,7 @@ top5_signoff,crevasse_hca,signoff (first layout),uncommitted,16.8,0.0,-29.9,,9,4
 top6_eco_fix_2,crevasse_hca,eco_fix (corridors drawn again after the check; stopped),uncommitted,-313.5,-937.9,4.1,,0,,,,runs/top_eco_5.rst,
 top6_eco_fix_3,crevasse_hca,eco_fix (routing check before the corridor draw),uncommitted,-313.5,-937.5,14.1,,0,,,,runs/top_eco_5.rst,
 top6_signoff,crevasse_hca,signoff (third layout),82b98e4,-319.8,-1125.0,-49.1,,0,4866.7,40445,74.6,runs/top_eco_5.rst,10.368
+top8_eco_fix,crevasse_hca,eco_fix (rebuilt top; scan taps built in the shift session),08ac13a,2.4,0.0,-7.7,,0,,,,runs/top_eco_6.rst,
+top8_signoff_s1,crevasse_hca,signoff slack/electrical/clocks/routing/parasitics (before flavor swaps),08ac13a,2.4,0.0,-0.9,,0,,,,runs/top_eco_6.rst,
+top8_eco_vt,crevasse_hca,eco_vt and eco_vt_shift (flavor swaps on the final routes),c075f53,2.4,0.0,6.0,,,,,,runs/top_eco_6.rst,
+top8_signoff_s2,crevasse_hca,signoff slack/electrical/clocks (release layout),c075f53,2.4,0.0,2.5,,,4865.4,40421,74.6,runs/top_eco_6.rst,10.368
