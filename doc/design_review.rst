@@ -48,11 +48,11 @@ R11    Skew leaves nothing for OCV, and registers  serious   skew budget 30 + 15
        beside the root are 300 ps early                      flop balanced to one insertion              (runs/top_eco_6.rst): 290.9 ps across
                                                                                                          the block, 117.3 to 120.3 ps in the
                                                                                                          lanes (miss)
-R12    One feed point a bump gives 2.7% drop at    serious   bumps feed the M9 straps under their pads   signoff ir: lane 0.28%; top 1.75% VDD,
-                                                                                                         1.67% VSS from the bumps once the spine's
-                                                                                                         edge rails reached the grid (11.07% and
-                                                                                                         21.68% before, runs/top_signoff_1.rst)
-       the top against its 2% share
+R12    One feed point a bump gives 2.7% drop at    serious   bumps feed the M9 straps under their pads   signoff ir: lane 0.28%; top 1.63% VDD,
+       the top against its 2% share                                                                      1.37% VSS on the release layout
+                                                                                                         (runs/top_eco_6.rst; 11.07% and 21.68%
+                                                                                                         before the spine's edge rails reached
+                                                                                                         the grid, runs/top_signoff_1.rst)
 R13    The lane outline was sized from the scan    serious   outline sized from the routed estimate      runs/hca_lane_signoff_1.rst
        netlist                                                                                           (47.6% routed)
 R14    Records carry no lane number                serious   lane bit added per merge level, lane        tags
@@ -63,7 +63,7 @@ R16    The window update has no margin after an    minor     label read register
        unregistered SRAM read                                                                            rebuilt lane, setup +1.7 ps at SS
                                                                                                          (runs/top_eco_6.rst)
 R17    Charge sum and hit count overflow           minor     both saturate                               trunc_table
-R18    Idle power counted the lclk input register  minor     only the data register and FIFO storage     idle power ratio: 9.36% on the final layout (limit 15%)
+R18    Idle power counted the lclk input register  minor     only the data register and FIFO storage     idle power ratio: 10.87% on the release layout (limit 15%)
        as gated                                              are written on a valid word
 R19    Back-to-back mask writes outrun the lane    minor     cmd_ready low while a command executes      config
        access
@@ -178,8 +178,8 @@ C1     In shift mode sclk reaches the lclk and     serious   sclk is carried to 
        lclk leaves arrive near 265 ps and txclk              cclk trunks and arrives at the cclk leaf    simulation of all 36 chains on the final
        leaves near 864 ps against about 575 ps               latency less the insertion of the tree it   top; the release layout passes shift
        for cclk. FIFO pointers into the                      drives; the remainder is budgeted as        hold in sign-off and in flat timing
-       synchronizers miss hold by about 240 to               shift-mode hold at FF                       (+25.2 ps at SS, +7.4 ps at FF,
-       265 ps at SS                                                                                      runs/top_eco_6.rst)
+       synchronizers miss hold by about 240 to               shift-mode hold at FF                       (+25.2 ps at SS, +7.4 ps at FF), and all
+       265 ps at SS                                                                                      36 chains shift (runs/top_eco_6.rst)
 C2     A lane's cclk and cclk_aon pins share only  serious   cclk_aon is a clock of its own in the       the lane's sign-off with the window:
        the root, but the lane timed them as one              lane's function-mode constraints, related   SIGNOFF PASS on the rebuilt lane, setup
        clock. OCV of 50 ps (SS) or 36 ps (FF) and            to cclk, with a source latency of -60 /     +1.7 ps, hold +5.0 ps

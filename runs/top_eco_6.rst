@@ -136,3 +136,95 @@ slack,electrical,clocks -j 7``)::
     figures: period_ns=0.89286 setup_slack_ns=0.002411 hold_slack_ns=0.002478
 
 The three pending rows were removed (commit c075f53).
+
+5. Own checks on the release layout
+===================================
+
+The flat checks read the sign-off output of the release layout from a run
+of the cheap checks with ``--record`` (build/signoff/top_record), since
+the release run cannot record (``make -k -j3 check-flat
+CHECK_TOP_OUT=build/signoff/top_record``)::
+
+    clock_insertion_ps cclk max 653.8 limit 595 FAIL
+    clock_skew_ps cclk block 290.9 limit 100 FAIL
+    clock_skew_ps cclk u_lane5 120.3 limit 80 FAIL
+    clock_insertion_ps txclk max 157.2 limit 350 PASS
+    clock_insertion_ps lclk0 max 192.8 limit 350 PASS
+    flat_timing setup func SS wns_ps -6.9 tns_ps -13.9 limit 0 FAIL
+    flat_timing hold func SS wns_ps -7.4 tns_ps -14.1 limit 0 FAIL
+    flat_timing crossing_setup func SS slack_ps -6.9 limit 0 FAIL from u_lane7/u_regs/cfg_rdata[27]$_DFFE_PP_/CLK to u_cmd/read_data[27]$_DFFE_PP_/D
+    flat_timing setup func FF wns_ps 218.6 tns_ps 0.0 limit 0 PASS
+    flat_timing hold func FF wns_ps -20.3 tns_ps -88.2 limit 0 FAIL
+    flat_timing hold shift SS wns_ps 25.2 tns_ps 0.0 limit 0 PASS
+    flat_timing hold shift FF wns_ps 7.4 tns_ps 0.0 limit 0 PASS
+
+The flat hold misses are ten command input paths (cmd_data to u_cmd, worst
+u_cmd/command_id[0] at FF). The SDC refers the command port's budget to
+the register nearest the mean cclk arrival. Sign-off and the flow time the
+top with the lanes as macros, so that mean is over the top's 3,822
+registers, while the flat design takes every cclk register, the lanes'
+included. The command registers sit behind the clock offset buffers, after the
+top's mean (within the port skew item), and the flat reference register
+lies earlier, so the data launched from it comes earlier too.
+Sign-off passes function hold on the same database, and shift mode passes
+flat at both corners. The setup miss crosses lane 7's pin, which sign-off
+times with the lane's view. Both stay in signoff/pending.
+
+The gated share (98.08%), the SLVT share on the placed databases (0.49%),
+the channels (10.368 um) and the well taps (3,841 n-well regions of the
+merged GDS, none untied) pass. The scan trace finds all 56,182 flops on the
+36 chains of the final top with the lane's final netlist in each lane.
+
+6. Trunk table
+==============
+
+``make trunk-table TRUNK_TABLE_TOP_OUT=build/signoff/top_record
+NUM_CORES=2`` wrote doc/plan/trunk_table.rst. The gates' clock pins lie at
+55.1 to 57.5 ps and the lane region pins at 271.6 to 280.7 ps at SS, and
+the two pins of each lane within 3.4 ps at SS and 2.7 ps at FF. Every
+trunk runs over 95% of its path on M6 and M7. The packet buffer's 2,009
+registers arrive at 471.2 to 653.8 ps below a trunk end at 239.3 ps,
+which sets the insertion and skew misses of section 5 (review finding D1).
+
+7. Release runs
+===============
+
+The lane's release run (``signoff run signoff/hca_lane.toml --release -j
+6``) gave SIGNOFF PASS with 30 checks. The top's record was renewed first
+by ``--only bench,size,placement,routing,slack,power,exceptions,constrained
+--record``, since a release run cannot record. The top's first release
+run, at -j 12 beside the flat checks, the trunk table and the idle power
+build, was stopped by the kernel's out-of-memory killer (a 10.5 GB Python
+process of the run) about seven minutes in, and printed no verdict. The
+second, at -j 10 with only the scan simulation and the idle power
+simulation beside it, gave::
+
+    FAIL  lvs          6 of 7 items passed, 688 s
+            fail wells: 1536 n-wells reach no tap (fill every row): 415.152,194.67 um, 582.768,194.67 um, ...
+    PASS  mutants      2 of 2 items passed, 1637 s
+    PASS  drc          3 of 3 items passed, 2399 s
+            note: the deck ran on 400 of the die's 1998 windows; --seed draws others
+            note: 365371 markers lie in 18 rules that stock blocks break too, and are not judged
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF FAIL crevasse_hca (not signed off): 30 passed; failed: lvs; not applicable: frozen, antenna, faults
+
+Every check passed but lvs, whose wells item is the open 'tool:' row,
+which the release bars fail. IR drop was 1.63% on VDD (10.3 mV) and 1.37%
+on VSS. The drc markers lie in 18 rules (V7.M8.AUX.2, V4.M5.AUX.2 and
+V2.M3.AUX.2 the most), and none of the classes that the partial run of
+runs/top_drc_1.rst found in the spine (GCUT.AUX.1, M4.W.5, V1.M2.EN.2,
+M2.A.1, M3.A.1, M3.W.1) appears. The other windows of the die were not
+checked.
+
+Own checks beside it: ``make check-scan-full`` shifted all 36 chains (56,182
+flops) on the release layout in 4,821 s, and ``make check-idle-power``
+read 10.87% (11.67 of 107.31 mW at SS, limit 15%).
+
+8. Not done
+===========
+
+The flat misses of section 5 and the clock insertion and skew misses have
+no fix in this layout; the insertion and skew need the packet buffer's
+tree split below its trunk end (D1) and shorter lane trees, which change
+the tree stage and so the whole route. CI was not run on the release
+commit within the session.

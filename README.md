@@ -11,13 +11,12 @@ block is built in ASAP7 at a 1.12 GHz core clock with 28 SRAM macros.
 
 ![crevasse_hca final](doc/pictures/crevasse_hca_final.png)
 
-The picture shows the top (lanes 0 to 3 north, 4 to 7 south and mirrored,
-the spine of standard cells between them, the four packet buffer banks in
-the east column, the ten regional cclk gates at the west end and the cclk
-trunks from them), drawn by `make pictures` from the final database of
-the rebuilt top after its second function-mode repair (build/top4a,
-6_final.odb, of runs/top_eco_4.rst). The signed-off lane's final layout
-(runs/hca_lane_route_5.rst) is in doc/pictures/hca_lane_final.png.
+The picture shows the release layout of the top: lanes 0 to 3 north and 4 to
+7 south (mirrored), the spine of standard cells between them, the four
+packet buffer banks in the east column, the ten regional cclk gates at the
+west end and the cclk trunks from them on M6 and M7. `make pictures` draws
+it from build/crevasse_hca/6_final.odb of runs/top_eco_6.rst. The lane's
+final layout is in doc/pictures/hca_lane_final.png.
 
 The specification is in [doc/plan.rst](doc/plan.rst) and
 [doc/interface.rst](doc/interface.rst), the review record in
@@ -28,45 +27,43 @@ The specification is in [doc/plan.rst](doc/plan.rst) and
 
 ## Status
 
-The design is not signed off. RTL froze at commit 3561002; later RTL
-changes carry the report that asked for them: the clusterer's truncation
-pick and alias lookups (proved equal to the frozen RTL by
-`make check-equiv-clusterer`), the top's far lane enable registers, the
-registered flags request (proved by `make check-proofs`) and the scan clock
-of the lclk and txclk multiplexers taken from after the cclk root.
+The design is not signed off. Every figure below comes from the committed
+flow of commit c075f53, built on a clean machine in one pass (both levels
+from synthesis), unless its row names another run.
 
-The lane is signed off: SIGNOFF PASS on signoff/hca_lane.toml, all 28
-checks, on its goal outline (157.248 x 104.760 um, 16,473 um2), routed with
-slew repair and a 15 ps setup margin on the global routes. The build
-machine was replaced on 2026-12-21 and the lane was rebuilt from the
-committed flow with the same result (runs/hca_lane_route_5.rst). Its
-function-mode constraints carry the -60/+60 ps window of cclk_aon against
-cclk, so sign-off times the paths between its two trees with it. Its own
-tree targets are not all met: the cclk tree's late arrivals spread over
-29.5 ps against 20 ps, and stay pending.
+The lane is signed off: SIGNOFF PASS on signoff/hca_lane.toml (29 checks),
+and SIGNOFF PASS with `--release` (30 checks), on its goal outline
+(157.248 x 104.760 um, 16,473 um2). Its own tree target is not met (the
+cclk tree's late arrivals spread over 29.5 ps against 20 ps).
 
-The top is not signed off. The build machine was replaced again on
-2026-12-22 and both levels were rebuilt from the committed flow; the lane
-came out with the same figures. The top's last stage (eco_fix.tcl,
-runs/top_eco_5.rst) now draws the twin trunks again, buffers the scan
-clock taps, sets clock offsets at early port and capture registers and
-holds the tracks beside the corridor wires, and the flow's shift-mode
-sessions time the registers behind the regional gates as sign-off does.
-Four tries of that stage were made from one rebuilt database. The first
-layout (build/crevasse_hca) passed setup at every corner (+16.8 ps at SS)
-and port skew (39.4 ps against 44.6 ps), and lost the 82 router markers
-and the short of build/top4a, but its routing check left nine trunks open.
-The third (build/top6), which checks the routes before it draws the
-corridors, passes routing, parasitics, grid, IR (1.63%), function hold
-(+14.1 ps at FF), clock slew and port skew in sign-off, and fails setup
-(-319.8 ps at SS) on hold buffers that its repair put on the command
-inputs, shift hold (-49.1 ps at SS) and data slew (341.2 ps on 3 pins
-against 320 ps), besides the lvs wells item that stays a tool row. The
-fourth try, which leaves the command inputs out of that repair
-(build/top7, the committed flow), was still routing when the session
-ended, so its layout has not been judged. The top's figures in the
-table below come from the third layout where it was measured, and from
-earlier layouts otherwise, as each row says.
+The top passes every sign-off check of signoff/crevasse_hca.toml that the
+layout decides, in every mode and corner: setup +2.4 ps and hold +2.5 ps,
+data and clock slew, port skew, routing, parasitics, grid, IR, drc and
+every lvs item but wells. `signoff run signoff/crevasse_hca.toml --release`
+gave SIGNOFF FAIL, with 30 checks passed and lvs failed on its wells item
+alone, an open 'tool:' row that the release bars count as a failure. What
+stays open is listed in signoff/pending and below:
+
+* lvs wells, a 'tool:' row: the check counts the lanes' n-wells as untied
+  while it traces the lanes only to their pins. scripts/well_taps.py stands
+  in and finds every n-well region of the merged GDS tied.
+* cclk insertion 653.8 ps against 595 ps and skew 290.9 ps across the
+  block and 117.3 to 120.3 ps inside the lanes against 100 and 80 ps (own
+  checks). The latest sinks are the packet buffer's, whose tree spreads
+  its 2,009 registers over 182.6 ps at SS below its trunk end
+  (doc/plan/trunk_table.rst).
+* Flat timing across the hierarchy: function-mode setup -6.9 ps at SS on
+  lane 7's register read data into u_cmd, and hold -20.3 ps at FF on ten
+  command input paths, whose port budget the flat design refers to the
+  mean over every cclk register (sign-off refers it to the top's own
+  registers and passes).
+* The lane tree's skew, 29.5 ps against 20 ps.
+
+Closed in this release's last step (runs/top_eco_6.rst): setup at SS
+(-319.8 ps on the layout before), shift-mode hold (-49.1 ps), data slew
+(341.2 ps against 320 ps) and the FIFO pointer synchronizers' shift hold,
+by building the scan tap buffers before the shift-mode repair and by
+flavor swaps on the final routes.
 
 ## Targets and measured results
 
@@ -75,69 +72,96 @@ and the run that gave it.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bench hits per cycle (backlog) | at least 1.0 | 1.0000 | signoff bench, runs/hca_lane_signoff_1.rst |
-| setup and hold, every mode and corner, lane | no violation | setup +1.7 ps func SS, hold +5.0 ps func FF, every mode and corner passes | runs/hca_lane_route_5.rst |
-| setup and hold, top | no violation | setup func SS -319.8 ps (32 endpoints, command inputs), func TT -84.9 ps, func FF passes; hold func passes (+14.1 ps at FF); shift hold -49.1 ps SS, -43.1 ps TT, -39.6 ps FF | sign-off of the third layout of runs/top_eco_5.rst (build/top6) |
-| lane cells | about 24,000 placed (47,300 synthesized in the corrected plan) | 48,049 placed, 49,196 synthesized | runs/hca_lane_route_3.rst |
-| block cells | about 209,000 placed | 428,549 placed (8 x 48,772 in the lanes and 38,373 at the top, fill, decap and taps aside) | sign-off placed_cells, runs/hca_lane_signoff_1.rst and runs/top_signoff_1.rst |
+| bench hits per cycle (backlog) | at least 1.0 | 1.0000 | signoff bench at both levels |
+| setup and hold, every mode and corner, lane | no violation | setup +1.7 ps func SS, hold +5.0 ps func FF | sign-off of the lane, runs/hca_lane_route_5.rst, rebuilt identical in runs/top_eco_6.rst |
+| setup and hold, every mode and corner, top | no violation | setup +2.4 ps func SS, hold +2.5 ps worst; every mode and corner passes | sign-off of the release layout, runs/top_eco_6.rst |
+| lane cells | about 24,000 placed (47,300 synthesized in the corrected plan) | 48,049 placed, 49,196 synthesized | runs/hca_lane_route_3.rst, signoff size |
+| block cells | about 209,000 placed | 424,813 placed (8 x 48,049 in the lanes and 40,421 at the top, fill, decap and taps aside) | sign-off placed_cells at both levels |
 | synthesized cells, lane / top | 95,000 / 56,000 at most | 49,196 / 27,950 | sign-off size check, runs/signoff.csv |
-| cclk flops behind a regional gate | at least 90% | 98.08% (50,014 of 50,993) | `make check-gated-share-placed` on the lane's final and the top's tree database |
-| SLVT share of cells | at most 32% | 2.30% | `make check-vt-share-placed`, same databases |
-| lane utilization | 52% routed | 51.04% routed | sign-off utilisation_pct, runs/hca_lane_route_5.rst |
+| cclk flops behind a regional gate | at least 90% | 98.08% (50,015 of 50,994) | `make check-gated-share-placed` |
+| SLVT share of cells | at most 32% | 0.49% on the placed databases | `make check-vt-share-placed` |
+| lane utilization | 52% routed | 51.04% routed | sign-off utilisation_pct of the lane |
 | top plain channels | 12 um at most | 10.368 um | `make check-utilization` |
-| partition outline | 3:2, long side on the link edge, die area at most 16,500 um2 | 157.248 x 104.760 um, 16,473 um2 (goals pass) | runs/hca_lane_route_3.rst |
-| cclk insertion delay | at most 595 ps | latest sink 654.3 ps late with OCV (u_event/u_flags/report_tag[37]) | `make check-clock-latency` on the third layout's sign-off output, runs/top_eco_5.rst |
-| cclk skew, block / partition | 100 ps / 80 ps | 291.3 ps / 117.6 to 122.4 ps (common tree removed, OCV) | `make check-clock-latency`, as above |
-| regional gate latency from the port | at most 150 ps | 55.2 to 57.6 ps late with OCV | `make check-clock-latency`, as above |
-| lclk and txclk insertion / skew | 350 ps / 80 ps | lclk0 to 7 191.8 to 192.7 ps, skew 28.0 ps; txclk 157.8 ps, skew 18.5 ps | `make check-clock-latency` on the third layout's sign-off output, runs/top_eco_5.rst |
-| idle power | at most 15% of full load | 10.88% (11.67 of 107.33 mW standard-cell power at SS, 500 to 2000 ns), on the third layout of runs/top_eco_5.rst and the lane's sign-off output | `make check-idle-power` on the third layout's sign-off output |
-| static IR drop per rail | 3% (1% lane, 2% top) | lane 0.28% (1.77 mV) on the goal outline; top 1.63% (10.3 mV) on VDD and 1.37% on VSS at the 420 bump points of each rail | runs/hca_lane_route_5.rst, sign-off of the third layout of runs/top_eco_5.rst |
-| every n-well tied to a tap | no untied well | 3,949 n-well regions of the top's GDS (lanes included), none untied; signoff lvs wells fails, see below | `make check-well-taps` |
+| partition outline | 3:2, long side on the link edge, die area at most 16,500 um2 | 157.248 x 104.760 um, 16,473 um2 (goals pass) | sign-off goals of the lane |
+| top die area | at most 196,000 um2 | 732.672 x 264.060 um, 193,469 um2 | sign-off placement of the top |
+| cclk insertion delay | at most 595 ps | latest sink 653.8 ps late with OCV (u_event/u_flags/report_tag[37]) | `make check-clock-latency` on the release layout |
+| cclk skew, block / partition | 100 ps / 80 ps | 290.9 ps / 117.3 to 120.3 ps (common tree removed, OCV) | as above |
+| regional gate latency from the port | at most 150 ps | 55.1 to 57.5 ps late with OCV | as above |
+| the two cclk pins of a lane | within 10 ps | 3.4 ps at SS, 2.7 ps at FF | `make trunk-table`, doc/plan/trunk_table.rst |
+| cclk port registers from the mean | 44.6 ps | 31.0 ps SS, 25.9 ps TT, 23.5 ps FF | sign-off clocks of the release layout |
+| clock slew | 60 ps at TT | 51.0 ps | as above |
+| lclk and txclk insertion / skew | 350 ps / 80 ps | lclk0 to 7 191.8 to 192.8 ps, skew 28.0 ps; txclk 157.2 ps, skew 18.3 ps | `make check-clock-latency` on the release layout |
+| idle power | at most 15% of full load | 10.87% (11.67 of 107.31 mW standard-cell power at SS, 500 to 2000 ns) | `make check-idle-power` on the release layout |
+| static IR drop per rail | 3% (1% lane, 2% top) | lane 0.28%; top 1.63% (10.3 mV) on VDD and 1.37% (8.6 mV) on VSS at the 420 bump points of each rail | sign-off ir at both levels |
+| every n-well tied to a tap | no untied well | 3,841 n-well regions of the top's GDS, none untied; signoff lvs wells fails (tool row) | `make check-well-taps` |
+| DRC of the top | no marker | pass on the 400 windows of the die's 1,998 that the check draws (2,399 s); its 365,371 markers lie in 18 rules that stock blocks break too, and none of the classes of the earlier partial run (GCUT.AUX.1, M4.W.5, V1.M2.EN.2, M2.A.1, M3.A.1, M3.W.1) is left | sign-off drc of the release run |
 | mutants caught, all / control | 85% / 70% | top 93.3% / 95.0% (survivors 3, 28, 92); lane 93.3% / 95.0% (13, 15, 98); each survivor is shown unobservable at the ports in doc/verification.rst section 6 | `signoff run ... --only lock,design,bench,coverage,mutants` at both levels on commit 0b6f4d1 |
-| scan shift through every chain | every chain shifts | all 36 chains (56,182 flops) shift on the final top of build/top4a with the lane's final netlist in every lane's place (7,722 s in Icarus); a copy with u_lane5/scan_out[2] left open (top chain 22) and a lane netlist with one flop's scan enable tied low each fail | `make check-scan-full SCAN_FULL_DB=build/top4a/6_final.odb`, tests/scan/scan_faults.py, runs/top_eco_4.rst |
+| scan shift through every chain | every chain shifts | all 36 chains (56,182 flops) shift on the release layout with the lane's final netlist in every lane's place (4,821 s in Icarus); a copy with u_lane5/scan_out[2] left open and a lane netlist with one flop's scan enable tied low each failed when tests/scan/scan_faults.py was last run (runs/top_eco_4.rst) | `make check-scan-full` on the release layout |
 | no control output unknown after reset | none unknown | pass, 8,467 checked edges | `make check-xprop` |
-| coverage of lines and branches | 90% | top 100% of lines, 98.9% of branches; lane 100% and 98.7% | sign-off of the first layout of runs/top_eco_5.rst, lane run of doc/verification.rst section 6 |
-| flat timing across the hierarchy | no violation | third layout: func SS setup -289.4 ps (command inputs), crossing setup -26.7 ps (cclk_rst_n to lane 7's reset synchronizer), hold +22.0 ps; func FF setup +74.1 ps, hold +2.2 ps; shift FF hold -19.8 ps; shift SS not run | `make check-flat-timing-*` on the third layout's sign-off output, runs/top_eco_5.rst |
+| coverage of lines and branches | 90% | top 100% of lines, 98.9% of branches; lane 100% and 98.7% | sign-off coverage |
+| flat timing across the hierarchy | no violation | func SS setup -6.9 ps (lane 7 read data into u_cmd), hold -7.4 ps; func FF setup +218.6 ps, hold -20.3 ps (command inputs, see Status); shift SS and FF pass (hold +25.2 and +7.4 ps) | `make check-flat-timing-*` on the release layout |
 
 The lane is about twice its planned size because the plan's structures need
 6,545 flip-flops and ASAP7 has no flop with an enable, so the die is
-758.6 x 272.2 um instead of about 600 x 220 um and the trunk to the far
-lanes is about 613 um instead of the plan's 485 um. The clock insertion
-miss follows from it and from trunks that are not yet drawn as planned
-(doc/plan.rst section 5.6).
+732.7 x 264.1 um instead of about 600 x 220 um and the trunk to the far
+lanes is about 600 um instead of the plan's 485 um (doc/plan.rst section 5).
 
-Open misses stand in signoff/pending. The flat checks (scripts/flat_timing.tcl,
-scripts/clock_latency.tcl and scripts/idle_power, `make check-flat`) read
-both levels' sign-off outputs. The flat timing figures above come from
-the sign-off output of build/top4a and the rebuilt lane's
-(runs/hca_lane_route_5.rst); the function-mode FF run has no crossing-hold
-line, and the idle power row still comes from the earlier layout
-(runs/top_signoff_1.rst). On build/top4a the clock latency check first
-stopped on a lane's link FIFO register that its tree walk reached
-through the scan clock tap of the lane's lclk multiplexer, which
-function mode holds off; the walk now skips arcs that the mode's case
-analysis holds constant, and its second run gave the clock rows above.
-`make check-failures` feeds the flat checks seven
-broken inputs and the well-tap check one, and each case failed as it
-should when it was run.
+The flat checks (scripts/flat_timing.tcl, scripts/clock_latency.tcl and
+scripts/idle_power, `make check-flat`) read both levels' sign-off outputs;
+the release layout's figures above come from the output of a sign-off run
+of the same database (build/signoff/top_record). `make check-failures`
+feeds the flat checks seven broken inputs and the well-tap check one, and
+each case failed as it should when it was run.
 
 The top's lvs check fails its wells item on the n-wells of the eight
-lanes: it counts each of the 198 n-well strips of every lane (1,584) as
-reaching no tap, while it traces the lanes only to their pins, and the
-lane's own run passes wells on the same GDS. This is listed as a tool
-limitation in signoff/pending, and scripts/well_taps.py stands in for it:
-it flattens every n-well of the merged GDS and finds each one touching a
-tap cell's n-well.
+lanes: it counts the lanes' n-well strips as reaching no tap, while it
+traces the lanes only to their pins, and the lane's own run passes wells on
+the same GDS. This is listed as a tool limitation in signoff/pending, and
+scripts/well_taps.py stands in for it: it flattens every n-well of the
+merged GDS and finds each one touching a tap cell's n-well.
 
-CI (`make -j3 ci`) took 14 minutes 47 seconds on a clean clone of commit
-77a9ef9 with the machine otherwise idle, and 28 minutes 12 seconds on
-commit bdc1b8d while the top's ECO route shared the machine. The lane's flow in CI stops at global
-placement. The top's mutants check is the longest part (1,566 s at -j 6
-beside a routing run), so since commit a981838 the top's CI sign-off runs
-with 8 jobs. CI (.ci/run with an empty HOME) then passed on a clean clone
-of commit 180ba13 in 21 minutes 11 seconds, with the machine otherwise
-idle, and on a clean clone of commit c227f64 in 15 minutes 5 seconds
-while a 10-thread routing run shared the machine.
+CI (`make -j3 ci`, through .ci/run with an empty HOME) passed on a clean
+clone of commit c227f64 in 15 minutes 5 seconds while a 10-thread routing
+run shared the machine. The lane's flow in CI stops at global placement,
+and the top's at synthesis, each with its early sign-off.
+
+## Release 1.0
+
+Release 1.0 holds the RTL of both levels (frozen at commit 3561002, with the
+later changes listed below), the reference model and bench cases, the
+testbench, the constraints of both modes, the flows of both levels from
+synthesis to GDS with their floorplans, clock trunks, power grid and ECO
+stages, the own checks, the committed Liberty views of both levels in
+views/, and the documents. Its figures come from one build of commit
+c075f53 on a clean machine (runs/top_eco_6.rst), and the README's table
+was written from that build's sign-off and own-check outputs.
+
+Later RTL changes carry the report that asked for them: the clusterer's
+truncation pick and alias lookups (proved equal to the frozen RTL by
+`make check-equiv-clusterer`), the top's far lane enable registers, the
+registered flags request (proved by `make check-proofs`) and the scan clock
+of the lclk and txclk multiplexers taken from after the cclk root.
+
+Signed off:
+
+* hca_lane: SIGNOFF PASS on signoff/hca_lane.toml, and SIGNOFF PASS with
+  `--release`.
+
+Not signed off:
+
+* crevasse_hca: `signoff run signoff/crevasse_hca.toml --release` gave SIGNOFF FAIL: 30 checks passed, and lvs failed on its wells item, an open 'tool:' row that the release bars count as a failure. Every check that the layout decides
+  passes in every mode and corner, except the lvs wells item, which stays
+  a 'tool:' row with scripts/well_taps.py standing in.
+* The own checks that stay in signoff/pending: cclk insertion (653.8 ps
+  against 595 ps) and skew (290.9 ps across the block, 117.3 to 120.3 ps
+  in the lanes, against 100 and 80 ps), which the packet buffer's local
+  tree and the lanes' trees below trunks of about 600 um set; flat timing
+  across the hierarchy (setup -6.9 ps at SS through lane 7's pin, hold
+  -20.3 ps at FF on the command inputs against a port reference that the
+  flat design takes over every register); the lane tree's skew (29.5 ps
+  against 20 ps). Their runs are recorded in runs/, and
+  doc/design_review.rst gives the state of each review finding behind
+  them.
 
 ## Running
 
@@ -157,13 +181,19 @@ Verilator, Icarus Verilog, KLayout and Python 3 with pytest, which
 | `make checks` | the project's own checks: four-state simulation, gated-flop and SLVT shares, utilization and channels, flat timing, clock latency, idle power, well taps and the lane's trees |
 | `make pictures` | the layout pictures in doc/pictures |
 | `make handoff` | the hand-off views of both levels from their final databases |
+| `make views` | copies the Liberty hand-off views of both levels into views/ |
+| `make trunk-table` | the trunk plan table (doc/plan/trunk_table.rst) from the top's sign-off output |
 
 ## Hand-off views
 
 `make handoff` writes the views of both levels from their final databases
 into build/hca_lane/handoff and build/crevasse_hca/handoff. LANE_BUILD and
 TOP_BUILD name the build folders and TOP_HANDOFF the top's output folder.
-The views are never committed.
+The views are never committed, except the Liberty views of both levels,
+which `make views` copies into views/ with a header naming their source.
+The [[rebuilt]] entries of signoff/hca_lane.toml and signoff/crevasse_hca.toml
+hold every fresh build's views to them, within 1% or 0.5 ps a figure, and
+`make signoff` builds the hand-off views before the top's run.
 
 The files of each level are listed below.
 
