@@ -27,9 +27,13 @@ The specification is in [doc/plan.rst](doc/plan.rst) and
 
 ## Status
 
-The design is not signed off. Every figure below comes from the committed
-flow of commit c075f53, built on a clean machine in one pass (both levels
-from synthesis), unless its row names another run.
+The design is not signed off. Every figure below comes from one build of
+the committed flow on a clean machine, both levels from synthesis, unless
+its row names another run (runs/top_eco_6.rst). The flow of commit 08ac13a
+ran up to the top's last routing stage and the flavor-swap stage of commit
+c075f53 after it. The only other change in c075f53 is the tap-chain lookup
+in eco_fix.tcl, which does not alter this build, whose tapped trunks were
+all drawn again for their lost corridors.
 
 The lane is signed off: SIGNOFF PASS on signoff/hca_lane.toml (29 checks),
 and SIGNOFF PASS with `--release` (30 checks), on its goal outline
@@ -60,8 +64,8 @@ stays open is listed in signoff/pending and below:
 * The lane tree's skew, 29.5 ps against 20 ps.
 
 Closed in this release's last step (runs/top_eco_6.rst): setup at SS
-(-319.8 ps on the layout before), shift-mode hold (-49.1 ps), data slew
-(341.2 ps against 320 ps) and the FIFO pointer synchronizers' shift hold,
+(-319.8 ps on the layout before), shift-mode hold (-49.1 ps on the output
+FIFO's write pointer synchronizer) and data slew (341.2 ps against 320 ps),
 by building the scan tap buffers before the shift-mode repair and by
 flavor swaps on the final routes.
 
@@ -132,9 +136,9 @@ later changes listed below), the reference model and bench cases, the
 testbench, the constraints of both modes, the flows of both levels from
 synthesis to GDS with their floorplans, clock trunks, power grid and ECO
 stages, the own checks, the committed Liberty views of both levels in
-views/, and the documents. Its figures come from one build of commit
-c075f53 on a clean machine (runs/top_eco_6.rst), and the README's table
-was written from that build's sign-off and own-check outputs.
+views/, and the documents. Its figures come from the build described
+under Status (runs/top_eco_6.rst), and the table above was written from
+that build's sign-off and own-check outputs.
 
 Later RTL changes carry the report that asked for them: the clusterer's
 truncation pick and alias lookups (proved equal to the frozen RTL by
@@ -149,9 +153,10 @@ Signed off:
 
 Not signed off:
 
-* crevasse_hca: `signoff run signoff/crevasse_hca.toml --release` gave SIGNOFF FAIL: 30 checks passed, and lvs failed on its wells item, an open 'tool:' row that the release bars count as a failure. Every check that the layout decides
-  passes in every mode and corner, except the lvs wells item, which stays
-  a 'tool:' row with scripts/well_taps.py standing in.
+* crevasse_hca: `signoff run signoff/crevasse_hca.toml --release` gave
+  SIGNOFF FAIL. 30 checks passed, drc included, and lvs failed on its
+  wells item alone, an open 'tool:' row (scripts/well_taps.py stands in)
+  that the release bars count as a failure.
 * The own checks that stay in signoff/pending: cclk insertion (653.8 ps
   against 595 ps) and skew (290.9 ps across the block, 117.3 to 120.3 ps
   in the lanes, against 100 and 80 ps), which the packet buffer's local
