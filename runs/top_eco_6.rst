@@ -226,5 +226,9 @@ read 10.87% (11.67 of 107.31 mW at SS, limit 15%).
 The flat misses of section 5 and the clock insertion and skew misses have
 no fix in this layout; the insertion and skew need the packet buffer's
 tree split below its trunk end (D1) and shorter lane trees, which change
-the tree stage and so the whole route. CI was not run on the release
-commit within the session.
+the tree stage and so the whole route. ``make signoff`` was not run as one
+command from a clean checkout of the release commit; this build ran its
+steps one by one, with the flavor-swap stage added part-way.
+
+CI (.ci/run with an empty HOME) passed on a clean clone of commit 508f392
+in 13 minutes 32 seconds.

@@ -125,8 +125,8 @@ scripts/well_taps.py stands in for it: it flattens every n-well of the
 merged GDS and finds each one touching a tap cell's n-well.
 
 CI (`make -j3 ci`, through .ci/run with an empty HOME) passed on a clean
-clone of commit c227f64 in 15 minutes 5 seconds while a 10-thread routing
-run shared the machine. The lane's flow in CI stops at global placement,
+clone of commit 508f392, which differs from the release commit only in the
+README's wording, in 13 minutes 32 seconds with the machine otherwise idle. The lane's flow in CI stops at global placement,
 and the top's at synthesis, each with its early sign-off.
 
 ## Release 1.0
