@@ -73,15 +73,23 @@ ci-flow:
 # --------------------------------------------------------------------------
 # Each level's run may end in FAIL while misses are open, so the steps go
 # on and the verdicts are read from build/signoff/NAME/report.json.
-SIGNOFF_THREADS ?= 8
+# The lane's sign-off runs beside the top's flow, which starts once the
+# lane's tree is built; the own checks run side by side at the end. The
+# flow stages keep SIGNOFF_THREADS threads each, the thread count at which
+# the release layout was built.
+SIGNOFF_THREADS   ?= 8
+SIGNOFF_LANE_JOBS ?= 6
+SIGNOFF_CHECK_JOBS ?= 4
 
+.PHONY: signoff-lane
 signoff:
-	$(MAKE) lane-gds lane-views NUM_CORES=$(SIGNOFF_THREADS)
-	-signoff run signoff/hca_lane.toml -j $(SIGNOFF_THREADS)
-	$(MAKE) top-gds NUM_CORES=$(SIGNOFF_THREADS)
+	$(MAKE) -j3 signoff-lane top-gds NUM_CORES=$(SIGNOFF_THREADS)
 	$(MAKE) handoff NUM_CORES=$(SIGNOFF_THREADS)
 	-signoff run signoff/crevasse_hca.toml -j $(SIGNOFF_THREADS)
-	-$(MAKE) -k checks
+	-$(MAKE) -j$(SIGNOFF_CHECK_JOBS) -k checks
+
+signoff-lane: lane-gds lane-views
+	-signoff run signoff/hca_lane.toml -j $(SIGNOFF_LANE_JOBS)
 
 # --------------------------------------------------------------------------
 # Layout pictures for the README (generated, committed with their generator)
