@@ -170,7 +170,8 @@ $(TOP_BUILD)/trunk_corridors.tcl: $(TOP_BUILD)/5_2_trunks.odb $(TOP_FLOW)/trunk_
 	$(call top_stage,trunk_corridors,$<)
 
 $(TOP_BUILD)/5_5_eco_fix.odb: $(TOP_BUILD)/5_4_eco.odb $(TOP_BUILD)/trunk_corridors.tcl $(TOP_FLOW)/eco_fix.tcl \
-		$(TOP_FLOW)/eco_common.tcl $(TOP_FLOW)/trunk_shapes.tcl $(TOP_FLOW)/clock_offsets.tcl
+		$(TOP_FLOW)/eco_common.tcl $(TOP_FLOW)/trunk_shapes.tcl $(TOP_FLOW)/clock_offsets.tcl \
+		$(TOP_FLOW)/clock_retap.tcl
 	$(call top_stage,eco_fix,$<,$(LANE_HANDOFF_DIR))
 
 # Flavor swaps on the final routes for the misses that the last route made

@@ -287,7 +287,9 @@ foreach miss $misses {
         }
       }
     }
-    if {min($from_now, $fast_now, $slow_now) < $offset_room || !$port_ok || $now <= $slack} {
+    # A delayed register stays within the insertion limit (clock_retap.tcl).
+    if {min($from_now, $fast_now, $slow_now) < $offset_room || !$port_ok || $now <= $slack
+        || ![insertion_ok $clock_pin]} {
       remove_clock_delay [lindex $added end]
       set added [lrange $added 0 end-1]
       break

@@ -25,6 +25,10 @@
 #   buffer's commit pointer reached u_region/buffer_enable, clocked 140 ps
 #   before it, 22 ps late. Both get buffers in front of their clock pins
 #   (clock_offsets.tcl).
+# - The latest cclk sinks, 16 registers of u_event/u_flags, came 581.4 to
+#   653.8 ps late at SS against the insertion limit of 595 ps, through a
+#   detour of the packet buffer's tree (runs/top_eco_6.rst): their branches
+#   move up to the region's root net (clock_retap.tcl).
 # - The router's landing on lane 7's trunk end overlaps the M6 VDD strap
 #   below it, and its landings at two trunk heads reach 0.011 um past the
 #   corridor wire's end (Rect Only on M7).
@@ -193,6 +197,12 @@ foreach net_name $trunk_nets {
   }
 }
 say "[llength $tapped] trunk nets feed a scan tap chain: $tapped"
+
+# --------------------------------------------------------------------------
+# Late branches of the region trees
+# --------------------------------------------------------------------------
+source [file dirname [info script]]/clock_retap.tcl
+timing_line "clock branches"
 
 # --------------------------------------------------------------------------
 # Electrical repair
