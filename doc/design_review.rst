@@ -232,12 +232,15 @@ below.
 =====  ==========================================  ========  ==========================================  ==============================
 id     failing case                                severity  fix or reason                               covered by
 =====  ==========================================  ========  ==========================================  ==============================
-D1     The packet buffer's own tree spreads over   serious   split the buffer region (bank column and    open; on the release layout the buffer's
-       164 ps at SS (267 ps mean below its trunk             spine part) and the east always-on group    2,009 registers lie at 471.2 to 653.8 ps
-       end), so no trunk length balances it: the             into sub-trees with matched trunks of       at SS below a trunk end at 239.3 ps
-       rule asks for a trunk shorter than its                their own, each tree's own spread at most   (runs/top_eco_6.rst, specification
-       direct path, and its latest register                  30 ps at SS; check latest register and      section 5.7)
-       reaches 631.1 ps against 595                          skew, not only the mean
+D1     The packet buffer's own tree spreads over   serious   split the buffer region (bank column and    partly fixed: on the release layout the
+       164 ps at SS (267 ps mean below its trunk             spine part) and the east always-on group    buffer's 2,009 registers lay at 471.2 to
+       end), so no trunk length balances it: the             into sub-trees with matched trunks of       653.8 ps at SS below a trunk end at 239.3
+       rule asks for a trunk shorter than its                their own, each tree's own spread at most   ps (runs/top_eco_6.rst); the 16 latest,
+       direct path, and its latest register                  30 ps at SS; check latest register and      in the spine, now take their clock from
+       reaches 631.1 ps against 595                          skew, not only the mean                     the region's root net (clock_retap.tcl)
+                                                                                                         and the region spans 409.0 to 540.2 ps,
+                                                                                                         insertion 553.7 ps (runs/top_eco_7.rst);
+                                                                                                         the split is open
 D2     0.37 ps/um is the trunks' average delay     serious   size each top trunk on the fit (wire and    partly fixed: the trunk stage sizes on
        per um, not the delay that added wire                 repeaters), give it the lanes' repeater     the fit and the lanes' routed tree mean;
        costs: a fit of the routed trunks gives               spacing, and iterate on the measured        on the release layout the region means

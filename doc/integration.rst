@@ -216,6 +216,15 @@ buffer's region, and the cclk insertion and skew miss the specification's
 limits (section 10). The block must meet the insertion limit before the
 figures above can be fixed in the chip's tree.
 
+On the layout that the flow of main builds (runs/top_eco_7.rst, commit
+82489a8, whose Liberty views are those in views/), the packet buffer's 16
+late report_tag registers take their clock from the region's root net
+(flow/top/clock_retap.tcl). There the own checks give cclk insertion 553.7
+ps (u_region/buffer_enable, within 595 ps) and skew 190.8 ps across the
+block and 117.3 to 120.4 ps inside the lanes; lclk and txclk are as above
+(txclk 156.8 ps). Sign-off's clocks check passes there with a worst clock
+slew of 50.5 ps at TT.
+
 The regional cclk trunks are drawn in their M6 and M7 corridors, as listed
 in the specification, section 5.7. At SS, late with the 5% derate, the ten
 regional gates' clock pins lie 55.1 to 57.5 ps after the port, against
@@ -426,24 +435,26 @@ item                         figure                              state
 ===========================  ==================================  ======================================
 lane tree skew               29.5 ps between late arrivals of    open (review D3)
                              the cclk tree against 20 ps
-cclk insertion               latest sink 653.8 ps late with OCV  the packet buffer's tree spreads its
-                             against 595 ps                      2,009 registers from 471.2 to 653.8 ps
-                             (u_event/u_flags/report_tag[37])    below a trunk end at 239.3 ps
-                                                                 (review D1)
-cclk skew                    290.9 ps across the block, 117.3    the packet buffer's sinks, as above,
-                             to 120.3 ps inside the lanes,       and inside a lane the cclk_aon tree,
-                             against 100 and 80 ps               whose mean lies 30.2 ps after the cclk
-                                                                 tree's (review D3)
+cclk insertion               release layout: 653.8 ps late with  closed on main's layout (553.7 ps,
+                             OCV against 595 ps                  runs/top_eco_7.rst): the 16 late
+                             (u_event/u_flags/report_tag[37])    registers of the packet buffer's tree
+                                                                 take their clock from its root net
+cclk skew                    190.8 ps across the block on        the region trees' late arrivals
+                             main's layout (290.9 ps on the      spread from about 410 to 554 ps with
+                             release layout), 117.3 to 120.4 ps  about 60 ps of OCV below the root
+                             inside the lanes, against 100 and   (review D1, D2), and inside a lane the
+                             80 ps                               cclk_aon tree's mean lies 30.2 ps
+                                                                 after the cclk tree's (review D3)
 lvs wells                    1,536 n-wells of the lanes          tool: the check traces the lanes only
                              reported untied                     to their pins; scripts/well_taps.py
                                                                  finds all 3,841 n-well regions of the
                                                                  merged GDS tied
-flat timing                  func SS setup -6.9 ps               The setup path runs through the
-                             (u_lane7/u_regs/cfg_rdata[27] to    lane's pin, which sign-off times with
-                             u_cmd/read_data[27]), func hold     the lane's view and passes. The flat
+flat timing                  release layout: func SS setup -6.9  The setup path runs through the
+                             ps (u_lane7/u_regs/cfg_rdata[27]    lane's pin, which sign-off times with
+                             to u_cmd/read_data[27]), func hold  the lane's view and passes. The flat
                              -20.3 ps at FF and -7.4 ps at SS    design refers the command budget to
-                             on ten command input paths          the mean over every cclk register,
-                             (cmd_data to u_cmd)                 the lanes' included, while sign-off
+                             on ten command input paths; main's  the mean over every cclk register,
+                             layout: -2.4, -21.7 and -5.3 ps     the lanes' included, while sign-off
                                                                  and the flow refer it to the top's
                                                                  own (section 4.2), and sign-off
                                                                  passes function hold.

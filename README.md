@@ -27,13 +27,22 @@ The specification is in [doc/plan.rst](doc/plan.rst) and
 
 ## Status
 
-The design is not signed off. Every figure below comes from one build of
-the committed flow on a clean machine, both levels from synthesis, unless
-its row names another run (runs/top_eco_6.rst). The flow of commit 08ac13a
-ran up to the top's last routing stage and the flavor-swap stage of commit
-c075f53 after it. The only other change in c075f53 is the tap-chain lookup
-in eco_fix.tcl, which does not alter this build, whose tapped trunks were
-all drawn again for their lost corridors.
+The design is not signed off. The table below gives the figures of the
+release 1.0 layout (runs/top_eco_6.rst), built by the flow of commit
+08ac13a up to the top's last routing stage and the flavor-swap stage of
+commit c075f53 after it. One `make signoff` from a clean clone of commit
+471bca3, the release flow with the Makefile's sign-off target run side by
+side, rebuilt both levels from synthesis in 4 h 29 min and gave the same
+final layout byte for byte and the same figures
+(runs/release_make_signoff_1.rst).
+
+Since the release, commit 82489a8 gives the packet buffer's late branches
+their clock from the region's root net (flow/top/clock_retap.tcl, in the
+top's eco_fix stage). The flow of main builds that layout
+(runs/top_eco_7.rst, the same files at 4 and 8 threads): cclk insertion
+553.7 ps, which now passes, block skew 190.8 ps, sign-off setup +7.0 ps and
+hold +1.6 ps, drc and lvs as before. Where its figures differ from the
+release's, the table gives both.
 
 The lane is signed off: SIGNOFF PASS on signoff/hca_lane.toml (29 checks),
 and SIGNOFF PASS with `--release` (30 checks), on its goal outline
@@ -51,16 +60,19 @@ stays open is listed in signoff/pending and below:
 * lvs wells, a 'tool:' row: the check counts the lanes' n-wells as untied
   while it traces the lanes only to their pins. scripts/well_taps.py stands
   in and finds every n-well region of the merged GDS tied.
-* cclk insertion 653.8 ps against 595 ps and skew 290.9 ps across the
-  block and 117.3 to 120.3 ps inside the lanes against 100 and 80 ps (own
-  checks). The latest sinks are the packet buffer's, whose tree spreads
-  its 2,009 registers over 182.6 ps at SS below its trunk end
-  (doc/plan/trunk_table.rst).
-* Flat timing across the hierarchy: function-mode setup -6.9 ps at SS on
-  lane 7's register read data into u_cmd, and hold -20.3 ps at FF on ten
-  command input paths, whose port budget the flat design refers to the
-  mean over every cclk register (sign-off refers it to the top's own
-  registers and passes).
+* cclk skew: 190.8 ps across the block on main's layout (290.9 ps on the
+  release layout) and 117.3 to 120.4 ps inside the lanes, against 100
+  and 80 ps (own checks). The region trees' late arrivals spread from about
+  410 to 554 ps, and OCV on the unshared 450 ps below the root takes about
+  60 ps. cclk insertion missed on the release layout (653.8 ps against 595
+  ps, 16 registers behind a detour of the packet buffer's tree) and passes
+  on main's (553.7 ps).
+* Flat timing across the hierarchy: function-mode setup -2.4 ps at SS on
+  main's layout (-6.9 ps on the release layout), on lane 7's register read
+  data into u_cmd through the lane's pin, and hold -21.7 ps at FF (-20.3
+  ps) on the command input paths, whose port budget the flat design refers
+  to the mean over every cclk register (sign-off refers it to the top's
+  own registers and passes).
 * The lane tree's skew, 29.5 ps against 20 ps.
 
 Closed in this release's last step (runs/top_eco_6.rst): setup at SS
@@ -78,7 +90,7 @@ and the run that gave it.
 |---|---|---|---|
 | bench hits per cycle (backlog) | at least 1.0 | 1.0000 | signoff bench at both levels |
 | setup and hold, every mode and corner, lane | no violation | setup +1.7 ps func SS, hold +5.0 ps func FF | sign-off of the lane, runs/hca_lane_route_5.rst, rebuilt identical in runs/top_eco_6.rst |
-| setup and hold, every mode and corner, top | no violation | setup +2.4 ps func SS, hold +2.5 ps worst; every mode and corner passes | sign-off of the release layout, runs/top_eco_6.rst |
+| setup and hold, every mode and corner, top | no violation | release: setup +2.4 ps func SS, hold +2.5 ps worst; main: setup +7.0 ps, hold +1.6 ps; every mode and corner passes | sign-off of the release layout, runs/top_eco_6.rst; sign-off slack of main's layout, runs/top_eco_7.rst |
 | lane cells | about 24,000 placed (47,300 synthesized in the corrected plan) | 48,049 placed, 49,196 synthesized | runs/hca_lane_route_3.rst, signoff size |
 | block cells | about 209,000 placed | 424,813 placed (8 x 48,049 in the lanes and 40,421 at the top, fill, decap and taps aside) | sign-off placed_cells at both levels |
 | synthesized cells, lane / top | 95,000 / 56,000 at most | 49,196 / 27,950 | sign-off size check, runs/signoff.csv |
@@ -88,8 +100,8 @@ and the run that gave it.
 | top plain channels | 12 um at most | 10.368 um | `make check-utilization` |
 | partition outline | 3:2, long side on the link edge, die area at most 16,500 um2 | 157.248 x 104.760 um, 16,473 um2 (goals pass) | sign-off goals of the lane |
 | top die area | at most 196,000 um2 | 732.672 x 264.060 um, 193,469 um2 | sign-off placement of the top |
-| cclk insertion delay | at most 595 ps | latest sink 653.8 ps late with OCV (u_event/u_flags/report_tag[37]) | `make check-clock-latency` on the release layout |
-| cclk skew, block / partition | 100 ps / 80 ps | 290.9 ps / 117.3 to 120.3 ps (common tree removed, OCV) | as above |
+| cclk insertion delay | at most 595 ps | release: latest sink 653.8 ps late with OCV (u_event/u_flags/report_tag[37]), FAIL; main: 553.7 ps (u_region/buffer_enable), PASS | `make check-clock-latency` on the release layout (runs/release_make_signoff_1.rst) and on main's (runs/top_eco_7.rst) |
+| cclk skew, block / partition | 100 ps / 80 ps | release: 290.9 ps / 117.3 to 120.3 ps; main: 190.8 ps / 117.3 to 120.4 ps (common tree removed, OCV) | as above |
 | regional gate latency from the port | at most 150 ps | 55.1 to 57.5 ps late with OCV | as above |
 | the two cclk pins of a lane | within 10 ps | 3.4 ps at SS, 2.7 ps at FF | `make trunk-table`, doc/plan/trunk_table.rst |
 | cclk port registers from the mean | 44.6 ps | 31.0 ps SS, 25.9 ps TT, 23.5 ps FF | sign-off clocks of the release layout |
@@ -103,7 +115,7 @@ and the run that gave it.
 | scan shift through every chain | every chain shifts | all 36 chains (56,182 flops) shift on the release layout with the lane's final netlist in every lane's place (4,821 s in Icarus); a copy with u_lane5/scan_out[2] left open and a lane netlist with one flop's scan enable tied low each failed when tests/scan/scan_faults.py was last run (runs/top_eco_4.rst) | `make check-scan-full` on the release layout |
 | no control output unknown after reset | none unknown | pass, 8,467 checked edges | `make check-xprop` |
 | coverage of lines and branches | 90% | top 100% of lines, 98.9% of branches; lane 100% and 98.7% | sign-off coverage |
-| flat timing across the hierarchy | no violation | func SS setup -6.9 ps (lane 7 read data into u_cmd), hold -7.4 ps; func FF setup +218.6 ps, hold -20.3 ps (command inputs, see Status); shift SS and FF pass (hold +25.2 and +7.4 ps) | `make check-flat-timing-*` on the release layout |
+| flat timing across the hierarchy | no violation | release: func SS setup -6.9 ps (lane 7 read data into u_cmd), hold -7.4 ps; func FF setup +218.6 ps, hold -20.3 ps (command inputs, see Status); shift SS and FF pass (hold +25.2 and +7.4 ps). main: func SS setup -2.4 ps, hold -5.3 ps; func FF setup +204.7 ps, hold -21.7 ps; shift SS and FF pass (hold +26.3 and +7.4 ps) | `make check-flat-timing-*` on each layout |
 
 The lane is about twice its planned size because the plan's structures need
 6,545 flip-flops and ASAP7 has no flop with an enable, so the die is
@@ -157,16 +169,32 @@ Not signed off:
   SIGNOFF FAIL. 30 checks passed, drc included, and lvs failed on its
   wells item alone, an open 'tool:' row (scripts/well_taps.py stands in)
   that the release bars count as a failure.
-* The own checks that stay in signoff/pending: cclk insertion (653.8 ps
-  against 595 ps) and skew (290.9 ps across the block, 117.3 to 120.3 ps
-  in the lanes, against 100 and 80 ps), which the packet buffer's local
-  tree and the lanes' trees below trunks of about 600 um set; flat timing
-  across the hierarchy (setup -6.9 ps at SS through lane 7's pin, hold
-  -20.3 ps at FF on the command inputs against a port reference that the
-  flat design takes over every register); the lane tree's skew (29.5 ps
-  against 20 ps). Their runs are recorded in runs/, and
-  doc/design_review.rst gives the state of each review finding behind
-  them.
+* The own checks that stay in signoff/pending: cclk skew (190.8 ps across
+  the block on main's layout, 290.9 ps on the release layout, and 117.3 to
+  120.4 ps in the lanes, against 100 and 80 ps), which the spread of the
+  region trees below trunks of about 600 um and the lanes' trees set; flat
+  timing across the hierarchy (setup -2.4 ps at SS through lane 7's pin on
+  main's layout, -6.9 ps on the release layout; hold -21.7 ps at FF on the
+  command inputs against a port reference that the flat design takes over
+  every register); the lane tree's skew (29.5 ps against 20 ps). cclk
+  insertion missed on the release layout (653.8 ps) and passes on main's
+  (553.7 ps). Their runs are recorded in runs/, and doc/design_review.rst
+  gives the state of each review finding behind them.
+
+### Since release 1.0
+
+* `make signoff` runs the lane's sign-off beside the top's flow and the
+  own checks at four jobs (commit 471bca3). From a clean clone it rebuilt
+  the release layout byte for byte, with every sign-off figure equal
+  (runs/release_make_signoff_1.rst).
+* flow/top/clock_retap.tcl (commit 82489a8): in the top's eco_fix stage,
+  the branches of a region tree whose every sink lies past 560 ps at SS
+  take their clock from the region's root net through a buffer of their
+  own. On the release layout 16 report_tag registers of u_event/u_flags
+  reached 581.4 to 653.8 ps through a detour of the packet buffer's tree;
+  they now lie at 409.0 to 479.7 ps. The setup offset buffers of
+  clock_offsets.tcl stop at the same limit. views/ holds the top's
+  Liberty views of this layout (runs/top_eco_7.rst).
 
 ## Running
 
@@ -182,7 +210,7 @@ Verilator, Icarus Verilog, KLayout and Python 3 with pytest, which
 | `make cases` | regenerates the bench cases in tests/cases from model/gen_cases.py |
 | `make lane-place`, `make top-place` | synthesis and placement of each level |
 | `make lane-gds lane-views`, `make top-gds` | each level through its clock trees, routing, repair on the routed database, fill and GDS, and the lane's hand-off views |
-| `make signoff` | both levels to GDS, `signoff run` on each, then the project's own checks |
+| `make signoff` | both levels to GDS, `signoff run` on each, then the project's own checks (4 h 29 min on this machine, runs/release_make_signoff_1.rst) |
 | `make checks` | the project's own checks: four-state simulation, gated-flop and SLVT shares, utilization and channels, flat timing, clock latency, idle power, well taps and the lane's trees |
 | `make pictures` | the layout pictures in doc/pictures |
 | `make handoff` | the hand-off views of both levels from their final databases |
