@@ -48,3 +48,6 @@ top8_eco_fix,crevasse_hca,eco_fix (rebuilt top; scan taps built in the shift ses
 top8_signoff_s1,crevasse_hca,signoff slack/electrical/clocks/routing/parasitics (before flavor swaps),08ac13a,2.4,0.0,-0.9,,0,,,,runs/top_eco_6.rst,
 top8_eco_vt,crevasse_hca,eco_vt and eco_vt_shift (flavor swaps on the final routes),c075f53,2.4,0.0,6.0,,,,,,runs/top_eco_6.rst,
 top8_signoff_s2,crevasse_hca,signoff slack/electrical/clocks (release layout),c075f53,2.4,0.0,2.5,,,4865.4,40421,74.6,runs/top_eco_6.rst,10.368
+release_make_signoff_1,crevasse_hca,make signoff from a clean clone (sign-off without --release),471bca3,2.4,0.0,2.5,,0,4865.4,40421,74.6,runs/release_make_signoff_1.rst,10.368
+top9_retap_1,crevasse_hca,eco_fix with branches straight onto clkbuf_1_0_1's net (eco_vt timing),uncommitted,-7.9,-18.9,-25.2,,,,,,runs/top_eco_7.rst,
+top9_retap_2,crevasse_hca,eco_fix with feed buffers from the region root (signoff slack/clocks/electrical/routing),82489a8,7.0,0.0,1.6,,0,4867.3,40442,74.6,runs/top_eco_7.rst,10.368

@@ -103,7 +103,7 @@ and the run that gave it.
 | cclk insertion delay | at most 595 ps | release: latest sink 653.8 ps late with OCV (u_event/u_flags/report_tag[37]), FAIL; main: 553.7 ps (u_region/buffer_enable), PASS | `make check-clock-latency` on the release layout (runs/release_make_signoff_1.rst) and on main's (runs/top_eco_7.rst) |
 | cclk skew, block / partition | 100 ps / 80 ps | release: 290.9 ps / 117.3 to 120.3 ps; main: 190.8 ps / 117.3 to 120.4 ps (common tree removed, OCV) | as above |
 | regional gate latency from the port | at most 150 ps | 55.1 to 57.5 ps late with OCV | as above |
-| the two cclk pins of a lane | within 10 ps | 3.4 ps at SS, 2.7 ps at FF | `make trunk-table`, doc/plan/trunk_table.rst |
+| the two cclk pins of a lane | within 10 ps | release: 3.4 ps at SS, 2.7 ps at FF; main: 3.6 ps at SS, 2.7 ps at FF | `make trunk-table`; doc/plan/trunk_table.rst gives main's layout (runs/top_eco_7.rst) |
 | cclk port registers from the mean | 44.6 ps | 31.0 ps SS, 25.9 ps TT, 23.5 ps FF | sign-off clocks of the release layout |
 | clock slew | 60 ps at TT | 51.0 ps | as above |
 | lclk and txclk insertion / skew | 350 ps / 80 ps | lclk0 to 7 191.8 to 192.8 ps, skew 28.0 ps; txclk 157.2 ps, skew 18.3 ps | `make check-clock-latency` on the release layout |
@@ -137,9 +137,9 @@ scripts/well_taps.py stands in for it: it flattens every n-well of the
 merged GDS and finds each one touching a tap cell's n-well.
 
 CI (`make -j3 ci`, through .ci/run with an empty HOME) passed on a clean
-clone of commit 508f392, which differs from the release commit only in the
-README's wording, in 13 minutes 32 seconds with the machine otherwise idle. The lane's flow in CI stops at global placement,
-and the top's at synthesis, each with its early sign-off.
+clone of commit 570248f in 15 minutes 44 seconds, beside a drc run of
+runs/top_eco_7.rst; the later commits change only documents and run
+records. The lane's flow in CI stops at global placement, and the top's at synthesis, each with its early sign-off.
 
 ## Release 1.0
 
