@@ -28,6 +28,16 @@ include flow/common/gds.mk
 lane-final: $(LANE_BUILD)/6_final.odb
 lane-gds:   $(LANE_BUILD)/6_final.gds
 
+# Clock trees sized on the routed wires (clock_balance.tcl), a stage
+# outside the chain: the ECO below still starts from 5_2_route.odb, since
+# its route after this stage's output stopped on broken guides
+# (runs/hca_lane_route_6.rst).
+.PHONY: lane-clock-balance
+lane-clock-balance: $(LANE_BUILD)/5_3_balance.odb
+
+$(LANE_BUILD)/5_3_balance.odb: $(LANE_BUILD)/5_2_route.odb $(LANE_FLOW)/clock_balance.tcl flow/top/eco_common.tcl
+	$(call lane_stage,clock_balance)
+
 # Port buffers and shift-mode hold, on the routed database
 $(LANE_BUILD)/5_3_eco.odb: $(LANE_BUILD)/5_2_route.odb $(LANE_FLOW)/eco.tcl
 	$(call lane_stage,eco)

@@ -51,3 +51,7 @@ top8_signoff_s2,crevasse_hca,signoff slack/electrical/clocks (release layout),c0
 release_make_signoff_1,crevasse_hca,make signoff from a clean clone (sign-off without --release),471bca3,2.4,0.0,2.5,,0,4865.4,40421,74.6,runs/release_make_signoff_1.rst,10.368
 top9_retap_1,crevasse_hca,eco_fix with branches straight onto clkbuf_1_0_1's net (eco_vt timing),uncommitted,-7.9,-18.9,-25.2,,,,,,runs/top_eco_7.rst,
 top9_retap_2,crevasse_hca,eco_fix with feed buffers from the region root (signoff slack/clocks/electrical/routing),82489a8,7.0,0.0,1.6,,0,4867.3,40442,74.6,runs/top_eco_7.rst,10.368
+lane6_balance_1,hca_lane,clock_balance (stage of its own; no weight on the mean; its ECO's route stopped),uncommitted,5.7,,4.8,,0,,,,runs/hca_lane_route_6.rst,
+lane6_balance_2,hca_lane,clock_balance (stage of its own; weight on the mean),uncommitted,10.9,,3.6,,0,,,,runs/hca_lane_route_6.rst,
+lane6_balance_3,hca_lane,route with the sizing in its session (stopped: EST-0104 then signal 11),uncommitted,,,,,,,,,runs/hca_lane_route_6.rst,
+lane6_balance_4,hca_lane,make lane-clock-balance as committed,COMMIT,10.9,,3.6,,0,,,,runs/hca_lane_route_6.rst,

@@ -73,7 +73,12 @@ stays open is listed in signoff/pending and below:
   ps) on the command input paths, whose port budget the flat design refers
   to the mean over every cclk register (sign-off refers it to the top's
   own registers and passes).
-* The lane tree's skew, 29.5 ps against 20 ps.
+* The lane tree's skew, 29.5 ps against 20 ps. flow/lane/clock_balance.tcl
+  (`make lane-clock-balance`, outside the chain) sizes the lane's trees on
+  the routed wires to 15.1 ps, with the cclk_aon tree's mean 6.3 ps before
+  the cclk tree's at SS (30.2 ps after it now), but its output cannot yet
+  go on to the shift-mode ECO, so main's lane is unchanged
+  (runs/hca_lane_route_6.rst).
 
 Closed in this release's last step (runs/top_eco_6.rst): setup at SS
 (-319.8 ps on the layout before), shift-mode hold (-49.1 ps on the output
@@ -107,12 +112,12 @@ and the run that gave it.
 | cclk port registers from the mean | 44.6 ps | 31.0 ps SS, 25.9 ps TT, 23.5 ps FF | sign-off clocks of the release layout |
 | clock slew | 60 ps at TT | 51.0 ps | as above |
 | lclk and txclk insertion / skew | 350 ps / 80 ps | lclk0 to 7 191.8 to 192.8 ps, skew 28.0 ps; txclk 157.2 ps, skew 18.3 ps | `make check-clock-latency` on the release layout |
-| idle power | at most 15% of full load | 10.87% (11.67 of 107.31 mW standard-cell power at SS, 500 to 2000 ns) | `make check-idle-power` on the release layout |
+| idle power | at most 15% of full load | 10.87% (11.67 of 107.31 mW standard-cell power at SS, 500 to 2000 ns) on the release layout and on main's (11.66 of 107.31 mW) | `make check-idle-power` on each layout (main's: runs/hca_lane_route_6.rst, section 8) |
 | static IR drop per rail | 3% (1% lane, 2% top) | lane 0.28%; top 1.63% (10.3 mV) on VDD and 1.37% (8.6 mV) on VSS at the 420 bump points of each rail | sign-off ir at both levels |
 | every n-well tied to a tap | no untied well | 3,841 n-well regions of the top's GDS, none untied; signoff lvs wells fails (tool row) | `make check-well-taps` |
 | DRC of the top | no marker | pass on the 400 windows of the die's 1,998 that the check draws (2,399 s); its 365,371 markers lie in 18 rules that stock blocks break too, and none of the classes of the earlier partial run (GCUT.AUX.1, M4.W.5, V1.M2.EN.2, M2.A.1, M3.A.1, M3.W.1) is left | sign-off drc of the release run |
 | mutants caught, all / control | 85% / 70% | top 93.3% / 95.0% (survivors 3, 28, 92); lane 93.3% / 95.0% (13, 15, 98); each survivor is shown unobservable at the ports in doc/verification.rst section 6 | `signoff run ... --only lock,design,bench,coverage,mutants` at both levels on commit 0b6f4d1 |
-| scan shift through every chain | every chain shifts | all 36 chains (56,182 flops) shift on the release layout with the lane's final netlist in every lane's place (4,821 s in Icarus); a copy with u_lane5/scan_out[2] left open and a lane netlist with one flop's scan enable tied low each failed when tests/scan/scan_faults.py was last run (runs/top_eco_4.rst) | `make check-scan-full` on the release layout |
+| scan shift through every chain | every chain shifts | all 36 chains (56,182 flops) shift on the release layout with the lane's final netlist in every lane's place (4,821 s in Icarus); a copy with u_lane5/scan_out[2] left open and a lane netlist with one flop's scan enable tied low each failed when tests/scan/scan_faults.py was last run (runs/top_eco_4.rst); all 36 chains also shift on main's layout (5,135 s) | `make check-scan-full` on the release layout and on main's (runs/hca_lane_route_6.rst, section 8) |
 | no control output unknown after reset | none unknown | pass, 8,467 checked edges | `make check-xprop` |
 | coverage of lines and branches | 90% | top 100% of lines, 98.9% of branches; lane 100% and 98.7% | sign-off coverage |
 | flat timing across the hierarchy | no violation | release: func SS setup -6.9 ps (lane 7 read data into u_cmd), hold -7.4 ps; func FF setup +218.6 ps, hold -20.3 ps (command inputs, see Status); shift SS and FF pass (hold +25.2 and +7.4 ps). main: func SS setup -2.4 ps, hold -5.3 ps; func FF setup +204.7 ps, hold -21.7 ps; shift SS and FF pass (hold +26.3 and +7.4 ps) | `make check-flat-timing-*` on each layout |
