@@ -54,4 +54,4 @@ top9_retap_2,crevasse_hca,eco_fix with feed buffers from the region root (signof
 lane6_balance_1,hca_lane,clock_balance (stage of its own; no weight on the mean; its ECO's route stopped),uncommitted,5.7,,4.8,,0,,,,runs/hca_lane_route_6.rst,
 lane6_balance_2,hca_lane,clock_balance (stage of its own; weight on the mean),uncommitted,10.9,,3.6,,0,,,,runs/hca_lane_route_6.rst,
 lane6_balance_3,hca_lane,route with the sizing in its session (stopped: EST-0104 then signal 11),uncommitted,,,,,,,,,runs/hca_lane_route_6.rst,
-lane6_balance_4,hca_lane,make lane-clock-balance as committed,COMMIT,10.9,,3.6,,0,,,,runs/hca_lane_route_6.rst,
+lane6_balance_4,hca_lane,make lane-clock-balance as committed,1bf965c,10.9,,3.6,,0,,,,runs/hca_lane_route_6.rst,
