@@ -250,14 +250,14 @@ D2     0.37 ps/um is the trunks' average delay     serious   size each top trunk
                                                                                                          258.7, 276.4 and 268.7 ps at FF,
                                                                                                          specification section 5.7); the
                                                                                                          iteration is open
-D3     A lane's cclk_aon tree arrives 32.5 to 48   serious   size the lane's cclk_aon delay on routed    make check-lane-tree (cclk_aon mean 30.2
-       ps after its cclk tree on routed wires, so            wires so that the two tree means lie        ps after cclk on the rebuilt lane);
-       the in-context skew of a partition is                 within 10 ps at SS and FF, checked on the   open, row lane_tree
-       about 96 to 104 ps against 80 ps                      routed lane                                 make lane-clock-balance (outside the
-                                                                                                         chain) reaches 6.3 ps at SS and 7.1 ps
-                                                                                                         at FF on the routed lane, but its
-                                                                                                         output cannot yet go on to the ECO
-                                                                                                         (runs/hca_lane_route_6.rst)
+D3     A lane's cclk_aon tree arrives 32.5 to 48   serious   size the lane's cclk_aon delay on routed    make check-lane-tree on the lane of
+       ps after its cclk tree on routed wires, so            wires so that the two tree means lie        runs/hca_lane_route_7.rst, where the
+       the in-context skew of a partition is                 within 10 ps at SS and FF, checked on the   sizing is in the stage chain: cclk_aon
+       about 96 to 104 ps against 80 ps                      routed lane                                 mean 7.0 ps before the cclk tree's at
+                                                                                                         SS (7.6 ps at FF in the stage's
+                                                                                                         reading), cclk skew 16.7 ps; closed
+                                                                                                         for the lane; the partition's skew in
+                                                                                                         context is judged on the top
 D4     The far enable hop has no margin in the     moderate  budget the hop against the latest enable    setup at SS on the routed top; closed:
        plan's budget, and a far enable register              register arrival and judge it on routed     passes on the release layout, +2.4 ps
        up to 29 ps after its tree's mean leaves              wires                                       worst (runs/top_eco_6.rst)

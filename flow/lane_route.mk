@@ -28,21 +28,24 @@ include flow/common/gds.mk
 lane-final: $(LANE_BUILD)/6_final.odb
 lane-gds:   $(LANE_BUILD)/6_final.gds
 
-# Clock trees sized on the routed wires (clock_balance.tcl), a stage
-# outside the chain: the ECO below still starts from 5_2_route.odb, since
-# its route after this stage's output stopped on broken guides
-# (runs/hca_lane_route_6.rst).
+# Clock trees sized on the routed wires (clock_balance.tcl): spread and the
+# two trees' means on the extracted wires (runs/hca_lane_route_6.rst).
 .PHONY: lane-clock-balance
 lane-clock-balance: $(LANE_BUILD)/5_3_balance.odb
 
 $(LANE_BUILD)/5_3_balance.odb: $(LANE_BUILD)/5_2_route.odb $(LANE_FLOW)/clock_balance.tcl flow/top/eco_common.tcl
 	$(call lane_stage,clock_balance)
 
-# Port buffers and shift-mode hold, on the routed database
-$(LANE_BUILD)/5_3_eco.odb: $(LANE_BUILD)/5_2_route.odb $(LANE_FLOW)/eco.tcl
+# Port buffers and shift-mode hold on the sized database, and a route of
+# the die afresh (runs/hca_lane_route_7.rst)
+$(LANE_BUILD)/5_3_eco.odb: $(LANE_BUILD)/5_3_balance.odb $(LANE_FLOW)/eco.tcl
 	$(call lane_stage,eco)
 
-$(LANE_BUILD)/6_final.odb: $(LANE_BUILD)/5_3_eco.odb $(LANE_FLOW)/final.tcl
+# Data slew on the extracted routes of the ECO stage (runs/hca_lane_route_7.rst)
+$(LANE_BUILD)/5_4_slew.odb: $(LANE_BUILD)/5_3_eco.odb $(LANE_FLOW)/eco_slew.tcl flow/top/eco_common.tcl
+	$(call lane_stage,eco_slew)
+
+$(LANE_BUILD)/6_final.odb: $(LANE_BUILD)/5_4_slew.odb $(LANE_FLOW)/final.tcl
 	$(call lane_stage,final)
 
 $(LANE_BUILD)/6_final.gds: $(LANE_BUILD)/6_final.odb flow/common/gds.mk
@@ -63,7 +66,7 @@ lane-views: $(LANE_HANDOFF_VIEWS) $(LANE_HANDOFF)/hca_lane.v $(LANE_HANDOFF)/lan
 
 handoff_view = mkdir -p $(LANE_BUILD)/logs && \
 	LANE_VIEW_CORNER=$(1) LANE_ODB=$(abspath $(LANE_BUILD)/6_final.odb) \
-	LANE_SPEF=$(abspath $(LANE_BUILD)/5_3_eco.spef) \
+	LANE_SPEF=$(abspath $(LANE_BUILD)/5_4_slew.spef) \
 	LANE_SDC=$(CURDIR)/constraints/hca_lane.func.sdc VIEW_DIR=$(abspath $(LANE_HANDOFF)) \
 	openroad -threads $(NUM_CORES) -no_init -no_splash -exit flow/top/lane_views.tcl \
 	> $(LANE_BUILD)/logs/handoff_$(2).log 2>&1 || { tail -20 $(LANE_BUILD)/logs/handoff_$(2).log; exit 1; }
@@ -86,7 +89,7 @@ $(LANE_HANDOFF)/hca_lane.v: $(LANE_BUILD)/6_final.odb
 # but a log without the cclk row does, and fails.
 $(LANE_HANDOFF)/lane_tree.log: $(LANE_BUILD)/6_final.odb scripts/lane_tree.tcl
 	mkdir -p $(LANE_HANDOFF)/lane_tree
-	-scripts/lane_tree.tcl $(abspath $(LANE_BUILD)/6_final.v) $(abspath $(LANE_BUILD)/5_3_eco.spef) \
+	-scripts/lane_tree.tcl $(abspath $(LANE_BUILD)/6_final.v) $(abspath $(LANE_BUILD)/5_4_slew.spef) \
 		$(abspath $(LANE_HANDOFF)/lane_tree) > $@.tmp 2>&1
 	grep -q '^lane_tree: cclk ' $@.tmp || { tail -20 $@.tmp; exit 1; }
 	mv $@.tmp $@

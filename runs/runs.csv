@@ -55,3 +55,7 @@ lane6_balance_1,hca_lane,clock_balance (stage of its own; no weight on the mean;
 lane6_balance_2,hca_lane,clock_balance (stage of its own; weight on the mean),uncommitted,10.9,,3.6,,0,,,,runs/hca_lane_route_6.rst,
 lane6_balance_3,hca_lane,route with the sizing in its session (stopped: EST-0104 then signal 11),uncommitted,,,,,,,,,runs/hca_lane_route_6.rst,
 lane6_balance_4,hca_lane,make lane-clock-balance as committed,1bf965c,10.9,,3.6,,0,,,,runs/hca_lane_route_6.rst,
+lane7_eco_keep_wires,hca_lane,eco with the sizing stage's wires kept and a fresh global route (stopped: checkConnectivity break then signal 11),uncommitted,,,,,1561489,,,,runs/hca_lane_route_7.rst,
+lane7_eco_full,hca_lane,eco with every net's wires taken up and the die routed from its guides,uncommitted,9.5,0.0,2.5,,0,,,,runs/hca_lane_route_7.rst,
+lane7_chain_noslew,hca_lane,balance then eco in the chain (sign-off FAIL electrical: 8 pins over slew),uncommitted,9.5,0.0,2.5,,0,,,,runs/hca_lane_route_7.rst,
+lane7_chain,hca_lane,balance then eco then eco_slew (SIGNOFF PASS),uncommitted,9.6,0.0,3.95,,0,,49093,51.04,runs/hca_lane_route_7.rst,

@@ -1,13 +1,11 @@
 # ==========================================================================
 # clock_balance.tcl  hca_lane clock trees balanced on the routed wires
 # ==========================================================================
-# A stage outside the chain to the final database (make lane-clock-balance):
 # 5_2_route.odb and its extracted wires in, 5_3_balance.odb and
-# 5_3_balance.spef out, in function mode. It is not yet wired into the
-# chain: the shift-mode ECO's route in a later session on its output found
-# broken guides on 14,858 nets and stopped, and the same sizing inside the
-# route stage's own session stopped first on EST-0104 and then in the
-# global router's pin access (runs/hca_lane_route_6.rst).
+# 5_3_balance.spef out, in function mode; the shift-mode ECO (eco.tcl)
+# follows, and routes the die afresh, since the detailed router of a later
+# session read this stage's wires as missing their pins
+# (runs/hca_lane_route_6.rst, runs/hca_lane_route_7.rst).
 #
 # The tree stage builds and balances both trees on the placement estimate.
 # On the routed wires of the rebuilt lane (runs/hca_lane_route_5.rst) the

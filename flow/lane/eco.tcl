@@ -1,12 +1,19 @@
 # ==========================================================================
 # eco.tcl  hca_lane port buffers and shift-mode hold on the routed lane
 # ==========================================================================
+# 5_3_balance.odb (the clock trees sized on the routed wires) in, 5_3_eco.odb
+# out. The die is routed afresh at the end: on the sized database the
+# detailed router read the wires that it had drawn in the sizing session as
+# missing their pins (7,517 nets with "pin not visited", 615,052 violations
+# in the first pass, checkConnectivity break), with or without a new global
+# route, while a route of every net from its guides converged to 0
+# violations in 11 minutes (runs/hca_lane_route_7.rst).
 
 source [file dirname [info script]]/setup.tcl
 
 set ::clock_tree_built 1
 set shift_sdc $project_root/constraints/hca_lane.shift.sdc
-read_db $build_dir/5_2_route.odb
+read_db $build_dir/5_3_balance.odb
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set_dont_use $dont_use_cells
@@ -19,7 +26,7 @@ proc load_mode {sdc} {
   pin_window
   set_propagated_clock [all_clocks]
   foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/5_2_route.spef
+    read_spef -corner $corner $build_dir/5_3_balance.spef
   }
 }
 
@@ -27,9 +34,6 @@ proc timing_line {label} {
   utl::info FLW 181 [format "%-22s setup slow %7.1f ps  hold fast %6.1f ps  hold slow %6.1f ps" $label \
     [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast] [sta::worst_slack -min -corner slow]]
 }
-
-# The router follows every edit from here, so the changed nets get guides.
-global_route -start_incremental
 
 set placed_before {}
 foreach inst [$block getInsts] {
@@ -88,6 +92,10 @@ global_connect
 # ------------------------------------------------------------------------
 # Routing of the changed nets
 # ------------------------------------------------------------------------
+# The nets of the new cells lose their wires and get guides from a global
+# route of the nets without wires (the router leaves wired nets as they
+# are). Then every net loses its wires and keeps its guides, and the
+# detailed router routes the die afresh.
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED" || [lsearch -exact $placed_before $inst] >= 0} continue
   foreach iterm [$inst getITerms] {
@@ -96,7 +104,20 @@ foreach inst [$block getInsts] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
 }
-global_route -end_incremental
+foreach {layer adjustment} {M2 0.50 M3 0.30 M4 0.20 M5 0.20} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 30 -allow_congestion -verbose
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  if {[llength [$net getGuides]] == 0} {
+    utl::error FLW 183 "[$net getName] has wires but no global route guide"
+  }
+  odb::dbWire_destroy [$net getWire]
+  incr cleared
+}
+utl::info FLW 184 "$cleared nets lose their wires for a route of the die"
 utl::teeStringBegin
 detailed_route -output_drc $report_dir/drc_eco.rpt -verbose 1
 set drt_messages [utl::teeStringEnd]

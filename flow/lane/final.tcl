@@ -6,7 +6,7 @@ source [file dirname [info script]]/setup.tcl
 
 set ::scan_enable_free 1
 set ::clock_tree_built 1
-open_stage $build_dir/5_3_eco.odb
+open_stage $build_dir/5_4_slew.odb
 
 # ------------------------------------------------------------------------
 # Fill

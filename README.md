@@ -44,10 +44,11 @@ top's eco_fix stage). The flow of main builds that layout
 hold +1.6 ps, drc and lvs as before. Where its figures differ from the
 release's, the table gives both.
 
-The lane is signed off: SIGNOFF PASS on signoff/hca_lane.toml (29 checks),
-and SIGNOFF PASS with `--release` (30 checks), on its goal outline
-(157.248 x 104.760 um, 16,473 um2). Its own tree target is not met (the
-cclk tree's late arrivals spread over 29.5 ps against 20 ps).
+The lane is signed off: SIGNOFF PASS on signoff/hca_lane.toml (30 checks)
+on its goal outline (157.248 x 104.760 um, 16,473 um2), with its clock
+trees now sized on the routed wires, and its own tree check passes (cclk
+skew 16.7 ps against 20 ps, runs/hca_lane_route_7.rst). The release's
+lane passed with `--release` too (30 checks); its tree missed (29.5 ps).
 
 The top passes every sign-off check of signoff/crevasse_hca.toml that the
 layout decides, in every mode and corner: setup +2.4 ps and hold +2.5 ps,
@@ -73,12 +74,10 @@ stays open is listed in signoff/pending and below:
   ps) on the command input paths, whose port budget the flat design refers
   to the mean over every cclk register (sign-off refers it to the top's
   own registers and passes).
-* The lane tree's skew, 29.5 ps against 20 ps. flow/lane/clock_balance.tcl
-  (`make lane-clock-balance`, outside the chain) sizes the lane's trees on
-  the routed wires to 15.1 ps, with the cclk_aon tree's mean 6.3 ps before
-  the cclk tree's at SS (30.2 ps after it now), but its output cannot yet
-  go on to the shift-mode ECO, so main's lane is unchanged
-  (runs/hca_lane_route_6.rst).
+* The top's figures above and below are those of main's top layout
+  (runs/top_eco_7.rst), built on the lane before its clock sizing entered
+  the chain; the top has not yet been built again on the lane of
+  runs/hca_lane_route_7.rst.
 
 Closed in this release's last step (runs/top_eco_6.rst): setup at SS
 (-319.8 ps on the layout before), shift-mode hold (-49.1 ps on the output
@@ -94,7 +93,7 @@ and the run that gave it.
 | target | limit | measured | run |
 |---|---|---|---|
 | bench hits per cycle (backlog) | at least 1.0 | 1.0000 | signoff bench at both levels |
-| setup and hold, every mode and corner, lane | no violation | setup +1.7 ps func SS, hold +5.0 ps func FF | sign-off of the lane, runs/hca_lane_route_5.rst, rebuilt identical in runs/top_eco_6.rst |
+| setup and hold, every mode and corner, lane | no violation | setup +9.6 ps func SS, hold +3.95 ps func FF, shift hold +4.2 ps SS / +3.95 ps FF | sign-off of the lane, runs/hca_lane_route_7.rst (the release's lane: +1.7 / +5.0 ps, runs/hca_lane_route_5.rst) |
 | setup and hold, every mode and corner, top | no violation | release: setup +2.4 ps func SS, hold +2.5 ps worst; main: setup +7.0 ps, hold +1.6 ps; every mode and corner passes | sign-off of the release layout, runs/top_eco_6.rst; sign-off slack of main's layout, runs/top_eco_7.rst |
 | lane cells | about 24,000 placed (47,300 synthesized in the corrected plan) | 48,049 placed, 49,196 synthesized | runs/hca_lane_route_3.rst, signoff size |
 | block cells | about 209,000 placed | 424,813 placed (8 x 48,049 in the lanes and 40,421 at the top, fill, decap and taps aside) | sign-off placed_cells at both levels |
@@ -181,12 +180,20 @@ Not signed off:
   timing across the hierarchy (setup -2.4 ps at SS through lane 7's pin on
   main's layout, -6.9 ps on the release layout; hold -21.7 ps at FF on the
   command inputs against a port reference that the flat design takes over
-  every register); the lane tree's skew (29.5 ps against 20 ps). cclk
+  every register). cclk
   insertion missed on the release layout (653.8 ps) and passes on main's
   (553.7 ps). Their runs are recorded in runs/, and doc/design_review.rst
   gives the state of each review finding behind them.
 
 ### Since release 1.0
+
+* The lane's clock trees are sized on the routed wires inside the stage
+  chain (clock_balance, then the shift-mode ECO with a route of the whole
+  die from its guides, then a data slew stage): SIGNOFF PASS on the lane
+  with setup +9.6 ps at SS and hold +3.95 ps at FF, and `make
+  check-lane-tree` passes, cclk skew 16.7 ps against 20 ps and the
+  cclk_aon tree's mean 7.0 ps before the cclk tree's
+  (runs/hca_lane_route_7.rst).
 
 * `make signoff` runs the lane's sign-off beside the top's flow and the
   own checks at four jobs (commit 471bca3). From a clean clone it rebuilt
