@@ -71,7 +71,7 @@ handoff_view = mkdir -p $(LANE_BUILD)/logs && \
 	openroad -threads $(NUM_CORES) -no_init -no_splash -exit flow/top/lane_views.tcl \
 	> $(LANE_BUILD)/logs/handoff_$(2).log 2>&1 || { tail -20 $(LANE_BUILD)/logs/handoff_$(2).log; exit 1; }
 
-$(LANE_HANDOFF)/hca_lane.lef $(LANE_HANDOFF)/hca_lane_slow.lib: $(LANE_BUILD)/6_final.odb flow/top/lane_views.tcl
+$(LANE_HANDOFF)/hca_lane.lef $(LANE_HANDOFF)/hca_lane_slow.lib &: $(LANE_BUILD)/6_final.odb flow/top/lane_views.tcl
 	$(call handoff_view,SS,slow)
 
 $(LANE_HANDOFF)/hca_lane_typical.lib: $(LANE_BUILD)/6_final.odb flow/top/lane_views.tcl

@@ -59,7 +59,7 @@ lane_view = mkdir -p $(TOP_BUILD)/logs && \
 	VIEW_DIR=$(abspath $(TOP_VIEWS)) openroad -threads $(NUM_CORES) -no_init -no_splash -exit \
 	$(TOP_FLOW)/lane_views.tcl > $(TOP_BUILD)/logs/lane_views_$(2).log 2>&1
 
-$(TOP_VIEWS)/hca_lane.lef $(TOP_VIEWS)/hca_lane_slow.lib: $(LANE_VIEW_ODB) $(TOP_FLOW)/lane_views.tcl constraints/hca_lane.func.sdc
+$(TOP_VIEWS)/hca_lane.lef $(TOP_VIEWS)/hca_lane_slow.lib &: $(LANE_VIEW_ODB) $(TOP_FLOW)/lane_views.tcl constraints/hca_lane.func.sdc
 	$(call lane_view,SS,slow)
 
 $(TOP_VIEWS)/hca_lane_typical.lib: $(LANE_VIEW_ODB) $(TOP_FLOW)/lane_views.tcl constraints/hca_lane.func.sdc
