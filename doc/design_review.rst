@@ -240,6 +240,8 @@ D1     The packet buffer's own tree spreads over   serious   split the buffer re
        reaches 631.1 ps against 595                          skew, not only the mean                     the region's root net (clock_retap.tcl)
                                                                                                          and the region spans 409.0 to 540.2 ps,
                                                                                                          insertion 553.7 ps (runs/top_eco_7.rst);
+                                                                                                         409.0 to 533.9 ps and 553.0 ps on
+                                                                                                         main's layout (runs/make_signoff_2.rst);
                                                                                                          the split is open
 D2     0.37 ps/um is the trunks' average delay     serious   size each top trunk on the fit (wire and    partly fixed: the trunk stage sizes on
        per um, not the delay that added wire                 repeaters), give it the lanes' repeater     the fit and the lanes' routed tree mean;
@@ -255,9 +257,11 @@ D3     A lane's cclk_aon tree arrives 32.5 to 48   serious   size the lane's ccl
        the in-context skew of a partition is                 within 10 ps at SS and FF, checked on the   sizing is in the stage chain: cclk_aon
        about 96 to 104 ps against 80 ps                      routed lane                                 mean 7.0 ps before the cclk tree's at
                                                                                                          SS (7.6 ps at FF in the stage's
-                                                                                                         reading), cclk skew 16.7 ps; closed
-                                                                                                         for the lane; the partition's skew in
-                                                                                                         context is judged on the top
+                                                                                                         reading), cclk skew 16.7 ps; closed:
+                                                                                                         on the top built on it the lanes'
+                                                                                                         skew is 71.7 to 74.9 ps against 80
+                                                                                                         (make check-clock-latency,
+                                                                                                         runs/make_signoff_2.rst)
 D4     The far enable hop has no margin in the     moderate  budget the hop against the latest enable    setup at SS on the routed top; closed:
        plan's budget, and a far enable register              register arrival and judge it on routed     passes on the release layout, +2.4 ps
        up to 29 ps after its tree's mean leaves              wires                                       worst (runs/top_eco_6.rst)

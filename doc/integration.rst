@@ -216,21 +216,23 @@ buffer's region, and the cclk insertion and skew miss the specification's
 limits (section 10). The block must meet the insertion limit before the
 figures above can be fixed in the chip's tree.
 
-On the layout that the flow of main builds (runs/top_eco_7.rst, commit
-82489a8, whose Liberty views are those in views/), the packet buffer's 16
-late report_tag registers take their clock from the region's root net
-(flow/top/clock_retap.tcl). There the own checks give cclk insertion 553.7
-ps (u_region/buffer_enable, within 595 ps) and skew 190.8 ps across the
-block and 117.3 to 120.4 ps inside the lanes; lclk and txclk are as above
-(txclk 156.8 ps). Sign-off's clocks check passes there with a worst clock
-slew of 50.5 ps at TT.
+On the layout that the flow of main builds (runs/make_signoff_2.rst,
+commit 791fde6, whose Liberty views are those in views/), the packet
+buffer's 16 late report_tag registers take their clock from the region's
+root net (flow/top/clock_retap.tcl), and the lane's clock trees are sized
+on their routed wires. There the own checks give cclk insertion 553.0 ps
+(u_region/buffer_enable, within 595 ps) and skew 188.6 ps across the block
+and 71.7 to 74.9 ps inside the lanes (within 80 ps); lclk0 to lclk7 192.1
+to 193.1 ps with 27.9 ps of skew, and txclk 158.1 ps with 18.5 ps. Sign-off's
+clocks check passes there with a worst clock slew of 48.8 ps at TT.
 
 The regional cclk trunks are drawn in their M6 and M7 corridors, as listed
 in the specification, section 5.7. At SS, late with the 5% derate, the ten
 regional gates' clock pins lie 55.1 to 57.5 ps after the port, against
-150 ps, and the lanes' cclk pins 271.6 to 280.7 ps after it. The two clock
+150 ps, and the lanes' cclk pins 271.6 to 280.7 ps after it, on the release
+layout (55.0 to 57.2 ps and 271.4 to 280.5 ps on main's). The two clock
 pins of a lane (cclk and cclk_aon) arrive within 3.4 ps of each other at SS
-and 2.7 ps at FF.
+and 2.7 ps at FF on the release layout (3.9 and 2.9 ps on main's).
 
 5 Resets
 ========
@@ -423,7 +425,9 @@ views exist when it is judged.
 
 The block is not signed off. The misses that stand in signoff/pending are
 summarized below. The lane is signed off on its rebuilt layout (SIGNOFF
-PASS with 29 checks, and with 30 under --release). The top's figures come
+PASS with 29 checks, and with 30 under --release), and main's lane with its
+trees sized on the routed wires as well (30 checks, and 30 under
+--release, runs/make_signoff_2.rst). The top's figures come
 from the sign-off of slack, electrical and clocks on the final database of
 the release layout and from the own checks on its sign-off output
 (runs/top_eco_6.rst). Setup (+2.4 ps at SS), hold (+2.5 ps worst, shift mode
@@ -433,18 +437,19 @@ closed.
 ===========================  ==================================  ======================================
 item                         figure                              state
 ===========================  ==================================  ======================================
-lane tree skew               29.5 ps between late arrivals of    open (review D3)
-                             the cclk tree against 20 ps
-cclk insertion               release layout: 653.8 ps late with  closed on main's layout (553.7 ps,
-                             OCV against 595 ps                  runs/top_eco_7.rst): the 16 late
+lane tree skew               29.5 ps between late arrivals of    closed on main's lane (16.7 ps,
+                             the cclk tree against 20 ps         runs/hca_lane_route_7.rst, review D3)
+cclk insertion               release layout: 653.8 ps late with  closed on main's layout (553.0 ps,
+                             OCV against 595 ps                  runs/make_signoff_2.rst): the 16 late
                              (u_event/u_flags/report_tag[37])    registers of the packet buffer's tree
                                                                  take their clock from its root net
-cclk skew                    190.8 ps across the block on        the region trees' late arrivals
-                             main's layout (290.9 ps on the      spread from about 410 to 554 ps with
-                             release layout), 117.3 to 120.4 ps  about 60 ps of OCV below the root
-                             inside the lanes, against 100 and   (review D1, D2), and inside a lane the
-                             80 ps                               cclk_aon tree's mean lies 30.2 ps
-                                                                 after the cclk tree's (review D3)
+cclk skew                    188.6 ps across the block on        the packet buffer's registers spread
+                             main's layout (290.9 ps on the      from 409.0 to 533.9 ps below one
+                             release layout) against 100 ps;     trunk end and u_region/buffer_enable
+                             inside the lanes 71.7 to 74.9 ps    lies at 553.0 ps, against early
+                             on main's layout (117.3 to 120.3    arrivals from about 355 ps (review
+                             ps on the release layout) against   D1, D2); the lanes' part is closed on
+                             80 ps                               main's layout (review D3)
 lvs wells                    1,536 n-wells of the lanes          tool: the check traces the lanes only
                              reported untied                     to their pins; scripts/well_taps.py
                                                                  finds all 3,841 n-well regions of the
@@ -454,14 +459,19 @@ flat timing                  release layout: func SS setup -6.9  The setup path 
                              to u_cmd/read_data[27]), func hold  the lane's view and passes. The flat
                              -20.3 ps at FF and -7.4 ps at SS    design refers the command budget to
                              on ten command input paths; main's  the mean over every cclk register,
-                             layout: -2.4, -21.7 and -5.3 ps     the lanes' included, while sign-off
-                                                                 and the flow refer it to the top's
+                             layout: setup -12.4 ps, hold -11.6  the lanes' included, while sign-off
+                             ps at FF (runs/make_signoff_2.rst)  and the flow refer it to the top's
                                                                  own (section 4.2), and sign-off
-                                                                 passes function hold.
+                                                                 passes function hold. On main's
+                                                                 layout the setup path's lane port
+                                                                 buffer stands 43 um from its pin,
+                                                                 whose wire delay the lane's view
+                                                                 leaves out (14.3 ps).
 ===========================  ==================================  ======================================
 
-Flat timing passes in function mode at FF for setup (+218.6 ps) and in
-shift mode at SS and FF (hold +25.2 and +7.4 ps).
+Flat timing passes in function mode at FF for setup (+218.6 ps; +202.2 ps
+on main's layout) and in shift mode at SS and FF (hold +25.2 and +7.4 ps;
++30.1 and +7.2 ps on main's layout).
 
 The release run of the top (signoff run --release) passed every other
 check, drc included: the deck ran on the 400 windows of the die's 1,998

@@ -11,11 +11,11 @@ block is built in ASAP7 at a 1.12 GHz core clock with 28 SRAM macros.
 
 ![crevasse_hca final](doc/pictures/crevasse_hca_final.png)
 
-The picture shows the release layout of the top: lanes 0 to 3 north and 4 to
+The picture shows main's layout of the top: lanes 0 to 3 north and 4 to
 7 south (mirrored), the spine of standard cells between them, the four
 packet buffer banks in the east column, the ten regional cclk gates at the
 west end and the cclk trunks from them on M6 and M7. `make pictures` draws
-it from build/crevasse_hca/6_final.odb of runs/top_eco_6.rst. The lane's
+it from build/crevasse_hca/6_final.odb of runs/make_signoff_2.rst. The lane's
 final layout is in doc/pictures/hca_lane_final.png.
 
 The specification is in [doc/plan.rst](doc/plan.rst) and
@@ -38,11 +38,21 @@ final layout byte for byte and the same figures
 
 Since the release, commit 82489a8 gives the packet buffer's late branches
 their clock from the region's root net (flow/top/clock_retap.tcl, in the
-top's eco_fix stage). The flow of main builds that layout
-(runs/top_eco_7.rst, the same files at 4 and 8 threads): cclk insertion
-553.7 ps, which now passes, block skew 190.8 ps, sign-off setup +7.0 ps and
-hold +1.6 ps, drc and lvs as before. Where its figures differ from the
-release's, the table gives both.
+top's eco_fix stage). On the release's lane that layout
+(runs/top_eco_7.rst, the same files at 4 and 8 threads) gave cclk insertion
+553.7 ps, which passes, block skew 190.8 ps, sign-off setup +7.0 ps and
+hold +1.6 ps, drc and lvs as before.
+
+Main's layout is now the one that `make signoff` built on commit 791fde6
+from an empty build folder, with the lane's clock trees sized on their
+routed wires (runs/make_signoff_2.rst): the lane signs off, the top passes
+every sign-off check but lvs wells (the 'tool:' row), with setup +1.7 ps
+and hold +5.5 ps, and the own checks pass except cclk skew across the block
+(188.6 ps against 100) and flat timing (setup -12.4 ps at SS through lane
+7's read data pins, hold -11.6 ps at FF on the command inputs). The cclk
+skew inside each lane now passes (71.7 to 74.9 ps against 80). Where the
+figures differ from the release's, the table gives both, "main" naming
+this build.
 
 The lane is signed off: SIGNOFF PASS on signoff/hca_lane.toml (30 checks)
 on its goal outline (157.248 x 104.760 um, 16,473 um2), with its clock
@@ -61,24 +71,24 @@ stays open is listed in signoff/pending and below:
 * lvs wells, a 'tool:' row: the check counts the lanes' n-wells as untied
   while it traces the lanes only to their pins. scripts/well_taps.py stands
   in and finds every n-well region of the merged GDS tied.
-* cclk skew: 190.8 ps across the block on main's layout (290.9 ps on the
-  release layout) and 117.3 to 120.4 ps inside the lanes, against 100
-  and 80 ps (own checks). The region trees' late arrivals spread from about
-  410 to 554 ps, and OCV on the unshared 450 ps below the root takes about
-  60 ps. cclk insertion missed on the release layout (653.8 ps against 595
+* cclk skew: 188.6 ps across the block on main's layout (290.9 ps on the
+  release layout) against 100 ps (own check). The packet buffer's
+  registers spread from 409.0 to 533.9 ps late at SS below one trunk end,
+  u_region/buffer_enable lies at 553.0 ps behind its setup offset buffers,
+  and the earliest early arrivals lie at about 355 ps (review D1). Inside
+  the lanes the skew passes on main's layout (71.7 to 74.9 ps against 80;
+  117.3 to 120.3 ps on the release layout). cclk insertion missed on the release layout (653.8 ps against 595
   ps, 16 registers behind a detour of the packet buffer's tree) and passes
   on main's (553.7 ps).
-* Flat timing across the hierarchy: function-mode setup -2.4 ps at SS on
+* Flat timing across the hierarchy: function-mode setup -12.4 ps at SS on
   main's layout (-6.9 ps on the release layout), on lane 7's register read
-  data into u_cmd through the lane's pin, and hold -21.7 ps at FF (-20.3
-  ps) on the command input paths, whose port budget the flat design refers
-  to the mean over every cclk register (sign-off refers it to the top's
-  own registers and passes).
-* The top's figures above and below are those of main's top layout
-  (runs/top_eco_7.rst), built on the lane before its clock sizing entered
-  the chain; the top has not yet been built again on the lane of
-  runs/hca_lane_route_7.rst.
-
+  data into u_cmd through the lane's pin, which sign-off times with the
+  lane's view at +1.7 ps. The lane's port buffers of that data stand 40 to
+  46 um from their pins, and the lane's view does not carry the delay of
+  that wire into the top's load (runs/make_signoff_2.rst, section 6).
+  Hold -11.6 ps at FF (-20.3 ps) on the command input paths, whose port
+  budget the flat design refers to the mean over every cclk register
+  (sign-off refers it to the top's own registers and passes).
 Closed in this release's last step (runs/top_eco_6.rst): setup at SS
 (-319.8 ps on the layout before), shift-mode hold (-49.1 ps on the output
 FIFO's write pointer synchronizer) and data slew (341.2 ps against 320 ps),
@@ -94,9 +104,9 @@ and the run that gave it.
 |---|---|---|---|
 | bench hits per cycle (backlog) | at least 1.0 | 1.0000 | signoff bench at both levels |
 | setup and hold, every mode and corner, lane | no violation | setup +9.6 ps func SS, hold +3.95 ps func FF, shift hold +4.2 ps SS / +3.95 ps FF | sign-off of the lane, runs/hca_lane_route_7.rst (the release's lane: +1.7 / +5.0 ps, runs/hca_lane_route_5.rst) |
-| setup and hold, every mode and corner, top | no violation | release: setup +2.4 ps func SS, hold +2.5 ps worst; main: setup +7.0 ps, hold +1.6 ps; every mode and corner passes | sign-off of the release layout, runs/top_eco_6.rst; sign-off slack of main's layout, runs/top_eco_7.rst |
-| lane cells | about 24,000 placed (47,300 synthesized in the corrected plan) | 48,049 placed, 49,196 synthesized | runs/hca_lane_route_3.rst, signoff size |
-| block cells | about 209,000 placed | 424,813 placed (8 x 48,049 in the lanes and 40,421 at the top, fill, decap and taps aside) | sign-off placed_cells at both levels |
+| setup and hold, every mode and corner, top | no violation | release: setup +2.4 ps func SS, hold +2.5 ps worst; main: setup +1.7 ps func SS, hold +5.5 ps func and shift FF; every mode and corner passes | sign-off of the release layout, runs/top_eco_6.rst; sign-off of main's layout, runs/make_signoff_2.rst |
+| lane cells | about 24,000 placed (47,300 synthesized in the corrected plan) | 49,093 placed, 49,196 synthesized | sign-off placed_cells and size of the lane, runs/make_signoff_2.rst |
+| block cells | about 209,000 placed | 433,142 placed (8 x 49,093 in the lanes and 40,398 at the top, fill, decap and taps aside) | sign-off placed_cells at both levels, runs/make_signoff_2.rst |
 | synthesized cells, lane / top | 95,000 / 56,000 at most | 49,196 / 27,950 | sign-off size check, runs/signoff.csv |
 | cclk flops behind a regional gate | at least 90% | 98.08% (50,015 of 50,994) | `make check-gated-share-placed` |
 | SLVT share of cells | at most 32% | 0.49% on the placed databases | `make check-vt-share-placed` |
@@ -104,22 +114,22 @@ and the run that gave it.
 | top plain channels | 12 um at most | 10.368 um | `make check-utilization` |
 | partition outline | 3:2, long side on the link edge, die area at most 16,500 um2 | 157.248 x 104.760 um, 16,473 um2 (goals pass) | sign-off goals of the lane |
 | top die area | at most 196,000 um2 | 732.672 x 264.060 um, 193,469 um2 | sign-off placement of the top |
-| cclk insertion delay | at most 595 ps | release: latest sink 653.8 ps late with OCV (u_event/u_flags/report_tag[37]), FAIL; main: 553.7 ps (u_region/buffer_enable), PASS | `make check-clock-latency` on the release layout (runs/release_make_signoff_1.rst) and on main's (runs/top_eco_7.rst) |
-| cclk skew, block / partition | 100 ps / 80 ps | release: 290.9 ps / 117.3 to 120.3 ps; main: 190.8 ps / 117.3 to 120.4 ps (common tree removed, OCV) | as above |
-| regional gate latency from the port | at most 150 ps | 55.1 to 57.5 ps late with OCV | as above |
-| the two cclk pins of a lane | within 10 ps | release: 3.4 ps at SS, 2.7 ps at FF; main: 3.6 ps at SS, 2.7 ps at FF | `make trunk-table`; doc/plan/trunk_table.rst gives main's layout (runs/top_eco_7.rst) |
-| cclk port registers from the mean | 44.6 ps | 31.0 ps SS, 25.9 ps TT, 23.5 ps FF | sign-off clocks of the release layout |
-| clock slew | 60 ps at TT | 51.0 ps | as above |
-| lclk and txclk insertion / skew | 350 ps / 80 ps | lclk0 to 7 191.8 to 192.8 ps, skew 28.0 ps; txclk 157.2 ps, skew 18.3 ps | `make check-clock-latency` on the release layout |
-| idle power | at most 15% of full load | 10.87% (11.67 of 107.31 mW standard-cell power at SS, 500 to 2000 ns) on the release layout and on main's (11.66 of 107.31 mW) | `make check-idle-power` on each layout (main's: runs/hca_lane_route_6.rst, section 8) |
+| cclk insertion delay | at most 595 ps | release: latest sink 653.8 ps late with OCV (u_event/u_flags/report_tag[37]), FAIL; main: 553.0 ps (u_region/buffer_enable), PASS | `make check-clock-latency` on the release layout (runs/release_make_signoff_1.rst) and on main's (runs/make_signoff_2.rst) |
+| cclk skew, block / partition | 100 ps / 80 ps | release: 290.9 ps / 117.3 to 120.3 ps; main: 188.6 ps, FAIL / 71.7 to 74.9 ps, PASS (common tree removed, OCV) | as above |
+| regional gate latency from the port | at most 150 ps | release: 55.1 to 57.5 ps; main: 55.0 to 57.2 ps late with OCV | as above |
+| the two cclk pins of a lane | within 10 ps | release: 3.4 ps at SS, 2.7 ps at FF; main: 3.9 ps at SS, 2.9 ps at FF | `make trunk-table`; doc/plan/trunk_table.rst gives main's layout (runs/make_signoff_2.rst) |
+| cclk port registers from the mean | 44.6 ps | release: 31.0 ps SS, 25.9 ps TT, 23.5 ps FF; main: 35.9, 30.3 and 27.6 ps | sign-off clocks of each layout |
+| clock slew | 60 ps at TT | release 51.0 ps; main 48.8 ps | as above |
+| lclk and txclk insertion / skew | 350 ps / 80 ps | release: lclk0 to 7 191.8 to 192.8 ps, skew 28.0 ps; txclk 157.2 ps, skew 18.3 ps; main: lclk 192.1 to 193.1 ps, skew 27.9 ps; txclk 158.1 ps, skew 18.5 ps | `make check-clock-latency` on each layout |
+| idle power | at most 15% of full load | 10.87% (11.67 of 107.31 mW standard-cell power at SS, 500 to 2000 ns) on the release layout; 10.85% (11.65 of 107.31 mW) on main's | `make check-idle-power` on each layout (main's: runs/make_signoff_2.rst) |
 | static IR drop per rail | 3% (1% lane, 2% top) | lane 0.28%; top 1.63% (10.3 mV) on VDD and 1.37% (8.6 mV) on VSS at the 420 bump points of each rail | sign-off ir at both levels |
-| every n-well tied to a tap | no untied well | 3,841 n-well regions of the top's GDS, none untied; signoff lvs wells fails (tool row) | `make check-well-taps` |
-| DRC of the top | no marker | pass on the 400 windows of the die's 1,998 that the check draws (2,399 s); its 365,371 markers lie in 18 rules that stock blocks break too, and none of the classes of the earlier partial run (GCUT.AUX.1, M4.W.5, V1.M2.EN.2, M2.A.1, M3.A.1, M3.W.1) is left | sign-off drc of the release run |
+| every n-well tied to a tap | no untied well | 3,841 n-well regions of the top's GDS, none untied, on both layouts; signoff lvs wells fails (tool row) | `make check-well-taps` |
+| DRC of the top | no marker | pass on the 400 windows of the die's 1,998 that the check draws (2,399 s); its 365,371 markers lie in 18 rules that stock blocks break too, and none of the classes of the earlier partial run (GCUT.AUX.1, M4.W.5, V1.M2.EN.2, M2.A.1, M3.A.1, M3.W.1) is left; main's layout passes the same 400 windows (1,928 s, 365,596 markers in the same 18 rules) | sign-off drc of the release run and of runs/make_signoff_2.rst |
 | mutants caught, all / control | 85% / 70% | top 93.3% / 95.0% (survivors 3, 28, 92); lane 93.3% / 95.0% (13, 15, 98); each survivor is shown unobservable at the ports in doc/verification.rst section 6 | `signoff run ... --only lock,design,bench,coverage,mutants` at both levels on commit 0b6f4d1 |
-| scan shift through every chain | every chain shifts | all 36 chains (56,182 flops) shift on the release layout with the lane's final netlist in every lane's place (4,821 s in Icarus); a copy with u_lane5/scan_out[2] left open and a lane netlist with one flop's scan enable tied low each failed when tests/scan/scan_faults.py was last run (runs/top_eco_4.rst); all 36 chains also shift on main's layout (5,135 s) | `make check-scan-full` on the release layout and on main's (runs/hca_lane_route_6.rst, section 8) |
+| scan shift through every chain | every chain shifts | all 36 chains (56,182 flops) shift on the release layout with the lane's final netlist in every lane's place (4,821 s in Icarus); a copy with u_lane5/scan_out[2] left open and a lane netlist with one flop's scan enable tied low each failed when tests/scan/scan_faults.py was last run (runs/top_eco_4.rst); all 36 chains also shift on main's layout (3,517 s) | `make check-scan-full` on the release layout and on main's (runs/make_signoff_2.rst) |
 | no control output unknown after reset | none unknown | pass, 8,467 checked edges | `make check-xprop` |
 | coverage of lines and branches | 90% | top 100% of lines, 98.9% of branches; lane 100% and 98.7% | sign-off coverage |
-| flat timing across the hierarchy | no violation | release: func SS setup -6.9 ps (lane 7 read data into u_cmd), hold -7.4 ps; func FF setup +218.6 ps, hold -20.3 ps (command inputs, see Status); shift SS and FF pass (hold +25.2 and +7.4 ps). main: func SS setup -2.4 ps, hold -5.3 ps; func FF setup +204.7 ps, hold -21.7 ps; shift SS and FF pass (hold +26.3 and +7.4 ps) | `make check-flat-timing-*` on each layout |
+| flat timing across the hierarchy | no violation | release: func SS setup -6.9 ps (lane 7 read data into u_cmd), hold -7.4 ps; func FF setup +218.6 ps, hold -20.3 ps (command inputs, see Status); shift SS and FF pass (hold +25.2 and +7.4 ps). main: func SS setup -12.4 ps (lane 7 read data, see Status), hold +3.8 ps; func FF setup +202.2 ps, hold -11.6 ps; shift SS and FF pass (hold +30.1 and +7.2 ps) | `make check-flat-timing-*` on each layout (main's: runs/make_signoff_2.rst) |
 
 The lane is about twice its planned size because the plan's structures need
 6,545 flip-flops and ASAP7 has no flop with an enable, so the die is
@@ -173,17 +183,16 @@ Not signed off:
   SIGNOFF FAIL. 30 checks passed, drc included, and lvs failed on its
   wells item alone, an open 'tool:' row (scripts/well_taps.py stands in)
   that the release bars count as a failure.
-* The own checks that stay in signoff/pending: cclk skew (190.8 ps across
-  the block on main's layout, 290.9 ps on the release layout, and 117.3 to
-  120.4 ps in the lanes, against 100 and 80 ps), which the spread of the
-  region trees below trunks of about 600 um and the lanes' trees set; flat
-  timing across the hierarchy (setup -2.4 ps at SS through lane 7's pin on
-  main's layout, -6.9 ps on the release layout; hold -21.7 ps at FF on the
-  command inputs against a port reference that the flat design takes over
-  every register). cclk
-  insertion missed on the release layout (653.8 ps) and passes on main's
-  (553.7 ps). Their runs are recorded in runs/, and doc/design_review.rst
-  gives the state of each review finding behind them.
+* The own checks that missed on the release layout: cclk skew (290.9 ps
+  across the block and 117.3 to 120.3 ps in the lanes, against 100 and 80
+  ps), which the spread of the region trees below trunks of about 600 um
+  and the lanes' trees set; flat timing across the hierarchy (setup -6.9
+  ps at SS through lane 7's pin; hold -20.3 ps at FF on the command inputs
+  against a port reference that the flat design takes over every
+  register); cclk insertion (653.8 ps). Main's figures are under Status,
+  and the rows still open are in signoff/pending. Their runs are recorded
+  in runs/, and doc/design_review.rst gives the state of each review
+  finding behind them.
 
 ### Since release 1.0
 
@@ -194,7 +203,13 @@ Not signed off:
   check-lane-tree` passes, cclk skew 16.7 ps against 20 ps and the
   cclk_aon tree's mean 7.0 ps before the cclk tree's
   (runs/hca_lane_route_7.rst).
-
+* `make signoff` on commit 791fde6, from an empty build folder on a new
+  machine, rebuilt the lane with the same stage reports and hand-off views
+  byte for byte, and the top on it (2 h 42 min, runs/make_signoff_2.rst):
+  lane SIGNOFF PASS (and with `--release`); top every check but lvs wells
+  and the rebuilt views, which views/ then took from this build (commit
+  338d016); the lanes' in-context cclk skew passes (71.7 to 74.9 ps), 36
+  of 36 scan chains shift.
 * `make signoff` runs the lane's sign-off beside the top's flow and the
   own checks at four jobs (commit 471bca3). From a clean clone it rebuilt
   the release layout byte for byte, with every sign-off figure equal
@@ -205,8 +220,7 @@ Not signed off:
   own. On the release layout 16 report_tag registers of u_event/u_flags
   reached 581.4 to 653.8 ps through a detour of the packet buffer's tree;
   they now lie at 409.0 to 479.7 ps. The setup offset buffers of
-  clock_offsets.tcl stop at the same limit. views/ holds the top's
-  Liberty views of this layout (runs/top_eco_7.rst).
+  clock_offsets.tcl stop at the same limit.
 
 ## Running
 
@@ -222,7 +236,7 @@ Verilator, Icarus Verilog, KLayout and Python 3 with pytest, which
 | `make cases` | regenerates the bench cases in tests/cases from model/gen_cases.py |
 | `make lane-place`, `make top-place` | synthesis and placement of each level |
 | `make lane-gds lane-views`, `make top-gds` | each level through its clock trees, routing, repair on the routed database, fill and GDS, and the lane's hand-off views |
-| `make signoff` | both levels to GDS, `signoff run` on each, then the project's own checks (4 h 29 min on this machine, runs/release_make_signoff_1.rst) |
+| `make signoff` | both levels to GDS, `signoff run` on each, then the project's own checks (4 h 29 min in runs/release_make_signoff_1.rst; 2 h 42 min after the lane's tree in runs/make_signoff_2.rst, on another machine) |
 | `make checks` | the project's own checks: four-state simulation, gated-flop and SLVT shares, utilization and channels, flat timing, clock latency, idle power, well taps and the lane's trees |
 | `make pictures` | the layout pictures in doc/pictures |
 | `make handoff` | the hand-off views of both levels from their final databases |
