@@ -120,6 +120,13 @@ lock,rebuilt --out build/signoff/top_rebuilt`` then passed it::
 
     PASS  rebuilt      3 of 3 items passed, 0 s
 
+The whole top sign-off was then run again on commit 338d016 (``signoff run
+signoff/crevasse_hca.toml -j 8 --out build/signoff/top_final``, 21:24)::
+
+    SIGNOFF OPEN crevasse_hca (not signed off): 30 passed; open: lvs; not applicable: frozen, antenna, faults
+
+with the same figures as above.
+
 The lvs wells item is the 'tool:' row of signoff/pending, tried again here
 on the rebuilt layout with the same result (1,536 n-wells, all in the
 lanes); ``make check-well-taps`` on the merged GDS found 3,841 n-well
@@ -221,12 +228,23 @@ the lane's 120 outputs, 51 have their driver more than 10 um from the pin
 and 26 more than 20 um, cfg_rdata[1] to [22] among them at 40 to 46 um;
 the four scan outputs, 93 to 99 um, are driven by BUFx16f.
 
+The lane's databases before and after placement show where the distance
+comes from: on 2_5_pin_place.odb no port buffer exists yet; the global
+placement stage (3_1_global_place.odb) puts output89 at (22.6, 1.0) um,
+beside the register file's logic that feeds it, and leaves 43 of the 120
+output drivers more than 10 um from their pins (50 after legalization in
+3_3_place.odb, unchanged through the tree and global-route repair).
+
 The cause is therefore in the lane: its port buffers of the register read
 data stand 40 um and more from their pins, and the lane's timing view
 (write_timing_model) does not carry the wire delay that such a weak driver
 on a long route gives into a load at the top. The fix is to place each
-port buffer at its pin in the lane's flow, and to judge the view against
-the lane's own timing with the top's load on the port. That needs the
+port buffer at its pin in the lane's flow (flow/lane/global_place.tcl
+inserts them with buffer_ports ahead of global placement, which then
+pulls them to their logic), so that the long wire hangs on the buffer's
+input inside the lane, where the lane's repair and sign-off time it, and
+to judge the view against the lane's own timing with the top's load on
+the port. That needs the
 lane built again and the top after it, which did not fit this session.
 Row flat_timing of signoff/pending keeps the figure.
 
