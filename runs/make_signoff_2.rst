@@ -253,3 +253,12 @@ command input paths) is the port reference difference of runs/top_eco_6.rst
 section 5: the flat design refers the command budget to the mean over every
 cclk register, the lanes' included, while sign-off refers it to the top's
 own. It fell from -21.7 ps, since the lanes' mean moved with their trees.
+
+7. CI
+=====
+
+``.ci/run`` on a clean clone of commit 9dacaeb (``env -i PATH=$PATH HOME=
+FLOW_HOME=/opt/orfs/flow``), with nothing else of the project running::
+
+    real	11m0.924s
+    exit 0
