@@ -228,6 +228,18 @@ the lane's 120 outputs, 51 have their driver more than 10 um from the pin
 and 26 more than 20 um, cfg_rdata[1] to [22] among them at 40 to 46 um;
 the four scan outputs, 93 to 99 um, are driven by BUFx16f.
 
+The lane's slow view (views/hca_lane_slow.lib, the same file as this
+build's) gives the arc from cclk to cfg_rdata[22] falling as 330.6 ps at
+15.88 fF (interpolated between 322.1 ps at 11.52 fF and 344.5 ps at 23.04
+fF), with a transition of 69.7 ps; sign-off's 346.5 ps is that arc with
+the 5% late derate. The lane's own timing on its extracted wires with the
+same load (flow/top/lane_views.tcl's set-up, set_load 15.88 on the port,
+derated) puts output89/Y at 342.8 ps and the port at 369.9 ps, 326.5 and
+352.3 ps without the derate, with 145 ps of transition at the port. The
+view thus carries about 4 ps of the 26 ps of wire delay between the port
+buffer and the pin, and half the transition: write_timing_model does not
+give this resistive output route its delay into the load.
+
 The lane's databases before and after placement show where the distance
 comes from: on 2_5_pin_place.odb no port buffer exists yet; the global
 placement stage (3_1_global_place.odb) puts output89 at (22.6, 1.0) um,
@@ -262,3 +274,32 @@ FLOW_HOME=/opt/orfs/flow``), with nothing else of the project running::
 
     real	11m0.924s
     exit 0
+
+8. Trials at placement (not in the flow)
+========================================
+
+Two changes to the port buffers were judged on the lane's placed database
+only, in a folder of their own (build/lane_pb), with the lane's
+SS setup of lane_views.tcl and set_load 15.88 on cfg_rdata[22]:
+
+* Every port buffer moved to its pin after global placement (a script that
+  sets each input* and output* buffer at its pin's location inside the
+  core; 73 of 189 lay 10 um or more from their pins), then the committed
+  scan_stitch and detail_place stages: output drivers more than 10 um from
+  their pins fell from 50 to 4 (the scan outputs' repeaters), the lane's
+  setup at placement stayed at -3.4 ps, and output89 stood 0.6 um from its
+  pin. But the long wire then hung on u_regs/_2758_ (INVx1), whose output
+  slew rose from 50.0 to 160.7 ps, and the port's arrival moved from 405.8
+  to 460.3 ps: the lane's loose output budget on cfg_rdata (400 ps outside,
+  256 ps of slack) left repair no reason to drive that wire harder.
+* output89 resized on the committed placement: arrival at the port 423.7
+  ps as BUFx2, 395.8 ps as BUFx4f and 387.6 ps as BUFx6f, with 26 to 28
+  ps of wire delay after the buffer in each case.
+
+Neither alone closes the gap: the first moves the route where the view
+sees it but slows the path by 54.5 ps, the second keeps the route the view
+misjudges. A fix needs the port buffer at its pin together with a budget
+on the read data outputs that makes the lane's repair drive the route
+(the top spends about 600 ps on that path across the die), and a check of
+each output arc of the view against the lane's own timing at the top's
+load. That is left for the next attempt.
