@@ -303,3 +303,9 @@ on the read data outputs that makes the lane's repair drive the route
 (the top spends about 600 ps on that path across the die), and a check of
 each output arc of the view against the lane's own timing at the top's
 load. That is left for the next attempt.
+
+The same on a clean clone of commit 34c93af, the head after sections 6 to
+8 were written::
+
+    real	10m10.547s
+    exit 0

@@ -152,9 +152,11 @@ scripts/well_taps.py stands in for it: it flattens every n-well of the
 merged GDS and finds each one touching a tap cell's n-well.
 
 CI (`make -j3 ci`, through .ci/run with an empty HOME) passed on a clean
-clone of commit 9dacaeb in 11 minutes 1 second, with nothing else running
-(runs/make_signoff_2.rst names the commits of that session); earlier, on
-commit 570248f, in 15 minutes 44 seconds beside a drc run. The lane's flow in CI stops at global placement, and the top's at synthesis, each with its early sign-off.
+clone of commit 9dacaeb in 11 minutes 1 second and of commit 34c93af in 10
+minutes 11 seconds, with nothing else running (runs/make_signoff_2.rst
+names the commits of that session; the commits after 34c93af change only
+documents); earlier, on commit 570248f, in 15 minutes 44 seconds beside a
+drc run. The lane's flow in CI stops at global placement, and the top's at synthesis, each with its early sign-off.
 
 ## Release 1.0
 
