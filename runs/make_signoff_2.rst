@@ -309,3 +309,15 @@ The same on a clean clone of commit 34c93af, the head after sections 6 to
 
     real	10m10.547s
     exit 0
+
+9. Release bars on the top
+==========================
+
+``signoff run signoff/crevasse_hca.toml --release -j 12 --out
+build/signoff/top_release`` on commit ae30404 (the same layout and views)::
+
+    SIGNOFF FAIL crevasse_hca (not signed off): 30 passed; failed: lvs; not applicable: frozen, antenna, faults
+
+The release bars count the open 'tool:' row on lvs wells as a failure, as
+in runs/top_eco_6.rst; every other check passed, drc included. The lane
+passed its release bars (section 2).

@@ -47,7 +47,8 @@ Main's layout is now the one that `make signoff` built on commit 791fde6
 from an empty build folder, with the lane's clock trees sized on their
 routed wires (runs/make_signoff_2.rst): the lane signs off, and the top's
 sign-off on commit 338d016 gave SIGNOFF OPEN, 30 checks passed and lvs open
-on its wells item alone (the 'tool:' row), with setup +1.7 ps and hold
+on its wells item alone (the 'tool:' row), and with `--release` SIGNOFF
+FAIL on that row alone (30 passed), with setup +1.7 ps and hold
 +5.5 ps; the own checks pass except cclk skew across the block
 (188.6 ps against 100) and flat timing (setup -12.4 ps at SS through lane
 7's read data pins, hold -11.6 ps at FF on the command inputs). The cclk
