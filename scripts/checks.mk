@@ -21,12 +21,19 @@ checks: check-proofs check-equiv-clusterer check-xprop check-gated-share check-v
 	check-vt-share-placed check-utilization check-flat check-well-taps check-lane-tree
 
 # The clusterer was restructured for timing after the RTL froze, so its
-# ports and registers are proved equal to the frozen revision.
+# ports and registers are proved equal to the frozen revision. The
+# truncation window was widened later in both forms, and the frozen
+# revision takes that change from a patch before the proof.
 CLUSTERER_FROZEN ?= 3561002
+CLUSTERER_MEND   ?= tests/checks/clusterer_frozen_mend.patch
+CLUSTERER_GOLD    = $(CHECK_BUILD)/equiv/frozen
 
 check-equiv-clusterer:
+	rm -rf $(CLUSTERER_GOLD) && mkdir -p $(CLUSTERER_GOLD)
+	git archive $(CLUSTERER_FROZEN) rtl/lane | tar -x -C $(CLUSTERER_GOLD)
+	patch -d $(CLUSTERER_GOLD) -p1 --forward --batch < $(CLUSTERER_MEND)
 	scripts/equiv_module --out $(CHECK_BUILD)/equiv/hca_clusterer hca_clusterer \
-		$(CLUSTERER_FROZEN):rtl/lane rtl/lane \
+		$(CLUSTERER_GOLD)/rtl/lane rtl/lane \
 		rtl/common/hca_ram_256x64.v rtl/common/hca_regfile_128x64.v
 
 # --------------------------------------------------------------------------

@@ -5,6 +5,7 @@
 module hca_clu_trunc (
     input  wire       clk,
     input  wire       rst_n,
+    input  wire [7:0] close_tag,
     input  wire [7:0] scan_tag,
     input  wire       scan_jump,
     input  wire [7:0] jump_tag,
@@ -21,88 +22,83 @@ module hca_clu_trunc (
     output wire       holding
 );
 
-    // A flag counts only for a tag from the scan tag to 127 beyond it, so
-    // the low seven bits name the tag. The scan never passes a pending
-    // tag, and a bit is cleared when the scan passes its tag, before the
-    // tag 128 later can enter the range.
-    reg [127:0] pending;
-    reg [127:0] reported;
+    // A flag counts for every live tag, from the scan tag to close_tag +
+    // 127. The scan lags close_tag by at most 128 bunches, so the window
+    // never holds a tag twice and the whole tag names the slot. The scan
+    // never passes a pending tag, and a reported bit is cleared when the
+    // scan passes its tag.
+    reg [255:0] pending;
+    reg [255:0] reported;
 
     // The scan stands at jump_tag instead of scan_tag in a cycle with
-    // scan_jump asserted. The pending check, the pass, the turn of the
-    // report tag and scan_held use scan_tag alone. That is correct as long
-    // as scan_jump is never asserted with holding or advance, and the
-    // parent ignores scan_held in a jump cycle.
+    // scan_jump asserted. The pending check, the pass and scan_held use
+    // scan_tag alone. That is correct as long as scan_jump is never
+    // asserted with holding or advance, and the parent ignores scan_held
+    // in a jump cycle.
 
-    // Tag from base to base + 127
-    function ahead;
+    // Tag from base to close_tag + 127
+    wire [7:0] window_end = close_tag + 8'd127;
+
+    function live;
         input [7:0] tag;
         input [7:0] base;
+        input [7:0] last;
         reg   [7:0] offset;
+        reg   [7:0] span;
         begin
             offset = tag - base;
-            ahead  = !offset[7];
+            span   = last - base;
+            live   = offset <= span;
         end
     endfunction
 
     // Lowest pending slot, by a prefix OR over the slots below each one
-    wire [127:0] below1   = {pending[126:0], 1'b0};
-    wire [127:0] below2   = below1  | {below1[126:0], 1'b0};
-    wire [127:0] below4   = below2  | {below2[125:0], 2'b0};
-    wire [127:0] below8   = below4  | {below4[123:0], 4'b0};
-    wire [127:0] below16  = below8  | {below8[119:0], 8'b0};
-    wire [127:0] below32  = below16 | {below16[111:0], 16'b0};
-    wire [127:0] below64  = below32 | {below32[95:0], 32'b0};
-    wire [127:0] below128 = below64 | {below64[63:0], 64'b0};
+    wire [255:0] below1   = {pending[254:0], 1'b0};
+    wire [255:0] below2   = below1   | {below1[254:0], 1'b0};
+    wire [255:0] below4   = below2   | {below2[253:0], 2'b0};
+    wire [255:0] below8   = below4   | {below4[251:0], 4'b0};
+    wire [255:0] below16  = below8   | {below8[247:0], 8'b0};
+    wire [255:0] below32  = below16  | {below16[239:0], 16'b0};
+    wire [255:0] below64  = below32  | {below32[223:0], 32'b0};
+    wire [255:0] below128 = below64  | {below64[191:0], 64'b0};
+    wire [255:0] below256 = below128 | {below128[127:0], 128'b0};
 
-    wire [127:0] pick_mask  = pending & ~below128;
+    wire [255:0] pick_mask  = pending & ~below256;
     wire         pick_found = |pending;
 
-    // Next report. An empty pick keeps slot 127, as the priority tree
-    // gave it, so trunc_tag holds the same value in idle cycles. The tag
-    // is one turn of 128 past scan_tag's when its slot lies below the scan
-    // slot, and that holds for the lowest pending slot whenever it holds
-    // for any pending slot.
-    wire [6:0]   pick_slot;
-    wire [127:0] below_scan;
-    wire         tag_top;
-    wire         pick_turn = |(pending & below_scan);
-    wire [7:0]   pick_tag  = {tag_top ^ pick_turn, pick_slot};
+    // Next report. An empty pick keeps slot 255, as the priority tree
+    // gave it, so trunc_tag holds the same value in idle cycles.
+    wire [7:0] pick_tag;
 
     genvar b;
     genvar i;
     generate
-        for (b = 0; b < 7; b = b + 1) begin : encode
-            wire [127:0] slot_bit;
-            for (i = 0; i < 128; i = i + 1) begin : slot
+        for (b = 0; b < 8; b = b + 1) begin : encode
+            wire [255:0] slot_bit;
+            for (i = 0; i < 256; i = i + 1) begin : slot
                 assign slot_bit[i] = ((i >> b) & 1) ? pick_mask[i] : 1'b0;
             end
-            assign pick_slot[b] = !pick_found | (|slot_bit);
-        end
-        for (i = 0; i < 128; i = i + 1) begin : scan_slot
-            assign below_scan[i] = scan_tag[6:0] > i;
+            assign pick_tag[b] = !pick_found | (|slot_bit);
         end
     endgenerate
 
-    // Range compares with either scan tag. scan_jump settles late, so it
+    // Window compares with either scan tag. scan_jump settles late, so it
     // selects the finished compares through an instance of its own, which
     // hierarchical synthesis does not merge back into the compares.
-    wire [3:0] jump_compare = {jump_tag[7],
-                               ahead(flag2_tag, jump_tag),
-                               ahead(flag1_tag, jump_tag),
-                               ahead(flag0_tag, jump_tag)};
-    wire [3:0] scan_compare = {scan_tag[7],
-                               ahead(flag2_tag, scan_tag),
-                               ahead(flag1_tag, scan_tag),
-                               ahead(flag0_tag, scan_tag)};
+    wire [2:0] jump_compare = {live(flag2_tag, jump_tag, window_end),
+                               live(flag1_tag, jump_tag, window_end),
+                               live(flag0_tag, jump_tag, window_end)};
+    wire [2:0] scan_compare = {live(flag2_tag, scan_tag, window_end),
+                               live(flag1_tag, scan_tag, window_end),
+                               live(flag0_tag, scan_tag, window_end)};
     wire       range0;
     wire       range1;
     wire       range2;
 
-    hca_clu_select #(.COUNT(2), .INDEX(1), .BITS(4)) u_jump (
+    hca_clu_select #(.COUNT(2), .INDEX(1), .BITS(3)) u_jump (
         .data  ({jump_compare, scan_compare}),
         .index (scan_jump),
-        .field ({tag_top, range2, range1, range0})
+        .field ({range2, range1, range0})
     );
 
     // Flags in range and not yet reported
@@ -111,27 +107,27 @@ module hca_clu_trunc (
     wire       reported2;
     wire       pending_scan;
 
-    hca_clu_select #(.COUNT(128), .INDEX(7), .BITS(1)) u_reported0 (
+    hca_clu_select #(.COUNT(256), .INDEX(8), .BITS(1)) u_reported0 (
         .data  (reported),
-        .index (flag0_tag[6:0]),
+        .index (flag0_tag),
         .field (reported0)
     );
 
-    hca_clu_select #(.COUNT(128), .INDEX(7), .BITS(1)) u_reported1 (
+    hca_clu_select #(.COUNT(256), .INDEX(8), .BITS(1)) u_reported1 (
         .data  (reported),
-        .index (flag1_tag[6:0]),
+        .index (flag1_tag),
         .field (reported1)
     );
 
-    hca_clu_select #(.COUNT(128), .INDEX(7), .BITS(1)) u_reported2 (
+    hca_clu_select #(.COUNT(256), .INDEX(8), .BITS(1)) u_reported2 (
         .data  (reported),
-        .index (flag2_tag[6:0]),
+        .index (flag2_tag),
         .field (reported2)
     );
 
-    hca_clu_select #(.COUNT(128), .INDEX(7), .BITS(1)) u_pending_scan (
+    hca_clu_select #(.COUNT(256), .INDEX(8), .BITS(1)) u_pending_scan (
         .data  (pending),
-        .index (scan_tag[6:0]),
+        .index (scan_tag),
         .field (pending_scan)
     );
 
@@ -141,39 +137,39 @@ module hca_clu_trunc (
 
     // Bit updates. A flag for the slot leaving now is dropped by the
     // pick mask, as that tag is reported at this edge.
-    wire [127:0] take0_mask;
-    wire [127:0] take1_mask;
-    wire [127:0] take2_mask;
-    wire [127:0] pass_mask;
+    wire [255:0] take0_mask;
+    wire [255:0] take1_mask;
+    wire [255:0] take2_mask;
+    wire [255:0] pass_mask;
 
-    hca_clu_decode #(.WIDTH(128), .INDEX(7)) u_take0 (
+    hca_clu_decode #(.WIDTH(256), .INDEX(8)) u_take0 (
         .valid  (take0),
-        .index  (flag0_tag[6:0]),
+        .index  (flag0_tag),
         .onehot (take0_mask)
     );
 
-    hca_clu_decode #(.WIDTH(128), .INDEX(7)) u_take1 (
+    hca_clu_decode #(.WIDTH(256), .INDEX(8)) u_take1 (
         .valid  (take1),
-        .index  (flag1_tag[6:0]),
+        .index  (flag1_tag),
         .onehot (take1_mask)
     );
 
-    hca_clu_decode #(.WIDTH(128), .INDEX(7)) u_take2 (
+    hca_clu_decode #(.WIDTH(256), .INDEX(8)) u_take2 (
         .valid  (take2),
-        .index  (flag2_tag[6:0]),
+        .index  (flag2_tag),
         .onehot (take2_mask)
     );
 
-    hca_clu_decode #(.WIDTH(128), .INDEX(7)) u_pass (
+    hca_clu_decode #(.WIDTH(256), .INDEX(8)) u_pass (
         .valid  (advance),
-        .index  (scan_tag[6:0]),
+        .index  (scan_tag),
         .onehot (pass_mask)
     );
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            pending     <= 128'd0;
-            reported    <= 128'd0;
+            pending     <= 256'd0;
+            reported    <= 256'd0;
             trunc_valid <= 1'b0;
             trunc_tag   <= 8'd0;
         end else begin

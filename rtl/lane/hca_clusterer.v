@@ -932,6 +932,7 @@ module hca_clusterer (
     hca_clu_trunc u_trunc (
         .clk         (clk),
         .rst_n       (rst_n),
+        .close_tag   (close_tag),
         .scan_tag    (scan_tag),
         .scan_jump   (nothing_held),
         .jump_tag    (close_tag + 8'd1),

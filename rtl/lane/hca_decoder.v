@@ -4,6 +4,7 @@
 
 module hca_decoder (
     input  wire        clk,
+    input  wire        clk_aon,
     input  wire        rst_n,
     input  wire [32:0] word,
     input  wire        word_valid,
@@ -37,6 +38,7 @@ module hca_decoder (
     reg        hit_held;
     reg        first_held;
     reg        first_pending;
+    reg        lapse_wake;
 
     // Word fields
     // A word taken while the lane is disabled is discarded like a drop at
@@ -90,6 +92,8 @@ module hca_decoder (
         end else begin
             if (accept)
                 current_valid <= !is_trailer | (current_live & !same_tag);
+            else if (!current_live)
+                current_valid <= 1'b0;
             loss_pending <= discard | (loss_pending & !accept);
             end_valid    <= accept & (trailer_end | broken);
             flag_a_valid <= accept & flag_current;
@@ -97,6 +101,20 @@ module hca_decoder (
             hit_held     <= accept & !is_trailer;
             loss_word    <= accept & marked;
         end
+    end
+
+    // Tag in progress lapse
+    // A stopped region would keep a lapsed tag in progress until its tag
+    // reads as ahead of close_tag again, 128 bunches on. The always-on
+    // compare opens the region when close_tag reaches the tag, and the
+    // region stays open until the tag is retired above.
+    wire [7:0] lapse_distance = close_tag - current_tag;
+
+    always @(posedge clk_aon) begin
+        if (!rst_n)
+            lapse_wake <= 1'b0;
+        else
+            lapse_wake <= current_valid & !lapse_distance[7];
     end
 
     always @(posedge clk) begin
@@ -135,6 +153,6 @@ module hca_decoder (
     assign end_tag    = previous_tag;
     assign flag_a_tag = previous_tag;
     assign flag_b_tag = hit_tag;
-    assign busy       = word_valid | end_valid | flag_a_valid | flag_b_valid | hit_held | loss_word;
+    assign busy       = word_valid | end_valid | flag_a_valid | flag_b_valid | hit_held | loss_word | lapse_wake;
 
 endmodule

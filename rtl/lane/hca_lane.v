@@ -177,6 +177,7 @@ module hca_lane #(
 
     hca_decoder u_decoder (
         .clk          (cclk),
+        .clk_aon      (cclk_aon),
         .rst_n        (rst_n),
         .word         (fifo_word),
         .word_valid   (fifo_word_valid),

@@ -176,6 +176,7 @@ module hca_link_fifo (
 
     wire        rd_reset = !rst_n;
     wire        rd_hold  = rd_reset | rd_request | rd_arm | wr_request_seen;
+    wire        rd_clear = wr_request_seen | (rd_request & wr_ack_seen);
     wire [4:0]  rd_next  = rd_bin + 5'd1;
 
     // Synchronizers into clk_aon
@@ -222,11 +223,15 @@ module hca_link_fifo (
     end
 
     // Read pointer
-    assign waiting = wr_gray_seen != rd_gray;
-    assign take    = waiting & !rd_hold;
+    // The pointer is cleared only once the write side holds, so rd_gray
+    // never jumps under a live synchronizer. Until then it keeps its value
+    // while wr_gray_seen is cleared, and waiting is masked so that the
+    // hold counts no waiting cycle.
+    assign waiting = (wr_gray_seen != rd_gray) & !rd_hold;
+    assign take    = waiting;
 
     always @(posedge clk) begin
-        if (rd_hold) begin
+        if (rd_clear) begin
             rd_bin    <= 5'd0;
             rd_gray <= 5'd0;
         end else if (take) begin

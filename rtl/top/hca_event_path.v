@@ -236,6 +236,7 @@ module hca_event_path (
         .txclk        (txclk),
         .rst_n        (tx_rst_n),
         .rst_early_n  (tx_rst_early_n),
+        .port_rst_n   (txclk_rst_n),
         .head_valid   (tx_head_valid),
         .head_data    (tx_head_data),
         .pop          (tx_pop),

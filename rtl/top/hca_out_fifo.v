@@ -139,8 +139,11 @@ module hca_out_fifo (
     reg [3:0]   write_ptr;
     reg [3:0]   release_ptr;
 
+    // The pointers are cleared in the clear step alone. A core reset raises
+    // write_req at least three cclk cycles before that step, which is more
+    // than a txclk cycle, so the read side holds before write_gray jumps.
     always @(posedge clk) begin
-        if (write_reset | clear_step) begin
+        if (clear_step) begin
             write_ptr  <= 4'd0;
             write_gray <= 4'd0;
         end else if (push) begin
@@ -180,7 +183,7 @@ module hca_out_fifo (
     assign releasing = ~write_req & ~write_clear & (release_ptr != read_ptr_seen);
 
     always @(posedge clk) begin
-        if (write_reset | clear_step)
+        if (clear_step)
             release_ptr <= 4'd0;
         else if (releasing)
             release_ptr <= release_ptr + 4'd1;

@@ -6,6 +6,7 @@ module hca_tx_output (
     input  wire         txclk,
     input  wire         rst_n,
     input  wire         rst_early_n,
+    input  wire         port_rst_n,
     input  wire         head_valid,
     input  wire [127:0] head_data,
     output wire         pop,
@@ -36,7 +37,11 @@ module hca_tx_output (
     // Next word
     // ------------------------------------------------------------------
 
-    wire        load      = ~valid_q | out_ready;
+    // The port reset gates out_valid and the ready seen here at once, before
+    // the synchronized reset arrives, so no word is offered or counted as
+    // sent while txclk_rst_n is low.
+    wire        ready     = out_ready & port_rst_n;
+    wire        load      = ~valid_q | ready;
     wire [63:0] word      = half ? head_data[127:64] : head_data[63:0];
     wire        from_fifo = load & ~abort & head_valid;
     wire        generated = load & abort;
@@ -73,8 +78,8 @@ module hca_tx_output (
     wire abort_start = remote_reset & (phase != PH_HEADER);
     wire abort_end   = generated & (phase_next == PH_HEADER);
 
-    // valid_q is cleared one cycle ahead of the rest, so out_valid is low
-    // in every cycle in which the synchronized reset is asserted.
+    // valid_q is cleared one cycle ahead of the rest, so out_valid stays low
+    // after txclk_rst_n rises until the logic behind it has left reset.
     always @(posedge txclk) begin
         if (!rst_n | !rst_early_n)
             valid_q <= 1'b0;
@@ -129,8 +134,8 @@ module hca_tx_output (
     end
 
     assign pop       = from_fifo & half;
-    assign sent      = valid_q & out_ready & last_half_q;
+    assign sent      = valid_q & ready & last_half_q;
     assign out_data  = data_q;
-    assign out_valid = valid_q;
+    assign out_valid = valid_q & port_rst_n;
 
 endmodule
