@@ -16,9 +16,12 @@ high. A bunch tag is 8 bits wide and wraps. Tag A is *at or before* tag B when
 from it. Every live tag in the block lies within 128 of the bunch counter,
 because CLOSE_LATENCY is below 128.
 
-Tags are compared by their offset from close_tag, taken in the range -128
-to 127, so that the comparison stays right across the wrap of the 8-bit tag.
-Every tag that a lane holds or sends lies within that range.
+Tags are compared by their offset from close_tag. Every tag that a lane holds
+or sends lies within -127 to 127 of it, so the comparison stays right across
+the wrap of the 8-bit tag. A hit must reach the lane less than 128 bunches
+after close_tag has reached its tag. A hit that arrives 129 or more bunches
+after is taken as a hit of a tag ahead of close_tag, and one that arrives
+exactly 128 bunches after may be dropped as late instead.
 
 Bit fields are written ``[msb:lsb]``. Reserved fields are written as zero and
 read as zero.
@@ -127,15 +130,16 @@ A tag with no hits sends nothing.
 The lane keeps a *tag in progress* and the position of its last hit. Each
 word taken from the link FIFO is handled by the steps below, in this order.
 
-1. If the tag in progress is at or before close_tag, no tag is in progress
-   any more.
+1. The tag in progress ends when close_tag reaches it, whether or not words
+   arrive meanwhile, so a word finds no tag in progress after that.
 2. A trailer whose tag equals the tag in progress ends that tag. Any other
    trailer is ignored.
 3. A hit ends the tag in progress and flags it as truncated when its tag
    differs, when its row is lower than the last hit's, or when it is in the
    same row at a column not greater than the last hit's. The hit then becomes
    the first of a new tag in progress, with a new window, even when its tag
-   is the same.
+   is the same. Every hit becomes the last hit, even one that a later step
+   drops.
 4. A word with a loss mark (section 9) flags the tag in progress as left
    by step 1, before the word, and a marked hit also flags its own tag.
 5. A hit outside the COLS or ROWS limits, or on a valid mask entry, is
@@ -174,7 +178,9 @@ bits      field        content
 A cluster closes when a hit of its tag arrives two or more rows beyond its
 row_max, when its tag ends (trailer or implied end), or when close_tag
 reaches its tag. A closed cluster's record is sent once, and not before
-close_tag has reached its tag. A lane sends its records in tag order, and the
+close_tag has reached its tag. After a write moves close_tag back, a lane may
+still send a record of a tag that close_tag had reached before the write.
+A lane sends its records in tag order, and the
 order of records within one tag is free. Holding records until their tag is
 closed costs no latency, because no merge node can pass a record further
 before then, and it keeps a lane's output in order even when a link sends its
@@ -307,15 +313,18 @@ to be written while no link carries traffic.
 9 Link input, FIFO and losses
 =============================
 
-The link FIFO holds 16 words. A word is taken into it at an lclk edge when
-link_valid is high, the FIFO is not full, both of its sides are out of reset
-and the lane is enabled. Otherwise the word is dropped. The first word taken
+The link FIFO holds 16 words. A word offered at an lclk edge (link_valid
+high) is written into it two lclk edges later, when the FIFO is not full,
+both of its sides are out of reset and the lane is enabled. Otherwise the
+word is dropped. A region that was stopped opens within five cclk cycles
+after its FIFO goes non-empty, counted from that write. The first word taken
 after an lclk reset, or after a word dropped while lclk_rst_n was high,
 carries a loss mark. A word offered while lclk_rst_n is low sets no mark of
 its own, because the reset marks the next word. A cclk reset clears the marks
-that are pending when it is asserted, so that resets which overlap at power-up
-mark nothing. When
-the lane takes a marked word from the FIFO, it counts it in LINK_LOSS and
+that are pending while it is handled. An lclk reset that is asserted at least
+three lclk cycles before cclk_rst_n rises therefore sets no mark of its own,
+at power-up or later, and one asserted later marks the next word as an lclk
+reset alone does. When the lane takes a marked word from the FIFO, it counts it in LINK_LOSS and
 flags tags as step 4 of section 4 says.
 
 The FIFO is reset as a unit. A reset of either side, lclk_rst_n or
@@ -331,8 +340,7 @@ A word offered while lclk_rst_n is low, or in the first two lclk cycles after
 it rises, is always dropped. A word offered 24 or more lclk cycles after
 lclk_rst_n rises, with cclk running and out of reset, is taken if the FIFO
 has room. After a cclk reset alone the same holds from 24 lclk cycles plus
-40 cclk cycles after cclk_rst_n rises. A region that was stopped opens within five cclk cycles after its
-FIFO goes non-empty.
+40 cclk cycles after cclk_rst_n rises.
 
 10 Output stream
 ================
@@ -437,7 +445,9 @@ lclkN_rst_n     Link FIFO N is emptied and drops words until both sides are rele
                 taken carries a loss mark. Other lanes are not affected.
 txclk_rst_n     out_valid is low. The output FIFO is emptied, and reading of the packet
                 buffer rewinds to the first packet that was not completely sent, so no
-                packet is lost and the first word sent after the reset is a header.
+                packet is lost and the first word sent after the reset is a header. A
+                packet is completely sent when its last word (the pad word for an odd
+                length) is accepted, so a packet cut before its pad is sent again whole.
 ==============  ==========================================================================
 
 13 Throughput

@@ -66,11 +66,13 @@ synchronizers and this OR run on cclk_aon.
 ==============================  ============================================================
 term                            high while
 ==============================  ============================================================
-waiting                         the synchronized write pointer differs from the read pointer
+waiting                         the synchronized write pointer differs from the read pointer,
+                                outside a hold of the read side
 wr_request_seen xor rd_ack      a write-side reset request is not yet answered or released
 rd_request, rd_arm              the read side's own reset handshake runs
 reset stretch                   a core reset has not yet been taken by a regional edge
-decoder busy                    a word, hit, end or flag is in the decoder
+decoder busy                    a word, hit, end or flag is in the decoder, or close_tag has
+                                reached the tag in progress
 register busy                   a cfg access is in progress
 clusterer busy                  the clusterer holds work (section 3.11)
 ==============================  ============================================================
@@ -108,7 +110,13 @@ output  T+2   mask drop applied, results enter the clusterer's input register
 ======  ====  ================================================================
 
 Step 1 uses a registered copy of close_tag, because close_tag crosses the
-spine, and the clusterer makes the late check of step 6 itself. An end (a
+spine, and the clusterer makes the late check of step 6 itself. The tag in
+progress is retired at every regional edge at which close_tag has reached it,
+not only when a word is taken. A stopped region would miss that edge and, 128
+bunches later, read the tag as ahead again. A compare on cclk_aon of the pin
+register's close_tag with the tag in progress therefore holds the decoder's
+busy term high from the cycle after close_tag reaches the tag until the tag is
+retired, so the region opens for it. An end (a
 trailer of the tag in progress, or a break of step 3) becomes a token that
 closes the window. Flag A names the tag in progress, for a break or a marked
 word, and flag B a marked hit's own tag when that is another tag. A word taken
@@ -315,11 +323,12 @@ clusterer's busy flag registers held work, every pipeline stage, the cluster at
 hand, a report and a scan that has not reached close_tag + 1.
 
 Flags come from the decoder's flags A and B in S0 and from the drops in S3. A
-flag is taken only for a tag from the scan tag to 127 beyond it that has not
-been reported, so the low seven bits of the tag index a pending bit and a
-reported bit. A flag for a tag further ahead is dropped, which needs a scan
-that lags far behind and a long CLOSE_LATENCY. Flags are judged against the
-jump of an idle lane in the same cycle. One pending tag is reported a cycle on
+flag is taken for a tag from the scan tag to close_tag + 127 that has not been
+reported, which covers every live tag. The scan lags close_tag by far less
+than 128 bunches, because the top drops records rather than holding them when
+its packet buffer is full. The window therefore never holds a tag twice, and
+the whole tag indexes one of 256 pending bits and 256 reported bits. Flags are judged
+against the jump of an idle lane in the same cycle. One pending tag is reported a cycle on
 trunc_tag and trunc_valid, and its reported bit blocks a second report until
 the scan passes the tag. The scan waits for a pending tag and for a flag of the
 scan tag arriving in the same cycle, so every report leaves before done_tag

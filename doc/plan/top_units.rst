@@ -282,7 +282,12 @@ The FIFO is reset as a unit, by a handshake unlike the link FIFO's. Each side
 has a request, an age counter and a clear flag. The write side's request and
 age run on cclk_aon and its clear on the regional clock. A reset raises its
 side's request, and the other side holds. The write side steps its hold through
-two regional edges, clears its pointers and raises its clear. The txclk side
+two regional edges, clears its pointers and raises its clear. Its pointers are
+cleared in that clear step alone, at least three cclk cycles after a core reset
+raises the write request. Three cclk cycles (2.68 ns) are longer than a txclk
+cycle (1.56 ns), so the txclk side's synchronizer of the request resolves no
+later than the first edge that can see write_gray change, and write_gray never
+jumps while the read side is not yet holding. The txclk side
 clears sent_ptr when it sees that clear and raises its own. A request is
 withdrawn only after the other side's clear has been seen and the request has
 stood for 16 of its own cycles, which is longer than any stale clear can last.
@@ -314,9 +319,16 @@ remote reset. If a packet has started, its header being in the output register
 or sent, the txclk side completes it from its own state with zero payload words
 for the rest of its count, a trailer with bit 63 set, its tag and a zero CRC,
 and the pad word for an odd length. Nothing is taken from the FIFO until the
-abort ends. The out_valid register is cleared one txclk cycle ahead of the rest
-of the txclk logic by a third reset flop behind the synchronizer, so out_valid
-is low in every cycle of a txclk reset.
+abort ends. out_valid and the out_ready seen by the txclk logic are ANDed with
+txclk_rst_n itself, so from the first edge of a txclk reset no word is offered
+and none is counted as sent. The out_valid register is cleared one txclk cycle
+ahead of the rest of the txclk logic by a third reset flop behind the
+synchronizer, so out_valid also stays low until that logic has left the
+reset. The port reset enters this logic without a synchronizer. Its first
+edge can therefore be seen by some flops and not by others, and the
+synchronized reset clears all of them two edges later. sent_ptr alone keeps
+its value through the reset, and its Gray copy differs in one bit between the
+two readings, so either reading is a consistent pointer.
 
 4.9 Unit sizes
 --------------
