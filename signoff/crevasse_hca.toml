@@ -102,7 +102,7 @@ reason = "the top's four chains are swapped and stitched in the placement flow"
 scheme   = "synchroniser"
 from     = ["u_event.u_fifo.write_gray"]
 gated_by = ["u_event.tx_rst_late_n", "u_event.u_fifo.read_req", "u_event.u_fifo.u_write_req_sync.sync_out"]
-reason   = "write pointer in Gray code into txclk, cleared while the read side is held"
+reason   = "write pointer in Gray code into txclk, cleared only in the clear step, three cclk cycles after the write request, when the read side holds"
 
 [[crossing]]
 scheme   = "synchroniser"
