@@ -308,7 +308,9 @@ back with it. While the packet builder has no event open and no truncation
 flag pending, it follows the root's done tag back as well, so a write on a
 quiet block loses nothing. A record of a tag that the builder has already
 finished is dropped and counted (section 10). Both registers are meant
-to be written while no link carries traffic.
+to be written while no link carries traffic. A write must not move close_tag
+128 or more bunches past a tag that the block still holds (a tag in progress,
+a record or a flag), because in 8 bits such a move reads as a move back.
 
 9 Link input, FIFO and losses
 =============================

@@ -23,23 +23,37 @@ module hca_clu_trunc (
 );
 
     // A flag counts for every live tag, from the scan tag to close_tag +
-    // 127. The scan lags close_tag by at most 128 bunches, so the window
-    // never holds a tag twice and the whole tag names the slot. The scan
-    // never passes a pending tag, and a reported bit is cleared when the
-    // scan passes its tag.
-    reg [255:0] pending;
-    reg [255:0] reported;
+    // 127. A tag up to 127 beyond the scan tag is named by its low seven
+    // bits in pending and reported. A tag further ahead, which a scan that
+    // lags close_tag can leave, waits in the ahead bit of the same slot
+    // and moves to pending when the scan passes the tag 128 below it. The
+    // scan never passes a pending tag, and a reported bit is cleared when
+    // the scan passes its tag, before the tag 128 later can enter.
+    reg [127:0] pending;
+    reg [127:0] reported;
+    reg [127:0] ahead;
 
     // The scan stands at jump_tag instead of scan_tag in a cycle with
-    // scan_jump asserted. The pending check, the pass and scan_held use
-    // scan_tag alone. That is correct as long as scan_jump is never
-    // asserted with holding or advance, and the parent ignores scan_held
-    // in a jump cycle.
+    // scan_jump asserted. The pending check, the pass, the turn of the
+    // report tag and scan_held use scan_tag alone. That is correct as long
+    // as scan_jump is never asserted with holding or advance, and the
+    // parent ignores scan_held in a jump cycle.
 
-    // Tag from base to close_tag + 127
+    // Tag from base to base + 127
+    function near;
+        input [7:0] tag;
+        input [7:0] base;
+        reg   [7:0] offset;
+        begin
+            offset = tag - base;
+            near   = !offset[7];
+        end
+    endfunction
+
+    // Tag from base + 128 to close_tag + 127
     wire [7:0] window_end = close_tag + 8'd127;
 
-    function live;
+    function far;
         input [7:0] tag;
         input [7:0] base;
         input [7:0] last;
@@ -48,57 +62,77 @@ module hca_clu_trunc (
         begin
             offset = tag - base;
             span   = last - base;
-            live   = offset <= span;
+            far    = offset[7] & (offset <= span);
         end
     endfunction
 
     // Lowest pending slot, by a prefix OR over the slots below each one
-    wire [255:0] below1   = {pending[254:0], 1'b0};
-    wire [255:0] below2   = below1   | {below1[254:0], 1'b0};
-    wire [255:0] below4   = below2   | {below2[253:0], 2'b0};
-    wire [255:0] below8   = below4   | {below4[251:0], 4'b0};
-    wire [255:0] below16  = below8   | {below8[247:0], 8'b0};
-    wire [255:0] below32  = below16  | {below16[239:0], 16'b0};
-    wire [255:0] below64  = below32  | {below32[223:0], 32'b0};
-    wire [255:0] below128 = below64  | {below64[191:0], 64'b0};
-    wire [255:0] below256 = below128 | {below128[127:0], 128'b0};
+    wire [127:0] below1   = {pending[126:0], 1'b0};
+    wire [127:0] below2   = below1  | {below1[126:0], 1'b0};
+    wire [127:0] below4   = below2  | {below2[125:0], 2'b0};
+    wire [127:0] below8   = below4  | {below4[123:0], 4'b0};
+    wire [127:0] below16  = below8  | {below8[119:0], 8'b0};
+    wire [127:0] below32  = below16 | {below16[111:0], 16'b0};
+    wire [127:0] below64  = below32 | {below32[95:0], 32'b0};
+    wire [127:0] below128 = below64 | {below64[63:0], 64'b0};
 
-    wire [255:0] pick_mask  = pending & ~below256;
+    wire [127:0] pick_mask  = pending & ~below128;
     wire         pick_found = |pending;
 
-    // Next report. An empty pick keeps slot 255, as the priority tree
-    // gave it, so trunc_tag holds the same value in idle cycles.
-    wire [7:0] pick_tag;
+    // Next report. An empty pick keeps slot 127, as the priority tree
+    // gave it, so trunc_tag holds the same value in idle cycles. The tag
+    // is one turn of 128 past scan_tag's when its slot lies below the scan
+    // slot, and that holds for the lowest pending slot whenever it holds
+    // for any pending slot.
+    wire [6:0]   pick_slot;
+    wire [127:0] below_scan;
+    wire         tag_top;
+    wire         pick_turn = |(pending & below_scan);
+    wire [7:0]   pick_tag  = {tag_top ^ pick_turn, pick_slot};
 
     genvar b;
     genvar i;
     generate
-        for (b = 0; b < 8; b = b + 1) begin : encode
-            wire [255:0] slot_bit;
-            for (i = 0; i < 256; i = i + 1) begin : slot
+        for (b = 0; b < 7; b = b + 1) begin : encode
+            wire [127:0] slot_bit;
+            for (i = 0; i < 128; i = i + 1) begin : slot
                 assign slot_bit[i] = ((i >> b) & 1) ? pick_mask[i] : 1'b0;
             end
-            assign pick_tag[b] = !pick_found | (|slot_bit);
+            assign pick_slot[b] = !pick_found | (|slot_bit);
+        end
+        for (i = 0; i < 128; i = i + 1) begin : scan_slot
+            assign below_scan[i] = scan_tag[6:0] > i;
         end
     endgenerate
 
-    // Window compares with either scan tag. scan_jump settles late, so it
+    // Range compares with either scan tag. scan_jump settles late, so it
     // selects the finished compares through an instance of its own, which
     // hierarchical synthesis does not merge back into the compares.
-    wire [2:0] jump_compare = {live(flag2_tag, jump_tag, window_end),
-                               live(flag1_tag, jump_tag, window_end),
-                               live(flag0_tag, jump_tag, window_end)};
-    wire [2:0] scan_compare = {live(flag2_tag, scan_tag, window_end),
-                               live(flag1_tag, scan_tag, window_end),
-                               live(flag0_tag, scan_tag, window_end)};
+    wire [6:0] jump_compare = {jump_tag[7],
+                               far(flag2_tag, jump_tag, window_end),
+                               far(flag1_tag, jump_tag, window_end),
+                               far(flag0_tag, jump_tag, window_end),
+                               near(flag2_tag, jump_tag),
+                               near(flag1_tag, jump_tag),
+                               near(flag0_tag, jump_tag)};
+    wire [6:0] scan_compare = {scan_tag[7],
+                               far(flag2_tag, scan_tag, window_end),
+                               far(flag1_tag, scan_tag, window_end),
+                               far(flag0_tag, scan_tag, window_end),
+                               near(flag2_tag, scan_tag),
+                               near(flag1_tag, scan_tag),
+                               near(flag0_tag, scan_tag)};
     wire       range0;
     wire       range1;
     wire       range2;
+    wire       beyond0;
+    wire       beyond1;
+    wire       beyond2;
 
-    hca_clu_select #(.COUNT(2), .INDEX(1), .BITS(3)) u_jump (
+    hca_clu_select #(.COUNT(2), .INDEX(1), .BITS(7)) u_jump (
         .data  ({jump_compare, scan_compare}),
         .index (scan_jump),
-        .field ({range2, range1, range0})
+        .field ({tag_top, beyond2, beyond1, beyond0, range2, range1, range0})
     );
 
     // Flags in range and not yet reported
@@ -107,27 +141,27 @@ module hca_clu_trunc (
     wire       reported2;
     wire       pending_scan;
 
-    hca_clu_select #(.COUNT(256), .INDEX(8), .BITS(1)) u_reported0 (
+    hca_clu_select #(.COUNT(128), .INDEX(7), .BITS(1)) u_reported0 (
         .data  (reported),
-        .index (flag0_tag),
+        .index (flag0_tag[6:0]),
         .field (reported0)
     );
 
-    hca_clu_select #(.COUNT(256), .INDEX(8), .BITS(1)) u_reported1 (
+    hca_clu_select #(.COUNT(128), .INDEX(7), .BITS(1)) u_reported1 (
         .data  (reported),
-        .index (flag1_tag),
+        .index (flag1_tag[6:0]),
         .field (reported1)
     );
 
-    hca_clu_select #(.COUNT(256), .INDEX(8), .BITS(1)) u_reported2 (
+    hca_clu_select #(.COUNT(128), .INDEX(7), .BITS(1)) u_reported2 (
         .data  (reported),
-        .index (flag2_tag),
+        .index (flag2_tag[6:0]),
         .field (reported2)
     );
 
-    hca_clu_select #(.COUNT(256), .INDEX(8), .BITS(1)) u_pending_scan (
+    hca_clu_select #(.COUNT(128), .INDEX(7), .BITS(1)) u_pending_scan (
         .data  (pending),
-        .index (scan_tag),
+        .index (scan_tag[6:0]),
         .field (pending_scan)
     );
 
@@ -135,46 +169,77 @@ module hca_clu_trunc (
     wire take1 = flag1_valid & range1 & !reported1;
     wire take2 = flag2_valid & range2 & !reported2;
 
+    wire defer0 = flag0_valid & beyond0;
+    wire defer1 = flag1_valid & beyond1;
+    wire defer2 = flag2_valid & beyond2;
+
     // Bit updates. A flag for the slot leaving now is dropped by the
     // pick mask, as that tag is reported at this edge.
-    wire [255:0] take0_mask;
-    wire [255:0] take1_mask;
-    wire [255:0] take2_mask;
-    wire [255:0] pass_mask;
+    wire [127:0] take0_mask;
+    wire [127:0] take1_mask;
+    wire [127:0] take2_mask;
+    wire [127:0] defer0_mask;
+    wire [127:0] defer1_mask;
+    wire [127:0] defer2_mask;
+    wire [127:0] pass_mask;
 
-    hca_clu_decode #(.WIDTH(256), .INDEX(8)) u_take0 (
+    hca_clu_decode #(.WIDTH(128), .INDEX(7)) u_take0 (
         .valid  (take0),
-        .index  (flag0_tag),
+        .index  (flag0_tag[6:0]),
         .onehot (take0_mask)
     );
 
-    hca_clu_decode #(.WIDTH(256), .INDEX(8)) u_take1 (
+    hca_clu_decode #(.WIDTH(128), .INDEX(7)) u_take1 (
         .valid  (take1),
-        .index  (flag1_tag),
+        .index  (flag1_tag[6:0]),
         .onehot (take1_mask)
     );
 
-    hca_clu_decode #(.WIDTH(256), .INDEX(8)) u_take2 (
+    hca_clu_decode #(.WIDTH(128), .INDEX(7)) u_take2 (
         .valid  (take2),
-        .index  (flag2_tag),
+        .index  (flag2_tag[6:0]),
         .onehot (take2_mask)
     );
 
-    hca_clu_decode #(.WIDTH(256), .INDEX(8)) u_pass (
+    hca_clu_decode #(.WIDTH(128), .INDEX(7)) u_defer0 (
+        .valid  (defer0),
+        .index  (flag0_tag[6:0]),
+        .onehot (defer0_mask)
+    );
+
+    hca_clu_decode #(.WIDTH(128), .INDEX(7)) u_defer1 (
+        .valid  (defer1),
+        .index  (flag1_tag[6:0]),
+        .onehot (defer1_mask)
+    );
+
+    hca_clu_decode #(.WIDTH(128), .INDEX(7)) u_defer2 (
+        .valid  (defer2),
+        .index  (flag2_tag[6:0]),
+        .onehot (defer2_mask)
+    );
+
+    hca_clu_decode #(.WIDTH(128), .INDEX(7)) u_pass (
         .valid  (advance),
-        .index  (scan_tag),
+        .index  (scan_tag[6:0]),
         .onehot (pass_mask)
     );
 
+    // A deferred flag moves to pending as the scan passes the slot's
+    // present tag, also when it arrives in that cycle.
+    wire [127:0] deferred = ahead | defer0_mask | defer1_mask | defer2_mask;
+
     always @(posedge clk) begin
         if (!rst_n) begin
-            pending     <= 256'd0;
-            reported    <= 256'd0;
+            pending     <= 128'd0;
+            reported    <= 128'd0;
+            ahead       <= 128'd0;
             trunc_valid <= 1'b0;
             trunc_tag   <= 8'd0;
         end else begin
-            pending     <= (pending | take0_mask | take1_mask | take2_mask) & ~pick_mask;
+            pending     <= (pending | take0_mask | take1_mask | take2_mask | (deferred & pass_mask)) & ~pick_mask;
             reported    <= (reported | pick_mask) & ~pass_mask;
+            ahead       <= deferred & ~pass_mask;
             trunc_valid <= pick_found;
             trunc_tag   <= pick_tag;
         end
@@ -185,6 +250,6 @@ module hca_clu_trunc (
                        (flag0_valid & (flag0_tag == scan_tag)) |
                        (flag1_valid & (flag1_tag == scan_tag)) |
                        (flag2_valid & (flag2_tag == scan_tag));
-    assign holding   = (|pending) | (|reported);
+    assign holding   = (|pending) | (|reported) | (|ahead);
 
 endmodule

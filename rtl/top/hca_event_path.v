@@ -68,6 +68,7 @@ module hca_event_path (
         .trunc_valid    (trunc_valid),
         .trunc_tag      (trunc_tag),
         .cursor         (cursor),
+        .close_tag      (close_tag),
         .finish         (finish),
         .flag_at_cursor (flag_at_cursor),
         .pending        (flags_pending),

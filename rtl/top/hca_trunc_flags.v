@@ -8,6 +8,7 @@ module hca_trunc_flags (
     input  wire [7:0]  trunc_valid,
     input  wire [63:0] trunc_tag,
     input  wire [7:0]  cursor,
+    input  wire [7:0]  close_tag,
     input  wire        finish,
     output wire        flag_at_cursor,
     output wire        pending,
@@ -55,28 +56,43 @@ module hca_trunc_flags (
     // ------------------------------------------------------------------
 
     // A report for a tag that the cursor has passed is dropped, so it
-    // cannot mark the event that reuses the tag 256 bunches later. The
-    // window of live tags is decoded once from the cursor and applied per
-    // tag, so no subtraction lies between report_tag and the flags
-    // (-56.8 ps at SS with one subtraction a port).
-    wire [127:0] at_or_above;
+    // cannot mark the event that reuses the tag 256 bunches later. Live
+    // tags run from the cursor to close_tag + 127, which is more than 128
+    // tags while the cursor lags close_tag. The windows of 128 tags from
+    // the cursor and from close_tag are decoded once and applied per tag,
+    // so no subtraction lies between report_tag and the flags (-56.8 ps at
+    // SS with one subtraction a port). A tag from cursor + 128 on is live
+    // when the tag 128 below it lies from the cursor to close_tag - 1.
+    wire [127:0] cursor_above;
+    wire [127:0] close_above;
+    wire [255:0] from_cursor;
+    wire [255:0] from_close;
     wire [255:0] live;
+    wire [7:0]   close_lag    = close_tag - cursor;
+    wire         cursor_lags  = ~close_lag[7];
 
     genvar low;
     generate
         for (low = 0; low < 128; low = low + 1) begin : g_above
-            assign at_or_above[low] = low >= cursor[6:0];
+            assign cursor_above[low] = low >= cursor[6:0];
+            assign close_above[low]  = low >= close_tag[6:0];
         end
     endgenerate
 
     genvar slot;
     generate
-        for (slot = 0; slot < 256; slot = slot + 1) begin : g_live
+        for (slot = 0; slot < 256; slot = slot + 1) begin : g_window
             if (slot < 128) begin : g_lower
-                assign live[slot] = cursor[7] ? ~at_or_above[slot] : at_or_above[slot];
+                assign from_cursor[slot] = cursor[7] ? ~cursor_above[slot] : cursor_above[slot];
+                assign from_close[slot]  = close_tag[7] ? ~close_above[slot] : close_above[slot];
             end else begin : g_upper
-                assign live[slot] = cursor[7] ? at_or_above[slot - 128] : ~at_or_above[slot - 128];
+                assign from_cursor[slot] = cursor[7] ? cursor_above[slot - 128] : ~cursor_above[slot - 128];
+                assign from_close[slot]  = close_tag[7] ? close_above[slot - 128] : ~close_above[slot - 128];
             end
+        end
+        for (slot = 0; slot < 256; slot = slot + 1) begin : g_live
+            assign live[slot] = from_cursor[slot] |
+                                (cursor_lags & from_cursor[slot ^ 128] & ~from_close[slot ^ 128]);
         end
     endgenerate
 

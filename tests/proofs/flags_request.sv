@@ -8,6 +8,7 @@ module flags_request_check (
     input wire [7:0]  trunc_valid,
     input wire [63:0] trunc_tag,
     input wire [7:0]  cursor,
+    input wire [7:0]  close_tag,
     input wire        finish
 );
 
@@ -21,6 +22,7 @@ module flags_request_check (
         .trunc_valid    (trunc_valid),
         .trunc_tag      (trunc_tag),
         .cursor         (cursor),
+        .close_tag      (close_tag),
         .finish         (finish),
         .flag_at_cursor (flag_at_cursor),
         .pending        (pending),
