@@ -324,10 +324,13 @@ hand, a report and a scan that has not reached close_tag + 1.
 
 Flags come from the decoder's flags A and B in S0 and from the drops in S3. A
 flag is taken for a tag from the scan tag to close_tag + 127 that has not been
-reported, which covers every live tag. The scan lags close_tag by far less
-than 128 bunches, because the top drops records rather than holding them when
-its packet buffer is full. The window therefore never holds a tag twice, and
-the whole tag indexes one of 256 pending bits and 256 reported bits. Flags are judged
+reported, which covers every live tag. A tag up to 127 beyond the scan tag
+is named by its low seven bits in 128 pending and 128 reported bits. A tag
+further ahead, which a scan that lags close_tag leaves, waits in its slot's
+ahead bit and moves to pending when the scan passes the tag 128 below it. The
+scan lags close_tag by far less than 128 bunches, because the top drops
+records rather than holding them when its packet buffer is full, so the
+window never holds a tag twice. Flags are judged
 against the jump of an idle lane in the same cycle. One pending tag is reported a cycle on
 trunc_tag and trunc_valid, and its reported bit blocks a second report until
 the scan passes the tag. The scan waits for a pending tag and for a flag of the

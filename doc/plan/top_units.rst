@@ -225,9 +225,13 @@ of the reservation at that edge, so the whole packet becomes readable at once.
 The truncation flags are 256 bits indexed by tag. A report is registered a
 cycle after the lane makes it and is dropped when the cursor has passed its
 tag, so that it cannot mark the event that reuses the tag 256 bunches later.
-The window of live tags (the cursor and the 127 tags after it) is decoded
-once from the cursor, one bit a tag, and ANDed with each tag's decoded
-reports, so no subtraction lies between a report register and the flags.
+The window of live tags runs from the cursor to close_tag + 127, which is
+more than 128 tags while the cursor lags close_tag. It is built from two
+windows of 128 tags decoded once from the cursor and from close_tag, one bit
+a tag: a tag is live when it lies in the cursor's window, or when the tag 128
+below it lies in the cursor's window and before close_tag. The result is
+ANDed with each tag's decoded reports, so no subtraction lies between a
+report register and the flags.
 The flag of a finished tag is cleared one cycle late.
 
 The builder reads the exact pending term, any flag or any registered report.
