@@ -326,11 +326,16 @@ Flags come from the decoder's flags A and B in S0 and from the drops in S3. A
 flag is taken for a tag from the scan tag to close_tag + 127 that has not been
 reported, which covers every live tag. A tag up to 127 beyond the scan tag
 is named by its low seven bits in 128 pending and 128 reported bits. A tag
-further ahead, which a scan that lags close_tag leaves, waits in its slot's
-ahead bit and moves to pending when the scan passes the tag 128 below it. The
-scan lags close_tag by far less than 128 bunches, because the top drops
-records rather than holding them when its packet buffer is full, so the
-window never holds a tag twice. Flags are judged
+128 to 191 beyond it, which a scan that lags close_tag leaves, waits in one
+of 64 ahead bits, named by its low six bits, and moves to pending when the
+scan passes the tag 128 below it. The scan lags close_tag by less than 64
+bunches. A lane's records leave within 200 + 8 per record cycles of close_tag
+reaching their tag (at most 1,224 cycles, 44 bunches, for 128 records),
+because the top drops records rather than holding them when its packet
+buffer is full. No live tag therefore lies 192 or more beyond the scan tag,
+and the assertion far_reach checks that in every simulation. Ahead bits
+cost 64 flops where a full second turn of 128 would not fit the lane's 52%
+outline. Flags are judged
 against the jump of an idle lane in the same cycle. One pending tag is reported a cycle on
 trunc_tag and trunc_valid, and its reported bit blocks a second report until
 the scan passes the tag. The scan waits for a pending tag and for a flag of the

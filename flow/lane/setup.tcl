@@ -16,9 +16,10 @@ source $project_root/flow/common/platform.tcl
 # Floorplan
 # ------------------------------------------------------------------------
 set target_utilization  0.52
-# Growth from the scan netlist to routing: 6.0% on the lane of the first
-# sign-off runs, whose clock tree had 767 buffers against about 224 now.
-set routed_growth       0.04
+# Growth from the scan netlist to routing: 2.1% on the layout of
+# runs/make_signoff_2.rst (6,456.3 um2 of scan netlist cells, 6,590 um2 of
+# routed cells at 51.04%), taken with a margin.
+set routed_growth       0.025
 set die_area_limit      16500
 set aspect_ratio        1.5
 set core_margin_x       0.432

@@ -24,14 +24,17 @@ module hca_clu_trunc (
 
     // A flag counts for every live tag, from the scan tag to close_tag +
     // 127. A tag up to 127 beyond the scan tag is named by its low seven
-    // bits in pending and reported. A tag further ahead, which a scan that
-    // lags close_tag can leave, waits in the ahead bit of the same slot
-    // and moves to pending when the scan passes the tag 128 below it. The
-    // scan never passes a pending tag, and a reported bit is cleared when
-    // the scan passes its tag, before the tag 128 later can enter.
+    // bits in pending and reported. A tag 128 to 191 beyond it, which a
+    // scan that lags close_tag leaves, waits in the ahead bit named by its
+    // low six bits and moves to pending when the scan passes the tag 128
+    // below it. The scan lags close_tag by less than 64 bunches, because
+    // records leave within 200 + 8 per record cycles of close_tag reaching
+    // their tag, so no live tag lies further ahead. The scan never passes
+    // a pending tag, and a reported bit is cleared when the scan passes
+    // its tag, before the tag 128 later can enter.
     reg [127:0] pending;
     reg [127:0] reported;
-    reg [127:0] ahead;
+    reg [63:0]  ahead;
 
     // The scan stands at jump_tag instead of scan_tag in a cycle with
     // scan_jump asserted. The pending check, the pass, the turn of the
@@ -50,21 +53,25 @@ module hca_clu_trunc (
         end
     endfunction
 
-    // Tag from base + 128 to close_tag + 127
-    wire [7:0] window_end = close_tag + 8'd127;
+    // Tag from the scan tag + 128 to close_tag + 127, split at 192. A
+    // jumping scan stands at close_tag + 1, which leaves no such tag.
+    wire [7:0] span = close_tag + 8'd127 - scan_tag;
 
-    function far;
+    // Bit 0 for a tag from the scan tag + 128 to + 191, bit 1 beyond
+    function [1:0] far;
         input [7:0] tag;
         input [7:0] base;
         input [7:0] last;
         reg   [7:0] offset;
-        reg   [7:0] span;
         begin
             offset = tag - base;
-            span   = last - base;
-            far    = offset[7] & (offset <= span);
+            far    = (offset[7] & (offset <= last)) ? {offset[6], !offset[6]} : 2'b00;
         end
     endfunction
+
+    wire [1:0] far0 = far(flag0_tag, scan_tag, span);
+    wire [1:0] far1 = far(flag1_tag, scan_tag, span);
+    wire [1:0] far2 = far(flag2_tag, scan_tag, span);
 
     // Lowest pending slot, by a prefix OR over the slots below each one
     wire [127:0] below1   = {pending[126:0], 1'b0};
@@ -108,17 +115,11 @@ module hca_clu_trunc (
     // Range compares with either scan tag. scan_jump settles late, so it
     // selects the finished compares through an instance of its own, which
     // hierarchical synthesis does not merge back into the compares.
-    wire [6:0] jump_compare = {jump_tag[7],
-                               far(flag2_tag, jump_tag, window_end),
-                               far(flag1_tag, jump_tag, window_end),
-                               far(flag0_tag, jump_tag, window_end),
+    wire [6:0] jump_compare = {jump_tag[7], 3'b000,
                                near(flag2_tag, jump_tag),
                                near(flag1_tag, jump_tag),
                                near(flag0_tag, jump_tag)};
-    wire [6:0] scan_compare = {scan_tag[7],
-                               far(flag2_tag, scan_tag, window_end),
-                               far(flag1_tag, scan_tag, window_end),
-                               far(flag0_tag, scan_tag, window_end),
+    wire [6:0] scan_compare = {scan_tag[7], far2[0], far1[0], far0[0],
                                near(flag2_tag, scan_tag),
                                near(flag1_tag, scan_tag),
                                near(flag0_tag, scan_tag)};
@@ -178,9 +179,9 @@ module hca_clu_trunc (
     wire [127:0] take0_mask;
     wire [127:0] take1_mask;
     wire [127:0] take2_mask;
-    wire [127:0] defer0_mask;
-    wire [127:0] defer1_mask;
-    wire [127:0] defer2_mask;
+    wire [63:0]  defer0_mask;
+    wire [63:0]  defer1_mask;
+    wire [63:0]  defer2_mask;
     wire [127:0] pass_mask;
 
     hca_clu_decode #(.WIDTH(128), .INDEX(7)) u_take0 (
@@ -201,21 +202,21 @@ module hca_clu_trunc (
         .onehot (take2_mask)
     );
 
-    hca_clu_decode #(.WIDTH(128), .INDEX(7)) u_defer0 (
+    hca_clu_decode #(.WIDTH(64), .INDEX(6)) u_defer0 (
         .valid  (defer0),
-        .index  (flag0_tag[6:0]),
+        .index  (flag0_tag[5:0]),
         .onehot (defer0_mask)
     );
 
-    hca_clu_decode #(.WIDTH(128), .INDEX(7)) u_defer1 (
+    hca_clu_decode #(.WIDTH(64), .INDEX(6)) u_defer1 (
         .valid  (defer1),
-        .index  (flag1_tag[6:0]),
+        .index  (flag1_tag[5:0]),
         .onehot (defer1_mask)
     );
 
-    hca_clu_decode #(.WIDTH(128), .INDEX(7)) u_defer2 (
+    hca_clu_decode #(.WIDTH(64), .INDEX(6)) u_defer2 (
         .valid  (defer2),
-        .index  (flag2_tag[6:0]),
+        .index  (flag2_tag[5:0]),
         .onehot (defer2_mask)
     );
 
@@ -227,19 +228,21 @@ module hca_clu_trunc (
 
     // A deferred flag moves to pending as the scan passes the slot's
     // present tag, also when it arrives in that cycle.
-    wire [127:0] deferred = ahead | defer0_mask | defer1_mask | defer2_mask;
+    wire [63:0]  deferred  = ahead | defer0_mask | defer1_mask | defer2_mask;
+    wire [63:0]  pass_low  = pass_mask[63:0] | pass_mask[127:64];
+    wire [127:0] promote   = {deferred, deferred} & pass_mask;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             pending     <= 128'd0;
             reported    <= 128'd0;
-            ahead       <= 128'd0;
+            ahead       <= 64'd0;
             trunc_valid <= 1'b0;
             trunc_tag   <= 8'd0;
         end else begin
-            pending     <= (pending | take0_mask | take1_mask | take2_mask | (deferred & pass_mask)) & ~pick_mask;
+            pending     <= (pending | take0_mask | take1_mask | take2_mask | promote) & ~pick_mask;
             reported    <= (reported | pick_mask) & ~pass_mask;
-            ahead       <= deferred & ~pass_mask;
+            ahead       <= deferred & ~pass_low;
             trunc_valid <= pick_found;
             trunc_tag   <= pick_tag;
         end
@@ -251,5 +254,9 @@ module hca_clu_trunc (
                        (flag1_valid & (flag1_tag == scan_tag)) |
                        (flag2_valid & (flag2_tag == scan_tag));
     assign holding   = (|pending) | (|reported) | (|ahead);
+
+    // No flag of a live tag lies 192 or more beyond the scan tag
+    far_reach : assert property (@(posedge clk) disable iff (!rst_n)
+        scan_jump || !((flag0_valid & far0[1]) | (flag1_valid & far1[1]) | (flag2_valid & far2[1])));
 
 endmodule
