@@ -43,6 +43,8 @@ bench:
 # The lane runs through global placement, whose stage fails on an
 # unconstrained endpoint, an unmatched constraint, an illegal macro or an
 # open supply; its views for the top's synthesis are written from there.
+# The floorplan check needs the stitched chains and legal cells, so it runs
+# on the detailed placement and then on broken copies that must fail.
 # Run as make -j3 ci: the two sign-off runs and the flow go side by side.
 # The top's mutants check is the longest of the three (1,566 s at -j 6
 # beside a routing run), so it gets 8 jobs, the lane's run 3 and the flow 4.
@@ -59,6 +61,8 @@ ci-lane-signoff:
 ci-flow:
 	$(MAKE) $(CI_LANE_DB) NUM_CORES=4
 	$(MAKE) lane-early LANE_EARLY_IN=$(CI_LANE_DB) NUM_CORES=4
+	$(MAKE) lane-check NUM_CORES=4
+	$(MAKE) lane-check-failures NUM_CORES=4
 	$(MAKE) top-synth LANE_VIEW_ODB=$(CI_LANE_DB) NUM_CORES=4
 	$(MAKE) top-early TOP_EARLY_IN=build/crevasse_hca/1_synth.v LANE_VIEW_ODB=$(CI_LANE_DB) NUM_CORES=4
 

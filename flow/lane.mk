@@ -20,7 +20,7 @@ lane_stage = mkdir -p $(LANE_BUILD)/logs && \
 	openroad -threads $(NUM_CORES) -no_init -no_splash -exit $(LANE_FLOW)/$(1).tcl \
 	> $(LANE_BUILD)/logs/$(1).log 2>&1 || { tail -30 $(LANE_BUILD)/logs/$(1).log; exit 1; }
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-early lane-check lane-clean
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-early lane-check lane-check-failures lane-clean
 
 lane-synth:     $(LANE_BUILD)/1_synth.v
 lane-floorplan: $(LANE_BUILD)/2_5_pin_place.odb
@@ -87,6 +87,10 @@ lane-early: $(LANE_EARLY_IN)
 lane-check: $(LANE_CHECK_DB)
 	PROJECT_ROOT=$(CURDIR) LANE_BUILD=$(abspath $(LANE_BUILD)) CHECK_DB=$(abspath $<) \
 		openroad -threads $(NUM_CORES) -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# Copies of the placement, each with one fault, must each fail the check.
+lane-check-failures: $(LANE_CHECK_DB)
+	FLOORPLAN_JOBS=$(NUM_CORES) tests/checks/floorplan_inputs $< $(LANE_BUILD)/floorplan_inputs
 
 lane-clean:
 	rm -rf $(LANE_BUILD)

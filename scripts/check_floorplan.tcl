@@ -4,7 +4,10 @@
 
 # Run by openroad with PROJECT_ROOT, LANE_BUILD and CHECK_DB set.
 source $::env(PROJECT_ROOT)/flow/lane/setup.tcl
-open_stage $::env(CHECK_DB)
+if {[catch {open_stage $::env(CHECK_DB)} error]} {
+    puts "check_floorplan FAIL: cannot read $::env(CHECK_DB): $error"
+    exit 2
+}
 
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
@@ -157,6 +160,25 @@ foreach clock [all_clocks] {
     }
 }
 
+# Scan domains
+# The stitcher puts the flops of a clock in scan_clock_domain on the chains
+# of the clock it names. A clock may join another only with the same period
+# and edges, since a chain must not cross between unrelated clocks.
+if {![info exists scan_clock_domain]} { set scan_clock_domain {} }
+
+proc scan_domain {clock} {
+    global scan_clock_domain
+    expr {[dict exists $scan_clock_domain $clock] ? [dict get $scan_clock_domain $clock] : $clock}
+}
+
+dict for {joined domain} $scan_clock_domain {
+    set from [get_clocks -quiet $joined]
+    set to   [get_clocks -quiet $domain]
+    set same [expr {$from ne "" && $to ne "" && [get_property $from period] == [get_property $to period] &&
+                    [$from waveform] eq [$to waveform]}]
+    verdict $same "scan domain $domain takes $joined, a clock of the same period and edges"
+}
+
 proc clock_of {inst} {
     global port_clock
     set net [[$inst findITerm CLK] getNet]
@@ -229,18 +251,23 @@ foreach inst [$block getInsts] {
 set chained 0
 foreach in_port $scan_in_ports out_port $scan_out_ports {
     set loads  [scan_loads [[$block findBTerm $in_port] getNet]]
-    set length 0
-    set clocks {}
-    set last   ""
+    set length  0
+    set clocks  {}
+    set domains {}
+    set last    ""
     while {[llength $loads] == 1 && $length <= $scan_total} {
         set last [lindex $loads 0]
-        lappend clocks {*}[clock_of $last]
+        set clock [clock_of $last]
+        lappend clocks {*}$clock
+        lappend domains {*}[expr {[llength $clock] ? [lmap name $clock {scan_domain $name}] : "none"}]
         incr length
         set loads [scan_loads [[$last findITerm QN] getNet]]
     }
     incr chained $length
-    set clocks [lsort -unique $clocks]
-    verdict [expr {$length > 0 && [llength $clocks] == 1}] "chain $in_port holds $length flops of one clock ($clocks)"
+    set clocks  [lsort -unique $clocks]
+    set domains [lsort -unique $domains]
+    verdict [expr {$length > 0 && [llength $domains] == 1 && $domains ne "none"}] \
+        "chain $in_port holds $length flops of one scan domain ($domains: clocks $clocks)"
     set ends_ok [expr {$last ne "" && [reaches_port [[$last findITerm QN] getNet] $out_port]}]
     verdict $ends_ok "chain $in_port ends on $out_port"
     set first_stage 0
@@ -254,5 +281,8 @@ verdict [expr {$chained == $scan_total && $scan_total > 0}] "every scan flop is 
 # ------------------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------------------
-puts "check_floorplan: $passed passed, $failed failed"
-exit [expr {$failed > 0}]
+if {$failed > 0} {
+    puts "check_floorplan FAIL: $failed of [expr {$passed + $failed}] items failed"
+    exit 1
+}
+puts "check_floorplan PASS: $passed of $passed items"

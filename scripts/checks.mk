@@ -18,7 +18,7 @@ PYTHON_EXE         ?= python3
 	check-proofs check-equiv-clusterer check-lane-tree
 
 checks: check-proofs check-equiv-clusterer check-xprop check-gated-share check-vt-share check-gated-share-placed \
-	check-vt-share-placed check-utilization check-flat check-well-taps check-lane-tree
+	check-vt-share-placed check-utilization check-flat check-well-taps check-lane-tree check-scan-full
 
 # The clusterer was restructured for timing after the RTL froze, so its
 # ports and registers are proved equal to the frozen revision. The
