@@ -50,7 +50,7 @@ bench:
 # beside a routing run), so it gets 8 jobs, the lane's run 3 and the flow 4.
 CI_LANE_DB   = build/hca_lane/3_1_global_place.odb
 
-ci: model-test cases-check check-proofs ci-top-signoff ci-lane-signoff ci-flow
+ci: model-test cases-check check-proofs unit ci-top-signoff ci-lane-signoff ci-flow
 
 ci-top-signoff:
 	signoff run signoff/crevasse_hca.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-top
@@ -66,6 +66,18 @@ ci-flow:
 	$(MAKE) top-synth LANE_VIEW_ODB=$(CI_LANE_DB) NUM_CORES=4
 	$(MAKE) top-early TOP_EARLY_IN=build/crevasse_hca/1_synth.v LANE_VIEW_ODB=$(CI_LANE_DB) NUM_CORES=4
 
+# --------------------------------------------------------------------------
+# Unit benches
+# --------------------------------------------------------------------------
+# Reset crossings, truncation windows and tag lapses, each bench on four
+# seeds; every run must print UNIT PASS.
+.PHONY: unit
+
+unit: unit-reset unit-flags unit-event-path unit-tags
+
+-include tb/unit/reset.mk
+-include tb/unit/flags.mk
+-include tb/unit/tags.mk
 -include flow/lane.mk
 -include flow/lane_route.mk
 -include flow/top.mk

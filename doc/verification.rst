@@ -48,12 +48,11 @@ tag, and an entry absorbed by a merge may stay in use until its survivor has
 left, because the fold has no fixed cycle. A hit that may or may not find a
 free entry is refused in every run.
 
-Tags are numbered absolutely in the model. A lane that keeps a tag in
-progress for 128 bunches or more without a word would compare it in 8 bits
-as ahead of close_tag again, so such a stimulus is refused, and every case
-ends its tags with a trailer where that can happen. A write of BUNCH or
-CLOSE_LATENCY that moves close_tag back is accepted only while no event is
-live.
+Tags are numbered absolutely in the model. The tag in progress ends at the
+first instant at which close_tag reaches it, by time or by a write, however
+long the link then stays quiet and even if a later write moves close_tag
+back. A write of BUNCH or CLOSE_LATENCY that moves close_tag back is
+accepted only while no event is live.
 
 2 Bench runs
 ============
@@ -94,13 +93,14 @@ reset_txclk   output reset while a 320-record event is frozen on out_*     R7, S
               for ten bunches before it so that no earlier event stands
               in front, a read executed during the reset, an output reset
               of the idle block
-trunc_table   200 isolated hits of one tag, a tag whose only hit meets a   R4, R5,     1,330   6,000   exact
+trunc_table   200 isolated hits of one tag, a tag whose only hit meets a   R4, R5,     2,162   11,300  exact
               full table and the same tag number 256 bunches later, a      R17, S4
               64-cluster tag beside two lanes at moderate load, a
               trailer closing 100 clusters before 16 short tags, a
               300-hit cluster, a late hit while its lane still sends
               a tag that holds an alias pair, a late hit in report
-              slot 124 after slot 126 was reported (section 6)
+              slot 124 after slot 126 was reported (section 6), then
+              the flags ahead of a lagging scan below
 trunc_buffer  out_ready held low while nine events of 400 records arrive,  R9          3,700   13,100  buffer
               so five fill the 1,024 buffer words, the sixth is cut
               (buffer_trunc) and three are lost, then two small events
@@ -116,14 +116,15 @@ config        back-to-back mask writes with readback, masked pixels,       R2, R
               written back at their reset values, ROWS read back, COLS
               written again, and hits on each masked pixel and on every
               pixel one bit away from it
-tags          counter wrap-around, lanes starting at different tags,       R2, R8,     777     5,900   exact
+tags          counter wrap-around, lanes starting at different tags,       R2, R8,     818     20,800  exact
               broken row and column order, a tag jump, a trailer lost to   R14, S1
               a link reset, all lanes in one tag at the same pixels, open
               clusters of T closed by time beside a closed record of T+1,
               a late hit after its event, close_tag moved back on a quiet
               block by CLOSE_LATENCY and by BUNCH over tags that the
               builder has finished, then CLOSE_LATENCY at 127 with
-              truncation reports about 124 tags ahead of each lane's scan
+              truncation reports about 124 tags ahead of each lane's scan,
+              then the quiet spells below
 patterns      hits in consecutive cycles (lclk at 850 ps): every field     R1, R6,     11,109  9,300   exact
               at its maximum, row ends of the label words, merged label    R20, S6
               reuse, four hits each touching a cluster above, V, U,
@@ -166,6 +167,80 @@ side's acknowledgement at 3.125 ns per lclk cycle.
 The masked pixels of the config run are chosen so that every bit of the
 column and of the row is 0 in some entries and 1 in others, and no two
 pixels are one bit apart.
+
+The tags run ends with quiet spells. Each lane leaves a tag T in progress
+with two hits, loses its trailer in a link reset (lane 7 leaves it out) and
+stays quiet until close_tag is 127, 128, 129, 130, 255, 256, 300 or 200
+bunches past T. A hit of close_tag + 4 and its trailer follow. Then a BUNCH
+write moves close_tag 100 bunches past T while T's cluster is open (lane 0),
+and a CLOSE_LATENCY write from 127 to 8 moves it 119 bunches past T while
+T's hits lie below the column limit, so that the region is stopped
+(lane 1). The run lasts until close_tag has passed T + 256 in every lane,
+because a tag in progress that is compared in 8 bits would come back there
+as a report of the tag 256 later.
+
+The trunc_table run ends with CLOSE_LATENCY at 127 and 100 isolated
+clusters of one tag A in every lane, which keep each lane's scan at A for
+10 to 32 bunches after close_tag has passed it. While close_tag is A + 2 to
+A + 9, each lane sends a hit of the bunch counter's tag, 127 ahead of
+close_tag, and ends that tag with a lower row (even lanes) or with a hit of
+another tag (odd lanes). Every such tag must arrive with lane_trunc set.
+
+The lane bench ``tb/unit/hca_lane_tags_tb.sv`` drives one lane at its
+pins, with a region gate built like the top's and close_tag stepped every
+28 cclk cycles, and resets the lane before each case. ``make unit-tags``
+(``tb/unit/tags.mk``) compiles it with Icarus and fails on any error. Its
+cases are listed below. Tags are compared by their offset from close_tag.
+
+============  ====================================================  ========================================
+case          stimulus                                              checked
+============  ====================================================  ========================================
+quiet spell   tag T = close_tag + 4 gets two hits and loses its     no report of T, one report of the marked
+              trailer in a link reset of 6 cycles, and the link     hit's tag (none without the reset), both
+              stays quiet until close_tag is 127, 128, 129, 130,    records, the region stopped during the
+              255, 256 or 300 bunches past T. Then a hit of         spell
+              close_tag + 4 and its trailer follow. The same with
+              200 bunches and the trailer left out
+jump          a spell of 130 bunches of which 100 come in one step  as for the quiet spell
+              of close_tag while T's cluster is open, or 119 while
+              T's hits lie below the column limit
+far flag      clu_ready low, 128 clusters of tag A, and close_tag   one report of close_tag + 127 while
+              at A + 2 to A + 7 or at A + 63. Then two hits of      done_tag is short of it, every record
+              close_tag + 127 meet the full table. The same with    of A
+              100 clusters, and a hit of close_tag + 127 followed
+              by a hit of another tag
+============  ====================================================  ========================================
+
+Three more unit benches cover the reset crossings and the top's truncation
+window. Each runs on four seeds and must print UNIT PASS, and ``make unit``
+runs them with the lane bench above, also in CI. A synchronizer instance can
+resolve a cycle late through the STAGES parameter of hca_sync, set by
+defparam in a bench, which is a legal outcome of two independent flop pairs.
+
+==========================  =======================================  =========================================
+bench (target)              stimulus                                 checked
+==========================  =======================================  =========================================
+hca_link_fifo_reset_tb      rd_request's synchronizer a cycle late,  a pointer seen through a live synchronizer
+(unit-reset)                12 idle and 6 busy core resets with the  never moves back or past the pointer it
+                            read pointer off 0, lclk resets of 4 to  copies, RATE's two fields equal
+                            8 cycles on a stopped lane, then a hit
+                            and a trailer
+hca_event_path_reset_tb     write_req's synchronizer a cycle late,   no word after a core reset but the rest
+(unit-reset)                10 core resets with the output FIFO      of a started packet, out_valid low and no
+                            drained and its pointer off a multiple   word counted as sent at every edge of a
+                            of 16, 4 in mid-packet, 14 txclk resets  txclk reset, no packet lost
+                            with out_ready high (mid-payload,
+                            before the trailer and the pad, FIFO
+                            full)
+hca_event_path_flags_tb     the builder's cursor held on a long      lane_trunc on the event of every reported
+(unit-flags)                event while close_tag runs 1 to 127      live tag up to close_tag + 127 (cursor +
+                            bunches ahead, reports of cursor + 127,  127 and + 128 among them), none from a
+                            cursor + 128, close_tag + 127 and of     finished tag on the event 256 later, every
+                            finished tags                            packet decoded with its CRC
+hca_event_path_tb           events, replies and txclk resets in      out_valid falls between edges only with
+(unit-event-path,           random order                             txclk_rst_n, an offered word is withdrawn
+Verilator)                                                           only in a txclk reset
+==========================  =======================================  =========================================
 
 The wake assertion of R15 and the hits_per_cycle figure are the bench's own.
 After end_ns the bench waits until no packet has arrived for 2,000 cclk
@@ -231,28 +306,31 @@ number in them is hexadecimal unless its key names a unit or a cycle.
 5 Results on the RTL
 ====================
 
-The bench was built with Verilator from the RTL of the work tree, with the
-flags that sign-off uses, and every run was given +period_ns=0.892857. Every
-run passes, and the twelve runs take 5.2 s of wall time together, one
+The bench was built with Verilator from the RTL of commit 271e512, with
+the flags that sign-off uses, and every run was given +period_ns=0.892857.
+Every run passes, and the twelve runs take 3.8 s of wall time together, one
 after another, with the bench that ``signoff run --only bench`` built. The
 results are listed below.
 
 ============  ======  ========  ================================================================
 run           result  wall (s)  figure or note
 ============  ======  ========  ================================================================
-workload      pass    0.32
-backlog       pass    0.60      hits_per_cycle 1.0000, LOST_HITS unchanged in every lane
-idle          pass    0.08
-reset_cclk    pass    0.29      the frozen packet is completed with an abort trailer
-reset_lclk    pass    0.21
-reset_txclk   pass    0.33      the 320-record packet is cut after 6 words and sent again whole
-trunc_table   pass    0.43
-trunc_buffer  pass    0.71      five events whole, one with buffer_trunc, three lost and counted
-config        pass    0.79
-tags          pass    0.32
-patterns      pass    0.98      LINK_LOSS reads 1 in every lane after the repeated link reset
-backpressure  pass    0.22
+workload      pass    0.21
+backlog       pass    0.43      hits_per_cycle 1.0000, LOST_HITS unchanged in every lane
+idle          pass    0.04
+reset_cclk    pass    0.21      the frozen packet is completed with an abort trailer
+reset_lclk    pass    0.15
+reset_txclk   pass    0.17      the 320-record packet is cut after 6 words and sent again whole
+trunc_table   pass    0.47      lane_trunc on the eight tags flagged 127 ahead of close_tag
+trunc_buffer  pass    0.45      five events whole, one with buffer_trunc, three lost and counted
+config        pass    0.42
+tags          pass    0.51      no report of a tag in progress after any quiet spell
+patterns      pass    0.66      LINK_LOSS reads 1 in every lane after the repeated link reset
+backpressure  pass    0.12
 ============  ======  ========  ================================================================
+
+The lane bench passes its 24 cases (183 checks) on the same RTL. It
+simulates 62.6 us in 43 s of wall time with Icarus.
 
 6 Mutants
 =========

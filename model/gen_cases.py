@@ -618,6 +618,8 @@ def run_trunc_table():
     case.send(1, settle + 60.0, words_of([(400, 300, 9), (401, 300, 8)], again & 0xff))
     case.send(0, settle + 60.0, words_of([(10, 10, 1)], again & 0xff))
     case.read(case.close_time(again) + 400.0, 1, 0x04)
+
+    far_flags(case, case.close_time(again) + 800.0)
     return case
 
 
@@ -868,11 +870,6 @@ def run_tags():
     case.send(6, case.bunch_time(tag) + 1.0, words_of(hits, tag & 0xff))
 
     stop = case.close_time(now + 30) + 300.0
-
-    # A word in every lane lets each lapsed tag in progress go before the
-    # 8-bit compare with close_tag could read it as ahead again.
-    for lane in range(8):
-        case.send(lane, stop, [trailer_word(0x77)])
     for lane in (0, 1, 2, 6):
         case.read(stop + 60.0 * lane, lane, 0x04)
     case.read(stop + 500.0, 2, 0x03)
@@ -916,6 +913,8 @@ def run_tags():
                      trailer_word(tag)]
             case.send(lane, case.bunch_time(tag + 2) + 2.0 + lane, words)
     case.set_latency(case.bunch_time(first + 19), 8)
+
+    quiet_spells(case, case.bunch_time(first + 27) + 600.0)
     return case
 
 
@@ -1096,6 +1095,86 @@ def run_backpressure():
     case.read(700.0, TOP, 0x00)
     case.read(1400.0, 4, 0x00)
     return case
+
+
+def lapse_tag(case, lane, time, tag, pixels, drop_trailer=True):
+    """Hits of a tag left in progress, its trailer offered inside a link reset."""
+    end = case.send(lane, time, words_of([(c, r, 4) for c, r in pixels], tag & 0xff, trailer=False))
+    if not drop_trailer:
+        return end
+    assert_ns = int(end + 20.0)
+    case.pulse('lclk%d_rst_n' % lane, assert_ns, assert_ns + 19)
+    case.send(lane, assert_ns + 5.0, [trailer_word(tag)])
+    return assert_ns + 19.0
+
+
+def quiet_spells(case, start):
+    """Tags left in progress over quiet spells, with CLOSE_LATENCY at 8 from start on."""
+    # Each lane leaves a tag T in progress and stays quiet until close_tag
+    # is the given number of bunches past T. Lane 7 leaves the trailer out,
+    # the others lose it in a link reset, so their next hit is marked.
+    spells = [127, 128, 129, 130, 255, 256, 300, 200]
+    first = case.bunch_at(start) + 1
+    last_new = 0
+    for lane, spell in enumerate(spells):
+        bunch = first + 2 * lane
+        tag = bunch - case.latency + 4
+        lapse_tag(case, lane, case.bunch_time(bunch) + 3.0 + lane, tag, [(10, 10), (11, 10)],
+                  drop_trailer=lane != 7)
+        new = tag + spell + 4
+        case.send(lane, case.bunch_time(tag + spell + case.latency) + 6.0, words_of([(30, 30, 3)], new & 0xff))
+        last_new = max(last_new, new)
+
+    # lane 0: a BUNCH write moves close_tag 100 bunches past T while its
+    # cluster is still open
+    start = case.bunch_time(last_new + case.latency) + 600.0
+    bunch = case.bunch_at(start) + 1
+    tag = bunch - case.latency + 4
+    end = lapse_tag(case, 0, case.bunch_time(bunch) + 3.0, tag, [(10, 10), (11, 10)])
+    case.set_bunch(end + 20.0, case.bunch_at(end + 20.0) + 100)
+    case.send(0, case.bunch_time(tag + 130 + case.latency) + 6.0, words_of([(30, 30, 3)], (tag + 134) & 0xff))
+
+    # lane 1: a CLOSE_LATENCY write moves close_tag 119 bunches past T,
+    # whose hits lie below the column limit, so the region is stopped
+    start = case.bunch_time(tag + 134 + case.latency) + 600.0
+    case.write(start, 1, 0x01, 0x01ff0001)
+    case.set_bunch(start + 100.0, case.bunch_at(start + 100.0) + 120)
+    case.set_latency(start + 140.0, 127)
+    bunch = case.bunch_at(start + 300.0) + 1
+    tag = bunch - case.latency + 4
+    end = lapse_tag(case, 1, case.bunch_time(bunch) + 3.0, tag, [(0, 10), (0, 11)])
+    case.set_latency(end + 20.0, 8)
+    case.send(1, case.bunch_time(tag + 130 + case.latency) + 6.0, words_of([(30, 30, 3)], (tag + 134) & 0xff))
+
+    # The run lasts until close_tag reaches T + 256 of every lane, where an
+    # 8-bit tag in progress would surface as a flag.
+    case.min_end_ns = math.ceil((case.bunch_time(tag + 256 + case.latency) + 1000.0) / 100.0) * 100
+
+
+def far_flags(case, start):
+    """Flags of tags 127 ahead of close_tag while the lanes' scans lag."""
+    # The bunch counter first jumps ahead, so that raising CLOSE_LATENCY
+    # to 127 reopens no tag that was used.
+    case.set_bunch(start, case.bunch_at(start) + 120)
+    case.set_latency(start + 40.0, 127)
+
+    # 100 isolated clusters of tag A in every lane keep each lane's scan at
+    # A for 10 to 32 bunches after close_tag has passed A
+    start += 200.0
+    tag_a = case.bunch_at(start) - case.latency + 20
+    for lane in range(8):
+        case.send(lane, start + lane, words_of([(2 * k, 20, 1 + k % 31) for k in range(100)], tag_a & 0xff))
+
+    # While close_tag is A + 2 to A + 9, a lane sends a hit of the bunch
+    # counter's tag, 127 ahead of close_tag, and ends it without a trailer:
+    # by a lower row in even lanes and by a hit of another tag in odd ones.
+    for lane in range(8):
+        tag = tag_a + 2 + lane + case.latency
+        if lane % 2 == 0:
+            words = [hit_word(100, 100, 5, tag)] + words_of([(100, 90, 6)], tag & 0xff)
+        else:
+            words = [hit_word(100, 100, 5, tag)] + words_of([(50, 50, 6)], (tag - 40) & 0xff)
+        case.send(lane, case.bunch_time(tag) + 12.0, words)
 
 
 RUNS = [run_workload, run_backlog, run_idle, run_reset_cclk, run_reset_lclk, run_reset_txclk,

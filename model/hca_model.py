@@ -257,6 +257,18 @@ class Segment:
             self.moved_back.append((lo, hi))
         self.latencies.append((lo, hi, value))
 
+    def reached(self, tag, since, lo, hi):
+        """Whether close_tag has reached an absolute tag at some time from since
+        on: certainly by lo (True), certainly not by hi (False), or open (None)."""
+        # close_tag only rises between two moves back, so each stretch is
+        # judged at its last instant
+        ends = sorted(end - 0.001 for start, end in self.moved_back if since < end)
+        if any(self.close_range(t)[0] >= tag for t in [since, lo] + [t for t in ends if t <= lo]):
+            return True
+        if any(self.close_range(t)[1] >= tag for t in [hi] + [t for t in ends if t <= hi]):
+            return None
+        return False
+
     def absolute(self, tag8, time):
         reference = self.close_range(time)[0]
         ahead = (tag8 - reference) % 256
@@ -497,6 +509,7 @@ class Lane:
     def reset_state(self, segment):
         self.segment = segment
         self.progress = None
+        self.progress_since = None
         self.last = None
         self.window = None
 
@@ -590,6 +603,13 @@ class Lane:
                 return False
         return True
 
+    # tag in progress
+
+    def progress_lapsed(self, lo, hi):
+        # The tag in progress ends once close_tag reaches it, even when
+        # a later write moves close_tag back again.
+        return self.segment.reached(self.progress, self.progress_since, lo, hi)
+
     # flags
 
     def flag(self, tag, lo, hi, reason):
@@ -606,15 +626,10 @@ class Lane:
 
         # step 1
         if self.progress is not None:
-            decided = model.at_or_before_close(segment, self.progress, lo, hi)
+            decided = self.progress_lapsed(lo, hi)
             if decided is None:
                 raise Ambiguous('lane %d: tag %d in progress closes while word %08x is handled'
                                 % (self.number, self.progress & 0xff, word))
-            # An 8-bit tag held 128 bunches or more behind close_tag reads
-            # as ahead of it again, which absolute tags cannot follow.
-            if decided and segment.close_range(hi)[1] - self.progress >= 128:
-                raise Ambiguous('lane %d: tag %d has been in progress for 128 bunches or more'
-                                % (self.number, self.progress & 0xff))
             if decided:
                 self.progress = None
                 self.window = None
@@ -643,6 +658,7 @@ class Lane:
                 self.end_window(lo, hi)
         if self.progress is None:
             self.progress = model.absolute(segment, tag8, lo, hi)
+            self.progress_since = lo
             self.window = Window(self.progress)
         tag = self.progress
         self.last = (row, col)
@@ -1034,8 +1050,7 @@ class Model:
 
             # words whose loss mark or very presence is open must do nothing
             lane.close_by_time(lo)
-            if lane.progress is not None and \
-                    self.at_or_before_close(segment, lane.progress, lo, hi) is not True:
+            if lane.progress is not None and lane.progress_lapsed(lo, hi) is not True:
                 raise Ambiguous('lane %d: word %08x may carry a loss mark in tag %d'
                                 % (number, word, lane.progress & 0xff))
             lane.progress = None

@@ -666,7 +666,7 @@ module crevasse_hca_tb;
     // txclk and output stream
     // ======================================================================
     int          ready_next        = 0;
-    int          txclk_reset_edges = 0;
+    bit          reset_sample      = 1'b0;
     bit          out_valid_sample  = 1'b0;
     logic [63:0] out_data_sample   = 64'h0;
 
@@ -685,14 +685,15 @@ module crevasse_hca_tb;
             #(rise_ns - $realtime);
             out_valid_sample = out_valid;
             out_data_sample  = out_data;
+            reset_sample     = txclk_rst_n;
             txclk            = 1'b1;
 
+            // Outputs mean nothing until the first reset has acted. From
+            // then on out_valid is low at every edge in a txclk reset.
             #(txclk_period_ns / 4.0);
-            if (txclk_reset_edges >= 5 && out_valid_sample)
-                fail("out_valid high during txclk reset");
-            txclk_reset_edges = txclk_rst_n ? 0 : txclk_reset_edges + 1;
+            if (!reset_sample && out_valid_sample && txclk_released)
+                fail("out_valid high at a txclk edge in txclk reset");
 
-            // Outputs mean nothing until the first reset has acted
             if (out_valid_sample && out_ready && txclk_released)
                 take_word(out_data_sample);
 

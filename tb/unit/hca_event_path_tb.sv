@@ -410,16 +410,16 @@ module hca_event_path_tb;
         rx_state = RX_HEADER;
     endtask
 
-    // Words accepted while txclk_rst_n is low but before the synchronized
-    // reset takes hold are real transfers. From the third edge on, the
-    // partial packet is dropped, since the block sends it again.
+    // No word is offered at an edge while txclk_rst_n is low, and only a
+    // txclk reset may withdraw an offer. The serializer drops the partial
+    // packet at such an edge, since the block sends it again.
     int          tx_reset_edges = 0;
     bit          offer_held = 1'b0;
     logic [63:0] offer_data;
 
     always @(posedge txclk) begin
         logic [63:0] word;
-        if (offer_held && tx_reset_edges < 2)
+        if (offer_held && txclk_rst_n)
             check(out_valid && out_data == offer_data,
                   $sformatf("offered word %h withdrawn", offer_data));
         offer_held = out_valid && !out_ready;
@@ -467,33 +467,37 @@ module hca_event_path_tb;
             endcase
         end
         if (!txclk_rst_n) begin
-            if (tx_reset_edges >= 3)
-                check(!out_valid, "out_valid high during txclk reset");
-            if (tx_reset_edges >= 2) begin
-                rx_state = RX_HEADER;
-                rx_after_reset = 1'b1;
-            end
             tx_reset_edges = tx_reset_edges + 1;
+            check(!out_valid, $sformatf("out_valid high at edge %0d of a txclk reset", tx_reset_edges));
+            rx_state = RX_HEADER;
+            rx_after_reset = 1'b1;
         end else begin
             tx_reset_edges = 0;
         end
     end
 
     // out_valid and out_data come from flops, so they hold still between
-    // txclk edges even when txclk_rst_n falls in the middle of a cycle.
+    // txclk edges. The one exception is out_valid, which falls at once when
+    // txclk_rst_n falls in the middle of a cycle.
     bit          edge_valid;
     logic [63:0] edge_data;
+    bit          reset_fell;
+
+    always @(negedge txclk_rst_n) reset_fell = 1'b1;
 
     always @(posedge txclk) begin
         #0.05;
         edge_valid = out_valid;
         edge_data  = out_data;
+        reset_fell = 1'b0;
     end
 
     always @(negedge txclk) begin
+        bit dropped;
         #0.7;
-        check(out_valid == edge_valid && (!edge_valid || out_data == edge_data),
-              "out_valid or out_data changed between txclk edges");
+        dropped = reset_fell && !txclk_rst_n && edge_valid && !out_valid;
+        check(dropped || (out_valid == edge_valid && (!edge_valid || out_data == edge_data)),
+              $sformatf("out_valid or out_data changed between txclk edges, txclk_rst_n %0d", txclk_rst_n));
     end
 
     // ----------------------------------------------------------------------

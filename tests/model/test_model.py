@@ -150,6 +150,30 @@ def test_trailer_of_another_tag_is_ignored():
     assert result == [(TAG, 0, [record_word(10, 11, 10, 11, 3, 2, 0)])]
 
 
+# Lclk cycle 1170 (about 3,660 ns) lies in bunch 145, when close_tag is 137,
+# 131 bunches past tag 6, so an 8-bit compare would read tag 6 as ahead.
+QUIET_CYCLE = 1170
+QUIET_TAG = 141
+
+
+def test_tag_in_progress_ends_over_a_quiet_spell():
+    stim = stimulus({0: hits((10, 10, 1), (11, 10, 2), trailer=False)})
+    stim.links[0] += [(QUIET_CYCLE, hit_word(30, 30, 3, QUIET_TAG)),
+                      (QUIET_CYCLE + 1, trailer_word(QUIET_TAG))]
+    assert events(stim) == [(TAG, 0, [record_word(10, 11, 10, 10, 3, 2, 0)]),
+                            (QUIET_TAG, 0, [record_word(30, 30, 30, 30, 3, 1, 0)])]
+
+
+def test_loss_mark_after_a_quiet_spell_flags_only_the_new_tag():
+    # the trailer of tag 6 is offered inside a link reset
+    stim = stimulus({0: hits((10, 10, 1), (11, 10, 2), trailer=False)})
+    stim.resets += [(250.0, 'lclk0_rst_n', 0), (270.0, 'lclk0_rst_n', 1)]
+    stim.links[0] += [(82, trailer_word(TAG)), (QUIET_CYCLE, hit_word(30, 30, 3, QUIET_TAG)),
+                      (QUIET_CYCLE + 1, trailer_word(QUIET_TAG))]
+    assert events(stim) == [(TAG, 0, [record_word(10, 11, 10, 10, 3, 2, 0)]),
+                            (QUIET_TAG, 1, [record_word(30, 30, 30, 30, 3, 1, 0)])]
+
+
 # --------------------------------------------------------------------------
 # Configuration
 # --------------------------------------------------------------------------
