@@ -295,7 +295,9 @@ chains           owner  clock, func   flops        source
 
 The chains are stitched by location after global placement, and their
 lengths change with each build. The scan shift check (make check-scan) traces
-every chain of a netlist and reports its length and whether it inverts. On
+every chain of a netlist and reports its length and whether it inverts, and
+make signoff runs it on the final netlists of both levels
+(check-scan-full). On
 the final top, with the lane netlists in place, it finds 56,182 of 56,182
 flops on the chains.
 

@@ -197,7 +197,8 @@ buffer of its own in front of the memory, fed from the net above the
 nearest register leaf. The cclk_aon tree has 33 sinks and comes out about
 110 ps earlier than the regional tree, so buffers are added at its root
 until the two means meet. In shift mode sclk arrives on all three pins, and
-each chain stays on one SDC clock.
+each chain stays in one scan domain, with the cclk_aon flops on the cclk
+chains.
 
 The two cclk pins are fed by separate branches of the top's tree that share
 only the root. Their arrivals can therefore differ by the offset between the
