@@ -279,3 +279,66 @@ D7     Plan text still gives the earlier trunk     minor     update sections 5, 
        lengths, corridor and riser counts and the            trunks as drawn                             updated; the corridor and
        delay-stage balance                                                                               riser counts in section 5 open
 =====  ==========================================  ========  ==========================================  ==============================
+
+6 Review of the reset crossings and truncation windows
+======================================================
+
+The mends of the reset crossings, the tag in progress and the truncation
+windows (plan sections 3.2 to 3.4, 3.11, 4.5, 4.7 and 4.8, and the interface
+sections they touch) were reviewed twice. A first reviewer read the RTL for
+every tag held across a quiet spell (rows E1 to E4), and a fresh reviewer who
+had only the requirements and the changed plan hunted faults in it (rows E5
+to E10). Each case was simulated at the lane's or the top's ports unless the
+row says it was reasoned. The cases are listed below.
+
+=====  ==========================================  ========  ==========================================  ==============================
+id     failing case                                severity  fix or reason                               covered by
+=====  ==========================================  ========  ==========================================  ==============================
+E1     CLOSE_LATENCY 127, lane 0 drains 120        serious   the top keeps reports for tags from the     trunc_table (far-flag cases);
+       records of tag A, lane 1 reports B =                  cursor to close_tag + 127                   make unit-flags
+       close_tag + 127 with the builder's cursor
+       2 behind close_tag: the top drops the
+       report (window cursor to cursor + 127) and
+       B's event leaves without lane_trunc
+E2     A CLOSE_LATENCY write of +126 while lane 0  moderate  a write must move close_tag by less than   the rule in interface section 7;
+       still drains 60 records: the scan jumps,              128 and leave every held tag within 127     not in any bench, as such a write
+       the event splits into three packets and               of it (interface section 7)                 breaks it
+       30 events are lost
+E3     One write that moves close_tag 128 to 147   minor     as E2                                       as E2
+       past a live tag in progress: reported as
+       if moved back, T reported at the next word
+E4     clu_ready held low for 130 bunches at the   minor     not reachable from the top, whose merge     not run at the top
+       lane's pins: done_tag passes held records             tree takes a record a cycle and drops
+                                                             none; the lane's own pins do not bound it
+E5     A write from close_tag 0x10 to 0x91 with    moderate  as E2 (the move of 129 breaks the rule)     as E2
+       tag 0x18 held: the lane reads a move back,
+       its scan jumps and the record leaves 130
+       bunches later; a move back of 40 with a
+       tag 100 ahead does the same
+E6     An lclk reset asserted 2 to 3 lclk cycles   minor     interface section 9 promises a mark only    the sweep of the commit that
+       before cclk_rst_n rises marks nothing in              for a reset asserted after cclk_rst_n       changed section 9
+       some phases, where section 9 said it marks            rises; in between either can happen
+E7     A hit exactly 128 bunches late is dropped   minor     such a hit breaks the rule of section 1,    none
+       and also reported on trunc_tag, because a             which now leaves its outcome undefined;
+       scan at close_tag + 1 keeps the window to             the windows are not capped at
+       close_tag + 128                                       close_tag + 127
+E8     txclk_rst_n falling at a txclk edge: the    minor     reasoned; interface section 12 states that  none
+       serializer and the sent count may see the             such a word may be counted on one side
+       word differently, so a packet is sent                 only
+       twice or lost
+E9     far_reach is a concurrent assertion, which  minor     the lane bench also runs under Verilator    make unit-tags-assert
+       the Icarus lane bench never checks                    with assertions on
+E10    A packet whose pad is cut after a good      minor     interface section 12 states that the        none
+       trailer is sent again, so the receiver                receiver can see that event twice
+       sees the event twice
+=====  ==========================================  ========  ==========================================  ==============================
+
+The second reviewer also checked these claims and found them sound: the link
+FIFO's pointer clears under 60 overlapping reset trials with each of six
+synchronizers resolving a cycle late (the same bench fails on the earlier
+RTL), the output FIFO's clear step under 40 overlapping reset trials, the
+promotion of the lane's ahead bits, the top's window for every lag up to 127
+but the case of E7, and the scan lag bound (at most 1,024 records reach the
+top one a cycle). Plan section 4.7's argument was corrected on the
+reviewer's note that a late request stage and a changed pointer can reach
+their synchronizers' outputs at the same edge.

@@ -20,8 +20,9 @@ Tags are compared by their offset from close_tag. Every tag that a lane holds
 or sends lies within -127 to 127 of it, so the comparison stays right across
 the wrap of the 8-bit tag. A hit must reach the lane less than 128 bunches
 after close_tag has reached its tag. A hit that arrives 129 or more bunches
-after is taken as a hit of a tag ahead of close_tag, and one that arrives
-exactly 128 bunches after may be dropped as late instead.
+after is taken as a hit of a tag ahead of close_tag. One that arrives
+exactly 128 bunches after also breaks the rule, and its outcome is not
+defined.
 
 Bit fields are written ``[msb:lsb]``. Reserved fields are written as zero and
 read as zero.
@@ -308,9 +309,11 @@ back with it. While the packet builder has no event open and no truncation
 flag pending, it follows the root's done tag back as well, so a write on a
 quiet block loses nothing. A record of a tag that the builder has already
 finished is dropped and counted (section 10). Both registers are meant
-to be written while no link carries traffic. A write must not move close_tag
-128 or more bunches past a tag that the block still holds (a tag in progress,
-a record or a flag), because in 8 bits such a move reads as a move back.
+to be written while no link carries traffic. A write must move close_tag by
+less than 128 bunches, and every tag that the block still holds (a tag in
+progress, a record or a flag) must lie less than 128 bunches from the new
+close_tag, because in 8 bits a larger distance reads as the other
+direction.
 
 9 Link input, FIFO and losses
 =============================
@@ -325,8 +328,8 @@ carries a loss mark. A word offered while lclk_rst_n is low sets no mark of
 its own, because the reset marks the next word. A cclk reset clears the marks
 that are pending while it is handled. An lclk reset that is asserted at least
 three lclk cycles before cclk_rst_n rises therefore sets no mark of its own,
-at power-up or later, and one asserted later marks the next word as an lclk
-reset alone does. When the lane takes a marked word from the FIFO, it counts it in LINK_LOSS and
+at power-up or later, and one asserted after cclk_rst_n rises marks the next
+word as an lclk reset alone does. One asserted in between may do either. When the lane takes a marked word from the FIFO, it counts it in LINK_LOSS and
 flags tags as step 4 of section 4 says.
 
 The FIFO is reset as a unit. A reset of either side, lclk_rst_n or
@@ -449,7 +452,10 @@ txclk_rst_n     out_valid is low. The output FIFO is emptied, and reading of the
                 buffer rewinds to the first packet that was not completely sent, so no
                 packet is lost and the first word sent after the reset is a header. A
                 packet is completely sent when its last word (the pad word for an odd
-                length) is accepted, so a packet cut before its pad is sent again whole.
+                length) is accepted, so a packet cut before its pad is sent again whole
+                and the receiver can see that event twice. A word at the txclk edge at
+                which txclk_rst_n falls may be counted as sent on one side of the
+                interface and not on the other.
 ==============  ==========================================================================
 
 13 Throughput

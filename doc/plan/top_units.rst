@@ -289,9 +289,11 @@ side's request, and the other side holds. The write side steps its hold through
 two regional edges, clears its pointers and raises its clear. Its pointers are
 cleared in that clear step alone, at least three cclk cycles after a core reset
 raises the write request. Three cclk cycles (2.68 ns) are longer than a txclk
-cycle (1.56 ns), so the txclk side's synchronizer of the request resolves no
-later than the first edge that can see write_gray change, and write_gray never
-jumps while the read side is not yet holding. The txclk side
+cycle (1.56 ns). A changed write_gray therefore reaches the first
+stage of its synchronizer at the earliest one txclk edge after the request
+reaches the first stage of its own, and at the same edge when that stage
+resolves a cycle late. The request raises read_hold no later than the changed
+pointer reaches the synchronizer's output, so head_valid stays low. The txclk side
 clears sent_ptr when it sees that clear and raises its own. A request is
 withdrawn only after the other side's clear has been seen and the request has
 stood for 16 of its own cycles, which is longer than any stale clear can last.
