@@ -73,7 +73,7 @@ ci-flow:
 # seeds; every run must print UNIT PASS.
 .PHONY: unit
 
-unit: unit-reset unit-flags unit-event-path unit-tags
+unit: unit-reset unit-flags unit-event-path unit-tags unit-tags-assert unit-tags-reach
 
 -include tb/unit/reset.mk
 -include tb/unit/flags.mk

@@ -189,8 +189,12 @@ another tag (odd lanes). Every such tag must arrive with lane_trunc set.
 The lane bench ``tb/unit/hca_lane_tags_tb.sv`` drives one lane at its
 pins, with a region gate built like the top's and close_tag stepped every
 28 cclk cycles, and resets the lane before each case. ``make unit-tags``
-(``tb/unit/tags.mk``) compiles it with Icarus and fails on any error. Its
-cases are listed below. Tags are compared by their offset from close_tag.
+(``tb/unit/tags.mk``) compiles it with Icarus and fails on any error, and
+``make unit-tags-assert`` runs it under Verilator with the RTL's assertions
+on, because Icarus skips concurrent assertions. ``make unit-tags-reach`` runs
+one more case, a scan 65 bunches behind close_tag and a flag 192 beyond it,
+and passes only when the assertion far_reach fires. Lags up to 64 leave it
+quiet. Its cases are listed below. Tags are compared by their offset from close_tag.
 
 ============  ====================================================  ========================================
 case          stimulus                                              checked

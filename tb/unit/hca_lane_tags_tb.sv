@@ -139,16 +139,18 @@ module hca_lane_tags_tb;
         trailer_word = {24'h800000, tag};
     endfunction
 
+    // The link is driven at the falling edge, because Verilator makes a
+    // non-blocking write in an initial block a blocking one.
     task automatic offer(input [31:0] word);
-        @(posedge lclk);
-        link_valid <= 1'b1;
-        link_data  <= word;
+        @(negedge lclk);
+        link_valid = 1'b1;
+        link_data  = word;
     endtask
 
     task automatic link_idle();
-        @(posedge lclk);
-        link_valid <= 1'b0;
-        link_data  <= 32'd0;
+        @(negedge lclk);
+        link_valid = 1'b0;
+        link_data  = 32'd0;
     endtask
 
     task automatic bunches(input integer count);
@@ -410,6 +412,15 @@ module hca_lane_tags_tb;
         cclk_rst_n = 1'b1;
         lclk_rst_n = 1'b1;
         repeat (20) @(posedge cclk_aon);
+
+        // A scan 65 bunches behind puts close_tag + 127 at 192 beyond it,
+        // which must trip far_reach. The case runs alone and never passes.
+        if ($test$plusargs("far_reach")) begin
+            far_flag(8'h66, 65, 1'b1);
+            $display("ERROR: the flag 192 beyond the scan tag went unnoticed");
+            $display("UNIT FAIL");
+            $finish;
+        end
 
         quiet_spell(8'hf0, 127, 0, 1'b1, 1'b0);
         quiet_spell(8'h20, 128, 0, 1'b1, 1'b0);

@@ -236,12 +236,13 @@ Verilator, Icarus Verilog, KLayout and Python 3 with pytest, which
 
 | target | what it does |
 |---|---|
-| `make ci` | model tests, case check, sign-off lock, design, bench, coverage and mutants at both levels, the lane's flow through global placement with its early sign-off, and the top's synthesis with its early sign-off |
+| `make ci` | model tests, case check, the flags proof, the unit benches (`make unit`), sign-off lock, design, bench, coverage and mutants at both levels, the lane's flow through detailed placement with its early sign-off and the floorplan and scan check (`make lane-check`, with its six bad inputs in `make lane-check-failures`), and the top's synthesis with its early sign-off |
+| `make unit` | the unit benches of the reset crossings, the truncation windows and the lane's tag lapses, four seeds each (tb/unit/*.mk) |
 | `make cases` | regenerates the bench cases in tests/cases from model/gen_cases.py |
 | `make lane-place`, `make top-place` | synthesis and placement of each level |
 | `make lane-gds lane-views`, `make top-gds` | each level through its clock trees, routing, repair on the routed database, fill and GDS, and the lane's hand-off views |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the project's own checks (4 h 29 min in runs/release_make_signoff_1.rst; 2 h 42 min after the lane's tree in runs/make_signoff_2.rst, on another machine) |
-| `make checks` | the project's own checks: four-state simulation, gated-flop and SLVT shares, utilization and channels, flat timing, clock latency, idle power, well taps and the lane's trees |
+| `make checks` | the project's own checks: the flags proof, the clusterer's equivalence to its frozen revision, four-state simulation, gated-flop and SLVT shares, utilization and channels, flat timing, clock latency, idle power, well taps, the lane's trees and the scan shift through all 36 chains of the final netlists (`make check-scan-full`) |
 | `make pictures` | the layout pictures in doc/pictures |
 | `make handoff` | the hand-off views of both levels from their final databases |
 | `make views` | copies the Liberty hand-off views of both levels into views/ |
