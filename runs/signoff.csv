@@ -14,16 +14,16 @@ crevasse_hca,synth_cells,27950
 crevasse_hca,timed_endpoints,17852
 crevasse_hca,wire_length_um,590959
 hca_lane,bench_hits_per_cycle,1
-hca_lane,cell_area_um2,6540.88
+hca_lane,cell_area_um2,6672.11
 hca_lane,core_area_um2,16213.9
 hca_lane,die_area_um2,16473.3
 hca_lane,excepted_endpoints,104
 hca_lane,exceptions,12
-hca_lane,hold_slack_ns,0.005008
+hca_lane,hold_slack_ns,0.004511
 hca_lane,max_delays_ns,0.892857
 hca_lane,period_ns,0.892857
-hca_lane,power_mw,21.0501
-hca_lane,setup_slack_ns,0.001732
-hca_lane,synth_cells,49196
-hca_lane,timed_endpoints,26750
-hca_lane,wire_length_um,284742
+hca_lane,power_mw,21.1415
+hca_lane,setup_slack_ns,0.007327
+hca_lane,synth_cells,49868
+hca_lane,timed_endpoints,27010
+hca_lane,wire_length_um,296610
