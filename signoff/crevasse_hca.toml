@@ -138,6 +138,16 @@ to     = ["u_lane*.cclk_rst_n", "u_lane*.lclk_rst_n"]
 modes  = ["func"]
 reason = "raw resets into the lanes, each released by the lane's own two-flop synchronizer"
 
+# txclk_rst_n itself gates out_valid and the out_ready seen by the txclk
+# logic, so that no word is offered or counted as sent from the first edge
+# of a txclk reset (plan section 4.8).
+[[crossing]]
+scheme = "other"
+from   = ["txclk_rst_n"]
+to     = ["u_event.u_tx.*", "u_event.u_fifo.fetch_ptr*", "u_event.u_fifo.sent_ptr*", "u_event.u_fifo.read_gray*"]
+modes  = ["func"]
+reason = "raw txclk reset on the output's load and sent terms; a flop that takes the falling edge differently from its neighbours is cleared by the synchronized reset two edges later, and read_gray, which holds through the reset, moves in one bit"
+
 [[crossing]]
 scheme = "reset"
 from   = ["cclk_rst_n", "txclk_rst_n"]

@@ -255,8 +255,17 @@ module hca_clu_trunc (
                        (flag2_valid & (flag2_tag == scan_tag));
     assign holding   = (|pending) | (|reported) | (|ahead);
 
-    // No flag of a live tag lies 192 or more beyond the scan tag
+    // No flag of a live tag lies 192 or more beyond the scan tag. The check
+    // starts once a reset has been seen, because gate-level runs begin with
+    // random register values.
+    reg checks_armed = 1'b0;
+
+    always @(posedge clk)
+        if (!rst_n)
+            checks_armed <= 1'b1;
+
     far_reach : assert property (@(posedge clk) disable iff (!rst_n)
-        scan_jump || !((flag0_valid & far0[1]) | (flag1_valid & far1[1]) | (flag2_valid & far2[1])));
+        !checks_armed || scan_jump ||
+        !((flag0_valid & far0[1]) | (flag1_valid & far1[1]) | (flag2_valid & far2[1])));
 
 endmodule
