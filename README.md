@@ -43,18 +43,23 @@ top's eco_fix stage). On the release's lane that layout
 553.7 ps, which passes, block skew 190.8 ps, sign-off setup +7.0 ps and
 hold +1.6 ps, drc and lvs as before.
 
-Main's layout is now the one that `make signoff` built on commit 791fde6
-from an empty build folder, with the lane's clock trees sized on their
-routed wires (runs/make_signoff_2.rst): the lane signs off, and the top's
-sign-off on commit 338d016 gave SIGNOFF OPEN, 30 checks passed and lvs open
-on its wells item alone (the 'tool:' row), and with `--release` SIGNOFF
-FAIL on that row alone (30 passed), with setup +1.7 ps and hold
-+5.5 ps; the own checks pass except cclk skew across the block
-(188.6 ps against 100) and flat timing (setup -12.4 ps at SS through lane
-7's read data pins, hold -11.6 ps at FF on the command inputs). The cclk
-skew inside each lane now passes (71.7 to 74.9 ps against 80). Where the
-figures differ from the release's, the table gives both, "main" naming
-this build.
+Main's layout is now the one that `make signoff` built on commit 19ac07e
+(RTL of 271e512) from an empty build folder, after the RTL mends of issue
+23: reset crossings of the link and output FIFOs, out_valid and the sent
+count in a txclk reset, the tag in progress lapsing at close_tag, and the
+truncation windows of the lane and the top (runs/make_signoff_3.rst). On
+it the lane signs off (SIGNOFF PASS, also with --release, setup +7.3 ps,
+hold +4.5 ps, utilization 51.85%), and the top does not: its sign-off gave
+SIGNOFF FAIL with setup -37.9 ps at SS on the lanes' read data into u_cmd,
+hold -13.2 ps at FF on the command inputs, cclk port skew 106.8 ps against
+44.6 ps and clock slew 62.5 ps against 60 ps (all in signoff/pending),
+besides crossings, gatesim, rebuilt, levels and record items that commits
+8c4cd14, 01b28c6 and the recorded figures address but that were not run
+again. The own checks on it give cclk insertion 606.3 ps (FAIL), block
+skew 303.5 ps (FAIL), flat setup -47.2 ps (FAIL), gated share 98.08%, idle
+power 11.27% and all 36 scan chains shifting. The figures of the table
+below that name "main" are those of runs/make_signoff_2.rst, the layout
+before these mends, unless runs/make_signoff_3.rst is named.
 
 The lane is signed off: SIGNOFF PASS on signoff/hca_lane.toml (30 checks)
 on its goal outline (157.248 x 104.760 um, 16,473 um2), with its clock
