@@ -133,7 +133,7 @@ and the run that gave it.
 | every n-well tied to a tap | no untied well | 3,841 n-well regions of the top's GDS, none untied, on both layouts; signoff lvs wells fails (tool row) | `make check-well-taps` |
 | DRC of the top | no marker | pass on the 400 windows of the die's 1,998 that the check draws (2,399 s); its 365,371 markers lie in 18 rules that stock blocks break too, and none of the classes of the earlier partial run (GCUT.AUX.1, M4.W.5, V1.M2.EN.2, M2.A.1, M3.A.1, M3.W.1) is left; main's layout passes the same 400 windows (1,928 s, 365,596 markers in the same 18 rules) | sign-off drc of the release run and of runs/make_signoff_2.rst |
 | mutants caught, all / control | 85% / 70% | top 93.3% / 95.0% (survivors 3, 28, 92); lane 93.3% / 95.0% (13, 15, 98); each survivor is shown unobservable at the ports in doc/verification.rst section 6 | `signoff run ... --only lock,design,bench,coverage,mutants` at both levels on commit 0b6f4d1 |
-| scan shift through every chain | every chain shifts | all 36 chains (56,182 flops) shift on the release layout with the lane's final netlist in every lane's place (4,821 s in Icarus); a copy with u_lane5/scan_out[2] left open and a lane netlist with one flop's scan enable tied low each failed when tests/scan/scan_faults.py was last run (runs/top_eco_4.rst); all 36 chains also shift on main's layout (3,517 s) | `make check-scan-full` on the release layout and on main's (runs/make_signoff_2.rst) |
+| scan shift through every chain | every chain shifts | all 36 chains (56,182 flops) shift on the release layout with the lane's final netlist in every lane's place (4,821 s in Icarus); a copy with u_lane5/scan_out[2] left open and a lane netlist with one flop's scan enable tied low each failed when tests/scan/scan_faults.py was last run (runs/top_eco_4.rst); all 36 chains also shift on the layout of runs/make_signoff_2.rst (3,517 s) and on that of runs/make_signoff_3.rst (56,702 flops, 88 min) | `make check-scan-full`, which make signoff now runs among its checks; the last figure is from the same target run beside make signoff (runs/make_signoff_3.rst) |
 | no control output unknown after reset | none unknown | pass, 8,467 checked edges | `make check-xprop` |
 | coverage of lines and branches | 90% | top 100% of lines, 98.9% of branches; lane 100% and 98.7% | sign-off coverage |
 | flat timing across the hierarchy | no violation | release: func SS setup -6.9 ps (lane 7 read data into u_cmd), hold -7.4 ps; func FF setup +218.6 ps, hold -20.3 ps (command inputs, see Status); shift SS and FF pass (hold +25.2 and +7.4 ps). main: func SS setup -12.4 ps (lane 7 read data, see Status), hold +3.8 ps; func FF setup +202.2 ps, hold -11.6 ps; shift SS and FF pass (hold +30.1 and +7.2 ps) | `make check-flat-timing-*` on each layout (main's: runs/make_signoff_2.rst) |
