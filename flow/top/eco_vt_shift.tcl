@@ -15,23 +15,44 @@
 # mode slack that eco_vt.tcl wrote, less the loss that the swap makes in
 # this session's setup slack at SS on the same endpoint.
 
+# eco_close.tcl's shift-mode session runs this script too (ECO_SHIFT_STAGE
+# names its spef, function-mode slack and output), and reads the SDC after
+# the parasitics, so that the input delays count from the mean arrival on
+# the routed wires, as sign-off counts them.
 set ::env(TOP_FUNC_SDC) $::env(PROJECT_ROOT)/constraints/crevasse_hca.shift.sdc
 set ::clock_tree_built 1
 set ::icg_arcs_unconditional 1
+set shift_stage [expr {[info exists ::env(ECO_SHIFT_STAGE)] ? $::env(ECO_SHIFT_STAGE) : ""}]
+if {$shift_stage ne ""} { set ::env(SKIP_SDC) 1 }
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/eco_common.tcl
-set_propagated_clock [all_clocks]
+if {$shift_stage eq ""} {
+  set shift_spef  $build_dir/5_5_eco_fix.spef
+  set shift_slack $build_dir/func_setup_slack_vt.tcl
+  set shift_out   $build_dir/5_6_eco_vt.odb
+  set shift_name  eco_vt_shift
+} else {
+  set shift_spef  $build_dir/$shift_stage.spef
+  set shift_slack $build_dir/func_setup_slack_close.tcl
+  set shift_out   $build_dir/$shift_stage.odb
+  set shift_name  eco_close_shift
+}
+if {$shift_stage eq ""} { set_propagated_clock [all_clocks] }
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/5_5_eco_fix.spef
+  read_spef -corner $corner $shift_spef
+}
+if {$shift_stage ne ""} {
+  read_sdc $func_sdc
+  set_propagated_clock [all_clocks]
 }
 set func_setup_slack [dict create]
-source $build_dir/func_setup_slack_vt.tcl
+source $shift_slack
 timing_line "final routes"
 
 set hold_floor  10.0
 set setup_floor 20.0
 set report_dir  $build_dir/reports
-set report [open $report_dir/eco_vt_shift.txt w]
+set report [open $report_dir/$shift_name.txt w]
 set swaps 0
 
 proc say {text} {
@@ -134,10 +155,14 @@ for {set round 1} {$round <= 20} {incr round} {
 }
 timing_line "shift hold"
 
+# eco_close.tcl's session also speeds the scan clock's own taps
+# (eco_close_taps.tcl).
+if {$shift_stage ne ""} { source [file dirname [info script]]/eco_close_taps.tcl }
+
 say "$swaps flavor swaps"
 puts $report [format "shift hold wns fast   %8.1f ps" [sta::worst_slack -min -corner fast]]
 puts $report [format "shift hold wns slow   %8.1f ps" [sta::worst_slack -min -corner slow]]
 puts $report [format "shift setup wns slow  %8.1f ps" [sta::worst_slack -max -corner slow]]
 close $report
-write_db $build_dir/5_6_eco_vt.odb
-report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $report_dir/eco_vt_shift_hold_paths.txt
+write_db $shift_out
+report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $report_dir/${shift_name}_hold_paths.txt
