@@ -1,0 +1,3 @@
+# eco_close_patches_list.tcl  the list session of eco_close_patches.tcl
+set ::env(PATCH_STEP) list
+source [file dirname [info script]]/eco_close_patches.tcl
