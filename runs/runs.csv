@@ -63,3 +63,4 @@ make_signoff_2_lane,hca_lane,make signoff from an empty build folder (SIGNOFF PA
 make_signoff_2_top,crevasse_hca,make signoff from an empty build folder (sign-off FAIL on rebuilt views only; lvs wells open as tool row),791fde6,1.7,0.0,5.5,,0,4864.3,40398,74.6,runs/make_signoff_2.rst,10.368
 lane_pb_place,hca_lane,placement trial: port buffers moved to their pins after global placement (not in the flow; cfg_rdata[22] port arrival 54.5 ps later),uncommitted,-3.4,-43.5,,,,,48049,50.3,runs/make_signoff_2.rst,
 make_signoff_3,both,signoff,19ac07e,-37.9,-448.6,-15.952,0,0,5102.7,,51.85,runs/make_signoff_3.rst,10.368
+top_eco_8,crevasse_hca,eco_close on the routed top of make_signoff_3 (sign-off FAIL: routing 13 corner spacing markers; drc and lvs gds/wires 6; lvs wells tool row),a2a005a,15.1,0.0,1.562,0,13,5102.0,,,runs/top_eco_8.rst,10.368

@@ -15,7 +15,7 @@ The picture shows main's layout of the top: lanes 0 to 3 north and 4 to
 7 south (mirrored), the spine of standard cells between them, the four
 packet buffer banks in the east column, the ten regional cclk gates at the
 west end and the cclk trunks from them on M6 and M7. `make pictures` draws
-it from build/crevasse_hca/6_final.odb of runs/make_signoff_2.rst. The lane's
+it from build/crevasse_hca/6_final.odb of runs/top_eco_8.rst. The lane's
 final layout is in doc/pictures/hca_lane_final.png.
 
 The specification is in [doc/plan.rst](doc/plan.rst) and
@@ -43,23 +43,29 @@ top's eco_fix stage). On the release's lane that layout
 553.7 ps, which passes, block skew 190.8 ps, sign-off setup +7.0 ps and
 hold +1.6 ps, drc and lvs as before.
 
-Main's layout is now the one that `make signoff` built on commit 19ac07e
-(RTL of 271e512) from an empty build folder, after the RTL mends of issue
-23: reset crossings of the link and output FIFOs, out_valid and the sent
-count in a txclk reset, the tag in progress lapsing at close_tag, and the
-truncation windows of the lane and the top (runs/make_signoff_3.rst). On
-it the lane signs off (SIGNOFF PASS, also with --release, setup +7.3 ps,
-hold +4.5 ps, utilization 51.85%), and the top does not: its sign-off gave
-SIGNOFF FAIL with setup -37.9 ps at SS on the lanes' read data into u_cmd,
-hold -13.2 ps at FF on the command inputs, cclk port skew 106.8 ps against
-44.6 ps and clock slew 62.5 ps against 60 ps (all in signoff/pending),
-besides crossings, gatesim, rebuilt, levels and record items that commits
-8c4cd14, 01b28c6 and the recorded figures address but that were not run
-again. The own checks on it give cclk insertion 606.3 ps (FAIL), block
-skew 303.5 ps (FAIL), flat setup -47.2 ps (FAIL), gated share 98.08%, idle
-power 11.27% and all 36 scan chains shifting. The figures of the table
-below that name "main" are those of runs/make_signoff_2.rst, the layout
-before these mends, unless runs/make_signoff_3.rst is named.
+Main's layout is the one that `make signoff` built on commit 19ac07e (RTL
+of 271e512) from an empty build folder, after the RTL mends of issue 23:
+reset crossings of the link and output FIFOs, out_valid and the sent count
+in a txclk reset, the tag in progress lapsing at close_tag, and the
+truncation windows of the lane and the top (runs/make_signoff_3.rst), with
+the top's new last stage, eco_close, run on its routed top
+(runs/top_eco_8.rst, commits cfab2b9 to a2a005a). On it the lane signs off
+(SIGNOFF PASS, also with --release, setup +7.3 ps, hold +4.5 ps,
+utilization 51.85%; run again on 7aebb7c this session). The top's sign-off
+on commit a2a005a gave SIGNOFF FAIL: 28 checks passed (slack, clocks,
+crossings, gatesim, rebuilt, levels and record among them) and routing,
+drc and lvs failed. eco_close took the top's timing from
+setup -37.9 ps to +15.1 ps at SS, hold from -13.2 ps (function FF) and
+-16.0 ps (shift FF) to +9.7 ps and +1.6 ps, cclk port skew from 106.8 ps to
+34.9 ps (bound 44.6 ps) and clock slew from 62.5 ps to 53.0 ps at TT (limit
+60 ps); the slack and clocks checks pass. It left 13 corner spacing markers
+of the routing check beside the nets that it routed again and 6 database
+wires that the GDS lacks (both in signoff/pending): the stage wrote its
+database after the parasitic extraction, which drops the router's patches,
+and drew them again afterwards (runs/top_eco_8.rst, section 5). The own checks on it (make check-flat): cclk insertion 568.3 ps (PASS), block skew 265.4 ps and lane skew 83.4 to 86.6 ps (FAIL), lclk and txclk pass; flat timing setup +2.3 ps at SS (PASS), hold -3.6 ps at SS and -10.9 ps at FF (FAIL, scan_in into the lanes' truncation registers and the command inputs), shift mode passes; gated share 98.08%, SLVT share 0.86%, channels, well taps and the 36 scan chains (56,702 flops, 5,337 s) pass; idle power was not run to its end on this layout (11.27% on the layout before the stage).
+The figures of the table below that name "main" are those of
+runs/make_signoff_2.rst, the layout before these mends, unless
+runs/make_signoff_3.rst or runs/top_eco_8.rst is named.
 
 The lane is signed off: SIGNOFF PASS on signoff/hca_lane.toml (30 checks)
 on its goal outline (157.248 x 104.760 um, 16,473 um2), with its clock
@@ -111,7 +117,7 @@ and the run that gave it.
 |---|---|---|---|
 | bench hits per cycle (backlog) | at least 1.0 | 1.0000 | signoff bench at both levels |
 | setup and hold, every mode and corner, lane | no violation | setup +9.6 ps func SS, hold +3.95 ps func FF, shift hold +4.2 ps SS / +3.95 ps FF | sign-off of the lane, runs/hca_lane_route_7.rst (the release's lane: +1.7 / +5.0 ps, runs/hca_lane_route_5.rst) |
-| setup and hold, every mode and corner, top | no violation | release: setup +2.4 ps func SS, hold +2.5 ps worst; main: setup +1.7 ps func SS, hold +5.5 ps func and shift FF; every mode and corner passes | sign-off of the release layout, runs/top_eco_6.rst; sign-off of main's layout, runs/make_signoff_2.rst |
+| setup and hold, every mode and corner, top | no violation | release: setup +2.4 ps func SS, hold +2.5 ps worst; main (runs/top_eco_8.rst): setup +15.1 ps func SS, hold +9.7 ps func FF and +1.6 ps shift FF; every mode and corner passes | sign-off of the release layout, runs/top_eco_6.rst; sign-off of main's layout on commit a2a005a, runs/top_eco_8.rst |
 | lane cells | about 24,000 placed (47,300 synthesized in the corrected plan) | 49,093 placed, 49,196 synthesized | sign-off placed_cells and size of the lane, runs/make_signoff_2.rst |
 | block cells | about 209,000 placed | 433,142 placed (8 x 49,093 in the lanes and 40,398 at the top, fill, decap and taps aside) | sign-off placed_cells at both levels, runs/make_signoff_2.rst |
 | synthesized cells, lane / top | 95,000 / 56,000 at most | 49,196 / 27,950 | sign-off size check, runs/signoff.csv |
@@ -125,8 +131,8 @@ and the run that gave it.
 | cclk skew, block / partition | 100 ps / 80 ps | release: 290.9 ps / 117.3 to 120.3 ps; main: 188.6 ps, FAIL / 71.7 to 74.9 ps, PASS (common tree removed, OCV) | as above |
 | regional gate latency from the port | at most 150 ps | release: 55.1 to 57.5 ps; main: 55.0 to 57.2 ps late with OCV | as above |
 | the two cclk pins of a lane | within 10 ps | release: 3.4 ps at SS, 2.7 ps at FF; main: 3.9 ps at SS, 2.9 ps at FF | `make trunk-table`; doc/plan/trunk_table.rst gives main's layout (runs/make_signoff_2.rst) |
-| cclk port registers from the mean | 44.6 ps | release: 31.0 ps SS, 25.9 ps TT, 23.5 ps FF; main: 35.9, 30.3 and 27.6 ps | sign-off clocks of each layout |
-| clock slew | 60 ps at TT | release 51.0 ps; main 48.8 ps | as above |
+| cclk port registers from the mean | 44.6 ps | release: 31.0 ps SS, 25.9 ps TT, 23.5 ps FF; main (runs/top_eco_8.rst): 34.9, 30.4 and 29.1 ps | sign-off clocks of each layout |
+| clock slew | 60 ps at TT | release 51.0 ps; main (runs/top_eco_8.rst) 53.0 ps | as above |
 | lclk and txclk insertion / skew | 350 ps / 80 ps | release: lclk0 to 7 191.8 to 192.8 ps, skew 28.0 ps; txclk 157.2 ps, skew 18.3 ps; main: lclk 192.1 to 193.1 ps, skew 27.9 ps; txclk 158.1 ps, skew 18.5 ps | `make check-clock-latency` on each layout |
 | idle power | at most 15% of full load | 10.87% (11.67 of 107.31 mW standard-cell power at SS, 500 to 2000 ns) on the release layout; 10.85% (11.65 of 107.31 mW) on main's | `make check-idle-power` on each layout (main's: runs/make_signoff_2.rst) |
 | static IR drop per rail | 3% (1% lane, 2% top) | lane 0.28%; top 1.63% (10.3 mV) on VDD and 1.37% (8.6 mV) on VSS at the 420 bump points of each rail | sign-off ir at both levels |
@@ -158,7 +164,8 @@ scripts/well_taps.py stands in for it: it flattens every n-well of the
 merged GDS and finds each one touching a tap cell's n-well.
 
 CI (`make -j3 ci`, through .ci/run with an empty HOME) passed on a clean
-clone of commit 9dacaeb in 11 minutes 1 second and of commit 34c93af in 10
+clone of the tree of commit a2a005a (a commit of the same tree before its message was corrected) in 17 minutes 31 seconds beside the top's sign-off
+run (runs/top_eco_8.rst); earlier on a clean clone of commit 9dacaeb in 11 minutes 1 second and of commit 34c93af in 10
 minutes 11 seconds, with nothing else running (runs/make_signoff_2.rst
 names the commits of that session; the commits after 34c93af change only
 documents); earlier, on commit 570248f, in 15 minutes 44 seconds beside a
