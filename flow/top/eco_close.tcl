@@ -1,6 +1,6 @@
 # ==========================================================================
 # eco_close.tcl  last repairs on the final routes: port clocks, long wires
-#                and input hold, routed incrementally, then flavor swaps
+#                and input hold, routed incrementally and extracted
 # ==========================================================================
 
 # Causes, as the sign-off of the layout of runs/make_signoff_3.rst found
@@ -33,9 +33,9 @@
 #   the SL flavor.
 # The new cells are legalized around the others and only the nets that
 # changed are routed (eco_common.tcl); the trunks keep their wires. The
-# routed result is extracted, and the misses left are mended by flavor
-# swaps, which move no cell and change no wire (as eco_vt.tcl): setup by
-# faster flavors on the worst paths, hold by slower ones.
+# routed database is written, and then the routes are extracted. The
+# misses left are mended in eco_close_swaps.tcl by flavor swaps on that
+# database and these parasitics.
 
 set ::clock_tree_built 1
 set ::env(SKIP_SDC) 1
@@ -347,152 +347,16 @@ if {[llength $changed_trunks]} {
 }
 say "[dict size $trunk_before] trunk nets keep their wires"
 
+# The database is written before extraction, which drops the router's
+# metal patches; the flavor swaps follow in eco_close_swaps.tcl on this
+# database and the parasitics written here.
+write_db $build_dir/${out_name}_route.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $build_dir/$out_name.spef
 foreach corner {slow fast} { read_spef -corner $corner $build_dir/$out_name.spef }
 timing_line "extracted"
-
-# --------------------------------------------------------------------------
-# Flavor swaps on the routes
-# --------------------------------------------------------------------------
-# Data cells of a path that can take another flavor: no register, latch,
-# clock gate or lane.
-proc path_cells {path} {
-  set cells {}
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if {[sta::is_clock $pin] || [get_property $pin direction] ne "output"} continue
-    set cell [get_cells -quiet -of_objects $pin]
-    if {[llength $cell] == 0} continue
-    if {[regexp {^(S?DFF|SDF|DHL|DLL|ICG|hca_lane|fakeram)} [master_of $cell]]} continue
-    lappend cells $cell
-  }
-  return $cells
-}
-
-# worst slack (ps) of the given side over the endpoints that a cell reaches
-proc reached_worst {cell side} {
-  set worst 1e9
-  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
-    foreach end [get_fanout -from $pin -endpoints_only -flat] {
-      foreach corner {slow fast} {
-        set paths [find_timing_paths -to $end -path_delay $side -corner $corner \
-                     -group_path_count 1 -endpoint_path_count 1]
-        if {[llength $paths]} { set worst [expr {min($worst, [get_property [lindex $paths 0] slack])}] }
-      }
-    }
-  }
-  return $worst
-}
-
-set swaps 0
-# setup: cells of the worst paths take the next faster flavor, worst
-# delay first; a swap that leaves an endpoint that the cell reaches under
-# hold_floor is undone
-for {set round 1} {$round <= $swap_rounds} {incr round} {
-  set misses {}
-  foreach path [find_timing_paths -path_delay max -corner slow -slack_max $setup_goal \
-                  -group_path_count 100 -endpoint_path_count 1] {
-    lappend misses [list [get_full_name [get_property $path endpoint]] [get_property $path slack] [path_cells $path]]
-  }
-  if {![llength $misses]} break
-  set changed 0
-  foreach miss $misses {
-    lassign $miss end_name slack cells
-    foreach cell $cells {
-      set old [master_of $cell]
-      set new [faster $old]
-      if {$new eq ""} continue
-      swap_master $cell $new
-      if {[reached_worst $cell min] < $hold_floor} {
-        swap_master $cell $old
-        continue
-      }
-      incr swaps
-      incr changed
-      say [format "%s: %s -> %s (setup %.1f ps at %s)" [get_full_name $cell] $old $new $slack $end_name]
-      break
-    }
-  }
-  timing_line "setup swaps $round"
-  if {$changed == 0} break
-}
-
-# hold: cells of the worst hold paths take the next slower flavor; a swap
-# that leaves an endpoint that the cell reaches under setup_floor is undone
-for {set round 1} {$round <= $swap_rounds} {incr round} {
-  set misses {}
-  foreach corner {fast slow} {
-    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $hold_floor \
-                    -group_path_count 100 -endpoint_path_count 1] {
-      lappend misses [list [get_full_name [get_property $path endpoint]] [get_property $path slack] $corner \
-                        [path_cells $path]]
-    }
-  }
-  if {![llength $misses]} break
-  set changed 0
-  foreach miss $misses {
-    lassign $miss end_name slack corner cells
-    foreach cell $cells {
-      set old [master_of $cell]
-      set new [slower $old]
-      if {$new eq ""} continue
-      swap_master $cell $new
-      if {[reached_worst $cell max] < $setup_floor} {
-        swap_master $cell $old
-        continue
-      }
-      incr swaps
-      incr changed
-      say [format "%s: %s -> %s (hold %.1f ps at %s on %s)" [get_full_name $cell] $old $new $slack $corner $end_name]
-      break
-    }
-  }
-  timing_line "hold swaps $round"
-  if {$changed == 0} break
-}
-
-# clock slew: an offset buffer whose registers see more than slew_floor
-# at SS (the limit is 60 ps at TT) takes the SL flavor
-foreach cell [get_cells -quiet -hierarchical *_delay*] {
-  if {![regexp {(port|setup)_delay\d+$} [get_full_name $cell]]} continue
-  set worst 0.0
-  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
-    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
-      set worst [expr {max($worst, [get_property $load slew_max])}]
-    }
-  }
-  if {$worst <= $slew_floor} continue
-  set new [flavor_master [master_of $cell] SL]
-  if {$new eq ""} continue
-  set old [master_of $cell]
-  swap_master $cell $new
-  incr swaps
-  say [format "%s: %s -> %s (clock slew %.1f ps at SS)" [get_full_name $cell] $old $new $worst]
-}
-say "$swaps flavor swaps"
-timing_line "swaps"
-
-# --------------------------------------------------------------------------
-# Result
-# --------------------------------------------------------------------------
-dict for {clock entry} [port_offsets $port_pins] {
-  lassign $entry offset pin corner
-  say [format "port registers of %s: worst %.1f ps from the mean at %s (%s), bound %.1f ps" $clock $offset $corner $pin \
-         [clock_bound $clock]]
-}
-set_max_transition 320.0 [current_design]
-sta::redirect_string_begin
-report_check_types -max_slew -violators
-set slew_text [sta::redirect_string_end]
 puts $report [format "drc violations  %8s"      $violations]
 puts $report [format "setup wns slow  %8.1f ps" [sta::worst_slack -max -corner slow]]
-puts $report [format "setup tns slow  %8.1f ps" [sta::total_negative_slack -max -corner slow]]
 puts $report [format "hold wns fast   %8.1f ps" [sta::worst_slack -min -corner fast]]
-puts $report [format "hold wns slow   %8.1f ps" [sta::worst_slack -min -corner slow]]
-puts $report [format "pins over 320 ps slew %4d" [regexp -all -line {\(VIOLATED\)$} $slew_text]]
 close $report
-report_checks -path_delay max -corner slow -group_path_count 10 -digits 1 > $report_dir/eco_close_setup_paths.txt
-report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $report_dir/eco_close_hold_paths.txt
-write_db $build_dir/${out_name}_route.odb

@@ -3,14 +3,19 @@
 #                        eco_close.tcl's incremental route
 # ==========================================================================
 
-# The detailed router, run by eco_close.tcl on the routed die, wrote every
-# net's wires back and kept the RECT patches of only the nets that it
-# routed itself: the DEF of 5_7_eco_close_route.odb held 468 patches where
-# that of 5_6_eco_vt.odb held 64,889 (minimum-area pads on via landings and
-# the covers of the trunk corridors' ends, eco_fix.tcl). Sign-off's routing
-# check then read 37,677 minimum-area markers on M2 to M4, 2,832 corner
-# spacing markers and the three corridor ends (Lef58Enclosure on M7); the
-# router's own last pass had reported none.
+# Not part of the flow since eco_close.tcl writes its routed database
+# before extract_parasitics: these scripts run in the stage 5_7_eco_close
+# of flow/top.mk at commit a2a005a, and are kept for that layout
+# (runs/top_eco_8.rst).
+#
+# There eco_close.tcl wrote its database after extract_parasitics, which
+# drops the router's RECT patches: the DEF of 5_7_eco_close_route.odb held
+# 468 patches where that of 5_6_eco_vt.odb held 64,889 (minimum-area pads
+# on via landings and the covers of the trunk corridors' ends,
+# eco_fix.tcl). Sign-off's routing check then read 37,677 minimum-area
+# markers on M2 to M4, 2,832 corner spacing markers and the three corridor
+# ends (Lef58Enclosure on M7); the router's own last pass had reported
+# none. These scripts drew the patches again.
 #
 # Two sessions (PATCH_STEP):
 # - list: on 5_6_eco_vt.odb, the input of eco_close.tcl, every patch of

@@ -1,3 +1,4 @@
 # eco_close_patches_list.tcl  the list session of eco_close_patches.tcl
+# Not part of the flow; run at commit a2a005a (see eco_close_patches.tcl).
 set ::env(PATCH_STEP) list
 source [file dirname [info script]]/eco_close_patches.tcl
