@@ -185,18 +185,22 @@ $(TOP_BUILD)/5_6_eco_vt.odb: $(TOP_BUILD)/5_5_eco_fix.odb $(TOP_FLOW)/eco_vt.tcl
 	$(call top_stage,eco_vt_shift,$(TOP_BUILD)/5_6_eco_vt_func.odb,$(LANE_HANDOFF_DIR))
 
 # The last repairs on the final routes (eco_close.tcl): port registers'
-# clock offsets, long wires on setup paths and hold, with only the changed
-# nets routed and the trunks' wires kept; the routed database is written
-# before extraction, which drops the router's metal patches. Then flavor
-# swaps on the extracted routes: function-mode setup and hold
-# (eco_close_swaps.tcl), late port registers' clock leaves
-# (eco_close_ports.tcl) and shift-mode hold (eco_close_shift.tcl).
-# eco_close_patches*.tcl, which drew the patches again on a database
-# written after extraction, are no longer part of this stage.
+# clock offsets, long wires on setup paths, early clock leaves, late
+# registers' offset buffers and the scan inputs into the lanes
+# (eco_close_skew.tcl), and hold, with only the changed nets routed and the
+# trunks' wires kept; the routed database is written before extraction,
+# which drops the router's metal patches. Then flavor swaps on the
+# extracted routes: the lanes' always-on trunks (eco_close_aon.tcl),
+# function-mode setup and hold (eco_close_swaps.tcl), late port registers'
+# clock leaves (eco_close_ports.tcl) and shift-mode hold
+# (eco_close_shift.tcl). eco_close_patches*.tcl, which drew the patches
+# again on a database written after extraction, are no longer part of
+# this stage.
 .PHONY: top-eco-close
 top-eco-close: $(TOP_BUILD)/5_7_eco_close.odb
 
 $(TOP_BUILD)/5_7_eco_close.odb: $(TOP_BUILD)/5_6_eco_vt.odb $(TOP_FLOW)/eco_close.tcl $(TOP_FLOW)/eco_close_common.tcl \
+		$(TOP_FLOW)/eco_close_skew.tcl $(TOP_FLOW)/eco_close_aon.tcl \
 		$(TOP_FLOW)/eco_close_swaps.tcl $(TOP_FLOW)/eco_close_ports.tcl $(TOP_FLOW)/eco_close_shift.tcl \
 		$(TOP_FLOW)/eco_close_taps.tcl $(TOP_FLOW)/eco_vt_shift.tcl $(TOP_FLOW)/eco_common.tcl $(TOP_FLOW)/trunk_shapes.tcl
 	$(call top_stage,eco_close,$<,$(LANE_HANDOFF_DIR))

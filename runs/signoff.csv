@@ -5,11 +5,11 @@ crevasse_hca,core_area_um2,191124
 crevasse_hca,die_area_um2,193469
 crevasse_hca,excepted_endpoints,2376
 crevasse_hca,exceptions,12
-crevasse_hca,hold_slack_ns,0.001745
+crevasse_hca,hold_slack_ns,0.004915
 crevasse_hca,max_delays_ns,5.89286
 crevasse_hca,period_ns,0.892857
 crevasse_hca,power_mw,204.779
-crevasse_hca,setup_slack_ns,0.015054
+crevasse_hca,setup_slack_ns,0.009245
 crevasse_hca,synth_cells,28993
 crevasse_hca,timed_endpoints,17852
 crevasse_hca,wire_length_um,616563

@@ -31,6 +31,9 @@
 #   behind a clock offset buffer (BUFx2 of the R flavor) with a long wire:
 #   an offset buffer whose registers see more than slew_floor at SS takes
 #   the SL flavor.
+# After the long wires, eco_close_skew.tcl delays early clock leaves, takes
+# offset buffers out of late registers and puts delay buffers on the scan
+# inputs into the lanes (its header gives the causes).
 # The new cells are legalized around the others and only the nets that
 # changed are routed (eco_common.tcl); the trunks keep their wires. The
 # routed database is written, and then the routes are extracted. The
@@ -141,6 +144,7 @@ dict for {clock pins} $latencies {
 say "$removed clock offset buffers taken out"
 timing_line "port clocks"
 
+
 # --------------------------------------------------------------------------
 # Hold buffers on setup paths
 # --------------------------------------------------------------------------
@@ -242,6 +246,9 @@ dict for {load_name entry} $long_wires {
 }
 say "$split long wires split"
 timing_line "long wires"
+
+# cclk skew across the block and scan input hold into the lanes
+source [file dirname [info script]]/eco_close_skew.tcl
 
 # --------------------------------------------------------------------------
 # Hold

@@ -5,7 +5,8 @@
 # The second session of the last repairs. It reads the database that
 # eco_close.tcl wrote after its incremental route and before extraction,
 # so that the router's metal patches stay, with the parasitics extracted
-# there. The misses left are mended by flavor swaps, which move no cell
+# there. eco_close_aon.tcl first clocks the lanes' cclk_aon pins ahead of
+# their cclk pins. The misses left are mended by flavor swaps, which move no cell
 # and change no wire (as eco_vt.tcl): setup by faster flavors on the worst
 # paths, hold by slower ones, and clock offset buffers with a slow output
 # slew by the SL flavor.
@@ -37,6 +38,9 @@ proc say {text} {
   utl::info FLW 821 $text
 }
 set port_pins [port_register_pins]
+
+# The lanes' cclk_aon pins ahead of their cclk pins (eco_close_aon.tcl)
+source [file dirname [info script]]/eco_close_aon.tcl
 
 # --------------------------------------------------------------------------
 # Flavor swaps on the routes
