@@ -1,5 +1,5 @@
 .. ==========================================================================
-.. make_signoff_3.rst  both levels rebuilt on the issue 23 RTL mends
+.. make_signoff_3.rst  both levels rebuilt on the RTL of commit 271e512
 .. ==========================================================================
 
 =====================================================================

@@ -7,11 +7,11 @@
 Top: the eco_close stage mended at its cause, then skew and hold
 =====================================================================
 
-This record covers issue 29 (the layout that issue 23 still needed): two
-builds of the top's last flow stage, 5_7_eco_close, on the database that
-make signoff built on commit 19ac07e (build/crevasse_hca/5_6_eco_vt.odb of
-runs/make_signoff_3.rst, RTL of 271e512), and their sign-off. The lane's
-layout is that of runs/make_signoff_3.rst, unchanged.
+This record covers the top's layout for the reset and truncation mends of
+the RTL (commit 271e512): two builds of the top's last flow stage,
+5_7_eco_close, on the database that make signoff built on commit 19ac07e
+(build/crevasse_hca/5_6_eco_vt.odb of runs/make_signoff_3.rst), and their
+sign-off. The lane's layout is that of runs/make_signoff_3.rst, unchanged.
 
 All runs are at 8 threads (openroad -threads 8), in build/crevasse_hca,
 started by ``make top-eco-close``, ``make top-gds`` and ``make views-top``
@@ -264,5 +264,5 @@ passed in 19 min 50 s beside that run.
   read the SDC before the parasitics; eco_close.tcl, which runs last,
   corrects for it.
 - The scan input that reaches lane 4 through scan_in[16] and the
-  flat-only misses at FF were not mended; the issue asked for function
-  hold at SS.
+  flat-only misses at FF were not mended. This stage was aimed at
+  function hold at SS.

@@ -8,12 +8,11 @@
 #
 # Cause. On the layout of 15a7f43 the flat check (scripts/clock_latency.tcl)
 # read cclk skew inside the lanes of 83.4 to 86.6 ps with OCV at SS against
-# 80 ps (71.7 to 74.9 ps before the RTL mends of issue 23, on the lane
-# built before them). The latest sinks in each lane were the 33 registers
-# of the cclk_aon tree (synchronizers, reset synchronizer, close_tag_q,
-# done_tag), 479 to 489 ps late in lane 0, against 475 ps for the latest
-# register of the cclk tree, while the two pins were clocked within 1.7 ps
-# of each other. Alone, the rebuilt lane's cclk_aon tree lies 4.1 ps after
+# 80 ps. The latest sinks in each lane were the 33 registers of the
+# cclk_aon tree (synchronizers, reset synchronizer, close_tag_q, done_tag),
+# 479 to 489 ps late in lane 0, against 475 ps for the latest register of
+# the cclk tree, while the two pins were clocked within 1.7 ps of each
+# other. Alone, the rebuilt lane's cclk_aon tree lies 4.1 ps after
 # its cclk tree on the mean (build/hca_lane/handoff/lane_tree.log).
 #
 # Fix. For each lane, the head of its always-on trunk (aon_laneN_split)

@@ -9,8 +9,7 @@
 #
 # Causes, as the flat check (scripts/clock_latency.tcl, make check-flat)
 # read the layout of 15a7f43 (late and early arrivals with OCV at SS):
-# - cclk skew across the block 265.4 ps against 188.6 ps before the RTL
-#   mends of issue 23. The earliest sinks were eight report_tag and
+# - cclk skew across the block 265.4 ps against 100 ps. The earliest sinks were eight report_tag and
 #   report_valid registers of u_event/u_flags, 341.0 to 348.8 ps late
 #   (293.1 ps early), which clock_retap.tcl had hung on
 #   clkbuf_leaf_0_buffer_trunk_end_clk through retap_feed_6, two buffers

@@ -27,8 +27,11 @@ The specification is in [doc/plan.rst](doc/plan.rst) and
 
 ## Status
 
+The design is not signed off. The top's sign-off is open on the lvs wells
+item, and two own checks miss their targets, as listed below.
+
 Main's layout is the one that `make signoff` built on commit 19ac07e (RTL
-of 271e512, the RTL mends of issue 23) from an empty build folder
+of 271e512, with the reset and truncation mends) from an empty build folder
 (runs/make_signoff_3.rst), with the top's last stage, eco_close, as of
 commit bf6c6c5 run on its routed top (runs/top_eco_9.rst). The lane's
 layout is that build's.
@@ -152,15 +155,15 @@ views/, and the documents. Its figures come from the build of
 runs/top_eco_6.rst, and the release column of the table above was written
 from that build's sign-off and own-check outputs.
 
-Later RTL changes carry the report that asked for them: the clusterer's
-truncation pick and alias lookups (proved equal to the frozen RTL by
-`make check-equiv-clusterer`), the top's far lane enable registers, the
-registered flags request (proved by `make check-proofs`), the scan clock
-of the lclk and txclk multiplexers taken from after the cclk root, and the
-mends of issue 23 (reset crossings of the link and output FIFOs, out_valid
-and the sent count in a txclk reset, the tag in progress lapsing at
-close_tag, and the truncation windows of the lane and the top), which
-main's layout holds.
+The RTL changed after the freeze in these places: the clusterer's truncation
+pick and alias lookups (proved equal to the frozen RTL by `make
+check-equiv-clusterer`), the top's far lane enable registers, the registered
+flags request (proved by `make check-proofs`), the scan clock of the lclk
+and txclk multiplexers taken from after the cclk root, and the reset and
+truncation mends of commit 271e512 (reset crossings of the link and output
+FIFOs, out_valid and the sent count in a txclk reset, the tag in progress
+lapsing at close_tag, and the truncation windows of the lane and the top),
+which main's layout holds.
 
 Signed off:
 
