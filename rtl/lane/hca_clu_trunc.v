@@ -257,7 +257,9 @@ module hca_clu_trunc (
 
     // No flag of a live tag lies 192 or more beyond the scan tag. The check
     // starts once a reset has been seen, because gate-level runs begin with
-    // random register values.
+    // random register values. Its register serves the check alone, so
+    // synthesis does not read it.
+`ifndef SYNTHESIS
     reg checks_armed = 1'b0;
 
     always @(posedge clk)
@@ -267,5 +269,6 @@ module hca_clu_trunc (
     far_reach : assert property (@(posedge clk) disable iff (!rst_n)
         !checks_armed || scan_jump ||
         !((flag0_valid & far0[1]) | (flag1_valid & far1[1]) | (flag2_valid & far2[1])));
+`endif
 
 endmodule
