@@ -66,3 +66,5 @@ make_signoff_3,both,signoff,19ac07e,-37.9,-448.6,-15.952,0,0,5102.7,,51.85,runs/
 top_eco_8,crevasse_hca,eco_close on the routed top of make_signoff_3 (sign-off FAIL: routing 13 corner spacing markers; drc and lvs gds/wires 6; lvs wells tool row),a2a005a,15.1,0.0,1.562,0,13,5102.0,,,runs/top_eco_8.rst,10.368
 top_eco_9a,crevasse_hca,eco_close with the routed database written before extraction (routing and drc pass; levels and record failed on a lane GDS that make top-gds had rewritten; lvs wells tool row),15a7f43,15.1,0.0,1.745,0,0,5102.0,,,runs/top_eco_9.rst,10.368
 top_eco_9,crevasse_hca,eco_close with early clock leaves delayed and the lanes' always-on trunks swapped (SIGNOFF OPEN: lvs wells tool row only),bf6c6c5,9.2,0.0,4.915,0,0,5103.4,42860,74.7,runs/top_eco_9.rst,10.368
+clean_build_1_lane_7acb838,hca_lane,signoff of the lane built from an empty folder on 7acb838 (SIGNOFF FAIL: rebuilt and record),7acb838,2.5,,4.0,0,0,6675.6,50466,51.87,runs/clean_build_1.rst,
+clean_build_1_lane_9eccf94,hca_lane,signoff of the lane built from an empty folder on 9eccf94 (SIGNOFF PASS; views equal to views/),9eccf94,7.3,,4.5,0,0,6672.1,50414,51.85,runs/clean_build_1.rst,

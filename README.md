@@ -34,7 +34,12 @@ Main's layout is the one that `make signoff` built on commit 19ac07e (RTL
 of 271e512, with the reset and truncation mends) from an empty build folder
 (runs/make_signoff_3.rst), with the top's last stage, eco_close, as of
 commit bf6c6c5 run on its routed top (runs/top_eco_9.rst). The lane's
-layout is that build's.
+layout is that build's. The lane's RTL on main synthesizes to the same
+netlist as on 19ac07e, since the register that only the assertion
+far_reach reads stands outside synthesis (commit 9eccf94). Rebuilt from
+an empty folder on 9eccf94, the lane gave the committed views byte for
+byte and SIGNOFF PASS with its recorded figures (runs/clean_build_1.rst);
+the top was not rebuilt on that commit.
 
 * hca_lane: SIGNOFF PASS on signoff/hca_lane.toml, 30 checks, on the
   lane's GDS as it stands (runs/top_eco_9.rst, section 4): setup +7.3 ps
@@ -64,6 +69,15 @@ the block, which the region trees below trunks of about 600 um set
 (review D1 and D2); and flat function hold at FF on the command inputs,
 whose port budget the flat design refers to the mean over every cclk
 register while sign-off refers it to the top's own registers.
+
+A weakness of the top's flow: clock_leaves.tcl (in the eco_shift stage)
+hangs each copy of a split clock leaf on the leaf buffer's input net
+wherever the copy's registers lie, and no later stage stops on the slew
+that this can leave on that net. On main's layout no pin is over the
+limit. On a top built on the lane of other RTL (commit 7acb838, whose
+lane synthesized 48 more cells) it left clock_leaf_9/A at 0.3618 ns
+against 0.32 ns at SS, and sign-off's electrical check failed
+(runs/clean_build_1.rst).
 
 The top's last stage, eco_close (flow/top/eco_close*.tcl), repairs the
 routed top: port registers' clock offsets, long wires on setup paths,
