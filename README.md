@@ -153,9 +153,8 @@ scripts/well_taps.py stands in for it: it flattens every n-well of the
 merged GDS and finds each one touching a tap cell's n-well.
 
 CI (`make -j3 ci`, through .ci/run with an empty HOME) passed on a clean
-clone of commit 5fe0510 in 19 minutes 50 seconds, beside the top's
-sign-off run of runs/top_eco_9.rst; the commits after it change only
-documents. The lane's flow in CI stops at global placement, and the top's
+clone of commit f15c356 in 18 minutes 10 seconds, beside an lvs run of
+the top's sign-off; the commits after it change only documents. The lane's flow in CI stops at global placement, and the top's
 at synthesis, each with its early sign-off.
 
 ## Release 1.0
