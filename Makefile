@@ -7,7 +7,7 @@ PYTHON       ?= python3
 THREADS      ?= 4
 export TMPDIR ?= /tmp
 
-.PHONY: all ci ci-top-signoff ci-lane-signoff ci-flow pictures cases cases-check model-test bench lock signoff clean
+.PHONY: all ci mem-budget-test ci-top-signoff ci-lane-signoff ci-flow pictures cases cases-check model-test bench lock signoff clean
 
 all: ci
 
@@ -50,7 +50,11 @@ bench:
 # beside a routing run), so it gets 8 jobs, the lane's run 3 and the flow 4.
 CI_LANE_DB   = build/hca_lane/3_1_global_place.odb
 
-ci: model-test cases-check check-proofs unit ci-top-signoff ci-lane-signoff ci-flow
+ci: model-test cases-check check-proofs mem-budget-test unit ci-top-signoff ci-lane-signoff ci-flow
+
+# The memory budget of the own checks holds apart jobs that do not fit.
+mem-budget-test:
+	tests/checks/mem_budget_cases build/mem_budget_cases
 
 ci-top-signoff:
 	signoff run signoff/crevasse_hca.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-top
@@ -90,7 +94,8 @@ unit: unit-reset unit-flags unit-event-path unit-tags unit-tags-assert unit-tags
 # Each level's run may end in FAIL while misses are open, so the steps go
 # on and the verdicts are read from build/signoff/NAME/report.json.
 # The lane's sign-off runs beside the top's flow, which starts once the
-# lane's tree is built; the own checks run side by side at the end. The
+# lane's tree is built; the own checks run side by side at the end, each
+# heavy one once its memory fits (scripts/checks.mk). The
 # flow stages keep SIGNOFF_THREADS threads each, the thread count at which
 # the release layout was built.
 SIGNOFF_THREADS   ?= 8

@@ -12,13 +12,31 @@ CHECK_LANE_OUT     ?= build/signoff/hca_lane
 CHECK_TOP_GDS      ?= build/crevasse_hca/6_final.gds
 PYTHON_EXE         ?= python3
 
+# Memory. The checks run side by side (make signoff runs them at
+# SIGNOFF_CHECK_JOBS jobs), and those that load a whole level each hold
+# several GiB. Each such check runs under scripts/mem_budget, which starts
+# it only once its reservation fits in the machine's memory beside the
+# reservations of the checks already running, whatever make's job count.
+# The reservations are in GiB; each check's peak is written to
+# MEM_BUDGET_LOG. The checks without one hold well under 1 GiB.
+MEM_BUDGET_LOG     ?= $(CHECK_BUILD)/mem_budget.log
+CHECK_FLAT_GIB     ?= 7
+CHECK_IDLE_GIB     ?= 7
+CHECK_SCAN_GIB     ?= 7
+CHECK_WELLS_GIB    ?= 4
+CHECK_LANE_GIB     ?= 2
+CHECK_DB_GIB       ?= 2
+mem_budget = mkdir -p $(CHECK_BUILD) && scripts/mem_budget --log $(MEM_BUDGET_LOG) --name $@
+
 .PHONY: checks check-xprop check-gated-share check-vt-share check-utilization \
 	check-gated-share-placed check-vt-share-placed check-flat check-flat-timing \
 	check-clock-latency check-idle-power check-views check-well-taps check-failures \
 	check-proofs check-equiv-clusterer check-lane-tree
 
-checks: check-proofs check-equiv-clusterer check-xprop check-gated-share check-vt-share check-gated-share-placed \
-	check-vt-share-placed check-utilization check-flat check-well-taps check-lane-tree check-scan-full
+# The full scan shift, the longest check, comes first, and the light checks
+# before the flat ones, so that make starts them in that order.
+checks: check-scan-full check-proofs check-equiv-clusterer check-xprop check-gated-share check-vt-share \
+	check-gated-share-placed check-vt-share-placed check-utilization check-well-taps check-lane-tree check-flat
 
 # The clusterer was restructured for timing after the RTL froze, so its
 # ports and registers are proved equal to the frozen revision. The
@@ -77,7 +95,7 @@ check-vt-share: $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
 # as netlists and read together.
 write_netlist = mkdir -p $(CHECK_BUILD) && \
 	echo "read_db $(abspath $<); write_verilog $(abspath $@)" > $@.tcl && \
-	openroad -no_init -no_splash -exit $@.tcl < /dev/null > $@.log 2>&1
+	$(mem_budget) $(CHECK_DB_GIB) -- openroad -no_init -no_splash -exit $@.tcl < /dev/null > $@.log 2>&1
 
 $(CHECK_BUILD)/crevasse_hca_placed.v: $(CHECK_TOP_DB)
 	$(write_netlist)
@@ -90,12 +108,12 @@ check-gated-share-placed: $(CHECK_BUILD)/crevasse_hca_placed.v $(CHECK_BUILD)/hc
 		status=$$?; grep '^gated_share' $(CHECK_BUILD)/gated_share_placed.log; exit $$status
 
 check-vt-share-placed: $(CHECK_TOP_DB) $(CHECK_LANE_DB)
-	scripts/vt_share $^
+	$(mem_budget) $(CHECK_DB_GIB) -- scripts/vt_share $^
 
 check-utilization: $(CHECK_LANE_DB) $(CHECK_TOP_DB)
-	scripts/utilization $(CHECK_LANE_DB) 2>&1 | grep '^utilization'; \
+	$(mem_budget)-lane $(CHECK_DB_GIB) -- scripts/utilization $(CHECK_LANE_DB) 2>&1 | grep '^utilization'; \
 		lane=$${PIPESTATUS[0]}; \
-		scripts/utilization $(CHECK_TOP_DB) 2>&1 | grep '^utilization'; \
+		$(mem_budget)-top $(CHECK_DB_GIB) -- scripts/utilization $(CHECK_TOP_DB) 2>&1 | grep '^utilization'; \
 		top=$${PIPESTATUS[0]}; \
 		exit $$(( lane || top ))
 
@@ -104,7 +122,8 @@ check-utilization: $(CHECK_LANE_DB) $(CHECK_TOP_DB)
 # --------------------------------------------------------------------------
 # Each target reads both levels' layout/final.v and parasitics/CORNER.spef.
 # Every session spends about 20 minutes in the function mode constraints,
-# so run them side by side (make -j3 -k check-flat).
+# so run them side by side (make -j3 -k check-flat); each holds a flat
+# design of both levels, so each waits for its memory.
 FLAT_RUNS = func-SS func-FF shift-SS shift-FF
 
 check-flat: check-flat-timing check-clock-latency check-idle-power
@@ -113,18 +132,18 @@ check-flat-timing: $(addprefix check-flat-timing-,$(FLAT_RUNS))
 
 check-flat-timing-%:
 	mkdir -p $(CHECK_BUILD)/flat
-	scripts/flat_timing.tcl $(CHECK_TOP_OUT) $(CHECK_LANE_OUT) $(subst -, ,$*) $(CHECK_BUILD)/flat/$* \
+	$(mem_budget) $(CHECK_FLAT_GIB) -- scripts/flat_timing.tcl $(CHECK_TOP_OUT) $(CHECK_LANE_OUT) $(subst -, ,$*) $(CHECK_BUILD)/flat/$* \
 		> $(CHECK_BUILD)/flat/timing_$*.log 2>&1; \
 		status=$$?; grep '^flat_timing' $(CHECK_BUILD)/flat/timing_$*.log; exit $$status
 
 check-clock-latency:
 	mkdir -p $(CHECK_BUILD)/flat
-	scripts/clock_latency.tcl $(CHECK_TOP_OUT) $(CHECK_LANE_OUT) $(CHECK_BUILD)/flat/clocks \
+	$(mem_budget) $(CHECK_FLAT_GIB) -- scripts/clock_latency.tcl $(CHECK_TOP_OUT) $(CHECK_LANE_OUT) $(CHECK_BUILD)/flat/clocks \
 		> $(CHECK_BUILD)/flat/clock_latency.log 2>&1; \
 		status=$$?; grep '^clock_' $(CHECK_BUILD)/flat/clock_latency.log; exit $$status
 
 check-idle-power:
-	scripts/idle_power $(CHECK_TOP_OUT) $(CHECK_LANE_OUT) $(CHECK_BUILD)/power
+	$(mem_budget) $(CHECK_IDLE_GIB) -- scripts/idle_power $(CHECK_TOP_OUT) $(CHECK_LANE_OUT) $(CHECK_BUILD)/power
 
 # Views of stage databases in the sign-off layout, for the flat checks
 # before sign-off has run: CHECK_TOP_OUT=$(CHECK_BUILD)/views/crevasse_hca
@@ -149,7 +168,7 @@ LANE_TREE_REPORTS ?= $(CHECK_BUILD)/lane_tree
 
 check-lane-tree:
 	mkdir -p $(LANE_TREE_REPORTS)
-	scripts/lane_tree.tcl $(LANE_TREE_NETLIST) $(LANE_TREE_SPEF) $(LANE_TREE_REPORTS) \
+	$(mem_budget) $(CHECK_LANE_GIB) -- scripts/lane_tree.tcl $(LANE_TREE_NETLIST) $(LANE_TREE_SPEF) $(LANE_TREE_REPORTS) \
 		> $(LANE_TREE_REPORTS)/lane_tree.log 2>&1; \
 		status=$$?; grep '^lane_tree' $(LANE_TREE_REPORTS)/lane_tree.log; exit $$status
 
@@ -158,7 +177,7 @@ check-lane-tree:
 # rebuild of the top.
 check-well-taps:
 	mkdir -p $(CHECK_BUILD)
-	$(PYTHON_EXE) scripts/well_taps.py $(CHECK_TOP_GDS) > $(CHECK_BUILD)/well_taps.log 2>&1; \
+	$(mem_budget) $(CHECK_WELLS_GIB) -- $(PYTHON_EXE) scripts/well_taps.py $(CHECK_TOP_GDS) > $(CHECK_BUILD)/well_taps.log 2>&1; \
 		status=$$?; grep '^well_taps' $(CHECK_BUILD)/well_taps.log; exit $$status
 
 # --------------------------------------------------------------------------

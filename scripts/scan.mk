@@ -29,4 +29,4 @@ check-scan-top: $(SCAN_TOP_DB)
 # The databases are not prerequisites, so a stale level is checked as it
 # stands and never rebuilt by the check. A missing one fails the check.
 check-scan-full:
-	scripts/scan_shift --level full $(scan_full_top) $(scan_full_lane) --out $(SCAN_BUILD)/full
+	$(mem_budget) $(CHECK_SCAN_GIB) -- scripts/scan_shift --level full $(scan_full_top) $(scan_full_lane) --out $(SCAN_BUILD)/full

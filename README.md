@@ -145,6 +145,18 @@ its database (build/signoff/top_record). `make check-failures`
 feeds the flat checks seven broken inputs and the well-tap check one, and
 each case failed as it should when it was run.
 
+The own checks run side by side (`make signoff` runs `make -j4 -k
+checks`), and each one that loads a whole level, the flat checks, idle
+power, the full scan shift, the well taps, the lane's trees and the placed
+databases, runs under scripts/mem_budget with a reservation in GiB
+(scripts/checks.mk). It starts only once its reservation and those of the
+checks running fit in the machine's memory, or its control group's limit,
+less 3 GiB; on a machine of 23 GiB two flat-design checks of 7 GiB run at
+once, and the others wait. Each check's measured peak is written to
+build/checks/mem_budget.log. `make mem-budget-test` (in CI) runs jobs
+under small budgets and shows that jobs that do not fit run one after the
+other and jobs that fit run side by side.
+
 The top's lvs check fails its wells item on the n-wells of the eight
 lanes: it counts the lanes' n-well strips as reaching no tap, while it
 traces the lanes only to their pins, and the lane's own run passes wells on
@@ -251,7 +263,7 @@ Verilator, Icarus Verilog, KLayout and Python 3 with pytest, which
 | `make lane-place`, `make top-place` | synthesis and placement of each level |
 | `make lane-gds lane-views`, `make top-gds` | each level through its clock trees, routing, repair on the routed database, fill and GDS, and the lane's hand-off views |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the project's own checks (4 h 29 min in runs/release_make_signoff_1.rst; 2 h 42 min after the lane's tree in runs/make_signoff_2.rst, on another machine) |
-| `make checks` | the project's own checks: the flags proof, the clusterer's equivalence to its frozen revision, four-state simulation, gated-flop and SLVT shares, utilization and channels, flat timing, clock latency, idle power, well taps, the lane's trees and the scan shift through all 36 chains of the final netlists (`make check-scan-full`) |
+| `make checks` | the project's own checks: the flags proof, the clusterer's equivalence to its frozen revision, four-state simulation, gated-flop and SLVT shares, utilization and channels, flat timing, clock latency, idle power, well taps, the lane's trees and the scan shift through all 36 chains of the final netlists (`make check-scan-full`); at any job count, each check that loads a whole level waits until its memory reservation fits (scripts/mem_budget, below) |
 | `make pictures` | the layout pictures in doc/pictures |
 | `make handoff` | the hand-off views of both levels from their final databases |
 | `make views` | copies the Liberty hand-off views of both levels into views/ |
