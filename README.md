@@ -152,8 +152,8 @@ databases, runs under scripts/mem_budget with a reservation in GiB
 (scripts/checks.mk). It starts only once its reservation and those of the
 checks running fit in the machine's memory, or its control group's limit,
 less 3 GiB; on a machine of 23 GiB two flat-design checks of 7 GiB run at
-once, and the others wait. Each check's measured peak is written to
-build/checks/mem_budget.log. `make mem-budget-test` (in CI) runs jobs
+once, and the others wait. The peak of each check's process tree,
+sampled each second, is written to build/checks/mem_budget.log. `make mem-budget-test` (in CI) runs jobs
 under small budgets and shows that jobs that do not fit run one after the
 other and jobs that fit run side by side.
 
