@@ -68,3 +68,4 @@ top_eco_9a,crevasse_hca,eco_close with the routed database written before extrac
 top_eco_9,crevasse_hca,eco_close with early clock leaves delayed and the lanes' always-on trunks swapped (SIGNOFF OPEN: lvs wells tool row only),bf6c6c5,9.2,0.0,4.915,0,0,5103.4,42860,74.7,runs/top_eco_9.rst,10.368
 clean_build_1_lane_7acb838,hca_lane,signoff of the lane built from an empty folder on 7acb838 (SIGNOFF FAIL: rebuilt and record),7acb838,2.5,,4.0,0,0,6675.6,50466,51.87,runs/clean_build_1.rst,
 clean_build_1_lane_9eccf94,hca_lane,signoff of the lane built from an empty folder on 9eccf94 (SIGNOFF PASS; views equal to views/),9eccf94,7.3,,4.5,0,0,6672.1,50414,51.85,runs/clean_build_1.rst,
+make_signoff_4_lane,hca_lane,signoff of the lane built by make signoff from an empty folder in 23 GiB on fc44f7a (SIGNOFF PASS; views equal to views/),fc44f7a,7.3,,4.5,0,0,6672.1,50414,51.85,runs/make_signoff_4.rst,

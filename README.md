@@ -38,8 +38,12 @@ layout is that build's. The lane's RTL on main synthesizes to the same
 netlist as on 19ac07e, since the register that only the assertion
 far_reach reads stands outside synthesis (commit 9eccf94). Rebuilt from
 an empty folder on 9eccf94, the lane gave the committed views byte for
-byte and SIGNOFF PASS with its recorded figures (runs/clean_build_1.rst);
-the top was not rebuilt on that commit.
+byte and SIGNOFF PASS with its recorded figures (runs/clean_build_1.rst).
+make signoff on fc44f7a from an empty folder, inside a memory limit of
+23 GiB, built both levels again: the lane gave SIGNOFF PASS with its
+recorded figures, and the top's hand-off views equal views/ (the top's
+rebuilt check, 3 of 3), but the top's sign-off run was killed for lack of
+memory before its verdict (runs/make_signoff_4.rst).
 
 * hca_lane: SIGNOFF PASS on signoff/hca_lane.toml, 30 checks, on the
   lane's GDS as it stands (runs/top_eco_9.rst, section 4): setup +7.3 ps
@@ -155,7 +159,16 @@ less 3 GiB; on a machine of 23 GiB two flat-design checks of 7 GiB run at
 once, and the others wait. The peak of each check's process tree,
 sampled each second, is written to build/checks/mem_budget.log. `make mem-budget-test` (in CI) runs jobs
 under small budgets and shows that jobs that do not fit run one after the
-other and jobs that fit run side by side.
+other and jobs that fit run side by side. Waiting jobs are not served in
+the order they came.
+
+Memory is not yet budgeted for the sign-off runs: `make signoff` runs
+`signoff run` at SIGNOFF_THREADS (8) jobs, and in a make signoff inside a
+23 GiB limit the top's run was killed for lack of memory after about 10
+minutes (runs/make_signoff_4.rst). In that run the own checks went on
+under the budget, and those that had ended by the time of the record
+had their figures, with the two flat checks that did not fit held back;
+idle power and the scan shift had not yet ended.
 
 The top's lvs check fails its wells item on the n-wells of the eight
 lanes: it counts the lanes' n-well strips as reaching no tap, while it
@@ -165,8 +178,8 @@ scripts/well_taps.py stands in for it: it flattens every n-well of the
 merged GDS and finds each one touching a tap cell's n-well.
 
 CI (`make -j3 ci`, through .ci/run with an empty HOME) passed on a clean
-clone of commit f15c356 in 18 minutes 10 seconds, beside an lvs run of
-the top's sign-off; the commits after it change only documents. The lane's flow in CI stops at global placement, and the top's
+clone of commit fc44f7a in 17 minutes 48 seconds, beside the make signoff
+of runs/make_signoff_4.rst; the commits after it change only documents. The lane's flow in CI stops at global placement, and the top's
 at synthesis, each with its early sign-off.
 
 ## Release 1.0
@@ -262,7 +275,7 @@ Verilator, Icarus Verilog, KLayout and Python 3 with pytest, which
 | `make cases` | regenerates the bench cases in tests/cases from model/gen_cases.py |
 | `make lane-place`, `make top-place` | synthesis and placement of each level |
 | `make lane-gds lane-views`, `make top-gds` | each level through its clock trees, routing, repair on the routed database, fill and GDS, and the lane's hand-off views |
-| `make signoff` | both levels to GDS, `signoff run` on each, then the project's own checks (4 h 29 min in runs/release_make_signoff_1.rst; 2 h 42 min after the lane's tree in runs/make_signoff_2.rst, on another machine) |
+| `make signoff` | both levels to GDS, `signoff run` on each, then the project's own checks (4 h 29 min in runs/release_make_signoff_1.rst; 2 h 42 min after the lane's tree in runs/make_signoff_2.rst, on another machine; 4 h 31 min to the hand-off views of both levels in runs/make_signoff_4.rst) |
 | `make checks` | the project's own checks: the flags proof, the clusterer's equivalence to its frozen revision, four-state simulation, gated-flop and SLVT shares, utilization and channels, flat timing, clock latency, idle power, well taps, the lane's trees and the scan shift through all 36 chains of the final netlists (`make check-scan-full`); at any job count, each check that loads a whole level waits until its memory reservation fits (scripts/mem_budget, below) |
 | `make pictures` | the layout pictures in doc/pictures |
 | `make handoff` | the hand-off views of both levels from their final databases |
