@@ -165,10 +165,10 @@ the order they came.
 Memory is not yet budgeted for the sign-off runs: `make signoff` runs
 `signoff run` at SIGNOFF_THREADS (8) jobs, and in a make signoff inside a
 23 GiB limit the top's run was killed for lack of memory after about 10
-minutes (runs/make_signoff_4.rst). In that run the own checks went on
-under the budget, and those that had ended by the time of the record
-had their figures, with the two flat checks that did not fit held back;
-idle power and the scan shift had not yet ended.
+minutes (runs/make_signoff_4.rst). The own checks of that run then went
+on under the budget: those that had ended when the record was written gave
+main's figures and none was killed, while two flat checks that did not fit
+waited; idle power and the scan shift had not yet ended.
 
 The top's lvs check fails its wells item on the n-wells of the eight
 lanes: it counts the lanes' n-well strips as reaching no tap, while it
